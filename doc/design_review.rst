@@ -1,0 +1,187 @@
+.. =============================================================================
+.. design_review.rst : design review results and their coverage
+.. =============================================================================
+
+##########################
+NOIA-RAKE design review
+##########################
+
+The architecture plan of NOIA-RAKE was reviewed against the requirements
+alone, by readers who had no part in writing it. They worked concrete cases
+through the plan step by step and reported only faults that they could show
+with a failing case. The plan was then fixed, and this table keeps the result.
+
+Rows R1 to R14 are the findings of the NOIA-RAKE design review of the
+architecture plan, section Findings. Rows S1 to S4 come from a second review of
+the plan, and their fixes are the departures listed in the NOIA-RAKE design
+specification, section 10. The sources are the NOIA-RAKE block implementation
+specification (the requirements) and the NOIA-RAKE architecture plan. A finding
+is High when it gives wrong output or a missed sign-off target, and Medium
+otherwise. The last column names the testbench run (plusarg ``test``) or the
+check that covers the case. A check that is not built yet is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With C = 15,400, a finger assigned at timeline 6,000 to a path at delay
+       200 is counted in 118 symbols whose slots it never wrote, and every
+       replace or core reset does the same with old SRAM contents.
+     - High
+     - One valid bit per finger and slot, set after the engine's fourth write
+       and cleared once the symbol is combined (see S1). The engine restarts
+       its pilot and noise state at a path's first dump.
+     - test=window, on the RTL and on the netlists from random and all-ones
+       starts
+   * - R2
+     - A path assigned later than C - 128 - L, or walked there by the code
+       loop, is read before it is written.
+     - High
+     - The allocator admits only delays with (C - d) mod 16384 in 256 to
+       16,256 and retires a finger whose tracked delay leaves that window.
+       Both events are counted.
+     - test=allocator
+   * - R3
+     - Paths at 120 and 130 half-chips give one transmitted symbol the indices
+       j and j + 1 when the index comes from the raw timeline.
+     - High
+     - The symbol index is (timeline - delay) / 128 modulo 128.
+     - test=alignment
+   * - R4
+     - With samples three cycles apart, a strobe-driven NCO and table derotate
+       the first new-phase sample at edge 7 or 8 after the dump.
+     - High
+     - The filter updates the NCO at once and the sine and cosine are
+       refreshed every cycle. Dump at 0, discriminator at 1, filter at 2,
+       table at 3, derotated sample by 6.
+     - test=carrier, with the six-cycle assertion on every update
+   * - R5
+     - A reset of either side during a register write makes the core write 0
+       to address 0, repeat the write, or answer with the wrong response,
+       depending on the clock phase.
+     - High
+     - Four-phase level handshake, holding registers without reset loaded
+       only at a request's start, a wait for a zero acknowledge after either
+       reset, and a core that acts only on a request rising after its own
+       release. The outcome of each case is specified.
+     - test=handshake_sweep
+   * - R6
+     - A write in the first hclk cycle after hresetn release is lost behind a
+       synchronizer yet answered OKAY.
+     - Medium
+     - hresetn is used directly, as the fabric releases it on an hclk edge,
+       and is timed with recovery and removal checks.
+     - test=reset_ahb
+   * - R7
+     - A 1 us ADC reset loses 32 to 35 samples, so the timeline lags the signal
+       and the searcher cannot see it.
+     - High
+     - New output srch_epoch marks timeline 0 as the searcher's reference. An
+       ADC break retires every finger.
+     - test=reset_adc
+   * - R8
+     - During a 2 us core reset the FIFO write side fills, counts 57 overflows
+       and starts the core on stale samples, with a release that is a recovery
+       hazard on clk_adc.
+     - Medium
+     - The core reset holds the write side empty without counting, through
+       the clk_adc reset synchronizer.
+     - test=reset_core, and the crossings check of sign-off
+   * - R9
+     - The FIFO, timeline and eight fingers (27,300 cells, 0.415 mm2) fill the
+       0.57 mm2 plaza to 73% while the channels sit at 27 to 40%.
+     - High
+     - Logic is shared by area at no more than 60% local density. The plaza
+       keeps the FIFO, timeline and five fingers, and the rest go to the west
+       ends of the channels.
+     - floorplan check after global placement
+   * - R10
+     - The SRAM read path and the read bus close without offsets, yet an SRAM
+       group at -1.0 ns would push a +1.5 ns loop group to 3.7 ns insertion.
+     - High
+     - Only dump_early is planned. A further group is added only where placed
+       timing shows that a borrow beats a pipeline stage, and no sink's
+       latency plus 0.3 ns may pass 3.5 ns.
+     - skew schedule check after the clock tree (planned)
+   * - R11
+     - With clk0 1.0 ns early, the capture edge falls where the macro model
+       turns dout0 unknown, which neither static timing nor a zero-delay
+       netlist simulation sees.
+     - High
+     - No SRAM group. clk0 and its capture registers share a leaf, and capture
+       is at most 0.3 ns after clk0 at both corners.
+     - skew schedule check after the clock tree (planned)
+   * - R12
+     - The planned 48% on a 3.53 mm2 core reads about 82% in sign-off, and a
+       48% utilization setting in the flow builds a 5.99 mm2 core.
+     - Medium
+     - The outline is set by die and core area. Utilization is the project's
+       figure, and the documents say what sign-off's figure counts.
+     - floorplan check, which prints both figures
+   * - R13
+     - An output FIFO that drops every third symbol of one code still gives a
+       median interval of 320 cycles.
+     - Medium
+     - The figure is (last - first) / (count - 1) for the worst code at an
+       exact 5:2 clock ratio, and a missing symbol or an unprovoked overflow
+       fails the run.
+     - test=workload, and test=backpressure for a provoked drop
+   * - R14
+     - ahb_htrans[0] is unread once BUSY is IDLE, and the SRAM view's 0.04 ns
+       pin slew limit cannot be met, so two sign-off checks fail as the plan
+       stands. Macro gaps narrower than 60 um are hard to place on this kit.
+     - Medium
+     - The unread input is listed with its reason. The SRAM view is copied at
+       run time and the macro pin is listed. Macro gaps are at least 60 um.
+     - structure check and electrical check of sign-off, floorplan check for
+       the gaps
+   * - S1
+     - A finger that starts at symbol 10 and retires at 50 matches its written
+       window again 128 symbols later, so stale slots are added, and one that
+       lives 129 symbols has a window of 10 to 11.
+     - High
+     - The written window is replaced by one valid bit per finger and slot,
+       cleared by the combiner after reading, by an ADC break and by a core
+       reset.
+     - test=window
+   * - S2
+     - Drift of 10 ppm moves every path 328 half-chips per second out of the
+       window, and writing C from 1000 to 990 at timeline 128m + 995 loses
+       symbol m, while 1010 at 128m + 1005 emits it twice.
+     - High
+     - The combiner keeps its own symbol counter m, due when (timeline - C -
+       128m) mod 16384 < 8192. Software follows FINGER_STATUS and moves C in
+       steps of at most 64 half-chips.
+     - test=window, with C stepped in traffic, and test=allocator for a
+       drifting path
+   * - S3
+     - rst_core_n falling during an AHB read in wait states reaches the
+       response registers at different times, and rst_adc_n clears the FIFO
+       read side and the fingers while the timeline, allocator and combiner
+       run.
+     - High
+     - Asynchronous assertion only into the FIFO write side, where every
+       receiving register is reset. Live logic in another domain acts
+       synchronously on a two-flop copy.
+     - test=reset_core, test=reset_adc, test=handshake_sweep, and the
+       crossings check of sign-off
+   * - S4
+     - No rule covers a full output FIFO, and the FEC decoder cannot detect a
+       lost symbol.
+     - Medium
+     - An 8-word FIFO that drops a symbol whole when its codes do not fit,
+       with STATUS.SYM_DROP, SYMBOL_DROP_COUNT and the sequence number
+       m[3:0] in every word.
+     - test=backpressure
+
+The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
+and ADC port budgets, the hold-buffer area, the AHB pins through one widened
+gap, the crossing bounds of 12.207 ns and the 8-entry sample FIFO, and found
+that they close (NOIA-RAKE design review of the architecture plan, section
+Checked and found to close).

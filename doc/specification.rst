@@ -1,0 +1,855 @@
+.. =============================================================================
+.. specification.rst : design specification of the NOIA-RAKE block
+.. =============================================================================
+
+##############################
+NOIA-RAKE design specification
+##############################
+
+.. contents::
+   :depth: 1
+   :local:
+
+=====================
+1  Function and rates
+=====================
+
+NOIA-RAKE is the dual-antenna rake receiver of a vehicle satellite and
+terrestrial CDM TV chip. It despreads one pilot code and up to four data codes
+at 16.384 Mcps with spreading factor 64. Samples of two antennas arrive as
+6-bit I/Q, two per chip, and cross into the core clock through an asynchronous
+FIFO. Two banks of fingers take either antenna at any code phase. A shared
+symbol engine compensates and weights the finger symbols, one deskew SRAM per
+finger aligns the paths in time, and a maximal-ratio combiner emits one
+symbol per enabled data code every 320 core cycles. A finger allocator assigns
+and retires fingers from the path reports of an external searcher.
+
+The block is implemented flat, as the single level ``noia_rake``, in sky130hd
+with the sky130 SRAM macros. The RTL parameter FINGERS_PER_BANK sets the number
+of fingers per bank. It is planned at 4 and may be 3 to 5, and NUM_FINGERS is
+twice its value. Fingers 0 to FINGERS_PER_BANK - 1 form bank 0 and the others
+form bank 1. Every finger has its own deskew SRAM, so the macro count follows
+the parameter while the output rate does not.
+
+The main rates follow from the chip rate and are used throughout this
+specification.
+
+===============================  ==========================================
+Quantity                         Value
+===============================  ==========================================
+Chip rate                        16.384 Mcps
+Samples per chip and antenna     2 (one per clk_adc cycle)
+Core cycles per chip             5
+Core cycles per sample           2.5 on average
+Symbol                           64 chips, 128 half-chips, 3.90625 us
+Symbol in core cycles            320
+Timeline period                  16,384 half-chips, 128 symbols, 500 us
+Deskew depth                     128 symbols per data code
+Combine window                   16,000 half-chips (488 us)
+Output rate                      one word per enabled code every 320 cycles
+===============================  ==========================================
+
+The combine window of section 3.10 spans 16,000 half-chips, so two paths up to
+488 us apart are aligned, which covers the required 470 us.
+
+==============================
+2  Clocks, modes and resets
+==============================
+
+2.1  Clocks
+-----------
+
+The block has four clocks, each entering at a port of the same name, which is
+also its SDC name. Setup uncertainty is 3% of each period and hold uncertainty
+is 50 ps for every clock.
+
+==========  ===========================  ===========  ===========  ===========  ======
+Clock       Source                       Frequency    Period (ns)  Setup (ns)   Mode
+==========  ===========================  ===========  ===========  ===========  ======
+clk_core    chip PLL                     81.92 MHz    12.207       0.366        func
+clk_adc     forwarded by the dual ADC    32.768 MHz   30.517       0.916        func
+hclk        AHB fabric                   50 MHz       20.000       0.600        func
+scan_clk    tester                       20 MHz       50.000       1.500        shift
+==========  ===========================  ===========  ===========  ===========  ======
+
+clk_adc and hclk are asynchronous to clk_core and to each other.
+
+Each functional clock passes a test clock mux (``rake_clock_mux``) at the root
+of its tree. The mux selects scan_clk when test_mode is 1.
+
+2.2  Modes
+----------
+
+The block has two modes. In ``func`` test_mode and scan_en are 0. In ``shift``
+test_mode and scan_en are 1, and every register of the block shifts on
+scan_clk. Each mode has its own constraint file.
+
+2.3  Resets
+-----------
+
+Each domain has its own active-low reset port. An asynchronous assertion is
+used only where every register that receives it is reset with it. Logic that
+keeps running in another domain acts on a two-flop synchronized copy of the
+reset, at an edge of its own clock. The reset paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Reset path
+     - Mechanism
+   * - rst_core_n into clk_core
+     - Asserted asynchronously and released through a two-flop clk_core reset
+       synchronizer (``rake_reset_sync``).
+   * - rst_core_n and rst_adc_n into clk_adc
+     - The two ports are combined by an AND gate ahead of the clk_adc reset
+       synchronizer of the FIFO write side (``wr_rst_n``). Either reset holds
+       the write side empty, and the write side is the only clk_adc logic.
+   * - rst_adc_n into clk_core
+     - A two-flop data synchronizer (``rake_sync``) of the port level. While
+       the synchronized level is low the core flushes the FIFO read side,
+       holds every finger retired, clears every slot valid bit and sets
+       STATUS.ADC_BREAK, all synchronously.
+   * - core reset into hclk
+     - A two-flop hclk synchronizer of the core's internal reset gives the
+       flag ``core_in_reset``. The AHB slave acts on it synchronously.
+   * - hresetn into hclk
+     - Used directly as the asynchronous reset of the hclk logic. The fabric
+       releases it on an hclk edge, and it is timed as an hclk input with
+       recovery and removal checks.
+   * - test_mode
+     - Holds every internal reset released, so that shift is not disturbed.
+
+What a reset of one domain alone does at the ports is stated in the NOIA-RAKE
+port and register interface, section 7.
+
+=========================
+3  Units and pipeline
+=========================
+
+3.1  Data flow
+--------------
+
+The sample path runs west to east. Samples cross into clk_core through the
+sample FIFO, are broadcast to every finger with their timeline value, and are
+despread there. The symbol engine compensates each finger's symbol dump and
+writes it into that finger's deskew SRAM, and the combiner reads the SRAMs and
+sums the aligned symbols per code. Searcher reports enter from the east into the
+allocator, which configures the fingers. The units are listed below with the
+cell counts estimated in the architecture plan.
+
+=====================  ===========  ============================================  ==========
+Unit                   Count        Function                                      Est. cells
+=====================  ===========  ============================================  ==========
+Sample FIFO            1            8 x 24-bit FIFO, Gray pointers, overflow      700
+Timeline               1            14-bit half-chip counter, srch_epoch          200
+Finger                 NUM_FINGERS  code, NCO, loops, seven despreaders, lock     3,300 each
+Symbol engine          1            pilot filter, weight, compensation, writes    4,000
+Deskew RAM wrapper     NUM_FINGERS  SRAM with launch and capture registers        150 each
+Combiner               1            schedule, valid bits, weighted sum, FIFO      2,500
+Allocator              1            searcher port, assign, replace, retire        1,500
+AHB slave and bridge   1            AHB-Lite slave, request/acknowledge bridge    1,000
+Register file          1            control and status registers                  2,000
+Clocks and resets      1            clock muxes, reset synchronizers, gates       200
+=====================  ===========  ============================================  ==========
+
+With FINGERS_PER_BANK = 4 the estimate is about 39,700 cells. The parameter
+is set after the first synthesis to the value whose cell count comes nearest
+40,000.
+
+In the formulas of this section ``>>>`` is an arithmetic shift right, which
+rounds towards minus infinity, and ``<<<`` and ``<<`` are shifts left.
+``satN(x)`` limits x to the range of an N-bit two's complement number. ``|x|``
+is the absolute value. Intermediate results are exact, in a width large enough
+for their operands, unless a width is given.
+
+3.2  Sample FIFO and timeline
+-----------------------------
+
+The FIFO holds 8 words of 24 bits. Its write side runs on clk_adc under
+``wr_rst_n``. At every rising clk_adc edge out of reset, the write side stores
+adc_sample at the write pointer and advances the pointer, unless the FIFO is
+full. The pointer is a 4-bit binary count with a wrap bit, and its Gray code is
+registered on the same edge. The FIFO is full when the write pointer minus the
+read pointer equals 8, with the read pointer's Gray code synchronized by two
+clk_adc flops. A sample that finds the FIFO full is dropped, and an overflow
+toggle flips.
+
+The write side leaves reset on the third rising clk_adc edge after both
+rst_adc_n and rst_core_n are high. Edges 1 and 2 clock the reset synchronizer,
+and the sample present at edge 3 is the first one written.
+
+The read side runs on clk_core. The write pointer's Gray code is synchronized by
+two clk_core flops, and the FIFO is empty when the two Gray codes are equal. At
+each rising edge the read side pops one word if the FIFO is not empty, it did
+not pop in the previous cycle, and no flush is in progress. A pop registers the
+word (sample), raises sample_valid for one cycle, registers the current timeline
+value with it and advances the timeline by one, modulo 16,384. Pops are
+therefore at least two cycles apart, while the average need is one per 2.5
+cycles. The registered sample, sample_valid and timeline value form the
+broadcast to every finger.
+
+The core synchronizes the overflow toggle through two flops and counts its
+changes in FIFO_OVERFLOW_COUNT, which saturates at 255. While the synchronized
+rst_adc_n is low the read side holds its pointer and Gray code at 0 and does not
+pop. The timeline then stops with its value and continues when samples resume.
+Only rst_core_n returns the timeline to 0. srch_epoch is a registered copy of
+sample_valid with a timeline value of 0.
+
+3.3  Finger
+-----------
+
+A finger is IDLE, PENDING or ACTIVE. It holds an antenna select, a 14-bit
+delay in half-chips, which the code loop tracks, and a 4-bit path tag. An
+assignment from the allocator, which may replace a running path, moves it to
+PENDING and loads the three fields. It also clears the accumulators, nco_phase,
+nco_freq, integ, dll_acc, lock_cnt, the skip and repeat requests and the ignore
+flag, and sets the first flag. A dump that the engine has not yet taken stays
+pending and is still taken. A retirement returns the finger to IDLE at once and
+discards the partial symbol.
+
+The finger works on the sample strobe, never on a free-running schedule,
+because clk_adc is asynchronous to clk_core. Edges are counted from the edge k
+at which the finger samples sample_valid = 1. The position of a sample within
+its path is ``pos = timeline - delay``, modulo 16,384, and ``pos[13:7]`` is its
+symbol index. That index numbers the same transmitted symbol alike in every
+finger. The cycle schedule is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - k
+     - If the finger is not IDLE, pos is formed from the broadcast timeline. A
+       PENDING finger becomes ACTIVE when pos[6:0] = 0 and processes the
+       sample. An ACTIVE finger processes the sample unless ignore_next is set,
+       in which case it clears ignore_next and processes nothing. Processing
+       registers the I and Q of the selected antenna (x), pos and x_valid.
+   * - k+1
+     - The sample is derotated with the sine and cosine registered at edge k,
+       and nco_phase takes the table phase just used. If pos is the symbol's
+       end, a pending code-loop request is applied (section 3.5).
+   * - k+2
+     - The derotated sample (y) is despread into the accumulators. At the
+       symbol's end dump_now is raised.
+   * - k+3
+     - The dump registers copy the accumulators, which clear. dump_symbol takes
+       pos[13:7], dump_first takes the first flag, which clears, and
+       dump_pending is set. This is the dump edge, edge 0 of the carrier loop.
+
+The symbol's end is pos[6:0] = 127, or 126 while skip_pending is set. The
+derotator uses the 6-bit sample components and the 8-bit signed table values::
+
+   sum_i = xI*cos + xQ*sin
+   sum_q = xQ*cos - xI*sin
+   yI    = sat8((sum_i + 32) >>> 6)
+   yQ    = sat8((sum_q + 32) >>> 6)
+
+Despreading uses the chip number ``c = pos[6:1]`` and one of two rules. A code
+bit of 1 negates the sample::
+
+   pos even:  acc_j += code_j[c] ? -y : +y      for j in pilot, d1, d2, d3, d4
+   pos odd:   late  += pilot[c] ? -y : +y
+              early += pilot[(c + 1) mod 64] ? -y : +y
+
+There are seven despreaders (pilot, four data codes, early and late), each with
+a 14-bit signed accumulator for I and one for Q. A symbol adds 64 samples of at
+most 128 in magnitude, so no accumulator overflows. The finger passes to the
+engine dump_pending, dump_first, dump_symbol and the pilot and data dumps, and
+the engine's take strobe clears dump_pending. Its status (state, antenna, tag,
+tracked delay, locked) goes to the register file.
+
+3.4  Carrier loop
+-----------------
+
+The carrier loop runs from the pilot dump through a discriminator, a
+proportional-integral filter, the NCO and the sine and cosine table to the
+derotator. Edges are counted from the dump edge. KP and KI are the fields of
+CARRIER_GAIN::
+
+   edge 1:      disc     <= sat16((P_I * P_Q) >>> 10)
+   edge 2:      v         = disc <<< 8                        (24-bit signed)
+                integ    <= sat24(integ + (v >>> KI))
+                nco_freq <= sat24(integ_new + (v >>> KP))     (integ_new: the value integ takes)
+   every edge:  table_phase <= nco_phase + nco_freq           (24 bits, wrapping)
+                table_reg   <= {cos_t(i), sin_t(i)},  i = (nco_phase + nco_freq)[23:16]
+
+The table has 256 entries, rounded with Python's ``round()``::
+
+   cos_t(i) = round(127 * cos(2*pi*i/256))
+   sin_t(i) = round(127 * sin(2*pi*i/256))
+
+The table is generated into an RTL file by a committed generator, and the file
+says so. Because table_reg is refreshed on every clk_core cycle, the loop does
+not wait for a sample strobe, and the six-cycle bound holds as shown below.
+
+======  ============================================================
+Edge    Event
+======  ============================================================
+0       pilot dump registered (dump edge)
+1       discriminator registered
+2       integ and nco_freq registered
+3       table_reg registered with the new frequency
+3 to 5  first sample strobe at or after edge 3
+4 to 6  that sample derotated with the new phase
+======  ============================================================
+
+Pops are two or three cycles apart, so a strobe falls on edge 3, 4 or 5, and
+its derotated sample is registered by edge 6. A concurrent assertion in the
+finger checks after every dump edge that a sample is derotated with a table
+registered at edge 3 or later by edge 6. The discriminator multiplier is the
+longest stage of the loop. The pilot dump registers (P_I, P_Q) of each finger
+are therefore clocked early as the scheduled group dump_early (section 7). The
+path into them is a plain copy from the accumulators, so it repays the time
+within the loop.
+
+3.5  Code loop and lock detector
+--------------------------------
+
+At edge 1 after a dump the code loop updates a 20-bit signed accumulator. THR
+is CODE_LOOP_THRESHOLD::
+
+   err     = (|L_I| + |L_Q|) - (|E_I| + |E_Q|)
+   dll_acc = dll_acc + err
+   if dll_acc >  THR:  repeat_pending <= 1,  dll_acc <= 0
+   elif dll_acc < -THR: skip_pending <= 1,   dll_acc <= 0
+
+The error is at most 16,384 in magnitude and THR at most 65,535, so dll_acc
+never overflows. A request is applied at the next symbol's end, at edge k+1. A
+skip ends the symbol at pos 126 and decrements the delay, so one sample is
+skipped. A repeat increments the delay and sets ignore_next, so one sample is
+not processed. The applied request clears.
+
+At every dump the lock detector updates a 3-bit count. LOCK_THR is
+LOCK_THRESHOLD::
+
+   mag      = |P_I| + |P_Q|
+   lock_cnt = (mag >= LOCK_THR) ? min(lock_cnt + 1, 7) : max(lock_cnt - 1, 0)
+   locked   = (lock_cnt >= 4)
+
+The locked bit is status only.
+
+3.6  Codes
+----------
+
+Chip c (0 to 63) of the code with Walsh index w is a Walsh bit scrambled by a
+10-bit LFSR. The pilot uses w = 0, and the data codes use the indices of
+CODE_SELECT::
+
+   code_w[c] = parity(w & c) ^ scr[c]
+   s         = SCRAMBLE_SEED at chip 0 of every symbol
+   scr[c]    = s[0] of the state after c steps
+   step:       fb = s[0] ^ s[3],  s <= {fb, s[9:1]}
+
+The early correlation at pos 127 uses chip 0 of the next symbol, which is
+scr[0] = SCRAMBLE_SEED[0].
+
+3.7  Symbol engine
+------------------
+
+The engine serves pending dumps in any order, because each finger's state is
+its own. It serves every finger within 100 cycles of a simultaneous dump. For
+each finger f it keeps a filtered pilot Pf (16-bit signed I and Q, at the scale
+of P << 2) and a noise estimate N (17-bit unsigned). ALPHA and COMP_SHIFT are
+fields of ENGINE_CONTROL. For each dump of finger f::
+
+   P4 = P << 2                                          (16 bits, I and Q)
+   if dump_first:
+       Pf = P4
+       S  = |Pf_I| + |Pf_Q|
+       N  = S >> 3
+   else:
+       e  = |P4_I - Pf_I| + |P4_Q - Pf_Q|              (old Pf)
+       Pf = Pf + ((P4 - Pf) >>> ALPHA)                  (I and Q, signed)
+       N  = max(0, N + ((e - N) >>> ALPHA))             (18-bit signed arithmetic)
+       S  = |Pf_I| + |Pf_Q|                             (new Pf)
+   w  = min(255, floor((S << 4) / max(N, 1)))
+   for data code j = 1 to 4:
+       zI = D_I*Pf_I + D_Q*Pf_Q
+       zQ = D_Q*Pf_I - D_I*Pf_Q
+       Ic = sat12(zI >>> COMP_SHIFT)
+       Qc = sat12(zQ >>> COMP_SHIFT)
+       write {Ic[11:0], Qc[11:0], w[7:0]} to address {j-1, dump_symbol} of SRAM f
+   after the fourth write: set valid[f][dump_symbol]
+
+The first dump of a path restarts the pilot and noise state, so a new path
+never inherits its predecessor's weight. Writes are issued only in write slots
+of the slot plan (section 3.8), one per slot on a shared write bus, so the 32
+writes of a simultaneous dump of eight fingers take 64 cycles.
+
+3.8  Deskew SRAM, addressing and slot plan
+------------------------------------------
+
+Each finger has one sky130_sram_2kbyte_1rw1r_32x512_8 behind the wrapper
+``rake_deskew_ram``. Only port 0 is used, with a full write mask. Port 1 is
+disabled with csb1 tied high and clk1 and addr1 tied low. The wrapper
+registers address, data, chip select and write enable next to the macro,
+loaded from an engine write or a combiner read. The macro samples them at the
+next rising edge, and dout0 is captured at the following rising edge in
+clock-gated capture registers, enabled on the read's return. A read requested
+at edge t therefore gives captured data after edge t+2.
+
+The word address is {code j-1 (2 bits), symbol index (7 bits)}, so each SRAM
+holds 128 symbols of each of the four data codes. A one-bit counter,
+slot_phase, toggles on every clk_core cycle and resets to 0. The engine issues
+writes only on cycles where it samples slot_phase = 0, and the combiner issues
+reads only where it samples slot_phase = 1. A write and a read therefore never
+meet at one macro. Each SRAM takes 4 writes and 4 reads per symbol, against 160
+slots of each kind.
+
+3.9  Combiner
+-------------
+
+The combiner emits symbols in the order of its own 7-bit symbol counter m. C is
+the 14-bit COMBINE_DELAY. At the first broadcast sample after a core reset the
+counter is set to the first symbol whose combine instant is at or after
+timeline 0::
+
+   m <= ((((-C) mod 16384) + 127) >> 7) mod 128
+
+Symbol m is due when::
+
+   diff = (timeline - C - 128*m) mod 16384
+   due  = (diff < 8192)
+
+When symbol m is due, and fewer output FIFO entries are free than codes are
+enabled, the whole symbol is dropped. SYMBOL_DROP_COUNT then counts and
+STATUS.SYM_DROP is set. Otherwise every enabled code j is combined in
+ascending order. The combiner reads all SRAMs at {j-1, m} and sums over every
+finger f whose bit valid[f][m] is set. OUTPUT_SHIFT is the register of that
+name::
+
+   accI  = sum of w_f * Ic_f          (8-bit unsigned by 12-bit signed, 24-bit sum)
+   accQ  = sum of w_f * Qc_f
+   count = number of fingers summed
+   I     = sat11(accI >>> OUTPUT_SHIFT)
+   Q     = sat11(accQ >>> OUTPUT_SHIFT)
+   word  = {j-1, count, m[3:0], I, Q}
+
+In both cases the combiner then clears valid[f][m] for every f and increments
+m. A change of C therefore only moves the wait for the next symbol, and every
+value of m is handled exactly once and in order. A symbol is emitted every 320
+cycles while C is constant, whether or not any finger contributes.
+
+The valid bits (one per finger and slot) are sampled when a symbol is started,
+so all codes of one symbol have the same contributors. When a set and a clear of
+one bit fall in the same cycle the clear wins. Core reset and the ADC break
+clear every bit. Reads go out on slot_phase = 1 cycles. The captured words
+reach the multiply-accumulate over a shared registered read bus, one word per
+cycle, finger by finger. The output FIFO holds 8 words (two symbols of four
+codes), and sym_valid is high whenever it is not empty.
+
+3.10  Allocator
+---------------
+
+srch_ready is high only while the core is out of reset, CTRL.RUN is 1, no ADC
+break is in progress and the allocator is idle. One report is processed in a
+few cycles, and a report caught by RUN falling or by an ADC break is dropped. The allocator uses
+the combine window of C. A delay d is inside it when::
+
+   ((C - d) mod 16384) in [256, 16256]
+
+The lower bound leaves one symbol for the symbol to end and L = 128 half-chips
+for the engine and the write. An add report carries antenna a, delay d, energy
+e and tag t, and is checked by the following rules in order.
+
+1. If d is outside the window, the report is refused and
+   ALLOC_REFUSED_WINDOW counts.
+2. If a non-idle finger has tag t, or has antenna a and a tracked delay within
+   1 of d (modulo 16,384), the report is a duplicate. ALLOC_DUPLICATE counts
+   and nothing changes.
+3. Otherwise the lowest-numbered IDLE finger is assigned.
+4. Otherwise the non-idle finger with the lowest stored energy is chosen, the
+   lowest index on a tie. If e is greater than its energy, the finger is
+   assigned over and ALLOC_REPLACED counts. If not, the report is refused and
+   ALLOC_REFUSED_BUSY counts.
+
+A retire report retires every non-idle finger with its tag. If there is none,
+ALLOC_UNKNOWN_TAG counts. The allocator also retires any non-idle finger whose
+tracked delay leaves the window, and ALLOC_RETIRED_WINDOW counts it. Writing
+CTRL.RUN to 0 retires every finger, and so does the ADC break for as long as it
+lasts. All counters are 8 bits wide and saturate. CTRL.CLEAR_COUNTS clears all
+of them, and a clear and an increment in the same cycle give 1.
+
+3.11  Register bridge
+---------------------
+
+The AHB-Lite slave runs on hclk, and every register lives in clk_core. A valid
+access loads address and write holding registers in its address phase and the
+write data holding register in its data phase. These registers have no reset
+and load only when a request starts, so they are stable while the core sees
+the request. The hclk side then raises a request level (four-phase handshake)
+and holds ahb_hreadyout low until the synchronized acknowledge is 1. The core
+synchronizes the request through two flops and acts on a rise of the
+synchronized request that it sees after its own reset release, because its
+previous-request flop resets to 1. On that rise it applies the write, or
+captures the read data in a read holding register, and then raises the
+acknowledge. The acknowledge falls when the synchronized request is 0. A new
+access waits until the synchronized acknowledge reads 0. The protocol seen at
+the port is specified in the NOIA-RAKE port and register interface, section 5.
+
+============
+4  Memories
+============
+
+The deskew memory is the single-port use of a dual-port sky130 macro. The
+figures that the design depends on are listed below.
+
+=================================  =============================================
+Property                           Value
+=================================  =============================================
+Macro                              sky130_sram_2kbyte_1rw1r_32x512_8
+Organization                       512 words of 32 bits
+Size                               683.1 x 416.5 um (0.2845 mm2)
+Count                              NUM_FINGERS (8 at the planned size)
+Timing view                        typical only, derated by 10% at sign-off
+Read data                          valid after the falling edge of clk0
+dout0 drive limit                  27.6 fF
+dout0 hold in the model            1 ns after the next rising edge of clk0
+Port-0 pins                        bottom edge and lower part of the left edge
+Port-1 pins                        top and right edges, bottom edge near x = 616 um
+Power taken for IR drop            4 mW each
+=================================  =============================================
+
+Read data leaves the macro after the falling edge, so dout0 has half a cycle to
+reach its capture register. The capture registers are placed within 100 um of
+the pins, because dout0 may drive only 27.6 fF. Each macro's clk0 and its
+capture registers hang on the same clock leaf, and the capture registers must
+be clocked at most 0.3 ns after clk0 at both corners. The macro's model turns
+dout0 unknown 1 ns after the next rising edge, and static timing sees no such
+hold, so a late capture clock would go unnoticed. The plan estimates about 4 ns
+of slack on the dout0 path and about 7 ns on the read bus to the combiner.
+These are estimates on a typical-only model.
+
+=====================================
+5  Timing budgets and exceptions
+=====================================
+
+Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for
+hold, with extracted parasitics and 5% OCV, in both modes. The port budgets are
+listed below. Port timing is counted from the mean clock arrival at the port
+registers, except for adc_sample, whose clock is forwarded with the data and
+which is timed against the clk_adc pin. The last column is the time left
+inside the block after the external delay and the setup uncertainty.
+
+=============================  ==========  ======================  ===========
+Interface                      Clock       External delay (ns)     Inside (ns)
+=============================  ==========  ======================  ===========
+adc_sample                     clk_adc     in 10.7 max, 1.0 min    18.90
+ahb_* and hresetn              hclk        in and out 10.0         9.40
+srch_*                         clk_core    in and out 6.1          5.74
+sym_*                          clk_core    in and out 5.5          6.34
+every port in shift            scan_clk    in and out 20.0         28.50
+=============================  ==========  ======================  ===========
+
+Every clock-domain crossing is bounded by a datapath-only maximum delay of
+12.207 ns, the smaller period of each pair, and its hold check is removed.
+Every crossing has clk_core on one side, so the bound is the same everywhere.
+It covers the FIFO Gray pointers and data words, the bridge request,
+acknowledge, address and data, and the reset and status synchronizers. The
+bound keeps each crossing word settled within one destination period, so a
+synchronizer never sees a mixed value. It is a maximum delay and not a false
+path so that placement cannot stretch these paths. No clock groups and no
+blanket false paths are used, and every exception carries its reason in the
+constraints. In func, test_mode and scan_en are held at 0. rst_core_n and
+rst_adc_n are asynchronous and are released inside the block through a
+synchronizer of each receiving domain. A multicycle path inside one clock is
+allowed only with a proof or a bench assertion, and none is planned.
+
+=============
+6  Floorplan
+=============
+
+6.1  Outline
+------------
+
+Utilization is the standard-cell area (logic, buffers, clock tree, hold cells
+and taps, without fill or decap) divided by the core area less the SRAM
+footprints. The target is 48% at the routed database in a core of aspect ratio
+1.4:1 (width to height). The core area follows from the cell area A::
+
+   core area = A / 0.48 + 8 x 0.2845 mm2
+
+With the planned A of about 0.60 mm2 this gives 1.250 + 2.276 = 3.53 mm2, about
+2,220 x 1,590 um. The cell area is an estimate until synthesis and placement
+measure it, and the outline is recomputed from the measured cell area at RTL
+freeze. Sign-off's utilisation_pct counts the macros as cells and will read
+about 82% on the same outline. OpenROAD's utilization option counts them as
+well, and 48% there would build a core of 5.99 mm2. The outline is therefore
+set by die and core area, never by a utilization setting, and the floorplan
+check prints both figures.
+
+6.2  Macro rows
+---------------
+
+The SRAMs take 65% of the core, so they are packed in three rows with their
+port-0 edges facing logic channels. The rows are placed as follows.
+
+==============================  ======================  ===========  =====================
+Row                             Macros                  Orientation  Port-0 pins face
+==============================  ======================  ===========  =====================
+North, against the north edge   bank 0 fingers 0 to 2   R0           south, into channel N
+South, against the south edge   bank 1 fingers 0 to 2   MX           north, into channel S
+Middle, east half               finger 3 of each bank   R0           south, into channel S
+==============================  ======================  ===========  =====================
+
+The height of the core is shared out as below, from the south edge upwards.
+
+=============================  ============
+Band                           Height (um)
+=============================  ============
+Tie strip                      10
+South row                      416.5
+Channel S                      160
+Middle row                     416.5
+Channel N                      160
+North row                      416.5
+Tie strip                      10
+Total                          1,589.5
+=============================  ============
+
+The middle row is 2 x 683.1 + 60 = 1,426 um wide, so the west plaza is about
+790 x 737 um (0.58 mm2). Each channel runs 1,426 um east of the plaza. The
+north row is 3 x 683.1 = 2,049 um of macro, which leaves about 170 um for its
+two gaps. The first two macros stand from the west edge 60 um apart, and the
+third stands against the east edge, so the gap between the last two (about
+110 um) carries the AHB pins. The south row repeats these positions, and the
+south-edge pins use its wide gap. The exact positions are computed in the floorplan script from the
+macros found by query, and are recomputed when FINGERS_PER_BANK changes the
+macro count.
+
+6.3  Regions and density
+------------------------
+
+Logic is shared between the plaza and the channels by area, and the local cell
+density of every region must stay at or below 60%, because the plaza alone
+cannot hold all the fingers. The assignment is given below with the plan's
+cell estimates.
+
+=============================  ==========================================  ==========
+Region                         Units                                       Est. cells
+=============================  ==========================================  ==========
+West plaza                     sample FIFO, timeline, five fingers         17,400
+West ends of channels N and S  three fingers, symbol engine                13,900
+Channel N                      three SRAM wrappers, AHB slave, register    4,950
+                               file, allocator
+Channel S                      five SRAM wrappers, combiner                3,250
+=============================  ==========================================  ==========
+
+The clock muxes and reset synchronizers sit next to the ports of their
+domains. At about 15 um2 per cell the plaza is estimated at 0.26 mm2 in
+0.58 mm2 (45%), and the channels with the macro gaps at 0.33 mm2 in about
+0.60 mm2 (about 55%). The channels are therefore the tighter regions, and the
+plaza has room for a sixth finger if a channel passes 60%. The combiner sits at
+the east end of channel S next to the sym pins, and the allocator at the east
+end of channel N next to the srch pins. The register block sits in channel N below the wide
+gap of the north row. The floorplan check measures each region's density after
+global placement.
+
+Gaps between macros are at least 60 um, with soft placement blockages only at
+their mouths. A 10 um strip between each outer row and the core edge carries
+the port-1 tie-offs.
+
+6.4  Pins
+---------
+
+Pins are placed on the edge of the logic that serves them, as listed below.
+
+======  ==========================================================  ===============================
+Edge    Ports                                                       Place
+======  ==========================================================  ===============================
+West    clk_adc, rst_adc_n, adc_sample                              plaza, next to the FIFO
+North   hclk, hresetn, ahb_*                                        wide gap of the north row
+East    srch_valid, srch_ready, srch_data, srch_epoch               end of channel N
+East    sym_valid, sym_ready, sym_data                              end of channel S
+South   clk_core, rst_core_n, scan_clk, test_mode, scan_en,         wide gap of the south row
+        scan_in, scan_out
+======  ==========================================================  ===============================
+
+6.5  Power grid
+---------------
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
+Over the SRAMs only met5 runs, and it is joined to each macro's met4 rails by a
+macro grid. The supply nets are VPWR and VGND, and the SRAMs' vccd1 and vssd1
+join them. The grid is fed where its met5 straps meet the east and west edges.
+Static IR drop is held within 3% per rail with each SRAM taken at 4 mW (32 mW
+for eight). Signals may use met1 to met5.
+
+===================================
+7  Clock trees and scheduled skew
+===================================
+
+Each clock has its own tree from its port. Insertion delay is at most 3.5 ns,
+and skew outside scheduled groups is at most 0.6 ns, at every corner. Scheduled
+groups are applied after the tree is built, by tapping a group's sinks earlier
+in the tree or by delay cells on their leaf nets, and are balanced before
+timing repair. Each group's offset from the tree's mean must lie within 0.15 ns
+of plan at the slow corner. No sink's latency, offset and 0.3 ns of margin
+included, may pass 3.5 ns. The planned group is listed below.
+
+================  =================================================  ============
+Group             Sinks                                              Offset (ss)
+================  =================================================  ============
+dump_early        P_I and P_Q dump registers, one group per finger   -1.0 ns
+================  =================================================  ============
+
+The discriminator is the longest stage of the six-cycle carrier loop, and the
+path into the dump registers is a plain copy from the accumulators, so it
+repays the borrowed time within the loop. An early group adds no insertion
+delay, but it needs a tree mean of at least 1.0 ns, and the mean plus 0.3 ns
+must stay within 3.5 ns. No SRAM group is planned. The SRAM read path and the
+read bus have margin without one (section 4), and an early clk0 would capture
+at the end of dout0's valid window. A further group is added only where placed
+timing shows a path that a borrow closes more cheaply than a pipeline stage,
+and it gets a row in the skew schedule with its reason. Port registers are
+never in a group.
+
+Every group opens short paths to its nominal neighbours, which the fast corner
+exposes. Hold buffers must stay under 8% of the standard-cell area, so offsets
+are kept no larger than timing needs. The skew schedule handed off with the
+design lists each group with its planned latency, its reason and its measured
+latency at both corners. No latency has been measured yet.
+
+=========
+8  Test
+=========
+
+Scan is full. Every register is scan-replaced and stitched into eight chains,
+scan_in[7:0] to scan_out[7:0], balanced to within one register. Chains are
+stitched by location after global placement and ordered by clock tree, with a
+lockup latch wherever a chain passes from one tree to another. No chain ends on
+a synchronizer's first stage. scan_out is gated by test_mode, so it is constant
+in func.
+
+Clock gating is used for idle fingers, the finger dump registers, the register
+file and the SRAM capture registers. Every gate is the wrapper
+``rake_clock_gate`` around sky130_fd_sc_hd__sdlclkp, whose test enable is
+driven by scan_en, so every gate is open during shift. SRAMs, clock gates,
+clock muxes and synchronizers stand behind wrappers.
+
+==============================
+9  Verification and sign-off
+==============================
+
+9.1  Testbench
+--------------
+
+This specification and a bit-accurate reference model in Python come before the
+RTL. The model writes stimulus and expected output into tests/cases, and the
+self-checking top-level testbench, written from this specification, compares
+the RTL with them word by word from the first output. A combined symbol missing
+against the model, or an overflow that a run does not provoke on purpose,
+fails the run. The runs take under 40 seconds together and are selected with
+the plusarg ``test``, as listed below.
+
+==================  ===========================================================
+Run                 Content
+==================  ===========================================================
+workload            Both antennas and all fingers active, clk_core and clk_adc
+                    in an exact 5:2 ratio, throughput figures printed
+alignment           Path pairs at 120/130 and 50/300 half-chips on both
+                    antennas, compared symbol by symbol
+window              Early path under a late C, a replaced finger, a finger
+                    living over 128 symbols, C stepped in traffic, stale
+                    slots never combined
+carrier             clk_adc a few hundred ppm off nominal, six-cycle assertion
+                    on every loop update
+allocator           Reports outside the window, duplicates, replacement,
+                    unknown tags, a path drifting across the window edge
+backpressure        sym_ready held low, lossless stall and provoked whole-symbol
+                    drop with SYM_DROP, SYMBOL_DROP_COUNT and sequence numbers
+reset_core          rst_core_n in mid-traffic, access in the first cycle after
+reset_adc           rst_adc_n for 1 us in a locked two-path workload, recovery
+                    against srch_epoch, access in the first cycle after
+reset_ahb           hresetn in mid-traffic, write in the first cycle after
+                    release and read-back
+handshake_sweep     hresetn and rst_core_n swept in 1 ns steps from 0 to 40 ns
+                    after a write, every register read back
+registers           Reset values, access types, W1C, counters, ERROR cases
+==================  ===========================================================
+
+The workload run prints ``FIGURE cycles_per_symbol N``, the core cycles from
+the first to the last combined symbol of a code divided by the number of
+symbols between them, for the worst code. It also prints
+``FIGURE dropped_samples N``. The sign-off goals hold them to 320 and 0. For the
+exact 5:2 ratio the bench uses periods of 12,206 ps and 30,515 ps, within 1% of
+nominal, with clk_adc edges kept away from clk_core edges so that the model's
+crossing order is exact.
+
+9.2  Sign-off and the project's own checks
+------------------------------------------
+
+The sign-off configuration is signoff/noia_rake.toml, which includes the locked
+limits. It runs the testbench on the RTL and the netlists, coverage, mutants,
+equivalence, crossings, timing in both modes at both corners, the electrical,
+structure, layout, grid, IR-drop and DRC/LVS checks. The project's own scripts
+cover the rest, as listed below.
+
+=====================================  ==============================================
+Script                                 Checks
+=====================================  ==============================================
+flow/checks/floorplan_check.py         utilization (both definitions), aspect ratio,
+                                       region density, keep-outs, pin sides, macro
+                                       orientation, chains, routing layers
+flow/checks/skew_schedule.py           insertion delay, skew, group offsets at ss
+                                       and ff, SRAM capture minus clk0, hold-buffer
+                                       area (not yet built)
+scan shift simulation                  a pattern shifted through every chain
+four-state reset simulation            no control output unknown after reset
+=====================================  ==============================================
+
+No result of sign-off is recorded in this specification. The run records and
+the table of runs hold the measured figures.
+
+============================================
+10  Departures from the architecture plan
+============================================
+
+This specification departs from the architecture plan in four places, each to
+close a failing case that the plan allows. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Subject
+     - Architecture plan
+     - This specification
+   * - Which deskew slots are combined
+     - Each finger records a written window of first and last symbol index
+     - One valid bit per finger and slot (section 3.9)
+   * - When a symbol is combined
+     - When the timeline reaches 128m + C
+     - When its own counter m is due (section 3.9)
+   * - Reset of another domain in live logic
+     - Asserted asynchronously into each domain that it quiets
+     - Acted on synchronously from a two-flop copy (section 2.3)
+   * - Full output FIFO
+     - No rule
+     - Whole symbol dropped, counted and marked by a sequence number
+
+Valid bits replace the written window because symbol indices are counted
+modulo 128. A window held as two indices matches again 128 symbols after a
+finger retires, so stale slots would be added, and a finger that lives 129
+symbols would see its window collapse. A bit that the engine sets after the
+fourth write and the combiner clears after reading means exactly "written for
+the current lap and not yet combined".
+
+The combiner keeps its own counter because clock drift moves every path and
+software must move C to follow it. With the timeline compared to 128m + C, a
+write of C in traffic loses or repeats a symbol. With a counter that only
+advances, a new C changes the wait for the next symbol and nothing else.
+
+A reset from another domain is applied synchronously in live logic because an
+asynchronous assertion reaches the registers of a running pipeline at
+different times. A read in wait states, or a FIFO read side and the fingers,
+would then be left half reset. The asynchronous path is kept only into the FIFO
+write side, where every receiving register is reset.
+
+The output FIFO drops a whole symbol when it cannot take all its codes,
+because the decoder cannot recover from a partial symbol. The sequence number
+m[3:0] in every word lets the decoder detect a drop, and the status bit and
+counter let software see it.
