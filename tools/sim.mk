@@ -1,0 +1,86 @@
+# =============================================================================
+# sim.mk    Simulator runs of the reset and scan benches
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Simulator and models
+# -----------------------------------------------------------------------------
+SIM_THREADS  ?= 2
+SIM_SEED     ?= 1
+SIM_DIR       = $(BUILD)/sim
+CELL_MODELS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# Functional cell models without timing, four states from X
+SIMULATE      = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
+                --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+                -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
+
+# Summary lines of a run log, since the SRAM model prints every access
+SIM_SUMMARY   = ^(ERROR|XSTATE|SCAN|chain |read |quiet |traffic |resets |cut_scan)
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+SIM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XSTATE_BENCH   = tests/xstate/noia_rake_xstate_tb.sv
+XSTATE_FAULT   = tests/faults/combiner_fill_reset.patch
+SCAN_BENCH     = tests/scan/noia_rake_scan_tb.sv
+SCAN_NETLIST  ?= $(BUILD)/4_global_place.v
+SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
+SCAN_CUT_CHAIN ?= 3
+
+# Chain lengths from the stitching report, as +chainN=LENGTH
+scan_lengths = $$(sed -n -E 's/^(scan_stitch: )?chain ([0-9]+) +registers +([0-9]+).*/+chain\2=\3/p' $(SCAN_REPORT))
+
+# Run $(1) into log $(2), show its summary, and pass on exit 0 with line $(3)
+define sim_pass
+	@mkdir -p $(SIM_DIR)
+	$(1) > $(SIM_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -E '$(SIM_SUMMARY)' $(SIM_DIR)/$(2).log | head -60; \
+	  [ $$status -eq 0 ] && grep -q '^$(3)' $(SIM_DIR)/$(2).log
+endef
+
+# Run $(1) into log $(2), and pass only when it fails and prints $(3)
+define sim_fail
+	@mkdir -p $(SIM_DIR)
+	$(1) > $(SIM_DIR)/$(2).log 2>&1; status=$$?; \
+	  grep -E '$(SIM_SUMMARY)' $(SIM_DIR)/$(2).log | head -30; \
+	  [ $$status -ne 0 ] && grep -q '$(3)' $(SIM_DIR)/$(2).log && echo "$(2): failed as it must"
+endef
+
+.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
+
+sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
+
+# -----------------------------------------------------------------------------
+# Four-state reset runs
+# -----------------------------------------------------------------------------
+xstate:
+	$(call sim_pass,$(SIMULATE) --top noia_rake_xstate_tb $(SIM_RTL_FILES) $(XSTATE_BENCH),xstate_rtl,XSTATE PASS)
+
+xstate-synth: $(BUILD)/1_synth.v
+	$(call sim_pass,$(SIMULATE) --top noia_rake_xstate_tb $< $(XSTATE_BENCH),xstate_synth,XSTATE PASS)
+
+xstate-placed: $(SCAN_NETLIST)
+	$(call sim_pass,$(SIMULATE) --top noia_rake_xstate_tb $< $(XSTATE_BENCH),xstate_placed,XSTATE PASS)
+
+# The fault patch goes into a copy of the RTL, never into rtl/
+xstate-fault:
+	rm -rf $(SIM_DIR)/fault
+	mkdir -p $(SIM_DIR)/fault
+	cp -r rtl $(SIM_DIR)/fault/
+	patch -s -p1 -d $(SIM_DIR)/fault < $(XSTATE_FAULT)
+	$(call sim_fail,$(SIMULATE) --top noia_rake_xstate_tb $(addprefix $(SIM_DIR)/fault/,$(SIM_RTL_FILES)) $(XSTATE_BENCH),xstate_fault,is unknown)
+
+# -----------------------------------------------------------------------------
+# Scan shift runs on the stitched netlist
+# -----------------------------------------------------------------------------
+scan-sim: $(SCAN_NETLIST)
+	@[ -s $(SCAN_REPORT) ] || { echo "scan-sim: no stitching report $(SCAN_REPORT)"; exit 1; }
+	$(call sim_pass,$(SIMULATE) --top noia_rake_scan_tb $< $(SCAN_BENCH) $(scan_lengths),scan,SCAN PASS)
+
+scan-sim-cut: $(SCAN_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	python3 tests/scan/cut_scan_link.py $< $(SIM_DIR)/scan_cut.v --chain $(SCAN_CUT_CHAIN)
+	$(call sim_fail,$(SIMULATE) --top noia_rake_scan_tb $(SIM_DIR)/scan_cut.v $(SCAN_BENCH) $(scan_lengths),scan_cut,chain $(SCAN_CUT_CHAIN): the walking one never reached)
