@@ -25,6 +25,8 @@ FLAG_WORKLOAD = 1
 FLAG_MASK = 4
 FLAG_DROPS = 8
 
+WORKLOAD_FULL_SYMBOLS = 40
+
 # Code index and sequence number stay compared in a masked word.
 RACE_MASK = 0xC3C00000
 DELAY_LOCK_BITS = 0x003FFF04
@@ -75,7 +77,7 @@ class Scenario:
     def timeline(self, sample):
         return self.mapping.sample_timeline.get(sample)
 
-    def place(self, sample, delays, low=24, high=104):
+    def place(self, sample, delays, low=24, high=88):
         """First sample index at or after `sample` that is clear of the delays' boundaries."""
         while True:
             value = self.timeline(sample)
@@ -151,7 +153,16 @@ def evaluate(scenario):
 
     checks = build_checks(case, run_a, run_b)
     decoded = decode.check(run_a, scenario.transmitter, scenario.paths)
+    figure = cycles_per_symbol(run_a, count // per_symbol)
+    if case.flags & FLAG_WORKLOAD:
+        full = sum(1 for word in expected[::per_symbol] if (word >> 26) & 15 == case.finger_count)
+        if full < WORKLOAD_FULL_SYMBOLS:
+            raise CaseError("%s: only %d symbols combine all %d fingers"
+                            % (case.name, full, case.finger_count))
+        if figure > 320:
+            raise CaseError("%s: %.3f cycles per symbol" % (case.name, figure))
     return {
+        "cycles_per_symbol": figure,
         "result": run_a,
         "other": run_b,
         "expected": expected,
@@ -216,10 +227,7 @@ def build_checks(case, run_a, run_b):
         values = {run.snapshots[k]["registers"][address] for run in (run_a, run_b) for k in (0, 1)}
         if len(values) != 1:
             raise CaseError("%s: register %03x changes during the checks" % (case.name, address))
-        mask = 0xFFFFFFFF
-        if address == STATUS and any(kind == 1 for kind, _, _ in case.resets):
-            mask = 0xFFFFFFFE
-        checks.append((address, first["registers"][address], mask))
+        checks.append((address, first["registers"][address], 0xFFFFFFFF))
     for f in range(case.finger_count):
         words = {run.snapshots[k]["fingers"][f] for run in (run_a, run_b) for k in (0, 1)}
         mask = 0xFFFFFFFF
@@ -305,12 +313,25 @@ def summary(scenario, outcome):
     cycles = (case.sample_time(case.end_sample) - case.core_first) // case.core_period
     counters = result.snapshots[0]["registers"] if result.snapshots else {}
     combined, misaligned, wrong = outcome["decoded"]
-    return ("%-13s samples %5d  cycles %6d  words %4d  masked %d  combined %3d  misaligned %d"
-            "  wrong %3d  clipped %d  counts %08x events %08x drops %d"
+    full = sum(1 for word in outcome["expected"][::outcome["per_symbol"]]
+               if (word >> 26) & 15 == case.finger_count)
+    text = ("%-13s samples %5d  cycles %6d  words %4d  masked %d  combined %3d  full %3d"
+            "  misaligned %d  wrong %3d  clipped %d  counts %08x events %08x drops %d"
             % (case.name, len(case.samples), cycles, len(outcome["expected"]), len(outcome["masks"]),
-               combined, misaligned, wrong, scenario.clipped,
+               combined, full, misaligned, wrong, scenario.clipped,
                counters.get(ALLOC_COUNTS, 0), counters.get(ALLOC_EVENTS, 0),
                counters.get(SYMBOL_DROP_COUNT, 0)))
+    if case.flags & FLAG_WORKLOAD:
+        text += "  cycles_per_symbol %.3f" % outcome["cycles_per_symbol"]
+    return text
+
+
+def cycles_per_symbol(result, symbols):
+    """Core cycles between the due times of the first and the last expected symbol, per symbol."""
+    dues = [entry[0] for entry in result.combine_log if len(entry) > 2][:symbols]
+    if len(dues) < 2:
+        return 0.0
+    return (dues[-1] - dues[0]) / (len(dues) - 1)
 
 
 # -----------------------------------------------------------------------------
@@ -324,13 +345,13 @@ def finish(scenario, count, check_margin=320):
 
 
 def workload():
-    scenario = Scenario("workload", 11, "eight fingers on eight paths, both antennas")
+    scenario = Scenario("workload", 11, "every finger on its own path, both antennas")
     case = scenario.case
     case.flags = FLAG_WORKLOAD
-    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 768)]
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 704)]
     case.choose_adc_release()
-    layout = [(0, 100, 6.0), (0, 173, 4.5), (0, 260, 3.5), (0, 390, 2.5),
-              (1, 140, 5.5), (1, 222, 4.0), (1, 333, 3.0), (1, 460, 2.5)]
+    layout = [(0, 100, 6.0), (0, 190, 4.5), (0, 310, 3.0),
+              (1, 140, 5.5), (1, 250, 4.0), (1, 400, 2.5)]
     for i, (antenna, delay, gain) in enumerate(layout):
         scenario.add_path(i + 1, antenna, delay, gain, phase=1.1 * i)
     count = 7000
@@ -348,8 +369,8 @@ def alignment():
     case = scenario.case
     case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024)]
     case.choose_adc_release()
-    layout = [(0, 120, 4.5), (0, 130, 3.5), (0, 50, 3.0), (0, 300, 4.0),
-              (1, 120, 4.0), (1, 130, 3.0), (1, 50, 4.5), (1, 300, 2.5)]
+    layout = [(0, 120, 4.5), (0, 130, 3.5), (0, 50, 3.0),
+              (1, 120, 4.0), (1, 50, 4.5), (1, 300, 2.5)]
     for i, (antenna, delay, gain) in enumerate(layout):
         scenario.add_path(i + 1, antenna, delay, gain, phase=0.9 * i + 0.3)
     scenario.add_path(9, 1, 700, 3.5, phase=2.0)
@@ -430,7 +451,7 @@ def allocator_case():
     case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024)]
     case.choose_adc_release()
     layout = {1: (0, 200, 3.5), 2: (1, 240, 3.5), 3: (0, 280, 3.0), 4: (1, 330, 3.0),
-              5: (0, 380, 2.8), 6: (1, 420, 2.8), 7: (0, 460, 2.5), 8: (1, 510, 2.5),
+              5: (0, 380, 2.8), 6: (1, 420, 2.8),
               9: (0, 640, 3.0), 10: (1, 700, 3.5), 12: (1, 560, 3.0)}
     for tag, (antenna, delay, gain) in layout.items():
         scenario.add_path(tag, antenna, delay, gain, phase=0.7 * tag)
@@ -441,11 +462,11 @@ def allocator_case():
     scenario.map_timeline()
 
     sample = 100
-    for tag in range(1, 9):
+    for tag in range(1, case.finger_count + 1):
         antenna, delay, _ = layout[tag]
         sample = scenario.report_add(sample, antenna, delay, 950 - 50 * tag, tag) + 24
     scenario.report_add(1200, 0, 640, 300, 9)
-    scenario.report_add(1500, 1, 700, 980, 10, extra_delays=[510])
+    scenario.report_add(1500, 1, 700, 980, 10, extra_delays=[420])
     scenario.report_add(1800, 0, 620, 990, 3)
     scenario.report_add(2100, 0, 201, 990, 11)
     scenario.report_retire(2400, 15)
@@ -453,7 +474,7 @@ def allocator_case():
     pending = scenario.place(2900, [560], low=24, high=56)
     scenario.report_add(pending, 1, 560, 820, 12)
     scenario.report_add(pending + 20, 1, 561, 990, 13)
-    scenario.report_add(3300, 0, 640, 1000, 14, extra_delays=[460])
+    scenario.report_add(3300, 0, 640, 1000, 14, extra_delays=[380])
     scenario.report_add(3600, 0, 1000, 1000, 15)
     return scenario
 

@@ -52,7 +52,7 @@ REGISTER_DEFAULTS = {
 REGISTER_MASKS = {
     CTRL:                0x00000001,
     COMBINE_DELAY:       0x00003FFF,
-    CODE_SELECT:         0x3F3F3F3F,
+    CODE_SELECT:         0xFFFFFFFF,
     CODE_ENABLE:         0x0000000F,
     SCRAMBLE_SEED:       0x000003FF,
     CARRIER_GAIN:        0x00000F0F,
@@ -135,6 +135,9 @@ class Finger:
         self.repeat = False
         self.ignore = False
         self.first = True
+        self.cancel()
+
+    def cancel(self):
         self.x_valid = False
         self.y_valid = False
         self.y_end = False
@@ -345,12 +348,11 @@ class Latency:
     """Cycle counts the design leaves open; a case must not depend on them."""
 
     def __init__(self, run_b):
-        self.report = 20 if run_b else 2
+        self.report = 40 if run_b else 2
         self.write_ps = 600000 if run_b else 60000
         self.engine = 100 if run_b else 4
         self.combine = 64 if run_b else 8
-        self.monitor = 1 if run_b else 8
-        self.retire_kills_dump = run_b
+        self.monitor = 1 if run_b else 32
 
 
 class Core:
@@ -483,6 +485,7 @@ class Core:
                 finger.assign(action[2], action[3], action[4])
             else:
                 finger.state = IDLE
+                finger.cancel()
             self.monitor_due.pop(action[1], None)
 
     def monitor(self, number):
@@ -495,10 +498,8 @@ class Core:
                 continue
             due = self.monitor_due.setdefault(finger.index, number + self.latency.monitor)
             if number >= due:
-                if self.latency.retire_kills_dump:
-                    finger.dump_now = False
-                    finger.y_valid = False
                 finger.state = IDLE
+                finger.cancel()
                 self.allocator.retire_window()
                 self.monitor_due.pop(finger.index, None)
                 self.window_retires.append((number, finger.index))
@@ -512,8 +513,7 @@ class Core:
             if finger.state != IDLE and finger.end_in_flight():
                 self.hazards.append("finger %d symbol end in flight at an ADC break" % finger.index)
             finger.state = IDLE
-            finger.x_valid = finger.y_valid = finger.dump_now = False
-            finger.loop1 = finger.loop2 = False
+            finger.cancel()
         for f in range(self.finger_count):
             self.valid[f] = [False] * 128
         self.engine_events = []

@@ -66,7 +66,20 @@ check(weight == 128 and symbols[0] == (39, 68) and state.noise == 75, "engine fi
 weight, symbols = receiver.engine_symbol(state, [120, 300, 0, 0, 0, 0, 0], [-50, 200, 0, 0, 0, 0, 0],
                                          False, 2, 11)
 check(state.pilot_i == 420 and state.noise == 76 and weight == 130, "engine second dump by hand")
-check(receiver.symbol_word(2, 8, 19, -1, 5) == 0xA0FFF805, "symbol word packing")
+check(receiver.symbol_word(2, 6, 19, -1, 5) == 0x98FFF805, "symbol word packing")
+
+# CODE_SELECT keeps its reserved bits, and the fingers ignore them
+registers = receiver.Registers()
+registers.write(receiver.CODE_SELECT, 0xC4C3C2C1)
+check(registers.values[receiver.CODE_SELECT] == 0xC4C3C2C1
+      and registers.prompt_bits == receiver.Registers().prompt_bits,
+      "CODE_SELECT reads back all 32 bits, codes use bits 5:0 of each byte")
+
+# Six fingers by default, every one of them combined in the workload run
+workload_case = gen_cases.workload().case
+counts = {(word >> 26) & 15 for word in committed_words("workload")}
+check(workload_case.finger_count == 6 and max(counts) == 6,
+      "workload combines all %d fingers" % workload_case.finger_count)
 
 # -----------------------------------------------------------------------------
 # Vectors against a fresh model run

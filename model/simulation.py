@@ -7,6 +7,7 @@ import receiver
 from receiver import TIMELINE_MASK
 
 NOMINAL_ADC_PS = 30517
+FINGERS_PER_BANK = 3
 
 
 def gray(value):
@@ -16,7 +17,7 @@ def gray(value):
 class Case:
     """Stimulus and timing of one testbench run."""
 
-    def __init__(self, name):
+    def __init__(self, name, finger_count=2 * FINGERS_PER_BANK):
         self.name = name
         self.adc_period = 30515
         self.core_period = 12206
@@ -33,7 +34,7 @@ class Case:
         self.ready = []
         self.end_sample = 0
         self.check_sample = None
-        self.finger_count = 8
+        self.finger_count = finger_count
         self.flags = 0
 
     # time base
@@ -190,8 +191,6 @@ def simulate(case, run_b):
         in_reset = core_sync[1] == 0
         core_sync = [1, core_sync[0]]
         if in_reset:
-            core.wptr_sync = [write["wgray"], core.wptr_sync[0]]
-            core.adc_sync = [0 if is_low(adc_low, core_time) else 1, core.adc_sync[0]]
             continue
 
         flush = core.adc_sync[1] == 0
