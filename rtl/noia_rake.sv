@@ -3,7 +3,7 @@
 // ============================================================================
 
 module noia_rake #(
-  parameter int FINGERS_PER_BANK = 4
+  parameter int FINGERS_PER_BANK = 3
 ) (
   // west, ADC
   input  logic        clk_adc,
@@ -15,7 +15,10 @@ module noia_rake #(
   input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
+  // BUSY is taken as IDLE, so only the upper bit is read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  ahb_htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
@@ -54,9 +57,12 @@ module noia_rake #(
   logic                      core_clk;
   logic                      adc_clk;
   logic                      ahb_clk;
+  // Each reset also opens a clock gate or blocks a request by its level
+  /* verilator lint_off SYNCASYNCNET */
   logic                      core_rst_n;
   logic                      adc_wr_rst_n;
   logic                      ahb_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic                      adc_running;
   logic                      adc_break;
 
@@ -228,7 +234,7 @@ module noia_rake #(
       .scan_en             (scan_en),
       .sample_valid        (sample_valid),
       .sample              (sample),
-      .timeline            (timeline),
+      .next_timeline       (next_timeline),
       .assign_valid        (assign_valid[f]),
       .assign_antenna      (assign_antenna),
       .assign_delay        (assign_delay),

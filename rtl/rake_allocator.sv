@@ -43,10 +43,10 @@ module rake_allocator
   localparam int INDEX_WIDTH = $clog2(NUM_FINGERS);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(NUM_FINGERS - 1);
 
-  // An action reaches the monitor through the finger status and three
-  // monitor stages, so judgements count only once this many cycles have
-  // passed since it.
-  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+  // An action reaches the monitor through the finger's command register, the
+  // finger status and three monitor stages, so judgements count only once
+  // this many cycles have passed since it.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd5;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -125,6 +125,21 @@ module rake_allocator
   assign accept = srch_valid && srch_ready;
 
   // --------------------------------------------------------------------------
+  // Combine delay
+  // --------------------------------------------------------------------------
+  // A local copy keeps the register file's output off the window
+  // subtractions, which then start at a register beside them.
+  logic [13:0] window_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_delay <= COMBINE_DELAY_RESET;
+    end else begin
+      window_delay <= combine_delay;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Window monitor, one finger per cycle in three stages
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +162,7 @@ module rake_allocator
       // measure
       monitor_measured      <= monitor_picked;
       monitor_measured_busy <= monitor_picked_busy;
-      monitor_distance      <= combine_delay - monitor_delay;
+      monitor_distance      <= window_delay - monitor_delay;
     end
   end
 
@@ -209,14 +224,24 @@ module rake_allocator
     end else begin
       report_delay_above <= report_delay + 14'd1;
       report_delay_below <= report_delay - 14'd1;
-      report_distance    <= combine_delay - report_delay;
+      report_distance    <= window_delay - report_delay;
     end
   end
 
-  // Shared assignment fields stay stable until the next report
-  assign assign_antenna = report_antenna;
-  assign assign_delay   = report_delay;
-  assign assign_tag     = report_tag;
+  // Shared assignment fields, stable until the next report. They are copies
+  // of the report register, so that the wires to the fingers and the local
+  // comparisons have drivers of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_antenna <= 1'b0;
+      assign_delay   <= 14'd0;
+      assign_tag     <= 4'd0;
+    end else if (accept) begin
+      assign_antenna <= srch_data[30];
+      assign_delay   <= srch_data[29:16];
+      assign_tag     <= srch_data[3:0];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Scan over the fingers, selection then comparison

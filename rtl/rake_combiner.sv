@@ -100,8 +100,10 @@ module rake_combiner #(
   // ==========================================================================
   logic                   symbol_valid;
   logic [13:0]            negated_delay;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0]            start_offset;
   logic [13:0]            due_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                   due;
 
   logic                   busy;

@@ -15,8 +15,10 @@ module rake_derotator (
 
   logic signed [13:0] sum_i;
   logic signed [13:0] sum_q;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [13:0] rounded_i;
   logic signed [13:0] rounded_q;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------------
   // Rotation by the negative phase

@@ -4,7 +4,10 @@
 
 module rake_deskew_ram (
   input  logic        clk,
+  // The check below reads the reset as a level
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   input  logic        write,
   input  logic        read,
@@ -72,7 +75,9 @@ module rake_deskew_ram (
     .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout1  ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // --------------------------------------------------------------------------

@@ -14,7 +14,7 @@ module rake_finger
   // sample broadcast
   input  logic        sample_valid,
   input  logic [23:0] sample,
-  input  logic [13:0] timeline,
+  input  logic [13:0] next_timeline,
 
   // allocator
   input  logic        assign_valid,
@@ -55,11 +55,41 @@ module rake_finger
   logic        cancel;
 
   // --------------------------------------------------------------------------
+  // Allocator commands
+  // --------------------------------------------------------------------------
+  // Commands and their fields are registered here, one cycle after the
+  // allocator, so that the wide decode stays off the wires across the die.
+  logic        assign_command;
+  logic        retire_command;
+  logic        command_antenna;
+  logic [13:0] command_delay;
+  logic [3:0]  command_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      assign_command <= 1'b0;
+      retire_command <= 1'b0;
+    end
+    else begin
+      assign_command <= assign_valid;
+      retire_command <= retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_valid) begin
+      command_antenna <= assign_antenna;
+      command_delay   <= assign_delay;
+      command_tag     <= assign_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Clock gates
   // --------------------------------------------------------------------------
   // The finger clock also runs while a dump waits for the engine, so that
   // engine_take can clear dump_pending after a retire.
-  assign finger_enable = (state != FINGER_IDLE) || assign_valid || dump_pending;
+  assign finger_enable = (state != FINGER_IDLE) || assign_command || dump_pending;
 
   rake_clock_gate u_finger_gate (
     .clk       (clk),
@@ -79,7 +109,29 @@ module rake_finger
 
   // An assign or a retire stops every stage in flight, so nothing of the old
   // path reaches the dump registers or the loops from that edge on.
-  assign cancel = assign_valid || retire;
+  assign cancel = assign_command || retire_command;
+
+  // --------------------------------------------------------------------------
+  // Configuration copies
+  // --------------------------------------------------------------------------
+  // The shared configuration is copied into every finger, so that each
+  // register file output drives six loads and no logic. A write takes effect
+  // one cycle later.
+  logic [23:0] config_walsh;
+  logic [9:0]  config_seed;
+  logic [3:0]  config_kp;
+  logic [3:0]  config_ki;
+  logic [15:0] config_code_threshold;
+  logic [15:0] config_lock_threshold;
+
+  always_ff @(posedge finger_clk) begin
+    config_walsh          <= code_walsh;
+    config_seed           <= scramble_seed;
+    config_kp             <= carrier_kp;
+    config_ki             <= carrier_ki;
+    config_code_threshold <= code_loop_threshold;
+    config_lock_threshold <= lock_threshold;
+  end
 
   // --------------------------------------------------------------------------
   // Sample selection, edge k
@@ -91,7 +143,6 @@ module rake_finger
   logic        apply_skip;
   logic        apply_repeat;
 
-  assign pos          = timeline - delay;
   assign start_symbol = (state == FINGER_PENDING) && (pos[6:0] == 7'd0);
   assign take_sample  = sample_valid && !cancel && (start_symbol || ((state == FINGER_ACTIVE) && !ignore_next));
 
@@ -99,10 +150,10 @@ module rake_finger
     if (!rst_n) begin
       state <= FINGER_IDLE;
     end
-    else if (assign_valid) begin
+    else if (assign_command) begin
       state <= FINGER_PENDING;
     end
-    else if (retire) begin
+    else if (retire_command) begin
       state <= FINGER_IDLE;
     end
     else if (sample_valid && start_symbol) begin
@@ -115,26 +166,44 @@ module rake_finger
       antenna <= 1'b0;
       tag     <= '0;
     end
-    else if (assign_valid) begin
-      antenna <= assign_antenna;
-      tag     <= assign_tag;
+    else if (assign_command) begin
+      antenna <= command_antenna;
+      tag     <= command_tag;
     end
   end
 
   // Tracked delay
+  logic [13:0] delay_next;
+
+  always_comb begin
+    if (assign_command) begin
+      delay_next = command_delay;
+    end
+    else if (apply_skip) begin
+      delay_next = delay - 14'd1;
+    end
+    else if (apply_repeat) begin
+      delay_next = delay + 14'd1;
+    end
+    else begin
+      delay_next = delay;
+    end
+  end
+
   always_ff @(posedge finger_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay <= '0;
     end
-    else if (assign_valid) begin
-      delay <= assign_delay;
+    else begin
+      delay <= delay_next;
     end
-    else if (apply_skip) begin
-      delay <= delay - 14'd1;
-    end
-    else if (apply_repeat) begin
-      delay <= delay + 14'd1;
-    end
+  end
+
+  // The next pop carries next_timeline, so the position of that sample is
+  // formed one edge ahead, from the delay that holds after the edge. The
+  // broadcast timeline then reaches no logic in the sample cycle.
+  always_ff @(posedge finger_clk) begin
+    pos <= next_timeline - delay_next;
   end
 
   // A repeat moves the delay up by one, so the next sample has the same
@@ -143,7 +212,7 @@ module rake_finger
     if (!rst_n) begin
       ignore_next <= 1'b0;
     end
-    else if (assign_valid) begin
+    else if (assign_command) begin
       ignore_next <= 1'b0;
     end
     else if (apply_repeat) begin
@@ -187,7 +256,7 @@ module rake_finger
 
   rake_nco u_nco (
     .clk       (finger_clk),
-    .clear     (assign_valid),
+    .clear     (assign_command),
     .advance   (x_valid),
     .frequency (nco_freq),
     .cosine    (cosine),
@@ -210,8 +279,8 @@ module rake_finger
 
   rake_code_generator u_code_generator (
     .chip          (x_pos[6:1]),
-    .code_walsh    (code_walsh),
-    .scramble_seed (scramble_seed),
+    .code_walsh    (config_walsh),
+    .scramble_seed (config_seed),
     .prompt_code   (prompt_code),
     .early_code    (early_code)
   );
@@ -272,7 +341,7 @@ module rake_finger
   assign despread        = y_valid && !cancel;
   assign prompt_enable   = despread && y_even;
   assign tracking_enable = despread && !y_even;
-  assign acc_clear       = assign_valid || dump_load;
+  assign acc_clear       = assign_command || dump_load;
 
   rake_despreader u_pilot (
     .clk    (finger_clk),
@@ -335,8 +404,10 @@ module rake_finger
   // --------------------------------------------------------------------------
   // Dump registers, edge k+3 (loop edge 0)
   // --------------------------------------------------------------------------
-  // The pilot dump registers form the early clock group of the carrier loop.
-  // They must stay a plain copy of the accumulators on their own gated clock.
+  // The dump registers stay a plain copy of the accumulators on their own
+  // gated clock. The carrier loop takes its partial products from the
+  // accumulators on this same edge, so the discriminator no longer starts at
+  // the pilot dump registers.
   logic [13:0] pilot_dump_i;
   logic [13:0] pilot_dump_q;
   logic [13:0] data_dump_i [4];
@@ -375,7 +446,7 @@ module rake_finger
     if (!rst_n) begin
       first_symbol <= 1'b0;
     end
-    else if (assign_valid) begin
+    else if (assign_command) begin
       first_symbol <= 1'b1;
     end
     else if (dump_load) begin
@@ -421,25 +492,26 @@ module rake_finger
   rake_carrier_loop u_carrier_loop (
     .clk      (finger_clk),
     .rst_n    (rst_n),
-    .clear    (assign_valid),
+    .clear    (assign_command),
+    .load     (dump_load),
     .start    (loop_update),
-    .pilot_i  (pilot_dump_i),
-    .pilot_q  (pilot_dump_q),
-    .kp       (carrier_kp),
-    .ki       (carrier_ki),
+    .pilot_i  (pilot_acc_i),
+    .pilot_q  (pilot_acc_q),
+    .kp       (config_kp),
+    .ki       (config_ki),
     .nco_freq (nco_freq)
   );
 
   rake_code_loop u_code_loop (
     .clk            (finger_clk),
     .rst_n          (rst_n),
-    .clear          (assign_valid),
+    .clear          (assign_command),
     .update         (loop_update),
     .early_i        (early_dump_i),
     .early_q        (early_dump_q),
     .late_i         (late_dump_i),
     .late_q         (late_dump_q),
-    .threshold      (code_loop_threshold),
+    .threshold      (config_code_threshold),
     .skip_done      (apply_skip),
     .repeat_done    (apply_repeat),
     .skip_pending   (skip_pending),
@@ -449,11 +521,11 @@ module rake_finger
   rake_lock_detector u_lock_detector (
     .clk       (finger_clk),
     .rst_n     (rst_n),
-    .clear     (assign_valid),
+    .clear     (assign_command),
     .update    (loop_update),
     .pilot_i   (pilot_dump_i),
     .pilot_q   (pilot_dump_q),
-    .threshold (lock_threshold),
+    .threshold (config_lock_threshold),
     .locked    (locked)
   );
 
@@ -468,7 +540,7 @@ module rake_finger
     @(posedge clk) disable iff (!rst_n)
     x_valid
     && ($past(dump_load, 4) || $past(dump_load, 5) || $past(dump_load, 6))
-    && !$past(assign_valid, 1) && !$past(assign_valid, 2) && !$past(assign_valid, 3)
+    && !$past(assign_command, 1) && !$past(assign_command, 2) && !$past(assign_command, 3)
     |->
     (u_nco.table_phase == 24'(u_nco.nco_phase + nco_freq))
     && (nco_freq == ($past(dump_load, 4) ? $past(nco_freq, 1) : $past(dump_load, 5) ? $past(nco_freq, 2) : $past(nco_freq, 3)))

@@ -16,16 +16,35 @@ module rake_lock_detector (
   logic [13:0] abs_i;
   logic [13:0] abs_q;
   logic [14:0] magnitude;
+  logic        magnitude_valid;
   logic        above_threshold;
   logic [2:0]  lock_cnt;
 
-  assign abs_i           = pilot_i[13] ? -pilot_i : pilot_i;
-  assign abs_q           = pilot_q[13] ? -pilot_q : pilot_q;
-  assign magnitude       = 15'(abs_i) + 15'(abs_q);
+  // --------------------------------------------------------------------------
+  // Pilot magnitude, loop edge 1
+  // --------------------------------------------------------------------------
+  assign abs_i = pilot_i[13] ? -pilot_i : pilot_i;
+  assign abs_q = pilot_q[13] ? -pilot_q : pilot_q;
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      magnitude <= 15'(abs_i) + 15'(abs_q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+    end
+    else begin
+      magnitude_valid <= update && !clear;
+    end
+  end
+
   assign above_threshold = 16'(magnitude) >= threshold;
 
   // --------------------------------------------------------------------------
-  // Saturating counter
+  // Saturating counter, loop edge 2
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,7 +53,7 @@ module rake_lock_detector (
     else if (clear) begin
       lock_cnt <= '0;
     end
-    else if (update) begin
+    else if (magnitude_valid) begin
       if (above_threshold && lock_cnt != 3'd7) begin
         lock_cnt <= lock_cnt + 3'd1;
       end

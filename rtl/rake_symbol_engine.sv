@@ -37,7 +37,9 @@ module rake_symbol_engine #(
   // Arithmetic functions
   // --------------------------------------------------------------------------
   function automatic logic [15:0] magnitude17(input logic signed [16:0] value);
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [16:0] negated;
+    /* verilator lint_on UNUSEDSIGNAL */
     negated = -value;
     return value[16] ? negated[15:0] : value[15:0];
   endfunction
@@ -65,6 +67,7 @@ module rake_symbol_engine #(
     FRONT_DIFF,
     FRONT_FILTER,
     FRONT_NOISE,
+    FRONT_SCALE,
     FRONT_DIVIDE,
     FRONT_HOLD
   } front_state_t;
@@ -129,6 +132,9 @@ module rake_symbol_engine #(
           front_state <= FRONT_NOISE;
         end
         FRONT_NOISE: begin
+          front_state <= FRONT_SCALE;
+        end
+        FRONT_SCALE: begin
           front_state <= FRONT_DIVIDE;
         end
         FRONT_DIVIDE: begin
@@ -206,19 +212,23 @@ module rake_symbol_engine #(
   logic        [16:0] old_noise;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
-  logic        [16:0] error;
+  logic signed [17:0] noise_delta;
+  logic        [16:0] strength;
+  logic        [16:0] noise_sum;
   logic        [20:0] remainder;
-  logic        [23:0] divisor_shifted;
+  logic        [22:0] divisor_single;
+  logic        [24:0] divisor_triple;
   logic        [5:0]  quotient;
   logic               saturate;
   logic        [7:0]  weight;
 
   logic signed [15:0] pilot4_i;
   logic signed [15:0] pilot4_q;
-  logic        [16:0] strength;
-  logic signed [17:0] noise_delta;
+  logic        [16:0] filter_strength;
   logic signed [17:0] noise_step;
-  logic signed [17:0] noise_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [17:0] noise_next;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        [16:0] noise_update;
   logic        [16:0] divisor;
 
@@ -237,33 +247,50 @@ module rake_symbol_engine #(
   // The noise update cannot go below zero, because the shift rounds toward
   // minus infinity, so no clamp is built.
   always_comb begin
-    strength     = 17'(magnitude16(new_filter_i)) + 17'(magnitude16(new_filter_q));
-    noise_delta  = $signed({1'b0, error}) - $signed({1'b0, old_noise});
-    noise_step   = noise_delta >>> alpha;
-    noise_sum    = $signed({1'b0, old_noise}) + noise_step;
-    noise_update = first ? (strength >> 3) : noise_sum[16:0];
-    divisor      = (noise_update == '0) ? 17'd1 : noise_update;
+    filter_strength = 17'(magnitude16(new_filter_i)) + 17'(magnitude16(new_filter_q));
+    noise_step      = noise_delta >>> alpha;
+    noise_next      = $signed({1'b0, old_noise}) + noise_step;
+    noise_update    = first ? (strength >> 3) : noise_sum;
+    divisor         = (noise_update == '0) ? 17'd1 : noise_update;
   end
 
   // --------------------------------------------------------------------------
   // Weight divider, two quotient bits per cycle
   // --------------------------------------------------------------------------
-  logic [24:0] trial_high;
-  logic [24:0] trial_low;
-  logic        bit_high;
-  logic        bit_low;
-  logic [20:0] remainder_high;
-  logic [20:0] remainder_low;
+  // The three multiples of the divisor are tried side by side. The divisor
+  // starts six places up and moves down by two each cycle, so its multiples
+  // stay exact. Without an overflow the remainder is below four times the
+  // divisor, and the largest multiple that fits gives both quotient bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0] trial_one;
+  logic [25:0] trial_two;
+  logic [25:0] trial_three;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]  digit;
+  logic [20:0] remainder_next;
   logic        quotient_overflow;
 
   always_comb begin
-    trial_high        = {4'b0, remainder} - {1'b0, divisor_shifted};
-    bit_high          = !trial_high[24];
-    remainder_high    = bit_high ? trial_high[20:0] : remainder;
-    trial_low         = {4'b0, remainder_high} - {2'b0, divisor_shifted[23:1]};
-    bit_low           = !trial_low[24];
-    remainder_low     = bit_low ? trial_low[20:0] : remainder_high;
-    quotient_overflow = {4'b0, remainder} >= {divisor_shifted, 1'b0};
+    trial_one   = 26'(remainder) - 26'(divisor_single);
+    trial_two   = 26'(remainder) - 26'({divisor_single, 1'b0});
+    trial_three = 26'(remainder) - 26'(divisor_triple);
+    if (!trial_three[25]) begin
+      digit          = 2'd3;
+      remainder_next = trial_three[20:0];
+    end
+    else if (!trial_two[25]) begin
+      digit          = 2'd2;
+      remainder_next = trial_two[20:0];
+    end
+    else if (!trial_one[25]) begin
+      digit          = 2'd1;
+      remainder_next = trial_one[20:0];
+    end
+    else begin
+      digit          = 2'd0;
+      remainder_next = remainder;
+    end
+    quotient_overflow = 26'(remainder) >= 26'({divisor_single, 2'b0});
   end
 
   always_ff @(posedge front_clk) begin
@@ -278,22 +305,28 @@ module rake_symbol_engine #(
       FRONT_FILTER: begin
         new_filter_i <= first ? pilot4_i : old_filter_i + 16'(difference_i >>> alpha);
         new_filter_q <= first ? pilot4_q : old_filter_q + 16'(difference_q >>> alpha);
-        error        <= 17'(magnitude17(difference_i)) + 17'(magnitude17(difference_q));
+        noise_delta  <= $signed({1'b0, 17'(magnitude17(difference_i)) + 17'(magnitude17(difference_q))}) - $signed({1'b0, old_noise});
       end
       FRONT_NOISE: begin
-        new_noise       <= noise_update;
-        remainder       <= {strength, 4'b0};
-        divisor_shifted <= {divisor, 7'b0};
+        strength  <= filter_strength;
+        noise_sum <= noise_next[16:0];
+      end
+      FRONT_SCALE: begin
+        new_noise      <= noise_update;
+        remainder      <= {strength, 4'b0};
+        divisor_single <= {divisor, 6'b0};
+        divisor_triple <= 25'({divisor, 6'b0}) + 25'({divisor, 7'b0});
       end
       FRONT_DIVIDE: begin
-        remainder       <= remainder_low;
-        divisor_shifted <= divisor_shifted >> 2;
-        quotient        <= {quotient[3:0], bit_high, bit_low};
+        remainder      <= remainder_next;
+        divisor_single <= divisor_single >> 2;
+        divisor_triple <= divisor_triple >> 2;
+        quotient       <= {quotient[3:0], digit};
         if (divide_count == 2'd0) begin
           saturate <= quotient_overflow;
         end
         if (divide_count == 2'd3) begin
-          weight <= saturate ? 8'hFF : {quotient, bit_high, bit_low};
+          weight <= saturate ? 8'hFF : {quotient, digit};
         end
       end
       default: begin

@@ -8,7 +8,9 @@ module rake_sync #(
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
