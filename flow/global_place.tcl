@@ -1,0 +1,461 @@
+# =============================================================================
+# global_place.tcl    Unit regions, global placement and repair
+# =============================================================================
+
+source flow/settings.tcl
+set stage_input 3_pdn.odb
+source flow/read_design.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# -----------------------------------------------------------------------------
+# SRAM rows, by query
+# -----------------------------------------------------------------------------
+proc box_um {box} {
+  set dbu $::dbu
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+
+# The north row is the one nearest the north edge, the south row the one
+# nearest the south edge, and the middle row holds the rest.
+set north_row {}
+set south_row {}
+set middle_row {}
+set tops {}
+foreach inst $srams {
+  lappend tops [lindex [box_um [$inst getBBox]] 3]
+}
+set north_edge [tcl::mathfunc::max {*}$tops]
+set south_edge [tcl::mathfunc::min {*}$tops]
+foreach inst $srams {
+  set top [lindex [box_um [$inst getBBox]] 3]
+  if {$top == $north_edge} {
+    lappend north_row $inst
+  } elseif {$top == $south_edge} {
+    lappend south_row $inst
+  } else {
+    lappend middle_row $inst
+  }
+}
+
+proc row_span {row} {
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach inst $row {
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  list $x0 $y0 $x1 $y1
+}
+lassign [row_span $north_row]  north_x0 north_y north_x1 north_top
+lassign [row_span $middle_row] middle_x0 middle_y middle_x1 middle_top
+lassign [row_span $south_row]  south_x0 south_y south_x1 south_top
+
+# -----------------------------------------------------------------------------
+# Units
+# -----------------------------------------------------------------------------
+# Each SRAM's wrapper is the level above the SRAM in its instance path. Its
+# unit is named after the SRAM's finger index.
+set wrapper_prefix {}
+set sram_unit {}
+foreach inst $srams {
+  set path [string map {\\ ""} [$inst getName]]
+  regexp $sram_index_pattern $path -> index
+  dict set sram_unit $inst ram_$index
+  dict set wrapper_prefix [string range $path 0 [string last . $path]] ram_$index
+}
+
+# Registers carry their unit's instance path.
+set unit_of [dict create]
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  set name [string map {\\ ""} [$inst getName]]
+  set unit ""
+  if {[regexp $unit_finger $name -> finger]} {
+    set unit finger_$finger
+  } elseif {[regexp $unit_front $name]} {
+    set unit front
+  } elseif {[regexp $unit_engine $name]} {
+    set unit engine
+  } elseif {[regexp $unit_combiner $name]} {
+    set unit combiner
+  } elseif {[regexp $unit_allocator $name]} {
+    set unit allocator
+  } elseif {[regexp $unit_registers $name]} {
+    set unit registers
+  } else {
+    dict for {prefix ram} $wrapper_prefix {
+      if {[string first $prefix $name] == 0} {
+        set unit $ram
+        break
+      }
+    }
+  }
+  if {$unit eq ""} {
+    lappend loose $inst
+  } else {
+    dict set unit_of $inst $unit
+  }
+}
+
+# The logic between registers has no unit in its name. A cell joins the unit
+# that most of its loads belong to, pass by pass backwards from the registers,
+# since logic sits in the module of the register it feeds. Cells that still
+# have none then join the unit of most of their neighbours. Nets wider than a
+# bus fan-out are left out, so that clock, reset and broadcast nets pull no
+# cell across the die.
+proc vote {inst loads_only} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    if {$loads_only && ![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > $::join_fanout} continue
+    foreach pin $pins {
+      if {$pin eq $iterm} continue
+      set other [$pin getInst]
+      if {[dict exists $::unit_of $other]} {
+        dict incr votes [dict get $::unit_of $other]
+      }
+    }
+  }
+  if {![dict size $votes]} {
+    return ""
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+set pass 0
+foreach loads_only {1 0} {
+  while {[llength $loose] && $pass < $join_passes} {
+    incr pass
+    set joined {}
+    set still {}
+    foreach inst $loose {
+      set unit [vote $inst $loads_only]
+      if {$unit eq ""} {
+        lappend still $inst
+      } else {
+        lappend joined $inst $unit
+      }
+    }
+    if {![llength $joined]} break
+    dict for {inst unit} $joined {
+      dict set unit_of $inst $unit
+    }
+    set loose $still
+  }
+}
+
+set members [dict create]
+set member_area [dict create]
+dict for {inst unit} $unit_of {
+  set master [$inst getMaster]
+  dict lappend members $unit $inst
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[dict exists $member_area $unit]} {
+    set area [expr {$area + [dict get $member_area $unit]}]
+  }
+  dict set member_area $unit $area
+}
+set loose_area 0.0
+foreach inst $loose {
+  set master [$inst getMaster]
+  set loose_area [expr {$loose_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts [format "Units: %d cells joined in %d passes, %d cells (%.0f um2) in none" \
+  [dict size $unit_of] $pass [llength $loose] $loose_area]
+
+proc area_of {units} {
+  set total 0.0
+  foreach unit $units {
+    if {[dict exists $::member_area $unit]} {
+      set total [expr {$total + [dict get $::member_area $unit]}]
+    }
+  }
+  return $total
+}
+
+# -----------------------------------------------------------------------------
+# Region boxes
+# -----------------------------------------------------------------------------
+# Wrapper bands lie along each SRAM's port-0 pins, below an R0 macro and above
+# an MX one; their depth follows the wrapper's area.
+set regions {}
+set band_depth [dict create]
+foreach inst $srams {
+  set unit [dict get $sram_unit $inst]
+  set pin_x0 1e9
+  set pin_x1 -1e9
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pin_box [$iterm getBBox]
+    set pin_x0 [expr {min($pin_x0, [$pin_box xMin] / double($dbu))}]
+    set pin_x1 [expr {max($pin_x1, [$pin_box xMax] / double($dbu))}]
+  }
+  lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+  set x0 [expr {max($core_x0, min($pin_x0, $bx0))}]
+  set x1 [expr {min($core_x1, $pin_x1 + $macro_halo)}]
+  set depth [expr {max($wrapper_depth_min, [area_of $unit] / ($wrapper_fill * ($x1 - $x0)))}]
+  dict set band_depth $inst $depth
+  if {[$inst getOrient] eq "MX"} {
+    set y0 [expr {$by1 + $macro_halo}]
+    set y1 [expr {$y0 + $depth}]
+  } else {
+    set y1 [expr {$by0 - $macro_halo}]
+    set y0 [expr {$y1 - $depth}]
+  }
+  dict set regions $unit [list [list $x0 $y0 $x1 $y1]]
+}
+
+proc box_area {boxes} {
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  return $total
+}
+
+proc deepest {row} {
+  set depth 0.0
+  foreach inst $row {
+    set depth [expr {max($depth, [dict get $::band_depth $inst])}]
+  }
+  return $depth
+}
+
+# The west plaza spans the full core height up to the SRAM rows. In front
+# of the west mouth of each channel its east edge is drawn back, so that the
+# wires of the channel fan out over free rows before they reach dense logic.
+# The edge is kept as slices {y0 y1 x}.
+set plaza_x1  [expr {min($north_x0, $middle_x0, $south_x0) - $macro_halo}]
+set channel_n [list $middle_top $north_y]
+set channel_s [list $south_top $middle_y]
+set cuts [list $core_y0 $core_y1]
+foreach channel [list $channel_n $channel_s] {
+  lassign $channel y0 y1
+  lappend cuts [expr {$y0 - $mouth_margin}] [expr {$y1 + $mouth_margin}]
+}
+set cuts [lsort -real -unique $cuts]
+set east_edge {}
+foreach y0 [lrange $cuts 0 end-1] y1 [lrange $cuts 1 end] {
+  set x $plaza_x1
+  foreach channel [list $channel_n $channel_s] {
+    lassign $channel cy0 cy1
+    if {$y0 >= $cy0 - $mouth_margin - 1e-6 && $y1 <= $cy1 + $mouth_margin + 1e-6} {
+      set x [expr {$x - $mouth_depth}]
+    }
+  }
+  lappend east_edge [list $y0 $y1 $x]
+}
+
+# Boxes of a column from x0 to the plaza's east edge between y0 and y1
+proc column {x0 y0 y1} {
+  set boxes {}
+  foreach slice $::east_edge {
+    lassign $slice sy0 sy1 x1
+    set by0 [expr {max($y0, $sy0)}]
+    set by1 [expr {min($y1, $sy1)}]
+    if {$by1 > $by0 && $x1 > $x0} {
+      lappend boxes [list $x0 $by0 $x1 $by1]
+    }
+  }
+  return $boxes
+}
+
+# The combiner reads all six SRAMs, so it takes the east edge of the plaza
+# between the mouths of channels N and S, a little beyond each.
+set combiner_y0 [expr {$south_top - $mouth_margin}]
+set combiner_y1 [expr {$north_y + $mouth_margin}]
+set combiner_x0 $plaza_x1
+while {[box_area [column $combiner_x0 $combiner_y0 $combiner_y1]] < [area_of combiner] / $combiner_fill} {
+  set combiner_x0 [expr {$combiner_x0 - 0.5}]
+}
+dict set regions combiner [column $combiner_x0 $combiner_y0 $combiner_y1]
+
+# The rest of the plaza holds the sample FIFO, the timeline, the fingers,
+# and the units that serve all fingers: the engine, which takes every
+# finger's dumps and writes all six SRAMs, the allocator and the register
+# file. The placer arranges them by their connections. A region of its own
+# for the engine walled off the routes between the north and south parts of
+# the plaza.
+set plaza_boxes [list [list $core_x0 $core_y0 $combiner_x0 $core_y1]]
+lappend plaza_boxes {*}[column $combiner_x0 $combiner_y1 $core_y1]
+lappend plaza_boxes {*}[column $combiner_x0 $core_y0 $combiner_y0]
+dict set regions plaza $plaza_boxes
+set plaza_units [concat front engine allocator registers \
+  [lsort -dictionary [lsearch -all -inline [dict keys $members] finger_*]]]
+
+set region_units [dict create \
+  plaza      $plaza_units \
+  combiner   combiner]
+dict for {inst unit} $sram_unit {
+  dict set region_units $unit [list $unit]
+}
+
+# Drop empty boxes and regions without cells
+dict for {name boxes} $regions {
+  if {[area_of [dict get $region_units $name]] == 0.0} {
+    dict unset regions $name
+    continue
+  }
+  set kept {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 > 1.0 && $y1 - $y0 > 1.0} {
+      lappend kept $box
+    }
+  }
+  dict set regions $name $kept
+}
+
+puts "Regions"
+dict for {name boxes} $regions {
+  set area [area_of [dict get $region_units $name]]
+  puts [format "  %-12s %9.0f um2 of cells in %9.0f um2  %5.1f %%  %s" $name $area [box_area $boxes] \
+    [expr {100.0 * $area / [box_area $boxes]}] [dict get $region_units $name]]
+  foreach box $boxes {
+    puts [format "  %12s %8.1f %8.1f %8.1f %8.1f" "" {*}$box]
+  }
+}
+
+# Regions must not overlap.
+set names [dict keys $regions]
+foreach first $names {
+  foreach second [lrange $names [expr {[lsearch -exact $names $first] + 1}] end] {
+    foreach a [dict get $regions $first] {
+      lassign $a ax0 ay0 ax1 ay1
+      foreach b [dict get $regions $second] {
+        lassign $b bx0 by0 bx1 by1
+        if {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6} {
+          error "regions $first and $second overlap"
+        }
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Regions and groups
+# -----------------------------------------------------------------------------
+dict for {name boxes} $regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                              [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach unit [dict get $region_units $name] {
+    if {![dict exists $members $unit]} continue
+    foreach inst [dict get $members $unit] {
+      $group addInst $inst
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+# Placement regions are closed to cells of no region, whatever their type,
+# and buffers that the placer adds would join none. So the placer weights
+# nets by timing but leaves the netlist alone, and repair follows below once
+# the regions are gone.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# The exceptions for the lockup latches apply once the latches exist.
+if {$::env(SCAN)} {
+  source flow/scan_stitch.tcl
+  read_constraints
+} else {
+  puts "WARNING: scan stitching left out (SCAN=0)"
+}
+
+# The regions have placed the logic. They are removed before repair, since a
+# region is closed to every cell outside it, and the buffers of repair and of
+# the clock tree belong to none.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# -----------------------------------------------------------------------------
+# Port buffers and repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# Local density of every region after repair, counting all cells but taps
+# whose centre lies in it
+set used [dict create]
+dict for {name boxes} $regions {
+  dict set used $name 0.0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_master} continue
+  set cell [$inst getBBox]
+  set cx [expr {([$cell xMin] + [$cell xMax]) / 2.0 / $dbu}]
+  set cy [expr {([$cell yMin] + [$cell yMax]) / 2.0 / $dbu}]
+  dict for {name boxes} $regions {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        dict set used $name [expr {[dict get $used $name] + [$cell getDX] * [$cell getDY] / double($dbu * $dbu)}]
+      }
+    }
+  }
+}
+
+set dense {}
+puts "Region density after global placement and repair"
+dict for {name boxes} $regions {
+  set density [expr {[dict get $used $name] / [box_area $boxes]}]
+  puts [format "  %-12s %5.1f %%" $name [expr {100 * $density}]]
+  if {$density > $region_fill_limit} {
+    lappend dense $name
+  }
+}
+if {[llength $dense]} {
+  error "regions over [expr {100 * $region_fill_limit}]% density: $dense"
+}
+
+check_constraints 4_global_place
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db      $build_dir/4_global_place.odb
+write_def     $build_dir/4_global_place.def
+write_verilog $build_dir/4_global_place.v

@@ -1,0 +1,111 @@
+# =============================================================================
+# settings.tcl    Layout settings, by stage
+# =============================================================================
+
+set build_dir   $::env(BUILD_DIR)
+set report_dir  $::env(REPORT_DIR)
+set sram_master $::env(SRAM_MASTER)
+file mkdir $report_dir
+
+# -----------------------------------------------------------------------------
+# All stages
+# -----------------------------------------------------------------------------
+set signal_layers          met1-met5
+set clock_layers           met3-met5
+set cell_derate            0.05
+# The SRAM has a typical view only, so its own delays get a wider derate.
+set sram_derate            0.10
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set site_name              unithd
+set target_utilization     0.48
+set core_aspect            1.4
+set core_margin            10.0
+
+# Cell area at placement over the area with scan flops, for port buffers,
+# repair to the slew limit and the scan enable tree, measured on the placed
+# design. The routed database is expected to hold 12% more (clock tree, timing
+# repair and hold buffers).
+set placement_growth       1.07
+set routed_growth          1.12
+
+set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14.0
+
+# SRAM rows
+set edge_strip             10.0
+set macro_gap              60.0
+set east_strip             0.0
+set macro_halo             5.0
+set gap_mouth_depth        60.0
+set channel_min            70.0
+set plaza_min              300.0
+# Channel S carries the buses of four SRAMs and the wires of both east pin
+# groups, channel N the buses of two SRAMs.
+set channel_s_share        0.55
+# Columns of SRAMs routed cleanly with each top edge 0.8 um above a multiple
+# of 6.9 um, and overflowed at 2.5 and 3.6 um.
+set macro_row_pitch        6.9
+set macro_row_offset       0.8
+
+# SRAM index in its instance path, and the finger count of each bank
+set sram_index_pattern     {\[(\d+)\]}
+set fingers_per_bank       $::env(FINGERS_PER_BANK)
+
+# Pins
+set pin_layer_horizontal   met3
+set pin_layer_vertical     met2
+set west_pins              {clk_adc rst_adc_n adc_sample*}
+set north_pins             {hclk hresetn ahb_*}
+# The AHB pins lie over the north-east part of the plaza, where the register
+# file meets the allocator.
+set north_pin_span         300.0
+set east_pins              {srch_* sym_*}
+set south_pins             {clk_core rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set power_net              VPWR
+set ground_net             VGND
+set rail_width             0.48
+set strap_width            1.6
+set met4_pitch             27.14
+set met4_offset            13.57
+set met5_pitch             27.2
+set met5_offset            13.6
+set sram_grid_halo         2.0
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density          0.55
+set region_fill_limit      0.60
+# The combiner holds the valid bitmap, whose flip-flops and 128-way read
+# muxes are dense in wires, so it takes a lower fill.
+set combiner_fill          0.45
+set wrapper_fill           0.40
+set wrapper_depth_min      12.0
+# Free rows in front of the channel mouths, in x and beyond each channel in y
+set mouth_depth            40.0
+set mouth_margin           30.0
+set tie_master             sky130_fd_sc_hd__conb_1
+set join_passes            40
+set join_fanout            16
+
+# Units by cell name. The finger pattern captures the finger index.
+set unit_finger            {^g_finger\[(\d+)\]\.u_finger\.}
+set unit_front             {^(u_sample_fifo|u_timeline)\.}
+set unit_engine            {^u_symbol_engine\.}
+set unit_combiner          {^u_combiner\.}
+set unit_allocator         {^u_allocator\.}
+set unit_registers         {^(u_ahb_slave|u_register_file)\.}
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# Capacity held back on each layer for the detailed router. These values
+# routed a flat sky130hd block with six SRAMs. The placer does not read them.
+set route_adjustments      {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
