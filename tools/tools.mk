@@ -11,3 +11,24 @@ LAYOUT        = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # Simulation and equivalence checking
 SIMULATOR     = poppy
 EQUIVALENCE   = eqcheck
+
+# -----------------------------------------------------------------------------
+# Equivalence of the stitched netlist with the RTL
+# -----------------------------------------------------------------------------
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs one folder below.
+# The reference and the netlist copy both lose scan_out, and the job holds
+# scan_en at 0.
+EQ_DIR = $(shell realpath -m $(BUILD))/equivalence
+
+.PHONY: equivalence
+equivalence: $(BUILD)/4_global_place.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_TYP_LIB) --remove-port scan_out \
+	  --threads $(THREADS) -o $(EQ_DIR)/in/reference.v $(RTL_FILES)
+	python3 tools/equivalence_netlist.py $< $(EQ_DIR)/in/netlist.v --top $(DESIGN) --remove-port scan_out
+	cp $(SLOW_LIB) $(EQ_DIR)/in/cells.lib
+	cp $(SRAM_TYP_LIB) $(EQ_DIR)/in/sram.lib
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/in/stages
+	cp tools/equivalence.yaml $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
