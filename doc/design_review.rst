@@ -15,10 +15,14 @@ Rows R1 to R14 are the findings of the NOIA-RAKE design review of the
 architecture plan, section Findings. Rows S1 to S4 come from a second review of
 the plan, and their fixes are the departures listed in the NOIA-RAKE design
 specification, section 10. The sources are the NOIA-RAKE block implementation
-specification (the requirements) and the NOIA-RAKE architecture plan. A finding
-is High when it gives wrong output or a missed sign-off target, and Medium
-otherwise. The last column names the testbench run (plusarg ``test``) or the
-check that covers the case. A check that is not built yet is marked planned.
+specification (the requirements) and the NOIA-RAKE architecture plan. Row C1
+records the change of finger count after the first synthesis, reviewed in the
+same way. A finding is High when it gives wrong output or a missed sign-off
+target, and Medium otherwise. The last column names the testbench run (plusarg
+``test``) or the check that covers the case. All eleven testbench runs pass on
+the RTL with six fingers, and the floorplan check, the four-state reset bench
+(tests/xstate) and the scan shift bench (tests/scan) are in place. A check that
+is not built yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +41,9 @@ check that covers the case. A check that is not built yet is marked planned.
      - One valid bit per finger and slot, set after the engine's fourth write
        and cleared once the symbol is combined (see S1). The engine restarts
        its pilot and noise state at a path's first dump.
-     - test=window, on the RTL and on the netlists from random and all-ones
-       starts
+     - test=alignment and test=allocator (replacements), test=reset_core
+       (old SRAM contents after a core reset), and the four-state reset bench,
+       whose SRAMs start unknown
    * - R2
      - A path assigned later than C - 128 - L, or walked there by the code
        loop, is read before it is written.
@@ -46,7 +51,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - The allocator admits only delays with (C - d) mod 16384 in 256 to
        16,256 and retires a finger whose tracked delay leaves that window.
        Both events are counted.
-     - test=allocator
+     - test=allocator (report outside the window), test=window (drifting
+       path retired by the window monitor)
    * - R3
      - Paths at 120 and 130 half-chips give one transmitted symbol the indices
        j and j + 1 when the index comes from the raw timeline.
@@ -77,7 +83,7 @@ check that covers the case. A check that is not built yet is marked planned.
      - Medium
      - hresetn is used directly, as the fabric releases it on an hclk edge,
        and is timed with recovery and removal checks.
-     - test=reset_ahb
+     - test=reset_ahb, test=handshake_sweep
    * - R7
      - A 1 us ADC reset loses 32 to 35 samples, so the timeline lags the signal
        and the searcher cannot see it.
@@ -92,7 +98,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - Medium
      - The core reset holds the write side empty without counting, through
        the clk_adc reset synchronizer.
-     - test=reset_core, and the crossings check of sign-off
+     - test=reset_core (FIFO_OVERFLOW_COUNT read as 0 after the release),
+       and the crossings check of sign-off
    * - R9
      - The FIFO, timeline and eight fingers (27,300 cells, 0.415 mm2) fill the
        0.57 mm2 plaza to 73% while the channels sit at 27 to 40%.
@@ -100,7 +107,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - Logic is shared by area at no more than 60% local density. The plaza
        keeps the FIFO, timeline and five fingers, and the rest go to the west
        ends of the channels.
-     - floorplan check after global placement
+     - floorplan check after global placement (density of every free
+       region), see also C1
    * - R10
      - The SRAM read path and the read bus close without offsets, yet an SRAM
        group at -1.0 ns would push a +1.5 ns loop group to 3.7 ns insertion.
@@ -131,7 +139,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - The figure is (last - first) / (count - 1) for the worst code at an
        exact 5:2 clock ratio, and a missing symbol or an unprovoked overflow
        fails the run.
-     - test=workload, and test=backpressure for a provoked drop
+     - test=workload (both figures printed), and test=backpressure for
+       provoked drops
    * - R14
      - ahb_htrans[0] is unread once BUSY is IDLE, and the SRAM view's 0.04 ns
        pin slew limit cannot be met, so two sign-off checks fail as the plan
@@ -139,8 +148,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - Medium
      - The unread input is listed with its reason. The SRAM view is copied at
        run time and the macro pin is listed. Macro gaps are at least 60 um.
-     - structure check and electrical check of sign-off, floorplan check for
-       the gaps
+     - structure check of sign-off (unread input listed), electrical check
+       of sign-off, floorplan check for the gaps
    * - S1
      - A finger that starts at symbol 10 and retires at 50 matches its written
        window again 128 symbols later, so stale slots are added, and one that
@@ -149,7 +158,9 @@ check that covers the case. A check that is not built yet is marked planned.
      - The written window is replaced by one valid bit per finger and slot,
        cleared by the combiner after reading, by an ADC break and by a core
        reset.
-     - test=window
+     - test=window, test=alignment and test=allocator (retirements and
+       replacements), test=reset_adc (bits cleared by the break). No run
+       lasts a full lap of 128 symbols (the longest is 58).
    * - S2
      - Drift of 10 ppm moves every path 328 half-chips per second out of the
        window, and writing C from 1000 to 990 at timeline 128m + 995 loses
@@ -158,8 +169,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - The combiner keeps its own symbol counter m, due when (timeline - C -
        128m) mod 16384 < 8192. Software follows FINGER_STATUS and moves C in
        steps of at most 64 half-chips.
-     - test=window, with C stepped in traffic, and test=allocator for a
-       drifting path
+     - test=window, with C stepped five times in traffic and a drifting
+       path followed and retired
    * - S3
      - rst_core_n falling during an AHB read in wait states reaches the
        response registers at different times, and rst_adc_n clears the FIFO
@@ -169,8 +180,8 @@ check that covers the case. A check that is not built yet is marked planned.
      - Asynchronous assertion only into the FIFO write side, where every
        receiving register is reset. Live logic in another domain acts
        synchronously on a two-flop copy.
-     - test=reset_core, test=reset_adc, test=handshake_sweep, and the
-       crossings check of sign-off
+     - test=reset_core, test=reset_adc, test=handshake_sweep, the
+       four-state reset bench, and the crossings check of sign-off
    * - S4
      - No rule covers a full output FIFO, and the FEC decoder cannot detect a
        lost symbol.
@@ -178,7 +189,20 @@ check that covers the case. A check that is not built yet is marked planned.
      - An 8-word FIFO that drops a symbol whole when its codes do not fit,
        with STATUS.SYM_DROP, SYMBOL_DROP_COUNT and the sequence number
        m[3:0] in every word.
-     - test=backpressure
+     - test=backpressure, test=registers
+   * - C1
+     - The first synthesis gives 40,797 cells at FINGERS_PER_BANK = 3, the
+       count nearest 40,000, so the block has six SRAMs. The plan's outer
+       rows of three macros then need 2,169 um of width, while the core that
+       48% at 1.4:1 gives is about 2,050 um wide.
+     - High
+     - Six fingers. Three rows of two macros in the east part of the core
+       (north row bank 0 fingers 0 and 1 in R0, middle row finger 2 of each
+       bank in R0, south row bank 1 fingers 0 and 1 in MX) and a full-height
+       west plaza that holds every finger. The outline follows the measured
+       cell area.
+     - floorplan check (macro rows and orientation, utilization, aspect
+       ratio, density) and the placement run
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

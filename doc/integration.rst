@@ -11,7 +11,7 @@ NOIA-RAKE integration notes
    :local:
 
 NOIA-RAKE is delivered as one hard block, ``noia_rake``, routed in sky130hd
-with NUM_FINGERS deskew SRAMs (eight at the planned size) on met1 to met5. It
+with six fingers and six deskew SRAMs on met1 to met5. It
 needs four clocks and three resets from the chip, a dual ADC on its west edge,
 an AHB-Lite fabric on its north edge, and a searcher and the FEC decoder on its
 east edge. The ports, registers and protocols are specified in the NOIA-RAKE
@@ -55,12 +55,12 @@ Reset       Domain      Requirement
 ==========  ==========  ===============================================================
 rst_core_n  clk_core    asynchronous, low for at least 100 ns, released in the block
 rst_adc_n   clk_adc     asynchronous, low for at least 100 ns, released in the block
-hresetn     hclk        released on an hclk edge by the fabric, not synchronized
+hresetn     hclk        low for at least 2 hclk cycles, released on an hclk edge
 ==========  ==========  ===============================================================
 
-The effect of each reset alone, and the behaviour of every port while the
-logic behind it is in reset, are given in the NOIA-RAKE port and register
-interface, section 7.
+hresetn is not synchronized inside the block. The effect of each reset alone,
+and the behaviour of every port while the logic behind it is in reset, are
+given in the NOIA-RAKE port and register interface, section 7.
 
 2.2  Power-up sequence
 ----------------------
@@ -72,12 +72,14 @@ The following order brings the block into operation.
 3. Wait until the bus sees the core out of reset. This takes about 65 ns after
    rst_core_n rises, and accesses before that answer ERROR. A read of ID that
    returns 0x52414B01 with OKAY confirms it.
-4. Program the registers (section 4).
+4. Program the registers while rst_adc_n is still low (section 4.1).
 5. Release rst_adc_n.
-6. Set CTRL.RUN and let the searcher send reports.
+6. Clear STATUS.ADC_BREAK, set CTRL.RUN and let the searcher send reports.
 
-rst_adc_n may also be released earlier. Timeline 0 is then simply an earlier
-sample.
+STATUS.ADC_BREAK is set during step 4, because the core sees rst_adc_n low
+while it is out of reset, so it is cleared in step 6. rst_adc_n may also be
+released before the registers are programmed. Timeline 0 is then an earlier
+sample, and C is brought to its value as described in section 4.2.
 
 2.3  First sample
 -----------------
@@ -125,17 +127,24 @@ trees must be balanced to the insertion given in the block's Liberty views.
 4.1  Start
 ----------
 
-After a core reset, software programs the block in the following order before
-the searcher sends any report.
+After a core reset, software programs the block in the following order, while
+rst_adc_n is still low.
 
 1. COMBINE_DELAY, the combine delay C.
 2. CODE_SELECT, CODE_ENABLE and SCRAMBLE_SEED.
 3. CARRIER_GAIN, CODE_LOOP_THRESHOLD, LOCK_THRESHOLD, ENGINE_CONTROL and
    OUTPUT_SHIFT.
-4. CTRL.RUN = 1.
 
-The searcher may then send reports. The code, gain and shift registers act at
-once on every unit, so they are written only while CTRL.RUN is 0.
+Steps 5 and 6 of section 2.2 follow, and the searcher may then send reports.
+The code, gain and shift registers act on every unit without waiting for a
+symbol boundary, so they are written only while CTRL.RUN is 0.
+
+C is written before the first sample because the combiner sets its symbol
+counter from C at that sample. Lowering C afterwards makes about
+(old C - new C) / 128 symbols due at once. They are emitted back to back with
+a count of 0, or dropped whole if sym_ready is low, and SYMBOL_DROP_COUNT then
+counts them. After a core reset C holds its reset value of 0x1000 until it is
+written again.
 
 4.2  Choosing C
 ---------------
@@ -145,6 +154,12 @@ A path at delay d is combined only while ``(C - d) mod 16384`` lies between
 expected delay plus 320 half-chips gives the shortest latency with room for
 one step of drift correction. The spread between the earliest and the latest
 path may then reach 15,872 half-chips (484 us).
+
+Where C must be changed after the first sample, for example when rst_adc_n was
+released first, it is moved in steps of at most 64 half-chips, at most one
+step per symbol period (3.9 us). Each step then moves the next symbol by at
+most 160 cycles, so no two symbols fall due at once and no finger is left with
+a slot written after its symbol was combined.
 
 4.3  Following drift
 --------------------
@@ -173,9 +188,10 @@ than that. The latency from a path to the combined symbol changes by the step.
 
 The sticky bits of STATUS and the saturating counters show every event that
 loses data or refuses a path. STATUS.ADC_BREAK means every finger was retired
-and the timeline lost samples. STATUS.SYM_DROP means the decoder stalled too
-long, and the gap shows in the sequence numbers of the symbol words.
-CTRL.CLEAR_COUNTS clears every counter in one write.
+and the timeline lost samples. It is also set at start-up, where rst_adc_n
+rises after rst_core_n, until software clears it. STATUS.SYM_DROP means the
+decoder stalled too long, and the gap shows in the sequence numbers of the
+symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 
 ======================
 5  Hand-off views

@@ -102,9 +102,11 @@ A report is transferred at a rising clk_core edge where srch_valid and
 srch_ready are both high. srch_data must stay stable while srch_valid is high
 and the report is not accepted. srch_ready is high only while the core is out
 of reset, CTRL.RUN is 1, no ADC break is in progress and the allocator is idle.
-A report is processed in a few cycles, and reports are processed one at a time
-in the order accepted. The
-report word is laid out as follows.
+It is therefore low while the synchronized rst_adc_n is low, and after every
+accepted report while that report is processed, which takes up to about 30
+cycles. A retirement by the window monitor also holds it low until every finger
+has been judged again. Reports are processed one at a time in the order
+accepted. The report word is laid out as follows.
 
 ======  ==========  ==========================================================
 Bits    Field       Meaning
@@ -121,7 +123,7 @@ at the samples whose timeline value t gives (t - d) mod 128 = 0. The rules by
 which an add is refused, taken as a duplicate, assigned or allowed to replace a
 finger, and the counters that record each outcome, are those of the NOIA-RAKE
 design specification, section 3.10. A finger starts at its path's next symbol
-boundary, so an assignment takes effect within one symbol.
+boundary, so an assignment takes effect within one symbol of its acceptance.
 
 3.2  Timeline reference
 -----------------------
@@ -151,7 +153,7 @@ The symbol word is laid out as follows.
 Bits    Field       Meaning
 ======  ==========  ==========================================================
 31:30   code        data code index, 0 to 3 for codes 1 to 4
-29:26   count       number of contributing fingers, 0 to NUM_FINGERS
+29:26   count       number of contributing fingers, 0 to NUM_FINGERS (6)
 25:22   sequence    symbol counter m[3:0]
 21:11   I           11-bit two's complement
 10:0    Q           11-bit two's complement
@@ -161,9 +163,10 @@ Symbols leave in the order of the combiner's symbol counter m. Each symbol
 gives one word per enabled code, in ascending code order, and all words of one
 symbol carry the same sequence number and count. While C is constant a symbol
 is due every 320 cycles, and it is emitted whether or not any finger
-contributes, with a count of 0 and I and Q of 0 when none does. The first
-symbol after a core reset is the first whose combine instant is at or after
-timeline 0.
+contributes, with a count of 0 and I and Q of 0 when none does. After a core
+reset the combiner does nothing until the first sample is broadcast, so no
+symbol is due, emitted, dropped or counted before it. The first symbol after a
+core reset is the first whose combine instant is at or after timeline 0.
 
 4.2  Output FIFO and stalls
 ---------------------------
@@ -223,7 +226,8 @@ few more wait states to back-to-back accesses.
 
 If the core enters reset while a valid access waits, the access ends with the
 two-cycle ERROR response and its request is withdrawn. A write to a read-only
-register is ignored and answered OKAY. Unused bits read 0 and ignore writes.
+register is ignored and answered OKAY. Unused bits read 0 and ignore writes,
+except in CODE_SELECT, which stores all 32 bits (section 6.2).
 
 ==================
 6  Register map
@@ -234,8 +238,10 @@ register is ignored and answered OKAY. Unused bits read 0 and ignore writes.
 
 Every register is 32 bits wide, lives in clk_core and is reset by rst_core_n.
 Offsets are in bytes. Any offset not listed, including FINGER_STATUS offsets
-for fingers that do not exist, answers ERROR. The map is listed below, with RO
-for read-only, RW for read-write and W1C for bits cleared by writing 1.
+for fingers that do not exist, answers ERROR. With six fingers FINGER_STATUS
+occupies 0x080 to 0x094, and 0x098 to 0x09C answer ERROR. The map is listed
+below, with RO for read-only, RW for read-write and W1C for bits cleared by
+writing 1.
 
 =============  ===================  ======  ==========  ==========================================
 Offset         Name                 Access  Reset       Content
@@ -284,8 +290,10 @@ The fields are listed below. A field not listed is unused.
    * - STATUS
      - 0
      - 0
-     - ADC_BREAK. Set while the core sees rst_adc_n low, and kept until
-       cleared.
+     - ADC_BREAK. Set in every cycle in which the synchronized rst_adc_n is
+       low while the core is out of reset, and kept until cleared. This
+       includes start-up, while rst_adc_n is still low after the core reset
+       ends. A core reset alone does not set it.
    * - STATUS
      - 1
      - 0
@@ -302,6 +310,11 @@ The fields are listed below. A field not listed is unused.
      - 5:0, 13:8, 21:16, 29:24
      - 1, 2, 3, 4
      - Walsh indices of data codes 1, 2, 3 and 4.
+   * - CODE_SELECT
+     - 7:6, 15:14, 23:22, 31:30
+     - 0
+     - Reserved. Stored and read back as written, and not used by the
+       fingers.
    * - CODE_ENABLE
      - 3:0
      - 0xF
@@ -373,11 +386,13 @@ The fields are listed below. A field not listed is unused.
      - Tracked delay in half-chips.
 
 A read returns the value of the whole register in one clk_core cycle. A write
-takes effect in the cycle the core applies it. CODE_SELECT, SCRAMBLE_SEED,
-CARRIER_GAIN, the thresholds, ENGINE_CONTROL and OUTPUT_SHIFT act at once on
-every unit, so a symbol in progress can mix old and new values. They are meant
-to be written while CTRL.RUN is 0. A change of CODE_ENABLE acts from the next
-symbol started. COMBINE_DELAY may be changed in traffic (section 8).
+takes effect in the cycle the core applies it, except that CODE_SELECT,
+SCRAMBLE_SEED, CARRIER_GAIN, CODE_LOOP_THRESHOLD and LOCK_THRESHOLD reach the
+fingers up to one cycle later. These registers, ENGINE_CONTROL and OUTPUT_SHIFT
+act on every unit without waiting for a symbol boundary, so a symbol in
+progress can mix old and new values. They are meant to be written while
+CTRL.RUN is 0. A change of CODE_ENABLE acts from the next symbol started.
+COMBINE_DELAY may be changed in traffic (section 8).
 
 ==============
 7  Resets
@@ -497,10 +512,18 @@ not count as the first, as in any synchronizer.
 7.5  Reset pulse width
 ----------------------
 
-rst_core_n and rst_adc_n must stay low for at least 100 ns, with every clock
-running. This is more than three periods of every clock that samples them, so
-every receiving synchronizer sees the reset. hresetn follows the AHB rules of
-the fabric.
+The minimum pulse widths are listed below. Every clock must run during the
+pulse.
+
+==========  ==============  ============================================
+Reset       Minimum width   Reason
+==========  ==============  ============================================
+rst_core_n  100 ns          more than three periods of every clock that
+                            samples it, so every synchronizer sees it
+rst_adc_n   100 ns          as for rst_core_n
+hresetn     2 hclk cycles   asynchronous reset of the hclk logic, released
+                            on an hclk edge
+==========  ==============  ============================================
 
 ===============================
 8  Ordering and conflicts
@@ -516,13 +539,34 @@ below, or that the order is free.
    * - Requests that meet
      - Outcome
    * - Searcher report and finger start
-     - An assignment or retirement from the allocator takes priority over the
-       finger's own step in the same cycle. An assigned finger returns to
-       PENDING and starts at the new path's next symbol boundary, and the
-       sample of that cycle is not processed for the old path. A dump that the
-       finger had already raised stays pending and is written, so the last
-       complete symbol of the old path is still combined. A PENDING finger
-       counts as non-idle for the duplicate and retire rules.
+     - A command from the allocator reaches the finger one cycle after the
+       allocator issues it and takes priority over the finger's own step in
+       that cycle. An assignment or a retirement cancels every finger stage in
+       flight (sample input, derotation, despreading, dump load and both loop
+       updates), so nothing of the old path reaches the dump registers or the
+       loops. A dump already loaded into the dump registers stays pending and
+       is written, so the last complete symbol of the old path is still
+       combined. An assigned finger returns to PENDING and starts at the new
+       path's next symbol boundary. A PENDING finger counts as non-idle for
+       the duplicate and retire rules.
+   * - Two reports for one path
+     - The second is a duplicate when a non-idle finger has its tag, or has
+       its antenna and a tracked delay within 1 half-chip of its delay. It
+       changes nothing and ALLOC_DUPLICATE counts. Reports are handled one at
+       a time in the order accepted.
+   * - Dumps of several fingers in one cycle
+     - The engine serves them lowest finger index first, each within 100
+       cycles of its dump. The order is free for the outputs, because every
+       slot is written long before its symbol is due.
+   * - Engine write and combiner read of one SRAM
+     - The slot plan separates them. Writes use cycles with slot_phase 0 and
+       reads cycles with slot_phase 1, so they never meet and the order is
+       free.
+   * - Set and clear of one slot valid bit
+     - In the same cycle the clear wins. A bit set while its symbol is being
+       combined is not included in that symbol and is cleared with the others
+       when the symbol ends. A bit set after that is the limit of operation
+       stated below.
    * - AHB write and hardware update of STATUS
      - A hardware set and a write of 1 to the same bit in one cycle leave the
        bit set. While an ADC break lasts, ADC_BREAK cannot be cleared.
@@ -531,29 +575,45 @@ below, or that the order is free.
    * - Register read and hardware update
      - The read returns the value before or after the update, all fields
        from one cycle. The order is free.
-   * - Engine write and combiner read of one SRAM
-     - The slot plan separates them. Writes use cycles with slot_phase 0 and
-       reads cycles with slot_phase 1, so they never meet and the order is
-       free.
-   * - Set and clear of one slot valid bit
-     - In the same cycle the clear wins. A slot whose fourth write completes
-       while its symbol is being combined is not included, and its bit is
-       cleared with the others, so it is never combined late.
-   * - Two reports for one path
-     - The second is a duplicate when a non-idle finger has its tag, or has
-       its antenna and a tracked delay within 1 half-chip of its delay. It
-       changes nothing and ALLOC_DUPLICATE counts. Reports are handled one at
-       a time in the order accepted.
    * - COMBINE_DELAY written in traffic
      - The combiner follows its own symbol counter, so the new C only moves
        the wait for the next symbol. Every symbol is emitted exactly once and
-       in order. The next report is checked against the new window, and a
-       finger whose tracked delay lies outside it is retired and counted in
-       ALLOC_EVENTS.RETIRED_WINDOW.
+       in order. Raising C delays the next symbol. Lowering C makes about
+       (old C - new C) / 128 symbols due at once. They are emitted back to
+       back, with a count of 0 unless a finger has already written them, or
+       dropped whole where the output FIFO lacks room, as it does when
+       sym_ready is low. This holds from the first sample after a core reset,
+       whose C sets the counter, so a first write of C after that sample acts
+       in the same way. The next report is checked against the new window,
+       and a finger whose tracked delay lies outside it is retired and counted
+       in ALLOC_EVENTS.RETIRED_WINDOW.
+   * - Window monitor retirement and the dump of the symbol just ending
+     - A code-loop step can take a finger out of the window at the edge that
+       ends one of its symbols. Whether that symbol is dumped before the
+       monitor retires the finger depends on the monitor's phase, so the
+       words of that symbol may or may not include the finger. The order is
+       free, and the testbench masks the count, I and Q of those words.
    * - CTRL.RUN written 0, or an ADC break, and a report
      - A report still being processed when RUN falls or the break starts is
        dropped without counting. Every finger is retired and srch_ready stays
        low until RUN is 1 again and the break has ended.
    * - ADC break and engine writes
-     - Every slot valid bit is held cleared while the break lasts, and a clear
-       wins over a set in the same cycle.
+     - The engine takes every pending dump and drops it, and every slot valid
+       bit is held cleared while the break lasts. A clear wins over a set in
+       the same cycle.
+
+A slot valid bit is cleared only when the combiner handles its symbol. A bit
+that the engine sets after the combiner has passed that symbol stays set, and
+the slot is combined 128 symbols later, in the wrong symbol. This is a limit of
+operation, which the design does not detect. It cannot occur while every
+non-idle finger keeps the window rule of the NOIA-RAKE design specification,
+section 3.10::
+
+   ((C - d) mod 16384) in [256, 16256]      (d: tracked delay of the finger)
+
+The rule leaves at least 128 half-chips (320 cycles) between the last sample
+of a symbol and its due time, against at most about 110 cycles for the dump,
+the engine and the write. The allocator admits only reports that keep it and
+retires a finger that leaves it. A dump already loaded is still written after
+the retirement, so software must also keep the rule when it moves C, by steps
+of at most 64 half-chips (NOIA-RAKE integration notes, sections 4.2 and 4.3).

@@ -26,10 +26,11 @@ and retires fingers from the path reports of an external searcher.
 
 The block is implemented flat, as the single level ``noia_rake``, in sky130hd
 with the sky130 SRAM macros. The RTL parameter FINGERS_PER_BANK sets the number
-of fingers per bank. It is planned at 4 and may be 3 to 5, and NUM_FINGERS is
-twice its value. Fingers 0 to FINGERS_PER_BANK - 1 form bank 0 and the others
-form bank 1. Every finger has its own deskew SRAM, so the macro count follows
-the parameter while the output rate does not.
+of fingers per bank. It may be 3 to 5 and is 3 as built (section 3.1), and
+NUM_FINGERS is twice its value. Fingers 0 to FINGERS_PER_BANK - 1 form bank 0
+and the others form bank 1, so the block has six fingers, 0 to 2 in bank 0 and
+3 to 5 in bank 1. Every finger has its own deskew SRAM, so the macro count
+follows the parameter while the output rate does not.
 
 The main rates follow from the chip rate and are used throughout this
 specification.
@@ -106,7 +107,8 @@ reset, at an edge of its own clock. The reset paths are listed below.
        synchronizer of the FIFO write side (``wr_rst_n``). Either reset holds
        the write side empty, and the write side is the only clk_adc logic.
    * - rst_adc_n into clk_core
-     - A two-flop data synchronizer (``rake_sync``) of the port level. While
+     - A two-flop data synchronizer (``rake_sync``) of the port level, which
+       the core reset sets to 1, the level of a running ADC. While
        the synchronized level is low the core flushes the FIFO read side,
        holds every finger retired, clears every slot valid bit and sets
        STATUS.ADC_BREAK, all synchronously.
@@ -155,7 +157,24 @@ Clocks and resets      1            clock muxes, reset synchronizers, gates     
 
 With FINGERS_PER_BANK = 4 the estimate is about 39,700 cells. The parameter
 is set after the first synthesis to the value whose cell count comes nearest
-40,000.
+40,000. That synthesis (run record R01 First synthesis and the finger count)
+gave the counts below, SRAM macros included and scan flops not yet in.
+
+================  ===========  ===================
+FINGERS_PER_BANK  Cells        Distance to 40,000
+================  ===========  ===================
+3                 40,797       +797
+4                 52,276       +12,276
+5                 63,376       +23,376
+================  ===========  ===================
+
+FINGERS_PER_BANK is therefore 3, which gives six fingers, six deskew SRAMs and
+a valid bitmap of 6 x 128 bits. The finger and the combiner came out above
+their estimates (about 4,300 and 6,900 cells at 4), the combiner mainly through
+the slot valid bits of section 3.9. The RTL and the reference model still take
+3 to 5. The floorplan of section 6 is made for six SRAMs, and its script
+accepts only a macro count that fills three rows of equal length, so 4 and 5
+would need a new floorplan.
 
 In the formulas of this section ``>>>`` is an arithmetic shift right, which
 rounds towards minus infinity, and ``<<<`` and ``<<`` are shifts left.
@@ -204,9 +223,16 @@ delay in half-chips, which the code loop tracks, and a 4-bit path tag. An
 assignment from the allocator, which may replace a running path, moves it to
 PENDING and loads the three fields. It also clears the accumulators, nco_phase,
 nco_freq, integ, dll_acc, lock_cnt, the skip and repeat requests and the ignore
-flag, and sets the first flag. A dump that the engine has not yet taken stays
-pending and is still taken. A retirement returns the finger to IDLE at once and
-discards the partial symbol.
+flag, and sets the first flag. A retirement returns the finger to IDLE and
+discards the partial symbol. Either command cancels every stage in flight, and
+a dump that the engine has not yet taken stays pending and is still written
+(NOIA-RAKE port and register interface, section 8).
+
+Each finger registers the allocator's commands and their fields at its input,
+so a command acts one cycle after the allocator issues it. Each finger also
+keeps its own registered copy of CODE_SELECT, SCRAMBLE_SEED, CARRIER_GAIN,
+CODE_LOOP_THRESHOLD and LOCK_THRESHOLD. Both kinds of register keep the wide
+fan-out across the die off the finger's own timing paths.
 
 The finger works on the sample strobe, never on a free-running schedule,
 because clk_adc is asynchronous to clk_core. Edges are counted from the edge k
@@ -269,9 +295,10 @@ proportional-integral filter, the NCO and the sine and cosine table to the
 derotator. Edges are counted from the dump edge. KP and KI are the fields of
 CARRIER_GAIN::
 
-   edge 1:      disc     <= sat16((P_I * P_Q) >>> 10)
-   edge 2:      v         = disc <<< 8                        (24-bit signed)
-                integ    <= sat24(integ + (v >>> KI))
+   edge 1:      disc      = sat16((P_I * P_Q) >>> 10)
+                v         = disc <<< 8                        (24-bit signed)
+                (v >>> KI) and (v >>> KP) registered
+   edge 2:      integ    <= sat24(integ + (v >>> KI))
                 nco_freq <= sat24(integ_new + (v >>> KP))     (integ_new: the value integ takes)
    every edge:  table_phase <= nco_phase + nco_freq           (24 bits, wrapping)
                 table_reg   <= {cos_t(i), sin_t(i)},  i = (nco_phase + nco_freq)[23:16]
@@ -289,7 +316,7 @@ not wait for a sample strobe, and the six-cycle bound holds as shown below.
 Edge    Event
 ======  ============================================================
 0       pilot dump registered (dump edge)
-1       discriminator registered
+1       discriminator formed, filter steps registered
 2       integ and nco_freq registered
 3       table_reg registered with the new frequency
 3 to 5  first sample strobe at or after edge 3
@@ -308,8 +335,8 @@ within the loop.
 3.5  Code loop and lock detector
 --------------------------------
 
-At edge 1 after a dump the code loop updates a 20-bit signed accumulator. THR
-is CODE_LOOP_THRESHOLD::
+At edge 1 after a dump the code loop registers the early-late error, and at
+edge 2 it updates a 20-bit signed accumulator. THR is CODE_LOOP_THRESHOLD::
 
    err     = (|L_I| + |L_Q|) - (|E_I| + |E_Q|)
    dll_acc = dll_acc + err
@@ -322,8 +349,8 @@ skip ends the symbol at pos 126 and decrements the delay, so one sample is
 skipped. A repeat increments the delay and sets ignore_next, so one sample is
 not processed. The applied request clears.
 
-At every dump the lock detector updates a 3-bit count. LOCK_THR is
-LOCK_THRESHOLD::
+At edge 2 after every dump the lock detector updates a 3-bit count. LOCK_THR
+is LOCK_THRESHOLD::
 
    mag      = |P_I| + |P_Q|
    lock_cnt = (mag >= LOCK_THR) ? min(lock_cnt + 1, 7) : max(lock_cnt - 1, 0)
@@ -349,8 +376,10 @@ scr[0] = SCRAMBLE_SEED[0].
 3.7  Symbol engine
 ------------------
 
-The engine serves pending dumps in any order, because each finger's state is
-its own. It serves every finger within 100 cycles of a simultaneous dump. For
+The engine serves pending dumps lowest finger index first. Any order would
+give the same outputs, because each finger's state is its own. It serves every
+finger within 100 cycles of a simultaneous dump, and an assertion in the engine
+checks that bound for every dump. For
 each finger f it keeps a filtered pilot Pf (16-bit signed I and Q, at the scale
 of P << 2) and a noise estimate N (17-bit unsigned). ALPHA and COMP_SHIFT are
 fields of ENGINE_CONTROL. For each dump of finger f::
@@ -376,8 +405,10 @@ fields of ENGINE_CONTROL. For each dump of finger f::
 
 The first dump of a path restarts the pilot and noise state, so a new path
 never inherits its predecessor's weight. Writes are issued only in write slots
-of the slot plan (section 3.8), one per slot on a shared write bus, so the 32
-writes of a simultaneous dump of eight fingers take 64 cycles.
+of the slot plan (section 3.8), one per slot on a shared write bus, so the 24
+writes of a simultaneous dump of six fingers take 48 cycles. While an ADC break
+lasts, the engine takes every pending dump and drops it, because every slot
+valid bit is held cleared.
 
 3.8  Deskew SRAM, addressing and slot plan
 ------------------------------------------
@@ -403,13 +434,15 @@ slots of each kind.
 -------------
 
 The combiner emits symbols in the order of its own 7-bit symbol counter m. C is
-the 14-bit COMBINE_DELAY. At the first broadcast sample after a core reset the
-counter is set to the first symbol whose combine instant is at or after
-timeline 0::
+the 14-bit COMBINE_DELAY. The combiner does nothing after a core reset until
+the first broadcast sample, so no symbol is due, dropped or counted before it.
+At that sample the counter is set to the first symbol whose combine instant is
+at or after timeline 0::
 
    m <= ((((-C) mod 16384) + 127) >> 7) mod 128
 
-Symbol m is due when::
+Symbol m is due when the following holds, with timeline the value that the
+next sample to be popped will carry::
 
    diff = (timeline - C - 128*m) mod 16384
    due  = (diff < 8192)
@@ -433,21 +466,31 @@ m. A change of C therefore only moves the wait for the next symbol, and every
 value of m is handled exactly once and in order. A symbol is emitted every 320
 cycles while C is constant, whether or not any finger contributes.
 
-The valid bits (one per finger and slot) are sampled when a symbol is started,
-so all codes of one symbol have the same contributors. When a set and a clear of
-one bit fall in the same cycle the clear wins. Core reset and the ADC break
-clear every bit. Reads go out on slot_phase = 1 cycles. The captured words
-reach the multiply-accumulate over a shared registered read bus, one word per
-cycle, finger by finger. The output FIFO holds 8 words (two symbols of four
+The valid bits form a bitmap of NUM_FINGERS x 128 (6 x 128 as built), one bit
+per finger and slot. They are sampled when a symbol is started, so all codes of
+one symbol have the same contributors. When a set and a clear of one bit fall
+in the same cycle the clear wins. Core reset and the ADC break clear every bit.
+Reads go out on slot_phase = 1 cycles. The captured words reach the
+multiply-accumulate over a shared registered read bus, one word per cycle,
+finger by finger. The output FIFO holds 8 words (two symbols of four
 codes), and sym_valid is high whenever it is not empty.
+
+A valid bit is cleared only when its symbol is handled, so a bit set after the
+combiner has passed its symbol would be combined 128 symbols later. The
+allocator's window of section 3.10 keeps every write ahead of its symbol's due
+time. The limit that this places on operation is stated in the NOIA-RAKE port
+and register interface, section 8.
 
 3.10  Allocator
 ---------------
 
 srch_ready is high only while the core is out of reset, CTRL.RUN is 1, no ADC
-break is in progress and the allocator is idle. One report is processed in a
-few cycles, and a report caught by RUN falling or by an ADC break is dropped. The allocator uses
-the combine window of C. A delay d is inside it when::
+break is in progress and the allocator is idle. A report is checked against one
+finger per cycle and then decided. After every action on a finger the allocator
+also waits until its window monitor has judged every finger again, and
+srch_ready stays low until then (NOIA-RAKE port and register interface, section
+3.1). A report caught by RUN falling or by an ADC break is dropped. The
+allocator uses the combine window of C. A delay d is inside it when::
 
    ((C - d) mod 16384) in [256, 16256]
 
@@ -468,7 +511,9 @@ e and tag t, and is checked by the following rules in order.
 
 A retire report retires every non-idle finger with its tag. If there is none,
 ALLOC_UNKNOWN_TAG counts. The allocator also retires any non-idle finger whose
-tracked delay leaves the window, and ALLOC_RETIRED_WINDOW counts it. Writing
+tracked delay leaves the window, and ALLOC_RETIRED_WINDOW counts it. Its window
+monitor judges one finger per cycle in a three-stage pipeline, so a finger is
+retired within about 30 cycles of leaving the window. Writing
 CTRL.RUN to 0 retires every finger, and so does the ADC break for as long as it
 lasts. All counters are 8 bits wide and saturate. CTRL.CLEAR_COUNTS clears all
 of them, and a clear and an increment in the same cycle give 1.
@@ -503,7 +548,7 @@ Property                           Value
 Macro                              sky130_sram_2kbyte_1rw1r_32x512_8
 Organization                       512 words of 32 bits
 Size                               683.1 x 416.5 um (0.2845 mm2)
-Count                              NUM_FINGERS (8 at the planned size)
+Count                              NUM_FINGERS (6 as built)
 Timing view                        typical only, derated by 10% at sign-off
 Read data                          valid after the falling edge of clk0
 dout0 drive limit                  27.6 fF
@@ -568,105 +613,148 @@ allowed only with a proof or a bench assertion, and none is planned.
 Utilization is the standard-cell area (logic, buffers, clock tree, hold cells
 and taps, without fill or decap) divided by the core area less the SRAM
 footprints. The target is 48% at the routed database in a core of aspect ratio
-1.4:1 (width to height). The core area follows from the cell area A::
+1.4:1 (width to height). The core area follows from the routed cell area A::
 
-   core area = A / 0.48 + 8 x 0.2845 mm2
+   core area = A / 0.48 + 6 x 0.2845 mm2
 
-With the planned A of about 0.60 mm2 this gives 1.250 + 2.276 = 3.53 mm2, about
-2,220 x 1,590 um. The cell area is an estimate until synthesis and placement
-measure it, and the outline is recomputed from the measured cell area at RTL
-freeze. Sign-off's utilisation_pct counts the macros as cells and will read
-about 82% on the same outline. OpenROAD's utilization option counts them as
-well, and 48% there would build a core of 5.99 mm2. The outline is therefore
-set by die and core area, never by a utilization setting, and the floorplan
-check prints both figures.
+With the plan's estimate of A = 0.60 mm2 this gives 1.250 + 1.707 =
+2.957 mm2, about 2,035 x 1,453 um. The floorplan script applies the same rule
+to the cell area that it measures on the netlist after scan replacement. It
+grows that area by 7% to placement (port buffers, repair to the slew limit and
+the scan enable tree) and by a further 12% to the routed database (clock tree,
+timing repair and hold buffers). It then counts the taps, one 0.46 um cell per
+28 um of row or 1.6% of the free area, and rounds the core to the site and row
+grid. The figures for the current netlist, with the utilization that the
+floorplan check measured after global placement, are listed below.
+
+=======================================  ===================================
+Quantity                                 Value
+=======================================  ===================================
+Cell area after scan replacement         0.502 mm2
+Expected routed cell area A              0.602 mm2
+Free area, taps included                 1.305 mm2
+SRAM footprints, 6 x 0.2845              1.707 mm2
+Core                                     2,053.4 x 1,468.8 um (3.016 mm2)
+Aspect ratio                             1.398:1
+Utilization after global placement       42.6%, 47.7% expected when routed
+=======================================  ===================================
+
+These figures are estimates. The outline is fixed from the measured cell area
+at RTL freeze. Sign-off's utilisation_pct counts the macros as cells and will
+read about 77% on the same outline at the routed database (75% after
+placement). OpenROAD's utilization option counts them as well, and 48% there
+would build a core of about 4.8 mm2. The outline is therefore set by die and
+core area, never by a utilization setting, and the floorplan check prints both
+figures.
 
 6.2  Macro rows
 ---------------
 
-The SRAMs take 65% of the core, so they are packed in three rows with their
-port-0 edges facing logic channels. The rows are placed as follows.
+The SRAMs take 57% of the core, so they are packed in three rows of two with
+their port-0 edges facing logic channels. The plan's pattern is kept for six
+macros. Each outer row holds the fingers of its bank except the last, and the
+middle row holds the last finger of each bank, as listed below.
 
-==============================  ======================  ===========  =====================
-Row                             Macros                  Orientation  Port-0 pins face
-==============================  ======================  ===========  =====================
-North, against the north edge   bank 0 fingers 0 to 2   R0           south, into channel N
-South, against the south edge   bank 1 fingers 0 to 2   MX           north, into channel S
-Middle, east half               finger 3 of each bank   R0           south, into channel S
-==============================  ======================  ===========  =====================
+==============================  ==============================  ===========  =====================
+Row                             Macros                          Orientation  Port-0 pins face
+==============================  ==============================  ===========  =====================
+North, against the north edge   bank 0 fingers 0 and 1          R0           south, into channel N
+Middle                          bank 0 finger 2, bank 1         R0           south, into channel S
+                                finger 2
+South, against the south edge   bank 1 fingers 0 and 1          MX           north, into channel S
+==============================  ==============================  ===========  =====================
 
-The height of the core is shared out as below, from the south edge upwards.
+The two macros of each row stand in two columns against the east edge of the
+core, 60 um apart, so every row is 2 x 683.1 + 60 = 1,426.2 um wide. Bank 0
+fingers 0 and 2 and bank 1 finger 0 take the west column. The rest of the
+core, about 627 um wide, is a west plaza of the full core height (about
+0.92 mm2). Outer rows of three macros, as in the plan, would need 2,169 um of
+width and do not fit the core that 48% at 1.4:1 gives for six SRAMs. The
+height of the core is shared out as below, from the south edge upwards.
 
 =============================  ============
 Band                           Height (um)
 =============================  ============
-Tie strip                      10
+Tie strip                      12.3
 South row                      416.5
-Channel S                      160
+Channel S                      107.9
 Middle row                     416.5
-Channel N                      160
+Channel N                      87.2
 North row                      416.5
-Tie strip                      10
-Total                          1,589.5
+Tie strip                      11.9
+Total                          1,468.8
 =============================  ============
 
-The middle row is 2 x 683.1 + 60 = 1,426 um wide, so the west plaza is about
-790 x 737 um (0.58 mm2). Each channel runs 1,426 um east of the plaza. The
-north row is 3 x 683.1 = 2,049 um of macro, which leaves about 170 um for its
-two gaps. The first two macros stand from the west edge 60 um apart, and the
-third stands against the east edge, so the gap between the last two (about
-110 um) carries the AHB pins. The south row repeats these positions, and the
-south-edge pins use its wide gap. The exact positions are computed in the floorplan script from the
-macros found by query, and are recomputed when FINGERS_PER_BANK changes the
-macro count.
+Channel S takes 55% of the height left between the rows, because it carries
+the buses of four SRAMs and the wires of both east pin groups, while channel N
+carries the buses of two SRAMs. The top edge of every macro lies 0.8 um above
+a multiple of 6.9 um, where columns of these macros routed without overflow,
+and the tie strips take up what that grid leaves. The band heights are
+estimates on the current netlist, like the outline. The exact positions are
+computed in the floorplan script from the macros found by query, and the
+script stops on a macro count that does not fill three rows of equal length.
+
+Each macro has a 5 um halo. The gaps between the columns are at least 60 um,
+with soft placement blockages 60 um deep only at the mouths that open into a
+channel. The strip of at least 10 um between each outer row and the core edge
+carries the port-1 tie-offs.
 
 6.3  Regions and density
 ------------------------
 
-Logic is shared between the plaza and the channels by area, and the local cell
-density of every region must stay at or below 60%, because the plaza alone
-cannot hold all the fingers. The assignment is given below with the plan's
-cell estimates.
+Logic is placed in regions by unit, as listed below. The local cell density of
+every free region around the macros must stay at or below 60%, and the
+floorplan check measures it after global placement.
 
-=============================  ==========================================  ==========
-Region                         Units                                       Est. cells
-=============================  ==========================================  ==========
-West plaza                     sample FIFO, timeline, five fingers         17,400
-West ends of channels N and S  three fingers, symbol engine                13,900
-Channel N                      three SRAM wrappers, AHB slave, register    4,950
-                               file, allocator
-Channel S                      five SRAM wrappers, combiner                3,250
-=============================  ==========================================  ==========
+=============================  ====================================================
+Region                         Units
+=============================  ====================================================
+West plaza                     sample FIFO, timeline, six fingers, symbol engine,
+                               allocator, AHB slave and register file
+East edge of the plaza,        combiner
+between the channel mouths
+Band along each macro's        that SRAM's wrapper, with its launch and capture
+port-0 pins                    registers
+=============================  ====================================================
 
-The clock muxes and reset synchronizers sit next to the ports of their
-domains. At about 15 um2 per cell the plaza is estimated at 0.26 mm2 in
-0.58 mm2 (45%), and the channels with the macro gaps at 0.33 mm2 in about
-0.60 mm2 (about 55%). The channels are therefore the tighter regions, and the
-plaza has room for a sixth finger if a channel passes 60%. The combiner sits at
-the east end of channel S next to the sym pins, and the allocator at the east
-end of channel N next to the srch pins. The register block sits in channel N below the wide
-gap of the north row. The floorplan check measures each region's density after
-global placement.
-
-Gaps between macros are at least 60 um, with soft placement blockages only at
-their mouths. A 10 um strip between each outer row and the core edge carries
-the port-1 tie-offs.
+The full-height plaza holds every finger, because with six fingers it has the
+room, and the units that serve all fingers stay next to them so that the placer
+can arrange them by their connections. The combiner reads all six SRAMs, so it
+sits where channels N and S open into the plaza. The wrapper bands hold the
+capture registers within 100 um of dout0, and the channels carry little else
+than their wires. In front of each channel mouth the plaza's east edge is drawn
+back by 40 um, so that the wires of the channel spread over free rows before
+they reach dense logic. The clock muxes and reset synchronizers sit next to the
+ports of their domains. After global placement of the current netlist the
+floorplan check measured 55 to 58% in the three parts of the plaza beside the
+rows and 20 to 22% in the channels.
 
 6.4  Pins
 ---------
 
-Pins are placed on the edge of the logic that serves them, as listed below.
+Pins are placed on the edge next to the logic that serves them, as listed
+below. Pins on the east and west edges use met3 and those on the north and
+south edges met2.
 
-======  ==========================================================  ===============================
+======  ==========================================================  ====================================
 Edge    Ports                                                       Place
-======  ==========================================================  ===============================
-West    clk_adc, rst_adc_n, adc_sample                              plaza, next to the FIFO
-North   hclk, hresetn, ahb_*                                        wide gap of the north row
-East    srch_valid, srch_ready, srch_data, srch_epoch               end of channel N
-East    sym_valid, sym_ready, sym_data                              end of channel S
-South   clk_core, rst_core_n, scan_clk, test_mode, scan_en,         wide gap of the south row
+======  ==========================================================  ====================================
+West    clk_adc, rst_adc_n, adc_sample                              west edge of the plaza
+North   hclk, hresetn, ahb_*                                        north edge, east 300 um of the plaza
+East    srch_valid, srch_ready, srch_data, srch_epoch,              east end of channel S
+        sym_valid, sym_ready, sym_data
+South   clk_core, rst_core_n, scan_clk, test_mode, scan_en,         south edge of the plaza
         scan_in, scan_out
-======  ==========================================================  ===============================
+======  ==========================================================  ====================================
+
+The AHB pins enter over the plaza and not through a widened gap of the north
+row. The register file drives every finger and reads every finger's status, so
+it belongs in the plaza, and a gap would have led the AHB wires along channel
+N, the narrower channel. The mouth of the AHB gap was already a hot spot of
+routing overflow in the first placement (run record R02 First placement at
+eight fingers). The searcher pins sit beside the symbol pins at channel S,
+because the allocator is placed in the plaza and would gain nothing from the
+narrower channel N.
 
 6.5  Power grid
 ---------------
@@ -675,8 +763,8 @@ The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
 Over the SRAMs only met5 runs, and it is joined to each macro's met4 rails by a
 macro grid. The supply nets are VPWR and VGND, and the SRAMs' vccd1 and vssd1
 join them. The grid is fed where its met5 straps meet the east and west edges.
-Static IR drop is held within 3% per rail with each SRAM taken at 4 mW (32 mW
-for eight). Signals may use met1 to met5.
+Static IR drop is held within 3% per rail with each SRAM taken at 4 mW (24 mW
+for six). Signals may use met1 to met5.
 
 ===================================
 7  Clock trees and scheduled skew
@@ -748,28 +836,36 @@ the plusarg ``test``, as listed below.
 ==================  ===========================================================
 Run                 Content
 ==================  ===========================================================
-workload            Both antennas and all fingers active, clk_core and clk_adc
-                    in an exact 5:2 ratio, throughput figures printed
-alignment           Path pairs at 120/130 and 50/300 half-chips on both
-                    antennas, compared symbol by symbol
-window              Early path under a late C, a replaced finger, a finger
-                    living over 128 symbols, C stepped in traffic, stale
-                    slots never combined
-carrier             clk_adc a few hundred ppm off nominal, six-cycle assertion
-                    on every loop update
-allocator           Reports outside the window, duplicates, replacement,
-                    unknown tags, a path drifting across the window edge
-backpressure        sym_ready held low, lossless stall and provoked whole-symbol
-                    drop with SYM_DROP, SYMBOL_DROP_COUNT and sequence numbers
-reset_core          rst_core_n in mid-traffic, access in the first cycle after
-reset_adc           rst_adc_n for 1 us in a locked two-path workload, recovery
-                    against srch_epoch, access in the first cycle after
-reset_ahb           hresetn in mid-traffic, write in the first cycle after
-                    release and read-back
-handshake_sweep     hresetn and rst_core_n swept in 1 ns steps from 0 to 40 ns
-                    after a write, every register read back
-registers           Reset values, access types, W1C, counters, ERROR cases
+workload            Six paths, three on each antenna, on all six fingers,
+                    clk_core and clk_adc in an exact 5:2 ratio, throughput
+                    figures printed
+alignment           Paths at 120, 130 and 50 half-chips on antenna 0 and at
+                    120, 50 and 300 on antenna 1, compared symbol by symbol,
+                    then a stronger seventh path replacing the weakest finger
+window              A report 100 half-chips before C refused, a drifting path
+                    tracked and then retired by the window monitor, C stepped
+                    five times in traffic with every symbol emitted once
+carrier             clk_adc 295 ppm off nominal and a carrier offset of 0.1 rad
+                    per symbol, six-cycle assertion on every loop update
+allocator           Reports outside the window, duplicates by tag and by
+                    delay, refusal and replacement when every finger is busy,
+                    known and unknown tags retired
+backpressure        sym_ready low for 0.8, 2, 3 and 5 symbol periods, lossless
+                    stalls and provoked whole-symbol drops with SYM_DROP,
+                    SYMBOL_DROP_COUNT and sequence numbers
+reset_core          rst_core_n for 2 us in mid-traffic, access while in reset
+                    and in the first cycle after
+reset_adc           rst_adc_n for 1 us while every finger is inside a symbol,
+                    recovery against srch_epoch, access in the first cycle after
+reset_ahb           hresetn for 200 ns in mid-traffic, write in the first cycle
+                    after release and read-back
+handshake_sweep     hresetn and rst_core_n swept after a write in 1 ns steps to
+                    40 ns and 3 ns steps to 160 ns, every register read back
+registers           Reset values, access types, W1C, counters, ERROR cases,
+                    ADC break, FIFO overflow and symbol drop
 ==================  ===========================================================
+
+All eleven runs pass on the RTL with six fingers.
 
 The workload run prints ``FIGURE cycles_per_symbol N``, the core cycles from
 the first to the last combined symbol of a code divided by the number of
@@ -793,13 +889,23 @@ Script                                 Checks
 =====================================  ==============================================
 flow/checks/floorplan_check.py         utilization (both definitions), aspect ratio,
                                        region density, keep-outs, pin sides, macro
-                                       orientation, chains, routing layers
+                                       rows and orientation, chains, routing layers,
+                                       on the placed design after stitching
+tests/scan                             patterns shifted through all eight chains of
+                                       the stitched netlist, each length compared
+                                       with the stitching report
+tests/xstate                           inputs unknown at start, then every control
+                                       output known after the three resets, quiet
+                                       and with traffic, on the RTL and the netlists
 flow/checks/skew_schedule.py           insertion delay, skew, group offsets at ss
                                        and ff, SRAM capture minus clk0, hold-buffer
-                                       area (not yet built)
-scan shift simulation                  a pattern shifted through every chain
-four-state reset simulation            no control output unknown after reset
+                                       area (planned, not yet built)
 =====================================  ==============================================
+
+Each check is shown to fail on a broken input: the floorplan check on a
+hand-made layout with a wrong macro orientation and a misplaced pin, the scan
+bench on a netlist with one link of a chain cut, and the four-state bench on
+RTL with one reset removed (tests/faults).
 
 No result of sign-off is recorded in this specification. The run records and
 the table of runs hold the measured figures.
@@ -808,8 +914,9 @@ the table of runs hold the measured figures.
 10  Departures from the architecture plan
 ============================================
 
-This specification departs from the architecture plan in four places, each to
-close a failing case that the plan allows. They are listed below.
+This specification departs from the architecture plan in five places. The
+first four close a failing case that the plan allows, and the fifth follows
+from the finger count set by the first synthesis. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -830,6 +937,12 @@ close a failing case that the plan allows. They are listed below.
    * - Full output FIFO
      - No rule
      - Whole symbol dropped, counted and marked by a sequence number
+   * - Floorplan
+     - Eight SRAMs in rows of three, three and two, AHB pins through a widened
+       gap of the north row, fingers shared with the channels
+     - Six SRAMs in three rows of two in the east part of the core, a
+       full-height west plaza with every finger, AHB pins over the plaza
+       (section 6)
 
 Valid bits replace the written window because symbol indices are counted
 modulo 128. A window held as two indices matches again 128 symbols after a
@@ -853,3 +966,8 @@ The output FIFO drops a whole symbol when it cannot take all its codes,
 because the decoder cannot recover from a partial symbol. The sequence number
 m[3:0] in every word lets the decoder detect a drop, and the status bit and
 counter let software see it.
+
+The floorplan follows the six SRAMs of the finger count. Outer rows of three
+do not fit the core that 48% at 1.4:1 gives for six macros, so every row holds
+two, and the plaza, now of the full core height, takes every finger. The AHB
+pins enter over the plaza for the reason given in section 6.4.
