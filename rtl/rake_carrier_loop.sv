@@ -6,7 +6,6 @@ module rake_carrier_loop (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clear,
-  input  logic               load,
   input  logic               start,
   input  logic signed [13:0] pilot_i,
   input  logic signed [13:0] pilot_q,
@@ -15,43 +14,43 @@ module rake_carrier_loop (
   output logic [23:0]        nco_freq
 );
 
+  localparam logic signed [15:0] DISC_MAX = 16'sh7fff;
+  localparam logic signed [15:0] DISC_MIN = 16'sh8000;
   localparam logic signed [23:0] FREQ_MAX = 24'sh7fffff;
   localparam logic signed [23:0] FREQ_MIN = 24'sh800000;
 
   // --------------------------------------------------------------------------
-  // Partial products, loop edge 0
-  // --------------------------------------------------------------------------
-  // The pilot accumulators hold their final sums in the cycle before the
-  // dump edge, so the product is split there into two halves by the lower
-  // and upper seven bits of P_Q. The halves are added at edge 1.
-  logic signed [21:0] partial_low;
-  logic signed [20:0] partial_high;
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      partial_low  <= pilot_i * $signed({1'b0, pilot_q[6:0]});
-      partial_high <= pilot_i * $signed(pilot_q[13:7]);
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Discriminator and filter steps, loop edge 1
   // --------------------------------------------------------------------------
-  // No saturation is built. A derotated sample is at most 91 in magnitude and
-  // a pilot dump sums 64 of them, so |P_I x P_Q| stays below 2^25 and the
-  // product fits 26 bits, with the scaled result inside 16 bits.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // This is the longest stage of the loop. It starts at the pilot dump
+  // registers, which are clocked early as the scheduled group dump_early, so
+  // it borrows time from the plain copy that loads them.
   logic signed [27:0] product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [17:0] product_scaled;
   logic signed [15:0] disc;
   logic signed [23:0] error;
   logic signed [23:0] integral_step;
   logic signed [23:0] proportional_step;
   logic               step_valid;
 
-  assign product = $signed({partial_high, 7'd0}) + 28'(partial_low);
-  assign disc    = product[25:10];
-  assign error   = {disc, 8'd0};
+  assign product        = pilot_i * pilot_q;
+  assign product_scaled = 18'(product >>> 10);
+
+  // Derotated samples never drive the product past 16 bits after the shift.
+  // The clamp stays so that any pair of 14-bit dumps matches the model.
+  always_comb begin
+    if (product_scaled > 18'(DISC_MAX)) begin
+      disc = DISC_MAX;
+    end
+    else if (product_scaled < 18'(DISC_MIN)) begin
+      disc = DISC_MIN;
+    end
+    else begin
+      disc = product_scaled[15:0];
+    end
+  end
+
+  assign error = {disc, 8'd0};
 
   always_ff @(posedge clk) begin
     if (start) begin

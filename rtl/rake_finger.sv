@@ -404,10 +404,10 @@ module rake_finger
   // --------------------------------------------------------------------------
   // Dump registers, edge k+3 (loop edge 0)
   // --------------------------------------------------------------------------
-  // The dump registers stay a plain copy of the accumulators on their own
-  // gated clock. The carrier loop takes its partial products from the
-  // accumulators on this same edge, so the discriminator no longer starts at
-  // the pilot dump registers.
+  // The dump registers are a plain copy of the accumulators on their own
+  // gated clock. The pilot pair (pilot_dump_i, pilot_dump_q) is clocked early
+  // as the scheduled group dump_early, because the discriminator starts there
+  // and this copy can give the time back.
   logic [13:0] pilot_dump_i;
   logic [13:0] pilot_dump_q;
   logic [13:0] data_dump_i [4];
@@ -493,10 +493,9 @@ module rake_finger
     .clk      (finger_clk),
     .rst_n    (rst_n),
     .clear    (assign_command),
-    .load     (dump_load),
     .start    (loop_update),
-    .pilot_i  (pilot_acc_i),
-    .pilot_q  (pilot_acc_q),
+    .pilot_i  (pilot_dump_i),
+    .pilot_q  (pilot_dump_q),
     .kp       (config_kp),
     .ki       (config_ki),
     .nco_freq (nco_freq)
