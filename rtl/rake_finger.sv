@@ -51,6 +51,7 @@ module rake_finger
 
   logic        finger_clk;
   logic        dump_clk;
+  logic        pilot_dump_clk;
   logic        finger_enable;
   logic        cancel;
 
@@ -105,6 +106,15 @@ module rake_finger
     .enable    (dump_load),
     .scan_en   (scan_en),
     .gated_clk (dump_clk)
+  );
+
+  // The pilot dump registers have a gate of their own, so that the layout
+  // can tap this gate earlier in the clock tree for the dump_early group.
+  rake_clock_gate u_pilot_dump_gate (
+    .clk       (clk),
+    .enable    (dump_load),
+    .scan_en   (scan_en),
+    .gated_clk (pilot_dump_clk)
   );
 
   // An assign or a retire stops every stage in flight, so nothing of the old
@@ -420,9 +430,12 @@ module rake_finger
 
   assign dump_load = dump_now && !cancel;
 
-  always_ff @(posedge dump_clk) begin
+  always_ff @(posedge pilot_dump_clk) begin
     pilot_dump_i <= pilot_acc_i;
     pilot_dump_q <= pilot_acc_q;
+  end
+
+  always_ff @(posedge dump_clk) begin
     data_dump_i  <= data_acc_i;
     data_dump_q  <= data_acc_q;
     early_dump_i <= early_acc_i;
