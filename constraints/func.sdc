@@ -99,28 +99,23 @@ set_input_delay -clock clk_adc -max 10.7 $adc_inputs
 set_input_delay -clock clk_adc -min 1.0  $adc_inputs
 
 # -----------------------------------------------------------------------------
-# Asynchronous reset inputs
+# Asynchronous inputs
 # -----------------------------------------------------------------------------
 
 # rst_core_n and rst_adc_n are asserted at any time and reach only reset
-# synchronizers and the rst_adc_n level synchronizer. Their path is bounded by
-# the smaller clock period as a datapath-only delay so that the release
-# reaches every first stage within one clk_core cycle. Hold has no meaning for
-# an asynchronous edge.
-set reset_inputs [get_ports {rst_core_n rst_adc_n}]
-set_max_delay 12.207 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
-
-# -----------------------------------------------------------------------------
-# Scan inputs
-# -----------------------------------------------------------------------------
-
-# In func scan_in reaches only the scan input of the first register of each
-# chain, which ignores it while scan_en is 0. It follows no functional clock,
-# so it is bounded like the reset inputs, with no hold check.
-set scan_inputs [get_ports {scan_in[*]}]
-set_max_delay 12.207 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+# synchronizers and the rst_adc_n level synchronizer. scan_in reaches only the
+# scan input of the first register of each chain, which ignores it while
+# scan_en is 0. None of them follows a functional clock, so they have no input
+# delay. Their paths are bounded by the smaller clock period as a datapath-only
+# delay, so that a release reaches every first stage within one clk_core
+# cycle, and hold has no meaning for an asynchronous edge.
+#
+# The layout timer leaves a path from a port without input delay untimed. The
+# layout stages accept such an endpoint only when every startpoint behind it
+# is in asynchronous_inputs and bounded here, so the list keeps this name.
+set asynchronous_inputs [get_ports {rst_core_n rst_adc_n scan_in[*]}]
+set_max_delay 12.207 -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs
 
 # -----------------------------------------------------------------------------
 # Crossings, sample FIFO

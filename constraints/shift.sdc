@@ -79,12 +79,12 @@ set_output_delay {*}$scan_clock -max 20.0 $held_outputs
 set_output_delay {*}$scan_clock -min 0.0  $held_outputs
 
 # -----------------------------------------------------------------------------
-# Asynchronous reset inputs
+# Asynchronous inputs
 # -----------------------------------------------------------------------------
 
 # test_mode holds every reset synchronizer released, but the rst_adc_n level
 # still reaches its data synchronizer. It stays an asynchronous input with
 # the same datapath-only bound and no hold check as in func.
-set reset_inputs [get_ports rst_adc_n]
-set_max_delay 12.207 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set asynchronous_inputs [get_ports rst_adc_n]
+set_max_delay 12.207 -ignore_clock_latency -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs

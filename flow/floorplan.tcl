@@ -215,11 +215,13 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
 # so it belongs in the plaza, and a gap would have sent the AHB wires along
 # channel N, which overflowed at its mouth. The south pins sit under the
 # plaza too. The east pins face channel S, the taller channel, since the
-# allocator and the combiner both sit in the plaza.
+# allocator and the combiner both sit in the plaza. They take the channel's
+# full height, halos included, because its 69 pins at every second track
+# need about 94 um and the channel is near 100 um tall.
 set west_span  [list [expr {$core_y0 + $edge_strip}] [expr {$core_y1 - $edge_strip}]]
 set north_span [list [expr {$plaza_x1 - $north_pin_span}] [expr {$plaza_x1 - $macro_halo}]]
 set south_span [list [expr {$core_x0 + $edge_strip}] [expr {$plaza_x1 - $macro_halo}]]
-set east_span  [list [expr {$south_top + $macro_halo}] [expr {$middle_y - $macro_halo}]]
+set east_span  [list $south_top $middle_y]
 
 set_io_pin_constraint -pin_names $west_pins  -region left:[join $west_span -]
 set_io_pin_constraint -pin_names $north_pins -region top:[join $north_span -]

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -18,6 +19,8 @@ ASPECT_RATIO          = 1.4
 ASPECT_TOLERANCE      = 0.02
 REGION_DENSITY_MAX    = 60.0
 MACRO_GAP_MIN_UM      = 60.0
+PLAZA_WIDTH_MIN_UM    = 300.0
+FINGERS_PER_BANK      = range(3, 6)
 CHAIN_COUNT           = 8
 ROUTING_LAYERS        = ["met1", "met2", "met3", "met4", "met5"]
 SUPPLY_LAYERS         = {"met1", "met4", "met5"}
@@ -277,13 +280,19 @@ ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
+def to_dbu(microns, units):
+    return round(microns * units)
+
+
+# Edges are summed in database units and divided once, so that equal edges
+# compare equal (25.86 + 416.54 is 442.40000000000003 in floating point).
 def box_of(component, master, units):
-    x = component["x"] / units
-    y = component["y"] / units
-    width, height = master.width, master.height
+    x = round(component["x"])
+    y = round(component["y"])
+    width, height = to_dbu(master.width, units), to_dbu(master.height, units)
     if component["orient"] in ("W", "E", "FW", "FE"):
         width, height = height, width
-    return [x, y, x + width, y + height]
+    return [x / units, y / units, (x + width) / units, (y + height) / units]
 
 
 def overlap(a, b):
@@ -599,11 +608,8 @@ def check_keepouts(report, design, macros, macro_boxes, stage):
                 if rect[2] <= gap[0] or rect[0] >= gap[2]:
                     continue
                 depth = gap[3] - gap[1]
-                slack = 1.0
-                touches_top = (rect[1] - slack <= gap[3] <= rect[3] + slack
-                               and rect[1] >= gap[3] - depth / 2)
-                touches_bottom = (rect[1] - slack <= gap[1] <= rect[3] + slack
-                                  and rect[3] <= gap[1] + depth / 2)
+                touches_top = rect[1] <= gap[3] <= rect[3] and rect[1] >= gap[3] - depth / 2
+                touches_bottom = rect[1] <= gap[1] <= rect[3] and rect[3] <= gap[1] + depth / 2
                 if touches_top or touches_bottom:
                     at_mouth = True
             if not at_mouth:
@@ -614,8 +620,10 @@ def check_keepouts(report, design, macros, macro_boxes, stage):
                 f"{len(soft)} soft blockages; halos", problems[:20] + notes)
 
 
-def check_pins(report, design):
+def check_pins(report, design, core, srams):
     die = [v / design.units for v in design.die]
+    north_row = [box for _, box, row in srams if row == "north"]
+    plaza_east = min(box[0] for box in north_row) if north_row else None
     problems = []
     counted = 0
     for pin in design.pins.values():
@@ -635,49 +643,113 @@ def check_pins(report, design):
         counted += 1
         if side != expected[0]:
             problems.append(f"{pin['name']} is on the {side} edge, the plan puts it {expected[0]}")
-    report.item("pin_sides", not problems, f"{counted} signal pins against the interface table",
+            continue
+
+        # The AHB group enters over the plaza, west of the SRAM columns
+        if expected[0] == "N":
+            rect = pin["rect"] or [0, 0, 0, 0]
+            west = (pin["at"][0] + rect[0]) / design.units
+            east = (pin["at"][0] + rect[2]) / design.units
+            if plaza_east is None:
+                problems.append(f"{pin['name']}: no north SRAM row to find the plaza by")
+            elif west < core[0]:
+                problems.append(f"{pin['name']} reaches x {west:.2f} um, west of the core")
+            elif east > plaza_east:
+                problems.append(f"{pin['name']} reaches x {east:.2f} um, east of the plaza, "
+                                f"which ends at the north row's west edge, x {plaza_east:.2f} um")
+    report.item("pin_sides", not problems,
+                f"{counted} signal pins against the interface table, the AHB pins over the plaza",
                 problems[:20])
 
 
-def check_macros(report, design, core, macro_boxes, finger_pattern):
-    problems = []
-    details = []
-    srams = [(name, box) for name, box in macro_boxes
-             if design.components[name]["master"] == SRAM_MASTER]
-    if not srams:
-        report.item("macros", False, "no SRAM macro found")
-        return
-    per_bank = len(srams) // 2
-    center_x = (core[0] + core[2]) / 2
-    for name, box in sorted(srams):
-        orient = ORIENT_NAMES.get(design.components[name]["orient"], "?")
+def sram_rows(design, core, macro_boxes):
+    srams = []
+    for name, box in macro_boxes:
+        if design.components[name]["master"] != SRAM_MASTER:
+            continue
         if core[3] - box[3] < 20.0:
             row = "north"
         elif box[1] - core[1] < 20.0:
             row = "south"
         else:
             row = "middle"
+        srams.append((name, box, row))
+    return srams
+
+
+def check_macros(report, design, core, srams, finger_pattern, fingers_per_bank, settings):
+    problems = []
+    details = []
+    if not srams:
+        report.item("macros", False, "no SRAM macro found")
+        return
+    if fingers_per_bank is None:
+        fingers_per_bank = len(srams) // 2
+        details.append(f"fingers per bank taken from the SRAM count: {fingers_per_bank}")
+    if fingers_per_bank not in FINGERS_PER_BANK:
+        problems.append(f"{fingers_per_bank} fingers per bank, the plan allows "
+                        f"{FINGERS_PER_BANK[0]} to {FINGERS_PER_BANK[-1]}")
+    if len(srams) != 2 * fingers_per_bank:
+        problems.append(f"{len(srams)} SRAMs, one per finger wants {2 * fingers_per_bank}")
+
+    # Row and orientation of each finger's SRAM
+    members = {"north": [], "middle": [], "south": []}
+    for name, box, row in sorted(srams):
+        orient = ORIENT_NAMES.get(design.components[name]["orient"], "?")
+        members[row].append((name, box))
         match = re.search(finger_pattern, name)
         if not match:
             problems.append(f"{name}: no finger index in the name")
             continue
         finger = int(match.group(1))
-        bank, local = divmod(finger, per_bank)
-        if local == per_bank - 1:
+        bank, local = divmod(finger, fingers_per_bank)
+        if local == fingers_per_bank - 1:
             plan_row = "middle"
         else:
             plan_row = "north" if bank == 0 else "south"
         plan_orient = "MX" if plan_row == "south" else "R0"
         facing = "north" if orient in ("MX", "R180") else "south"
-        details.append(f"finger {finger} (bank {bank}) {name}: {row} row, {orient}, pins face {facing}")
+        details.append(f"finger {finger} (bank {bank}) {name}: {row} row, {orient}, pins face {facing}, "
+                       f"x {box[0]:.2f} to {box[2]:.2f} um")
         if row != plan_row:
             problems.append(f"{name} is in the {row} row, the plan puts finger {finger} in the {plan_row} row")
         if orient != plan_orient:
             problems.append(f"{name} is {orient}, the plan wants {plan_orient}")
-        if row == "middle" and (box[0] + box[2]) / 2 < center_x:
-            problems.append(f"{name} is in the west half of the middle row")
+
+    # Rows of FPB-1, 2 and FPB-1 macros, each on one line
+    planned = {"north": fingers_per_bank - 1, "middle": 2, "south": fingers_per_bank - 1}
+    for row, boxes in members.items():
+        if len(boxes) != planned[row]:
+            problems.append(f"the {row} row holds {len(boxes)} SRAMs, the plan {planned[row]}")
+        if len({box[1] for _, box in boxes}) > 1:
+            problems.append(f"the {row} row's SRAMs do not share one bottom edge")
+
+    # Shared columns in the east part of the core, and the west plaza
+    north = sorted(box[0] for _, box in members["north"])
+    south = sorted(box[0] for _, box in members["south"])
+    middle = sorted(box[0] for _, box in members["middle"])
+    if north != south:
+        problems.append("the north and south rows do not share their columns: west edges "
+                        f"{', '.join(f'{x:.2f}' for x in north)} and {', '.join(f'{x:.2f}' for x in south)} um")
+    if middle != north[-2:]:
+        problems.append("the middle row is not in the outer rows' two east columns: west edges "
+                        f"{', '.join(f'{x:.2f}' for x in middle)} um")
+    east_strip = float(settings.get("east_strip", 0.0))
+    for row, boxes in members.items():
+        if not boxes:
+            continue
+        strip = core[2] - max(box[2] for _, box in boxes)
+        if not east_strip <= strip <= east_strip + 1.0:
+            problems.append(f"the {row} row ends {strip:.2f} um from the core's east edge, "
+                            f"the plan {east_strip:.2f} um and at most 1 um more")
+    plaza_min = float(settings.get("plaza_min", PLAZA_WIDTH_MIN_UM))
+    plaza = min(box[0] for _, box, _ in srams) - core[0]
+    if plaza < plaza_min:
+        problems.append(f"the west plaza is {plaza:.2f} um wide, at least {plaza_min:.0f} um wanted")
+    details.append(f"columns at x {', '.join(f'{x:.2f}' for x in north)} um, "
+                   f"west plaza {plaza:.2f} um wide over the full core height")
     report.item("macros", not problems,
-                f"{len(srams)} SRAMs against the plan's rows and orientations", problems + details)
+                f"{len(srams)} SRAMs against the plan's rows, columns and orientations", problems + details)
 
 
 def check_chains(report, design, macros):
@@ -836,6 +908,10 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--finger-pattern", default=r"\[(\d+)\]",
                         help="regular expression whose first group is an SRAM's finger index")
+    parser.add_argument("--fingers-per-bank", type=int,
+                        default=int(os.environ["FINGERS_PER_BANK"]) if os.environ.get("FINGERS_PER_BANK") else None,
+                        help="fingers in each bank; by default FINGERS_PER_BANK from the environment, "
+                             "or half the SRAM count")
     parser.add_argument("--expect-fail", default="",
                         help="comma-separated checks that must fail; passes only if they all do")
     options = parser.parse_args()
@@ -864,8 +940,8 @@ def main():
         site = macros.get(row[2])
         count_x, count_y = int(row[7]), int(row[9])
         step_x, step_y = float(row[11]), float(row[12])
-        width = (count_x - 1) * step_x + (site.width * design.units if site else step_x)
-        height = (count_y - 1) * step_y + (site.height * design.units if site else step_y)
+        width = (count_x - 1) * step_x + (to_dbu(site.width, design.units) if site else step_x)
+        height = (count_y - 1) * step_y + (to_dbu(site.height, design.units) if site else step_y)
         core[2] = max(core[2], float(row[3]) + width)
         core[3] = max(core[3], float(row[4]) + height)
     core = [v / design.units for v in core]
@@ -881,8 +957,9 @@ def main():
     check_aspect(report, core)
     check_density(report, design, macros, core, macro_boxes)
     check_keepouts(report, design, macros, macro_boxes, options.stage)
-    check_pins(report, design)
-    check_macros(report, design, core, macro_boxes, options.finger_pattern)
+    srams = sram_rows(design, core, macro_boxes)
+    check_pins(report, design, core, srams)
+    check_macros(report, design, core, srams, options.finger_pattern, options.fingers_per_bank, settings)
     check_chains(report, design, macros)
     check_layers(report, design, settings, tech_layers)
     check_settings(report, settings)
