@@ -9,6 +9,7 @@ import sys
 
 CELL = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf)_\d+$")
 
 
 def remove_ports(text, top, ports):
@@ -34,13 +35,25 @@ def remove_ports(text, top, ports):
 
 def bridge_latches(text, master, buffer):
     # A lockup latch feeds only the scan input of the next register, which
-    # the job holds unused by scan_en = 0. The copy passes D straight to Q, so
-    # that the registers pair one to one with the reference.
+    # the job holds unused by scan_en = 0, at most through repair buffers.
+    # The copy passes D straight to Q, so that the registers pair one to one
+    # with the reference.
     cells = list(CELL.finditer(text))
     loads = {}
     for cell in cells:
-        for pin, net in PIN.findall(cell.group(3)):
-            loads.setdefault(net, []).append(pin)
+        pins = PIN.findall(cell.group(3))
+        for pin, net in pins:
+            loads.setdefault(net, []).append((cell.group(1), pin, dict(pins)))
+
+    def scan_only(net, depth=0):
+        for cell_master, pin, pins in loads.get(net, []):
+            if pin in ("Q", "X") or pin == "SCD":
+                continue
+            if pin == "A" and BUFFER.match(cell_master) and depth < 8 and scan_only(pins["X"], depth + 1):
+                continue
+            return False
+        return True
+
     pieces = []
     last = 0
     count = 0
@@ -48,8 +61,8 @@ def bridge_latches(text, master, buffer):
         if cell.group(1) != master:
             continue
         pins = dict(PIN.findall(cell.group(3)))
-        others = [pin for pin in loads.get(pins["Q"], []) if pin not in ("Q", "SCD")]
-        if others:
+        if not scan_only(pins["Q"]):
+            others = [f"{load_master}/{pin}" for load_master, pin, _ in loads.get(pins["Q"], []) if pin != "Q"]
             raise ValueError(f"{cell.group(2).strip()} drives {', '.join(others)}, not only scan inputs")
         pieces.append(text[last:cell.start(1)])
         pieces.append(f"{buffer} {cell.group(2).strip()} (.A({pins['D']} ),\n    .X({pins['Q']} ));")
