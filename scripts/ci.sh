@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh : the checks that every landing must pass
+# =============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+CONFIG=signoff/noia_rake.toml
+LOGS=build/ci
+mkdir -p $LOGS
+
+passed=0
+failed=0
+failures=""
+
+# One step: a name and a command, logged to its own file
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > $LOGS/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "    FAILED in $((SECONDS - start)) s, last lines of $LOGS/$name.log:"
+        tail -n 25 $LOGS/$name.log | sed 's/^/    /'
+    fi
+}
+
+# Reference model
+step model_selftest python3 model/selftest.py
+
+# Bench on the RTL, with mutants
+step function signoff run $CONFIG --only lock,design,bench,mutants -j $THREADS --out build/signoff/ci_function
+
+# Flow through global placement, with its own constraint, macro and supply checks
+step flow make ci-flow THREADS=$THREADS
+
+# Floorplan and scan rules, and the layout that must break them
+step floorplan_check make floorplan-check THREADS=$THREADS
+step floorplan_check_bad make floorplan-check-bad THREADS=$THREADS
+
+# Stitched netlist against the RTL
+step equivalence make equivalence THREADS=$THREADS
+
+# Constraints and taps on the placed design
+step early signoff run $CONFIG --early build/noia_rake/4_global_place.def -j $THREADS --out build/signoff/ci_early
+
+# Four-state reset and scan shift simulations, with their failing inputs
+step simulations make sim-checks THREADS=$THREADS
+
+echo
+if [ $failed -ne 0 ]; then
+    echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
