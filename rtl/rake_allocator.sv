@@ -92,6 +92,29 @@ module rake_allocator
   // stored energy of each assignment
   logic [11:0]              energy [NUM_FINGERS];
 
+  // Finger fields padded to a power of two, so that no index reads past
+  // the last finger
+  localparam int INDEX_RANGE = 1 << INDEX_WIDTH;
+
+  logic [INDEX_RANGE*2-1:0]  state_all;
+  logic [INDEX_RANGE*14-1:0] delay_all;
+  logic [INDEX_RANGE*4-1:0]  tag_all;
+  logic [INDEX_RANGE-1:0]    antenna_all;
+  logic [11:0]               energy_all [INDEX_RANGE];
+
+  assign state_all   = (INDEX_RANGE*2)'(finger_state);
+  assign delay_all   = (INDEX_RANGE*14)'(finger_delay);
+  assign tag_all     = (INDEX_RANGE*4)'(finger_tag);
+  assign antenna_all = INDEX_RANGE'(finger_antenna);
+
+  for (genvar e = 0; e < INDEX_RANGE; e++) begin : g_energy
+    if (e < NUM_FINGERS) begin : g_finger
+      assign energy_all[e] = energy[e];
+    end else begin : g_none
+      assign energy_all[e] = '0;
+    end
+  end
+
   // window monitor
   logic [INDEX_WIDTH-1:0]   monitor_index;
   logic [INDEX_WIDTH-1:0]   monitor_picked;
@@ -156,8 +179,8 @@ module rake_allocator
 
       // select
       monitor_picked      <= monitor_index;
-      monitor_picked_busy <= (finger_state[monitor_index*2 +: 2] != FINGER_IDLE);
-      monitor_delay       <= finger_delay[monitor_index*14 +: 14];
+      monitor_picked_busy <= (state_all[monitor_index*2 +: 2] != FINGER_IDLE);
+      monitor_delay       <= delay_all[monitor_index*14 +: 14];
 
       // measure
       monitor_measured      <= monitor_picked;
@@ -263,11 +286,11 @@ module rake_allocator
       end else if (state == STATE_SCAN) begin
         scan_index     <= scan_index + 1'b1;
         picked_index   <= scan_index;
-        picked_busy    <= (finger_state[scan_index*2 +: 2] != FINGER_IDLE);
-        picked_tag     <= finger_tag[scan_index*4 +: 4];
-        picked_antenna <= finger_antenna[scan_index];
-        picked_delay   <= finger_delay[scan_index*14 +: 14];
-        picked_energy  <= energy[scan_index];
+        picked_busy    <= (state_all[scan_index*2 +: 2] != FINGER_IDLE);
+        picked_tag     <= tag_all[scan_index*4 +: 4];
+        picked_antenna <= antenna_all[scan_index];
+        picked_delay   <= delay_all[scan_index*14 +: 14];
+        picked_energy  <= energy_all[scan_index];
       end
     end
   end

@@ -268,9 +268,12 @@ module rake_combiner #(
         walking    <= 1'b1;
         walk_index <= '0;
       end else if (walking) begin
-        walk_index <= walk_index + 1'b1;
+        // The index stops on the last finger, so that the read bus never
+        // selects beyond the SRAMs that exist
         if (walk_index == WALK_WIDTH'(NUM_FINGERS - 1)) begin
           walking <= 1'b0;
+        end else begin
+          walk_index <= walk_index + 1'b1;
         end
       end
 
@@ -283,8 +286,18 @@ module rake_combiner #(
   // --------------------------------------------------------------------------
   // Read tags, bus and multiply-accumulate
   // --------------------------------------------------------------------------
-  assign walk_word        = ram_rdata[walk_index*32 +: 32];
-  assign walk_contributes = walk_mask[walk_index];
+  // Read data and mask padded to a power of two, so that no index reads
+  // past the last SRAM
+  localparam int WALK_RANGE = 1 << WALK_WIDTH;
+
+  logic [WALK_RANGE*32-1:0] rdata_all;
+  logic [WALK_RANGE-1:0]    mask_all;
+
+  assign rdata_all = (WALK_RANGE*32)'(ram_rdata);
+  assign mask_all  = WALK_RANGE'(walk_mask);
+
+  assign walk_word        = rdata_all[walk_index*32 +: 32];
+  assign walk_contributes = mask_all[walk_index];
 
   assign data_enable = issue_read || ram_read || read_valid_b || read_valid_c || walking || bus_valid || product_valid;
 

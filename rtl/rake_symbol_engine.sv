@@ -119,7 +119,7 @@ module rake_symbol_engine #(
       front_state  <= FRONT_IDLE;
       divide_count <= '0;
     end else begin
-      unique case (front_state)
+      case (front_state)
         FRONT_IDLE: begin
           if (select_next) begin
             front_state <= FRONT_DIFF;
@@ -150,6 +150,9 @@ module rake_symbol_engine #(
             front_state <= FRONT_IDLE;
           end
         end
+        default: begin
+          front_state <= FRONT_IDLE;
+        end
       endcase
 
       if (select_next) begin
@@ -164,6 +167,31 @@ module rake_symbol_engine #(
   logic signed [15:0] filter_i [NUM_FINGERS];
   logic signed [15:0] filter_q [NUM_FINGERS];
   logic        [16:0] noise    [NUM_FINGERS];
+
+  // Per-finger state and dumps padded to a power of two, so that no index
+  // reads past the last finger
+  localparam int INDEX_RANGE = 1 << INDEX_WIDTH;
+
+  logic signed [15:0]       filter_all_i [INDEX_RANGE];
+  logic signed [15:0]       filter_all_q [INDEX_RANGE];
+  logic        [16:0]       noise_all    [INDEX_RANGE];
+  logic [INDEX_RANGE*56-1:0] data_all_i;
+  logic [INDEX_RANGE*56-1:0] data_all_q;
+
+  assign data_all_i = (INDEX_RANGE*56)'(dump_data_i);
+  assign data_all_q = (INDEX_RANGE*56)'(dump_data_q);
+
+  for (genvar e = 0; e < INDEX_RANGE; e++) begin : g_padded
+    if (e < NUM_FINGERS) begin : g_finger
+      assign filter_all_i[e] = filter_i[e];
+      assign filter_all_q[e] = filter_q[e];
+      assign noise_all[e]    = noise[e];
+    end else begin : g_none
+      assign filter_all_i[e] = '0;
+      assign filter_all_q[e] = '0;
+      assign noise_all[e]    = '0;
+    end
+  end
 
   logic signed [15:0] new_filter_i;
   logic signed [15:0] new_filter_q;
@@ -296,11 +324,11 @@ module rake_symbol_engine #(
   always_ff @(posedge front_clk) begin
     case (front_state)
       FRONT_DIFF: begin
-        old_filter_i <= filter_i[front_finger];
-        old_filter_q <= filter_q[front_finger];
-        old_noise    <= noise[front_finger];
-        difference_i <= pilot4_i - filter_i[front_finger];
-        difference_q <= pilot4_q - filter_q[front_finger];
+        old_filter_i <= filter_all_i[front_finger];
+        old_filter_q <= filter_all_q[front_finger];
+        old_noise    <= noise_all[front_finger];
+        difference_i <= pilot4_i - filter_all_i[front_finger];
+        difference_q <= pilot4_q - filter_all_q[front_finger];
       end
       FRONT_FILTER: begin
         new_filter_i <= first ? pilot4_i : old_filter_i + 16'(difference_i >>> alpha);
@@ -399,8 +427,8 @@ module rake_symbol_engine #(
     bank_weight   <= weight;
     bank_filter_i <= new_filter_i;
     bank_filter_q <= new_filter_q;
-    bank_data_i   <= dump_data_i[front_finger*56 +: 56];
-    bank_data_q   <= dump_data_q[front_finger*56 +: 56];
+    bank_data_i   <= data_all_i[front_finger*56 +: 56];
+    bank_data_q   <= data_all_q[front_finger*56 +: 56];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
