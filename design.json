@@ -93,7 +93,8 @@
       "+test=reset_adc",
       "+test=reset_ahb",
       "+test=handshake_sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=lap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,9 +158,10 @@ is not built yet is marked planned.
      - The written window is replaced by one valid bit per finger and slot,
        cleared by the combiner after reading, by an ADC break and by a core
        reset.
-     - test=window, test=alignment and test=allocator (retirements and
-       replacements), test=reset_adc (bits cleared by the break). No run
-       lasts a full lap of 128 symbols (the longest is 58).
+     - test=lap (a finger from symbol 10 to 50, then idle past the lap of
+       its slots), test=window, test=alignment and test=allocator
+       (retirements and replacements), test=reset_adc (bits cleared by the
+       break)
    * - S2
      - Drift of 10 ppm moves every path 328 half-chips per second out of the
        window, and writing C from 1000 to 990 at timeline 128m + 995 loses

@@ -26,7 +26,10 @@ def check(result, transmitter, paths_by_tag):
         combined += 1
         origins = set()
         for _, (weight, symbols, (end_sample, tag)) in entry[2]:
-            origins.add(transmitted_symbol(paths_by_tag[tag], end_sample))
+            if tag in paths_by_tag:
+                origins.add(transmitted_symbol(paths_by_tag[tag], end_sample))
+        if not origins:
+            continue
         if len(origins) != 1:
             misaligned += 1
             continue

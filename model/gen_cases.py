@@ -15,7 +15,7 @@ import simulation
 import transmitter
 from receiver import (ALLOC_COUNTS, ALLOC_EVENTS, CARRIER_GAIN, COMBINE_DELAY, CTRL,
                       ENGINE_CONTROL, FIFO_OVERFLOW_COUNT, FINGER_STATUS, LOCK_THRESHOLD,
-                      OUTPUT_SHIFT, STATUS, SYMBOL_DROP_COUNT, CODE_LOOP_THRESHOLD)
+                      OUTPUT_SHIFT, SCRAMBLE_SEED, STATUS, SYMBOL_DROP_COUNT, CODE_LOOP_THRESHOLD)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -152,6 +152,7 @@ def evaluate(scenario):
                         % (case.name, gaps, run_a.dropped))
 
     checks = build_checks(case, run_a, run_b)
+    reads = build_reads(case, run_a, run_b)
     decoded = decode.check(run_a, scenario.transmitter, scenario.paths)
     figure = cycles_per_symbol(run_a, count // per_symbol)
     if case.flags & FLAG_WORKLOAD:
@@ -168,6 +169,7 @@ def evaluate(scenario):
         "expected": expected,
         "masks": masks,
         "checks": checks,
+        "reads": reads,
         "decoded": decoded,
         "per_symbol": per_symbol,
     }
@@ -245,6 +247,29 @@ def build_checks(case, run_a, run_b):
     return checks
 
 
+# A read waits for the bus while a write or another read of the vectors has it
+BUS_SAMPLES = 12
+
+
+def build_reads(case, run_a, run_b):
+    """Expected value of every read during the run, which must not depend on
+    where in its window the read lands, nor on the latencies."""
+    writes = [entry[0] for entry in case.writes if entry[0] > 0]
+    reads = []
+    for index, (sample, address, mask) in enumerate(case.reads):
+        others = writes + [entry[0] for other, entry in enumerate(case.reads) if other != index]
+        if any(sample - BUS_SAMPLES < other <= sample for other in others):
+            raise CaseError("%s: read %d at sample %d may wait for the bus" % (case.name, index, sample))
+        if case.check_sample is not None and sample > case.check_sample - BUS_SAMPLES:
+            raise CaseError("%s: read %d at sample %d meets the end-of-run checks" % (case.name, index, sample))
+        values = {value & mask for run in (run_a, run_b) for value in run.read_values[index]}
+        if len(values) != 1:
+            raise CaseError("%s: read %d of %03x at sample %d is not settled: %s"
+                            % (case.name, index, address, sample, " ".join("%08x" % v for v in sorted(values))))
+        reads.append((sample, address, values.pop(), mask))
+    return reads
+
+
 def write_hex(folder, name, words):
     with open(os.path.join(folder, name), "w") as handle:
         handle.write(BANNER + "\n")
@@ -268,6 +293,7 @@ def write_case(scenario, outcome):
         resets += [kind, start, stop, restarts.pop(0) if kind == 1 else 0xFFFFFFFF]
     ready = [value for window in case.ready for value in window]
     checks = [value for check in outcome["checks"] for value in check]
+    reads = [value for read in outcome["reads"] for value in read]
     reports = [value for report in case.reports for value in report]
     writes = [value for entry in case.writes for value in entry]
     ppm = round((case.adc_period - simulation.NOMINAL_ADC_PS) * 1e6 / simulation.NOMINAL_ADC_PS)
@@ -293,6 +319,7 @@ def write_case(scenario, outcome):
     header[17] = case.hclk_first
     header[18] = outcome["per_symbol"]
     header[19] = ppm & 0xFFFFFFFF
+    header[20] = len(outcome["reads"])
 
     write_hex(folder, "header.hex", header)
     write_hex(folder, "samples.hex", case.samples)
@@ -302,6 +329,7 @@ def write_case(scenario, outcome):
     write_hex(folder, "resets.hex", resets)
     write_hex(folder, "ready.hex", ready)
     write_hex(folder, "checks.hex", checks)
+    write_hex(folder, "reads.hex", reads)
     if outcome["masks"]:
         write_hex(folder, "expected_mask.hex",
                   [outcome["masks"].get(i, 0xFFFFFFFF) for i in range(len(outcome["expected"]))])
@@ -395,13 +423,17 @@ def window():
     scenario.add_path(1, 0, 300, 5.0, phase=0.4)
     scenario.add_path(2, 0, 500, 4.0, phase=1.9)
     scenario.add_path(3, 1, 420, 4.5, phase=-0.8)
+    scenario.add_path(6, 0, 640, 3.5, phase=0.9)
     scenario.add_path(4, 1, combine_delay - 257, 5.5, phase=2.6, drift=1.0 / 700)
     count = 7500
     scenario.make_samples(count, 2.0e-5, 1.8)
     finish(scenario, count)
     scenario.map_timeline()
+
+    # The drifting path goes to finger 4, so that the window monitor must
+    # reach the fingers of the upper bank.
     sample = 100
-    for tag in (1, 2, 3, 4):
+    for tag in (1, 2, 3, 6, 4):
         path = scenario.paths[tag]
         sample = scenario.report_add(sample, path.antenna, int(path.delay), 800, tag) + 24
     scenario.report_add(sample + 100, 0, combine_delay - 100, 900, 5)
@@ -602,8 +634,147 @@ def reset_ahb():
     return scenario
 
 
+# -----------------------------------------------------------------------------
+# Lap: slots left for a full lap, lock counts, code loop and engine order
+# -----------------------------------------------------------------------------
+
+def level_word(antenna0, antenna1):
+    """adc_sample with constant I and Q on each antenna."""
+    word = 0
+    for antenna, (value_i, value_q) in enumerate((antenna0, antenna1)):
+        word |= (value_i & 0x3F) << (12 * antenna) | (value_q & 0x3F) << (12 * antenna + 6)
+    return word
+
+
+def boundary_after(sample, delay):
+    """First symbol boundary of a delay after a sample (timeline = sample index)."""
+    return sample + 128 - ((sample - delay) & 127)
+
+
+class LapReads:
+    """Register reads placed clear of every finger's symbol end."""
+
+    def __init__(self, scenario, delays):
+        self.scenario = scenario
+        self.delays = delays
+        self.last = 0
+
+    def add(self, sample, addresses):
+        for address in addresses:
+            sample = self.scenario.place(max(sample, self.last + BUS_SAMPLES), self.delays, low=32, high=110)
+            self.scenario.case.reads.append((sample, address, 0xFFFFFFFF))
+            self.last = sample
+        return sample
+
+
+def lap():
+    scenario = Scenario("lap", 101, "stale slots after a lap, lock counts, code loop, engine order")
+    case = scenario.case
+    combine_delay = 1024
+    status = [FINGER_STATUS + 4 * f for f in range(case.finger_count)]
+    case.writes = [(0, CTRL, 0x00000001), (0, SCRAMBLE_SEED, 0x000), (0, LOCK_THRESHOLD, 0x0080),
+                   (0, ENGINE_CONTROL, 0x00000B02), (0, OUTPUT_SHIFT, 0x00000009),
+                   (0, COMBINE_DELAY, combine_delay)]
+    case.choose_adc_release()
+
+    # Levels: antenna 0 at (0, -1) gives a pilot dump of exactly (0, -128) with
+    # the seed at 0; antenna 1 carries (-32, -32) for the carrier loop to turn
+    # onto the I axis, then (31, -32), which lands on the Q axis. From the
+    # quiet gap on, antenna 0 carries (0, -6) and antenna 1 is silent.
+    switch = 300 + 128 * 25
+    quiet = 6900
+    count = 24400
+    case.samples = [level_word((0, -1), (-32, -32) if n < switch else (31, -32)) if n < quiet
+                    else level_word((0, -6), (0, 0)) for n in range(count)]
+    scenario.clipped = 0
+    scenario.peak = 32
+    finish(scenario, count)
+    scenario.map_timeline()
+
+    # Finger 0 first, then the lap finger 1 from its symbol 10, then a chain on
+    # antenna 0 whose fingers 3, 4 and 5 end their symbols in one sample and
+    # fingers 2 and 0 one and two samples later, all with other symbol indices.
+    chain = {0: 664, 2: 535, 3: 406, 4: 278, 5: 150}
+    lap_delay = 300
+    reads = LapReads(scenario, list(chain.values()) + [lap_delay])
+    start = {}
+    sample = scenario.report_add(250, 0, chain[0], 0x100, 1)
+    start[0] = boundary_after(sample, chain[0])
+    sample = scenario.report_add(lap_delay + 128 * 9, 1, lap_delay, 0x200, 2)
+    start[1] = boundary_after(sample, lap_delay)
+    if (start[1] - lap_delay) >> 7 != 10:
+        raise CaseError("lap: finger 1 starts at symbol %d" % ((start[1] - lap_delay) >> 7))
+    sample += 24
+    for f in (2, 3, 4, 5):
+        sample = scenario.report_add(sample, 0, chain[f], 0x100, f + 1)
+        start[f] = boundary_after(sample, chain[f])
+        sample += 24
+
+    # LOCK_THRESHOLD 0x80 equals the pilot magnitude on antenna 0, so fingers
+    # 0 and 4 lock at their fourth dump.
+    for f in (0, 4):
+        reads.add(start[f] + 3 * 128, [status[f]])
+        reads.add(start[f] + 4 * 128, [status[f]])
+
+    # After eight dumps of finger 2, one more than the count needs to reach
+    # 7, the threshold rises above the magnitude. Every finger on antenna 0
+    # then counts down and unlocks at its fourth dump.
+    lowered = scenario.place(start[2] + 8 * 128, list(chain.values()) + [lap_delay], low=30, high=70)
+    case.writes.append((lowered, LOCK_THRESHOLD, 0x0081))
+    first_below = boundary_after(lowered, chain[2])
+    reads.add(first_below + 2 * 128, [status[2]])
+    reads.add(first_below + 3 * 128, status[:6])
+
+    # Code loop of finger 1: after the switch its early correlation has more
+    # than 4096 in Q, while early and late stay equal, so the delay stays.
+    for symbol in (28, 34, 42, 49):
+        reads.add(lap_delay + 128 * symbol, [status[1]])
+
+    # Retire the chain, then finger 1 after its symbol 50, so that finger 1
+    # writes last and nothing else writes until slot 50 is combined.
+    sample = lap_delay + 128 * 46
+    for f, tag in ((0, 1), (2, 3), (3, 4), (4, 5), (5, 6)):
+        sample = scenario.report_retire(sample, tag, delays=[chain[f]]) + 24
+    end_50 = lap_delay + 128 * 50 + 127
+    sample = scenario.report_retire(end_50, 2, delays=[lap_delay])
+    reads.delays = [lap_delay]
+    reads.add(sample + 40, status[:6])
+
+    # Quiet until slot 50 is combined, then only finger 0 is used, which
+    # the allocator takes as the lowest idle finger.
+    case.writes.append((7150, SCRAMBLE_SEED, 0x3FF))
+    case.writes.append((7200, LOCK_THRESHOLD, 0x0000))
+    silent = 700
+    reads.delays = [silent]
+    sample = scenario.report_add(7600, 1, silent, 0x100, 7)
+    first = boundary_after(sample, silent)
+    reads.add(first + 3 * 128, [status[0]])
+    reads.add(first + 4 * 128, [status[0]])
+    raised = scenario.place(first + 5 * 128, [silent], low=30, high=70)
+    case.writes.append((raised, LOCK_THRESHOLD, 0x0001))
+    sample = scenario.report_retire(raised + 64, 7, delays=[silent])
+    silent = 600
+    reads.delays = [silent]
+    sample = scenario.report_add(sample + 24, 1, silent, 0x100, 8)
+    first = boundary_after(sample, silent)
+    reads.add(first + 4 * 128, [status[0]])
+    reads.add(first + 5 * 128, [status[0]])
+    sample = scenario.report_retire(first + 6 * 128, 8, delays=[silent])
+    final = 650
+    reads.delays = [final]
+    sample = scenario.report_add(sample + 24, 0, final, 0x100, 9)
+    first = boundary_after(sample, final)
+    reads.add(first + 3 * 128, [status[0]])
+    reads.add(first + 4 * 128, [status[0]])
+
+    # Around the lap of finger 1's slots
+    for symbol in (9, 11, 30, 51):
+        reads.add(combine_delay + 16384 + 128 * symbol, status[:2])
+    return scenario
+
+
 SCENARIOS = [workload, alignment, window, carrier, allocator_case, backpressure, reset_core,
-             reset_adc, reset_ahb]
+             reset_adc, reset_ahb, lap]
 
 
 

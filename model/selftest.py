@@ -91,6 +91,22 @@ for build in (gen_cases.reset_ahb, gen_cases.carrier):
     check(outcome["expected"] == reference, "%s vectors equal a fresh model run (%d words)"
           % (build.__name__, len(reference)))
 
+# Lap case: reads and words equal a fresh run, and finger 1, idle after its
+# symbol 50, adds nothing when its slots 10 to 50 come round again
+lap_outcome = gen_cases.evaluate(gen_cases.lap())
+committed_reads = read_hex(os.path.join(gen_cases.CASES, "lap", "reads.hex"))
+fresh_reads = [value & 0xFFFFFFFF for read in lap_outcome["reads"] for value in read]
+check(lap_outcome["expected"] == committed_words("lap") and fresh_reads == committed_reads,
+      "lap vectors and %d reads equal a fresh model run" % len(lap_outcome["reads"]))
+laps = {}
+for entry in lap_outcome["result"].combine_log:
+    if len(entry) > 4 and 10 <= entry[1] <= 50:
+        laps.setdefault(entry[1], []).append(entry)
+second_lap = [entries[1] for entries in laps.values() if len(entries) > 1]
+stale = [entry[1] for entry in second_lap if any(f == 1 for f, _ in entry[2])]
+check(len(second_lap) == 41 and not stale,
+      "lap: %d symbols of the second lap of slots 10 to 50 combined without finger 1" % len(second_lap))
+
 # A broken table entry and a broken sample must both show in the words. The
 # carrier case is used because its NCO sweeps most of the table.
 reference = committed_words("carrier")

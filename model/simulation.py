@@ -9,6 +9,10 @@ from receiver import TIMELINE_MASK
 NOMINAL_ADC_PS = 30517
 FINGERS_PER_BANK = 3
 
+# A register read during the run is answered within this time of the sample
+# drive that starts it, with the bus free.
+READ_WINDOW_PS = 500000
+
 
 def gray(value):
     return value ^ (value >> 1)
@@ -34,6 +38,7 @@ class Case:
         self.ready = []
         self.end_sample = 0
         self.check_sample = None
+        self.reads = []
         self.finger_count = finger_count
         self.flags = 0
 
@@ -129,6 +134,10 @@ def simulate(case, run_b):
     write_effect = None
     check_time = case.drive_time(case.check_sample) if case.check_sample is not None else None
     snapshots = []
+    read_windows = [(case.drive_time(sample), case.drive_time(sample) + READ_WINDOW_PS, address)
+                    for sample, address, _ in case.reads]
+    read_values = [set() for _ in case.reads]
+    read_next = 0
 
     adc_index = 0
     core_index = 0
@@ -262,6 +271,17 @@ def simulate(case, run_b):
         core.wptr_sync = [write["wgray"], core.wptr_sync[0]]
         core.adc_sync = [0 if is_low(adc_low, core_time) else 1, core.adc_sync[0]]
 
+        # register reads during the run: every value the register holds in
+        # the read's window
+        while read_next < len(read_windows) and read_windows[read_next][1] < core_time:
+            read_next += 1
+        for index in range(read_next, len(read_windows)):
+            start, stop, address = read_windows[index]
+            if start > core_time:
+                break
+            if core_time <= stop:
+                read_values[index].add(register_value(core, address))
+
         # end-of-run register checks
         if check_time is not None and core_time > check_time and len(snapshots) == 0:
             snapshots.append(snapshot(core, number))
@@ -273,9 +293,28 @@ def simulate(case, run_b):
     result.dropped = dropped
     result.window_retires = window_retires
     result.snapshots = snapshots
+    result.read_values = read_values
     result.core = core
     result.initial_registers = initial_registers
     return result
+
+
+def register_value(core, address):
+    """Value that a read of one register returns in the current cycle."""
+    if receiver.FINGER_STATUS <= address < receiver.FINGER_STATUS + 4 * core.finger_count:
+        return core.fingers[(address - receiver.FINGER_STATUS) // 4].status_word()
+    counts, events = allocator.expected_counters(core.allocator.counters)
+    values = {
+        receiver.FIFO_OVERFLOW_COUNT: core.overflow_count,
+        receiver.SYMBOL_DROP_COUNT: core.drop_count,
+        receiver.ALLOC_COUNTS: counts,
+        receiver.ALLOC_EVENTS: events,
+        receiver.STATUS: core.status,
+        receiver.CTRL: core.registers.run,
+    }
+    if address in values:
+        return values[address]
+    return core.registers.values[address]
 
 
 def snapshot(core, number):

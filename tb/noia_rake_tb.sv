@@ -278,9 +278,9 @@ module noia_rake_tb;
     longint epoch_count = 0;
     longint epoch_last_cycle = 0;
     always @(posedge clk_core) begin
-        if (rst_core_n && srch_epoch === 1'bx)
+        if (rst_core_n && !test_mode && srch_epoch === 1'bx)
             fail("srch_epoch unknown after reset");
-        if (srch_epoch === 1'b1) begin
+        if (srch_epoch === 1'b1 && !test_mode) begin
             if (srch_epoch_last === 1'b1)
                 fail("srch_epoch high for two cycles");
             epoch_count++;
@@ -291,7 +291,7 @@ module noia_rake_tb;
 
     // No output is unknown once its domain is out of reset
     always @(posedge clk_core) begin
-        if (rst_core_n && core_cycle > 8 && clocks_configured) begin
+        if (rst_core_n && core_cycle > 8 && clocks_configured && !test_mode) begin
             if ($isunknown(sym_valid) || $isunknown(srch_ready))
                 fail("sym_valid or srch_ready unknown");
             if (sym_valid === 1'b1 && $isunknown(sym_data))
@@ -302,15 +302,67 @@ module noia_rake_tb;
     int hreset_edges = 0;
     always @(posedge hclk) begin
         hreset_edges = hresetn ? 0 : hreset_edges + 1;
-        if (hresetn && $isunknown({ahb_hreadyout, ahb_hresp}))
+        if (hresetn && !test_mode && $isunknown({ahb_hreadyout, ahb_hresp}))
             fail("ahb_hreadyout or ahb_hresp unknown");
-        if (hreset_edges > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        if (hreset_edges > 1 && !test_mode && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
             fail($sformatf("hresetn low, yet ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
     end
 
     always @(posedge scan_clk) begin
-        if (clocks_configured && scan_out !== 8'h00)
+        if (clocks_configured && !test_mode && scan_out !== 8'h00)
             fail($sformatf("scan_out is %02h outside test mode", scan_out));
+    end
+
+    // Outputs change only just after a rising edge of their clock. Each group
+    // is sampled 1 ns after a rising edge and compared 1 ns after the falling
+    // edge that follows. A reset that falls in between excuses the group,
+    // because the resets assert asynchronously.
+    localparam realtime SETTLE_NS = 1.0;
+
+    logic [34:0] core_outputs_after_rise;
+    bit core_outputs_judged = 0;
+    bit core_reset_fell = 0;
+
+    always @(negedge rst_core_n)
+        core_reset_fell = 1;
+
+    always @(posedge clk_core) begin
+        #(SETTLE_NS);
+        core_outputs_after_rise = {srch_ready, srch_epoch, sym_valid, sym_data};
+        core_outputs_judged = clocks_configured && rst_core_n && !test_mode;
+        core_reset_fell = 0;
+    end
+
+    always @(negedge clk_core) begin
+        #(SETTLE_NS);
+        if (core_outputs_judged && rst_core_n && !test_mode && !core_reset_fell
+                && {srch_ready, srch_epoch, sym_valid, sym_data} !== core_outputs_after_rise)
+            fail($sformatf("clk_core outputs changed between edges: srch_ready srch_epoch sym_valid sym_data %b %b %b %08h after the rising edge, %b %b %b %08h after the falling edge",
+                           core_outputs_after_rise[34], core_outputs_after_rise[33], core_outputs_after_rise[32],
+                           core_outputs_after_rise[31:0], srch_ready, srch_epoch, sym_valid, sym_data));
+    end
+
+    logic [33:0] ahb_outputs_after_rise;
+    bit ahb_outputs_judged = 0;
+    bit ahb_reset_fell = 0;
+
+    always @(negedge hresetn)
+        ahb_reset_fell = 1;
+
+    always @(posedge hclk) begin
+        #(SETTLE_NS);
+        ahb_outputs_after_rise = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+        ahb_outputs_judged = clocks_configured && hresetn && !test_mode;
+        ahb_reset_fell = 0;
+    end
+
+    always @(negedge hclk) begin
+        #(SETTLE_NS);
+        if (ahb_outputs_judged && hresetn && !test_mode && !ahb_reset_fell
+                && {ahb_hreadyout, ahb_hresp, ahb_hrdata} !== ahb_outputs_after_rise)
+            fail($sformatf("hclk outputs changed between edges: ahb_hreadyout ahb_hresp ahb_hrdata %b %b %08h after the rising edge, %b %b %08h after the falling edge",
+                           ahb_outputs_after_rise[33], ahb_outputs_after_rise[32], ahb_outputs_after_rise[31:0],
+                           ahb_hreadyout, ahb_hresp, ahb_hrdata));
     end
 
     // =========================================================================
@@ -779,6 +831,81 @@ module noia_rake_tb;
         // Allocator counters, finger status and CLEAR_COUNTS
         // -----------------------------------------------------------------
         test_registers_allocator();
+
+        // -----------------------------------------------------------------
+        // Scan shift, last because it leaves the design state undefined
+        // -----------------------------------------------------------------
+        test_scan_shift();
+    endtask
+
+    // =========================================================================
+    // Scan shift through all eight chains
+    // =========================================================================
+    // A bit driven on scan_in[i] in shift must come out of scan_out[i] after
+    // a fixed number of scan_clk cycles, the length of chain i, which is 0 in
+    // the RTL. The chains are balanced to within one register. At falling edge
+    // t scan_out is read as seen bit t and then bit t is driven, so a chain of
+    // L registers shows bit t as seen bit t + L, and the RTL as seen bit t + 1.
+    localparam int SCAN_CHAINS  = 8;
+    localparam int SCAN_LAG_MAX = 2048 + 2;
+    localparam int SCAN_SHIFTS  = SCAN_LAG_MAX + 320;
+
+    logic [SCAN_CHAINS-1:0] scan_driven [SCAN_SHIFTS];
+    logic [SCAN_CHAINS-1:0] scan_seen   [SCAN_SHIFTS];
+
+    task automatic test_scan_shift();
+        logic [15:0] lfsr [SCAN_CHAINS];
+        int lag [SCAN_CHAINS];
+        int shortest;
+        int longest;
+        bit match;
+
+        // Quiet ports, then shift
+        u_ahb.checking = 0;
+        u_symbols.ready_level = 0;
+        u_search.enabled = 0;
+        @(negedge scan_clk);
+        scan_en = 1'b1;
+        test_mode = 1'b1;
+        for (int c = 0; c < SCAN_CHAINS; c++)
+            lfsr[c] = 16'hACE1 ^ 16'(c * 16'h1357);
+        for (int t = 0; t < SCAN_SHIFTS; t++) begin
+            @(negedge scan_clk);
+            scan_seen[t] = scan_out;
+            for (int c = 0; c < SCAN_CHAINS; c++) begin
+                lfsr[c] = {lfsr[c][14:0], lfsr[c][15] ^ lfsr[c][13] ^ lfsr[c][12] ^ lfsr[c][10]};
+                scan_driven[t][c] = lfsr[c][0];
+            end
+            scan_in = scan_driven[t];
+        end
+
+        // Lag of each chain, the smallest that explains every bit after it
+        shortest = SCAN_LAG_MAX + 1;
+        longest = -1;
+        for (int c = 0; c < SCAN_CHAINS; c++) begin
+            lag[c] = -1;
+            for (int l = 1; l <= SCAN_LAG_MAX && lag[c] < 0; l++) begin
+                match = 1;
+                for (int t = l; t < SCAN_SHIFTS && match; t++)
+                    if (scan_seen[t][c] !== scan_driven[t - l][c])
+                        match = 0;
+                if (match)
+                    lag[c] = l;
+            end
+            if (lag[c] < 0) begin
+                fail($sformatf("scan_out[%0d] does not repeat scan_in[%0d] after any number of cycles up to %0d",
+                               c, c, SCAN_LAG_MAX));
+            end else begin
+                if (lag[c] < shortest)
+                    shortest = lag[c];
+                if (lag[c] > longest)
+                    longest = lag[c];
+            end
+        end
+        if (longest >= 0 && longest - shortest > 1)
+            fail($sformatf("scan chains of %0d to %0d registers, not balanced to within one", shortest, longest));
+        else if (longest >= 0)
+            note($sformatf("scan_out repeats scan_in after %0d to %0d scan_clk cycles", shortest, longest));
     endtask
 
     // Report words: add (antenna, delay, energy, tag) and retire (tag)
@@ -978,6 +1105,7 @@ module noia_rake_tb;
     localparam int MAX_WRITES = 1024;
     localparam int MAX_RESETS = 64;
     localparam int MAX_CHECKS = 1024;
+    localparam int MAX_READS  = 1024;
 
     localparam int RESET_CORE = 1;
     localparam int RESET_ADC  = 2;
@@ -993,11 +1121,14 @@ module noia_rake_tb;
     logic [31:0] reset_list   [0:4*MAX_RESETS-1];
     logic [31:0] ready_list   [0:2*MAX_RESETS-1];
     logic [31:0] check_list   [0:3*MAX_CHECKS-1];
+    logic [31:0] read_list    [0:4*MAX_READS-1];
 
     int  write_count;
     int  reset_count;
     int  ready_count;
     int  check_count;
+    int  read_count;
+    int  reads_done = 0;
     int  flags;
     int  words_per_symbol;
     int  last_sample;
@@ -1290,6 +1421,24 @@ module noia_rake_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Register reads during the run
+    // -------------------------------------------------------------------------
+    task automatic run_reads();
+        logic [31:0] data;
+        for (int i = 0; i < read_count; i++) begin
+            wait_sample_hclk(int'(read_list[4*i]));
+            claim_bus();
+            reg_read(read_list[4*i+1][11:0], data);
+            release_bus();
+            reads_done++;
+            if ((data & read_list[4*i+3]) !== (read_list[4*i+2] & read_list[4*i+3]))
+                fail($sformatf("read %0d at sample %0d: %s reads %08h, the model expects %08h under mask %08h", i,
+                               read_list[4*i], reg_name(read_list[4*i+1][11:0]), data, read_list[4*i+2],
+                               read_list[4*i+3]));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // Whole-symbol drops against the drop counter
     // -------------------------------------------------------------------------
     task automatic count_missing_symbols(output int missing);
@@ -1357,7 +1506,9 @@ module noia_rake_tb;
         reset_count = int'(header[11]);
         ready_count = int'(header[12]);
         check_count = int'(header[13]);
-        if (write_count > MAX_WRITES || reset_count > MAX_RESETS || ready_count > MAX_RESETS || check_count > MAX_CHECKS) begin
+        read_count  = int'(header[20]);
+        if (write_count > MAX_WRITES || reset_count > MAX_RESETS || ready_count > MAX_RESETS || check_count > MAX_CHECKS
+                || read_count > MAX_READS) begin
             clocks_configured = 1;
             fail("vector lists longer than the bench takes");
             return;
@@ -1370,6 +1521,7 @@ module noia_rake_tb;
         if (reset_count > 0) $readmemh({directory, "resets.hex"}, reset_list, 0, 4 * reset_count - 1);
         if (ready_count > 0) $readmemh({directory, "ready.hex"}, ready_list, 0, 2 * ready_count - 1);
         if (check_count > 0) $readmemh({directory, "checks.hex"}, check_list, 0, 3 * check_count - 1);
+        if (read_count > 0) $readmemh({directory, "reads.hex"}, read_list, 0, 4 * read_count - 1);
 
         end_ns = real'(header[10]) + ps_to_ns(adc_period_ps) * real'(last_sample + 4);
         watchdog_ns = end_ns + 50000.0;
@@ -1405,6 +1557,7 @@ module noia_rake_tb;
             run_ready_windows();
             run_resets();
             run_checks();
+            run_reads();
         join_none
 
         forever begin
@@ -1426,6 +1579,8 @@ module noia_rake_tb;
             fail("no srch_epoch in the whole run");
         if (u_search.accepted != u_search.report_count)
             fail($sformatf("%0d of %0d searcher reports accepted", u_search.accepted, u_search.report_count));
+        if (reads_done != read_count)
+            fail($sformatf("%0d of %0d register reads made during the run", reads_done, read_count));
 
         // Overflow only where provoked
         reg_read(ADDR_FIFO_OVERFLOW_COUNT, data);
@@ -1495,7 +1650,7 @@ module noia_rake_tb;
             "registers":       test_registers();
             "handshake_sweep": test_handshake_sweep();
             "workload", "alignment", "window", "carrier", "allocator", "backpressure",
-            "reset_core", "reset_adc", "reset_ahb":
+            "reset_core", "reset_adc", "reset_ahb", "lap":
                 test_vectors(test_name);
             default: begin
                 clocks_configured = 1;

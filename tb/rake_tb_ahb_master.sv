@@ -49,6 +49,9 @@ module rake_tb_ahb_master (
     // state that holds for the edge it samples.
     bit data_phase = 0;
 
+    // Cleared for scan shift, where the slave's outputs carry chain data
+    bit checking = 1;
+
     initial begin
         hsel   = 1'b0;
         haddr  = '0;
@@ -72,7 +75,7 @@ module rake_tb_ahb_master (
 
     // Idle bus gets a zero-wait OKAY
     always @(posedge hclk) begin
-        if (hresetn && !data_phase) begin
+        if (hresetn && !data_phase && checking) begin
             if (!hready)
                 report_protocol("hreadyout low with no transfer in its data phase");
             if (hresp)
