@@ -36,7 +36,7 @@ step() {
 step model_selftest python3 model/selftest.py
 
 # Bench on the RTL, with mutants
-step function signoff run $CONFIG --only lock,design,bench,mutants -j $THREADS --out build/signoff/ci_function
+step function signoff run $CONFIG --only lock,design,bench,coverage,mutants -j $THREADS --out build/signoff/ci_function
 
 # Flow through global placement, with its own constraint, macro and supply checks
 step flow make ci-flow THREADS=$THREADS
