@@ -19,10 +19,10 @@ specification (the requirements) and the NOIA-RAKE architecture plan. Row C1
 records the change of finger count after the first synthesis, reviewed in the
 same way. A finding is High when it gives wrong output or a missed sign-off
 target, and Medium otherwise. The last column names the testbench run (plusarg
-``test``) or the check that covers the case. All eleven testbench runs pass on
+``test``) or the check that covers the case. All twelve testbench runs pass on
 the RTL with six fingers, and the floorplan check, the four-state reset bench
-(tests/xstate) and the scan shift bench (tests/scan) are in place. A check that
-is not built yet is marked planned.
+(tests/xstate), the scan shift bench (tests/scan) and the clock target check
+(flow/checks/clock_targets.py) are in place.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ is not built yet is marked planned.
      - Only dump_early is planned. A further group is added only where placed
        timing shows that a borrow beats a pipeline stage, and no sink's
        latency plus 0.3 ns may pass 3.5 ns.
-     - skew schedule check after the clock tree (planned)
+     - clock target check (flow/checks/clock_targets.py) at ss and ff after routing
    * - R11
      - With clk0 1.0 ns early, the capture edge falls where the macro model
        turns dout0 unknown, which neither static timing nor a zero-delay
@@ -124,7 +124,7 @@ is not built yet is marked planned.
      - High
      - No SRAM group. clk0 and its capture registers share a leaf, and capture
        is at most 0.3 ns after clk0 at both corners.
-     - skew schedule check after the clock tree (planned)
+     - clock target check (flow/checks/clock_targets.py) at ss and ff after routing
    * - R12
      - The planned 48% on a 3.53 mm2 core reads about 82% in sign-off, and a
        48% utilization setting in the flow builds a 5.99 mm2 core.

@@ -862,10 +862,17 @@ reset_ahb           hresetn for 200 ns in mid-traffic, write in the first cycle
 handshake_sweep     hresetn and rst_core_n swept after a write in 1 ns steps to
                     40 ns and 3 ns steps to 160 ns, every register read back
 registers           Reset values, access types, W1C, counters, ERROR cases,
-                    ADC break, FIFO overflow and symbol drop
+                    ADC break, FIFO overflow and symbol drop, then patterns
+                    shifted from every scan_in to its scan_out in test_mode
+lap                 A finger retired and left idle for a full lap of 128
+                    symbols adds nothing when its old slots come round again;
+                    lock detection at exact thresholds, large early
+                    correlations and simultaneous dumps with different symbol
+                    indices
 ==================  ===========================================================
 
-All eleven runs pass on the RTL with six fingers.
+All twelve runs pass on the RTL with six fingers. Every run also checks that
+each registered output changes only after a rising edge of its own clock.
 
 The workload run prints ``FIGURE cycles_per_symbol N``, the core cycles from
 the first to the last combined symbol of a code divided by the number of
@@ -897,15 +904,18 @@ tests/scan                             patterns shifted through all eight chains
 tests/xstate                           inputs unknown at start, then every control
                                        output known after the three resets, quiet
                                        and with traffic, on the RTL and the netlists
-flow/checks/skew_schedule.py           insertion delay, skew, group offsets at ss
-                                       and ff, SRAM capture minus clk0, hold-buffer
-                                       area (planned, not yet built)
+flow/checks/clock_targets.py           insertion delay, skew outside groups, group
+                                       offsets against plan, latency with margin,
+                                       SRAM capture minus clk0, hold-buffer area, at
+                                       ss and ff on the routed design; it writes the
+                                       skew schedule
 =====================================  ==============================================
 
 Each check is shown to fail on a broken input: the floorplan check on a
 hand-made layout with a wrong macro orientation and a misplaced pin, the scan
-bench on a netlist with one link of a chain cut, and the four-state bench on
-RTL with one reset removed (tests/faults).
+bench on a netlist with one link of a chain cut, the four-state bench on RTL
+with one reset removed (tests/faults), and the clock target check on a
+measurement with one group moved off plan (tests/cases/clock_targets_bad).
 
 No result of sign-off is recorded in this specification. The run records and
 the table of runs hold the measured figures.
