@@ -1,0 +1,58 @@
+# =============================================================================
+# clock_targets.mk    Clock tree, skew schedule and hold-buffer targets
+# =============================================================================
+
+# The routed layout by default. CLOCK_CHECK_LAYOUT=6_cts measures the tree
+# on placement estimates, and CLOCK_CHECK_DEF names any other layout.
+CLOCK_CHECK_LAYOUT  ?= final
+CLOCK_CHECK_DEF     ?= $(BUILD)/$(CLOCK_CHECK_LAYOUT).def
+CLOCK_CHECK_NAME     = $(basename $(notdir $(CLOCK_CHECK_DEF)))
+CLOCK_CHECK_DIR     ?= $(REPORTS)/clock_targets
+CLOCK_CHECK_THREADS ?= $(THREADS)
+CLOCK_CHECK_CORNERS  = $(SLOW_CORNER) $(FAST_CORNER)
+CLOCK_CHECK_FILES    = $(foreach corner,$(CLOCK_CHECK_CORNERS),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(corner).tsv)
+CLOCK_CHECK_VIEWS    = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --settings flow/settings.tcl
+
+# Only a routed layout writes the committed schedule.
+CLOCK_SCHEDULE = $(if $(findstring cts,$(CLOCK_CHECK_NAME)),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst,doc/skew_schedule.rst)
+
+# Timing is measured in the open timer, one session for each corner.
+CLOCK_TIMER = openroad -no_init -no_splash -exit -threads $(CLOCK_CHECK_THREADS)
+
+.PHONY: clock-targets clock-targets-bad
+
+# -----------------------------------------------------------------------------
+# Measurements and judgement
+# -----------------------------------------------------------------------------
+$(CLOCK_CHECK_FILES): $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).%.tsv: $(CLOCK_CHECK_DEF) flow/checks/clock_targets.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	THREADS=$(CLOCK_CHECK_THREADS) CHECK_CORNER=$* CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_OUTPUT=$@ \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" CHECK_LIBERTY=$(LIB_$*) CHECK_SRAM_LIBERTY=$(SRAM_TYP_LIB) \
+	  CHECK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CLOCK_TIMER) flow/checks/clock_targets.tcl > $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$*.log 2>&1 \
+	  || { tail -20 $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$*.log; exit 1; }
+
+clock-targets: $(CLOCK_CHECK_FILES)
+	python3 flow/checks/clock_targets.py --slow $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(SLOW_CORNER).tsv \
+	  --fast $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(FAST_CORNER).tsv \
+	  --def $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_VIEWS) \
+	  --floorplan-output $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).floorplan.rpt --schedule $(CLOCK_SCHEDULE) \
+	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).rpt
+
+# -----------------------------------------------------------------------------
+# A measurement that must fail
+# -----------------------------------------------------------------------------
+# Finger 4's group lies 0.3 ns later than measured, so its offset is off
+# plan. The judge must exit 1 and name that group.
+CLOCK_BAD_CASE = tests/cases/clock_targets_bad
+CLOCK_BAD_SAYS = ^dump_early finger 4 offset .* FAIL
+
+clock-targets-bad:
+	@mkdir -p $(REPORTS)
+	@python3 flow/checks/clock_targets.py --slow $(CLOCK_BAD_CASE)/$(SLOW_CORNER).tsv \
+	  --fast $(CLOCK_BAD_CASE)/$(FAST_CORNER).tsv --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
+	  > $(REPORTS)/clock_targets_bad.rpt; status=$$?; cat $(REPORTS)/clock_targets_bad.rpt; \
+	if [ $$status -ne 1 ]; then echo "clock-targets-bad: exit $$status, where 1 was expected"; exit 1; fi; \
+	if ! grep -Eq '$(CLOCK_BAD_SAYS)' $(REPORTS)/clock_targets_bad.rpt; then \
+	  echo "clock-targets-bad: no line matches '$(CLOCK_BAD_SAYS)'"; exit 1; fi; \
+	echo "clock-targets-bad: exit 1 on the off-plan group, as expected"
