@@ -19,16 +19,34 @@ SCAN             ?= 1
 # Pictures come from the open tool, which reads the layout as DEF.
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# The layout stream is merged with the cell layouts in KLayout.
+STREAM = klayout -zz
+
 # -----------------------------------------------------------------------------
 # Kit views
 # -----------------------------------------------------------------------------
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF      = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-SLOW_LIB      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SLOW_CORNER    = ss_100C_1v60
+TYPICAL_CORNER = tt_025C_1v80
+FAST_CORNER    = ff_n40C_1v95
+CELL_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB      = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+TYPICAL_LIB   = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib
+FAST_LIB      = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib
+CELL_GDS      = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+# Extraction rules of the kit: largest capacitance for the slow corner,
+# smallest for the fast one
+RC_RULES_DIR     = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_SLOW    = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_TYPICAL = $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RC_RULES_FAST    = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+LAYER_TECH    = $(PLATFORM_DIR)/sky130hd.lyt
 SRAM_MASTER   = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SRAM_LEF      = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+SRAM_KIT_LEF  = $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+SRAM_GDS      = $(SRAM_DIR)/gds/$(SRAM_MASTER).gds
 SRAM_TYP_LIB  = $(SRAM_DIR)/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 
 # Probe cells carry metal on every layer, and the low-power cells need
@@ -43,6 +61,7 @@ RTL_PACKAGES  = $(wildcard rtl/*_pkg.sv)
 RTL_FILES    ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SYNTH_SDC    ?= constraints/func.sdc
 FLOW_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 SDC_HELPER_DIR = /opt/signoff
 
 BUILD         = build/$(DESIGN)
@@ -52,6 +71,15 @@ LOGS          = $(BUILD)/logs
 SYNTH_STAGES  = $(shell realpath -m $(BUILD))/synth_stages
 REPORTS       = $(BUILD)/reports
 STAMPS        = $(BUILD)/stamps
+HANDOFF       = $(BUILD)/handoff
+# The final database is the routed one, or the ECO's once it has one.
+FINAL_INPUT  ?= 7_route.odb
+
+CORNERS       = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+MODES         = $(basename $(notdir $(wildcard constraints/*.sdc)))
+LIB_$(SLOW_CORNER)    = $(SLOW_LIB)
+LIB_$(TYPICAL_CORNER) = $(TYPICAL_LIB)
+LIB_$(FAST_CORNER)    = $(FAST_LIB)
 
 # The included rules name build files, so they follow the folders.
 include tools/tools.mk
@@ -59,19 +87,23 @@ include tools/sim.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
 FLOW_COMMON   = flow/settings.tcl flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
+LATE_COMMON   = flow/settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
+                tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
 
 export DESIGN FINGERS_PER_BANK THREADS SCAN
-export TECH_LEF CELL_LEF SLOW_LIB SRAM_MASTER SRAM_LEF PLATFORM_DIR
-export DONT_USE_CELLS CLOCK_GATE_CELL SDC_HELPER_DIR FLOW_SDC
+export TECH_LEF CELL_LEF SLOW_LIB TYPICAL_LIB FAST_LIB SRAM_MASTER SRAM_LEF PLATFORM_DIR
+export SLOW_CORNER TYPICAL_CORNER FAST_CORNER RC_RULES_SLOW RC_RULES_TYPICAL RC_RULES_FAST
+export DONT_USE_CELLS CLOCK_GATE_CELL SDC_HELPER_DIR FLOW_SDC SHIFT_SDC
 export BUILD_DIR = $(BUILD)
 export REPORT_DIR = $(REPORTS)
 export REPORTS_DIR = $(REPORTS)
 export SRAM_LIB = $(BUILD)/views/$(SRAM_MASTER).lib
+export SRAM_LEF = $(BUILD)/views/$(SRAM_MASTER).lef
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn global_place place ci-flow image floorplan-check floorplan-check-bad \
+.PHONY: synth floorplan pdn global_place place cts route final gds views ci-flow image floorplan-check floorplan-check-bad \
         clean-flow FORCE
 
 synth:        $(BUILD)/1_synth.v
@@ -79,6 +111,10 @@ floorplan:    $(BUILD)/2_floorplan.odb
 pdn:          $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_global_place.odb
 place:        $(BUILD)/5_detail_place.odb $(BUILD)/placed.png
+cts:          $(BUILD)/6_cts.odb
+route:        $(BUILD)/7_route.odb
+final:        $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/routed.png
+gds:          $(BUILD)/final.gds
 image:        $(BUILD)/placed.png
 
 # Each stage stops on an endpoint without a constraint, on a constraint that
@@ -115,8 +151,8 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC),$(FINGERS_PER_BANK) $(SLOW_LIB) $(SRAM_TYP_LIB) $(DONT_USE_CELLS))
 
-$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN))
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN))
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb,)
@@ -125,7 +161,16 @@ $(STAMPS)/global_place.sum: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/3_pdn.odb $(filter %stitch.tcl,$(SCAN_SCRIPTS)),$(SCAN))
 
 $(STAMPS)/detail_place.sum: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,flow/detail_place.tcl $(FLOW_COMMON) $(BUILD)/4_global_place.odb,)
+	$(call stamp,flow/detail_place.tcl $(FLOW_COMMON) tools/layout_hooks.tcl $(BUILD)/4_global_place.odb,)
+
+$(STAMPS)/cts.sum: $(BUILD)/5_detail_place.odb $(SRAM_LIB) FORCE
+	$(call stamp,flow/cts.tcl $(LATE_COMMON) $(BUILD)/5_detail_place.odb $(SRAM_LIB),$(FAST_LIB))
+
+$(STAMPS)/route.sum: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,flow/route.tcl $(LATE_COMMON) $(BUILD)/6_cts.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+
+$(STAMPS)/final.sum: $(BUILD)/$(FINAL_INPUT) FORCE
+	$(call stamp,flow/finish.tcl $(LATE_COMMON) $(BUILD)/$(FINAL_INPUT),$(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST))
 
 $(STAMPS)/image.sum: $(BUILD)/5_detail_place.def FORCE
 	$(call stamp,flow/save_image.tcl $(BUILD)/5_detail_place.def,)
@@ -146,6 +191,13 @@ $(SRAM_LIB): $(SRAM_TYP_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The SRAM's abstract states no gate area on its inputs, so the antenna
+# check would pass nets that break the rule in the layout. The layout reads
+# a copy with a gate area on every input pin.
+$(SRAM_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
@@ -162,9 +214,78 @@ $(BUILD)/5_detail_place.odb: $(STAMPS)/detail_place.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/5_detail_place.log
 
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+$(BUILD)/7_route.odb: $(STAMPS)/route.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+$(BUILD)/final.odb: $(STAMPS)/final.sum
+	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF)
+	FINAL_INPUT=$(FINAL_INPUT) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(SRAM_LEF) flow/stream_gds.py
+	$(STREAM) -rd def_file=$(BUILD)/final.def -rd tech_file=$(LAYER_TECH) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  -rd out_file=$@ -r flow/stream_gds.py 2>&1 | tee $(LOGS)/8_stream.log
+
+$(BUILD)/routed.png: $(BUILD)/final.def flow/routed_image.tcl
+	$(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/routed_image.log
+
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.odb
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
+$(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
+$(BUILD)/7_route.def: $(BUILD)/7_route.odb
+$(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb
+$(foreach corner,$(CORNERS),$(BUILD)/final.$(corner).spef): $(BUILD)/final.odb
 
 $(BUILD)/placed.png: $(STAMPS)/image.sum
 	@mkdir -p $(LOGS)
 	$(VIEWER) flow/save_image.tcl 2>&1 | tee $(LOGS)/placed_image.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+                $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef) \
+                $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc)
+
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).%.spef: $(BUILD)/final.%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A timing view counts from the block's clock pins, so the constraints that
+# write it leave out the driving cell that the functional mode puts on the
+# ports. Each corner is written in a session of its own.
+$(HANDOFF)/model.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/model.sdc flow/timing_view.tcl
+	VIEW_CORNER=$* VIEW_LIB=$(LIB_$*) VIEW_SDC=$(HANDOFF)/model.sdc HANDOFF_DIR=$(HANDOFF) \
+	  $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(LOGS)/view_$*.log
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Bench and mutants on the RTL, the flow through global placement with its
+# checks, equivalence, early sign-off and the project's own simulations.
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -5,6 +5,7 @@
 source flow/settings.tcl
 set stage_input 4_global_place.odb
 source flow/read_design.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,7 +16,36 @@ set dbu   [$block getDbUnitsPerMicron]
 # A tie cell next to some cells breaks the implant rule npc.2, so it gets a
 # site of room on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
+
+# -----------------------------------------------------------------------------
+# Ports held by case analysis
+# -----------------------------------------------------------------------------
+# Port buffering and repair skip the nets that case analysis holds constant
+# in the functional mode, though they switch in scan shift. test_mode then
+# reached every clock mux and reset bypass with a slew of 3.8 ns, and the
+# scan outputs left through their AND gates. The scan enable tree of the
+# chain stitching is kept from the placement repairs, and its upper levels
+# reached 2.4 ns of slew, so its buffers are released to this repair.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $scan_enable_buffers [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+repair_case_ports
+foreach port [get_ports $case_outputs] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set name [regsub -all {\W} [get_full_name $port] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_buffer \
+    -net_name ${name}_buffer
+}
+
 detailed_placement
+
+# The global router overflowed at the west mouth of channel S, where the
+# buses of four SRAMs and the east pins enter. Annealing the legal placement
+# for wire length and room for routes took the overflow there from 2,608 to
+# 1,301 tracks.
+improve_for_routes $improve_effort
 check_placement -verbose
 
 # -----------------------------------------------------------------------------

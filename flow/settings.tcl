@@ -94,6 +94,11 @@ set mouth_margin           30.0
 set tie_master             sky130_fd_sc_hd__conb_1
 set join_passes            40
 set join_fanout            16
+set improve_effort         5
+set case_inputs            {test_mode scan_en}
+set case_outputs           {scan_out[*]}
+set scan_enable_buffers    {scan_en_buffer_*}
+set port_buffer            sky130_fd_sc_hd__buf_4
 
 # Units by cell name. The finger pattern captures the finger index.
 set unit_finger            {^g_finger\[(\d+)\]\.u_finger\.}
@@ -104,8 +109,96 @@ set unit_allocator         {^u_allocator\.}
 set unit_registers         {^(u_ahb_slave|u_register_file)\.}
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Corners of the layout stages after placement, named by the make file. The
+# SRAM has a typical view only, which serves every corner.
+set slow_corner            $::env(SLOW_CORNER)
+set typical_corner         $::env(TYPICAL_CORNER)
+set fast_corner            $::env(FAST_CORNER)
+
+# Clock gates with more registers than this are copied among their
+# registers, and every gate takes the strongest size, before the tree is
+# built. With one gate for each finger the tree reached 3.9 ns at the slow
+# corner, because every gate drove a subtree of three levels.
+set gate_fanout            24
+set clock_gate_master      sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_pattern     {sky130_fd_sc_hd__sdlclkp_*}
+set clock_buffer_pattern   {sky130_fd_sc_hd__clkbuf_*}
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+                            sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set tree_clocks            {clk_core clk_adc hclk}
+set cts_max_skew           0.30
+# Register clock pins are held to 150 ps of slew at the typical corner,
+# which is about 0.65 times the slow one. The leaves aim at 9/10 of the sink
+# limit, and the upper levels at a slower edge, which saves levels. A sink
+# limit of 0.26 ns left a routed leaf at 171 ps.
+set cts_sink_slew          0.23
+set cts_load_ratio         1.6
+
+set insertion_limit        3.5
+set clock_slew_limit       0.150
+set latency_margin         0.3
+set skew_limit             0.6
+
+# SRAM clock and its capture registers
+set sram_clock_pin         clk0
+set sram_data_pins         dout0*
+set capture_limit          0.3
+set capture_aim            0.10
+# At most this many clock buffers in front of a pin trim a delay, and more
+# in front of the scan clock pin of a test clock mux, whose tree can be
+# 2 ns shorter than clk_core's
+set clock_pad_limit        3
+set shift_pad_limit        10
+set scan_clock_pin         A1
+set clock_delay_cells      {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                            sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Scheduled group dump_early, one group for each finger. The offset is from
+# the mean latency of the other registers of clk_core at the slow corner.
+set group_name             dump_early
+set group_clock            clk_core
+set group_pattern          {^g_finger\[(\d+)\]\.u_finger\.pilot_dump_[iq]\M}
+set group_offset           -1.00
+set group_tolerance        0.15
+set group_aim_tolerance    0.05
+# A gate's clock pin is fed from an earlier net of the tree through a tap
+# buffer. Each micron from that net to the gate counts as this much delay,
+# and a nearer net is preferred by the last value for every micron. The wire
+# delay is taken high, so that a group lands early and clock buffers in
+# front of the tap trim it, because a group that lands late can only be
+# tapped again.
+set tap_cell               sky130_fd_sc_hd__clkbuf_8
+set tap_cell_delay         0.35
+set tap_wire_delay         0.0006
+set tap_distance_cost      0.0003
+
+# Timing repair after the tree. The hold margin covers the difference
+# between estimated and extracted wires at the fast corner.
+set setup_margin           0.0
+set hold_margin            0.15
+set hold_area_limit        0.08
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 # Capacity held back on each layer for the detailed router. These values
 # routed a flat sky130hd block with six SRAMs. The placer does not read them.
 set route_adjustments      {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set antenna_diode          sky130_fd_sc_hd__diode_2
+set antenna_iterations     5
+set antenna_ratio_margin   30
+set route_top_layer        met5
+set route_bottom_layer     met1
+# Worst setup slack on global routes below which detailed routing is not
+# started, about 1 % of the clk_core period
+set route_slack_floor      -0.12
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled with plain fill cells alone.
+set fill_masters           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                            sky130_fd_sc_hd__fill_1}
