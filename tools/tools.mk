@@ -5,8 +5,10 @@
 # Synthesis runs its own Tcl script with the settings in the environment.
 SYNTHESIS     = gatesyn tools/synth.tcl
 
-# Place and route takes OpenROAD's command line and Tcl.
+# Place and route takes OpenROAD's command line and Tcl. The flow calls its
+# own commands through the hooks.
 LAYOUT        = laypnr -no_init -no_splash -exit -threads $(THREADS)
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # Simulation and equivalence checking
 SIMULATOR     = poppy
