@@ -7,17 +7,22 @@ patience = 3
 
 [vars]
 layout = "build/noia_rake/final"
+netlist = "build/noia_rake/1_synth.v"
+sram_lef = "build/noia_rake/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # -----------------------------------------------------------------------------
 # Views of the implementation
 # -----------------------------------------------------------------------------
 [files]
-synth = "build/noia_rake/1_synth.v"
+synth = "$netlist"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
+# The layout reads a copy of the SRAM's LEF with an antenna gate area on
+# each input, so that the router protects those pins; sign-off judges the same.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "$sram_lef"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -29,6 +34,13 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# SRAM pins with a slew limit that no cell meets
+# -----------------------------------------------------------------------------
+[[timing.macro_pin]]
+name   = ["g_deskew*.u_deskew_ram.u_sram/addr0*", "g_deskew*.u_deskew_ram.u_sram/wmask0*", "g_deskew*.u_deskew_ram.u_sram/addr1*"]
+reason = "the SRAM's typical-only view limits address and mask slew to 0.04 ns, which no sky130hd cell drives; the constraints' 0.5 ns limit holds these pins instead"
 
 # -----------------------------------------------------------------------------
 # Scan inserted after synthesis
