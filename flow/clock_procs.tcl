@@ -102,6 +102,38 @@ proc ungated_nets {clock} {
   return $nets
 }
 
+# Nets of a clock above its gates and behind its test clock mux. A tap for
+# a scheduled group must hang here, so that its registers follow scan_clk in
+# shift like the rest of the tree.
+proc muxed_nets {clock} {
+  set above [ungated_nets $clock]
+  set queue {}
+  foreach net $above {
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match *mux2* [[$driver getMaster] getName]]} {
+      lappend queue $net
+    }
+  }
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net in $nets} continue
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set output [output_iterm [$iterm getInst]]
+      if {$output ne "" && [$output getNet] ne "NULL" && [$output getNet] in $above} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "clock $clock: no net behind a test clock mux"
+  }
+  return $nets
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

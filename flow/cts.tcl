@@ -119,7 +119,7 @@ foreach pin [register_sinks $group_clock] {
   }
 }
 set tree_mean [mean [dict get [clock_latencies $group_clock $slow_corner] other]]
-set tree_nets [ungated_nets $group_clock]
+set tree_nets [muxed_nets $group_clock]
 
 proc group_error {pins} {
   expr {[group_mean $pins $::slow_corner] - ($::tree_mean + $::group_offset)}
