@@ -234,6 +234,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(SRAM_LEF) flow/stream_gds.py
 $(BUILD)/routed.png: $(BUILD)/final.def flow/routed_image.tcl
 	$(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/routed_image.log
 
+# The README's small picture of the routed layout
+.PHONY: readme-image
+readme-image: $(BUILD)/final.def flow/routed_image.tcl
+	@mkdir -p doc/images
+	IMAGE_RESOLUTION=4.0 IMAGE_FILE=doc/images/layout.png $(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/readme_image.log
+
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.odb
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
 $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
