@@ -639,10 +639,28 @@ Aspect ratio                             1.398:1
 Utilization after global placement       42.6%, 47.7% expected when routed
 =======================================  ===================================
 
-These figures are estimates. The outline is fixed from the measured cell area
-at RTL freeze. Sign-off's utilisation_pct counts the macros as cells and will
-read about 77% on the same outline at the routed database (75% after
-placement). OpenROAD's utilization option counts them as well, and 48% there
+These figures are estimates made before routing.
+
+The RTL is frozen at commit 6062852, where synthesis gives 43,288 cells. The
+routed layout of run record R06 (on that RTL) has a standard-cell area, taps
+included, of A = 0.654 mm2 and reads 50.5% on the outline above, because the
+clock tree, hold repair and the repair of both modes grew the cells more than
+the 12% allowed for. The outline that 48% at 1.4:1 gives from that area is
+derived below, and the floorplan takes it from the next layout on by
+allowing for the measured growth.
+
+=======================================  ===================================
+Quantity                                 Value
+=======================================  ===================================
+Routed cell area A, taps included        0.654 mm2
+A / 0.48                                 1.363 mm2
+SRAM footprints, 6 x 0.2845              1.707 mm2
+Core area                                3.070 mm2
+Core at 1.4:1                            2,073 x 1,481 um
+=======================================  ===================================
+
+Sign-off's utilisation_pct counts the macros as cells and reads 78.5% on the
+routed layout of record R06. OpenROAD's utilization option counts them as well, and 48% there
 would build a core of about 4.8 mm2. The outline is therefore set by die and
 core area, never by a utilization setting, and the floorplan check prints both
 figures.

@@ -6,15 +6,20 @@
 Run table
 #########
 
-Each row is one run that decided something. Slack is setup at ss_100C_1v60
-unless the stage has a clock tree, and hold is at ff_n40C_1v95. Area is the
-standard-cell area including taps. Overflow is the trial global route's, in
-tracks. A dash marks a figure that the stage does not give.
+Each row is one run that decided something. Slack is setup at ss_100C_1v60,
+and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
+exists. Area is the standard-cell area, with taps in the flow's figures
+(R02 to R04) and without them in sign-off's (R05, R06). Overflow is the trial
+global route's, in tracks. A dash marks a figure that the stage does not give.
+The commit is that of the RTL.
 
-======  ==========================  =============  =========  ========  =========  ===========  =====  ===========  ===========
-Run     Stage reached               Commit         WNS (ns)   TNS (ns)  Hold (ns)  Overflow     DRC    Area (um2)   Record
-======  ==========================  =============  =========  ========  =========  ===========  =====  ===========  ===========
-R01     synthesis, 3/4/5 per bank   b18583e        --         --        --         --           --     513,935      R01
-R02     detailed placement (4/bank) b18583e        -2.560     -114.0    --         28% of die   --     655,635      R02
-R03     detailed placement (3/bank) 16fea82        +0.273     0.00      --         871          --     --           R03
-======  ==========================  =============  =========  ========  =========  ===========  =====  ===========  ===========
+======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
+Run     Stage reached                 Commit         WNS (ns)   TNS (ns)  Hold (ns)  Overflow     DRC    Area (um2)   Record
+======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
+R01     synthesis, 3/4/5 per bank     b18583e        --         --        --         --           --     513,935      R01
+R02     detailed placement (4/bank)   b18583e        -2.560     -114.0    --         28% of die   --     655,635      R02
+R03     detailed placement (3/bank)   16fea82        +0.273     0.00      --         871          --     --           R03
+R04     routed, main 5                6062852        +0.526     0.00      +0.130     1,933        0      654,355      R04
+R05     sign-off, main 1 layout       560ba3a        +0.561     0.00      -1.144     --           0      628,670      R05
+R06     whole sign-off, main 5        6062852        +0.526     0.00      +0.120     --           0      629,620      R06
+======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
