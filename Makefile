@@ -84,6 +84,7 @@ LIB_$(FAST_CORNER)    = $(FAST_LIB)
 # The included rules name build files, so they follow the folders.
 include tools/tools.mk
 include tools/sim.mk
+include flow/checks/clock_targets.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
 FLOW_COMMON   = flow/settings.tcl flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
@@ -295,3 +296,23 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Rebuilds every stage to GDS and the hand-off views, runs the whole sign-off
+# and the project's own checks on the routed layout. A failing step does not
+# stop the others (-k); the first failure is the next work.
+.PHONY: signoff signoff-command signoff-checks
+signoff:
+	$(MAKE) -k signoff-command signoff-checks
+
+signoff-command: views
+	signoff run signoff/noia_rake.toml -j $(THREADS)
+
+signoff-checks: $(BUILD)/final.def
+	$(MAKE) -k clock-targets floorplan-check-routed sim-checks
+
+.PHONY: floorplan-check-routed
+floorplan-check-routed: $(BUILD)/final.def
+	python3 flow/checks/floorplan_check.py --def $< $(CHECK_VIEWS) --stage routed | tee $(REPORTS)/floorplan_check_routed.rpt

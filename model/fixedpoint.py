@@ -1,5 +1,5 @@
 # =============================================================================
-# fixedpoint.py  Two's complement helpers for the model
+# fixedpoint.py  Two's complement arithmetic for the model
 # =============================================================================
 
 

@@ -70,10 +70,21 @@ slew misses are the test_mode branch to the scan output gates and the net
 behind it. The port skew miss in shift is the AHB request registers, on the
 start of the hclk tree, 1.85 ns ahead of the mean under scan_clk.
 
-4  Not run or left open
-=======================
+4  Project's own checks on the same layout
+==========================================
 
-The clock target check of the project was not run on this copy; on the
-layouts of main 5 to main 8 the flow's own clock report gave clk_core's
-latest register at 3.58 to 3.61 ns at ss, over the 3.5 ns target, and
-utilization by the plan's definition at 50.1 to 50.5%, over 48%.
+The clock target check (make clock-targets) ran on the same copy with the
+parasitics that the sign-off run extracted, and wrote the skew schedule.
+It passed 29 targets and missed three:
+
+::
+
+    insertion delay clk_core     <= 3.500    3.676   1.365  FAIL  latest sink at ss:
+                                                                 g_deskew[5].u_deskew_ram.rdata[0]/CLK
+    latency+offset+0.3 clk_core  <= 3.500    3.976   1.665  FAIL
+    utilization (%)              48 +- 2     50.1    50.1   FAIL  sign-off figure with macros 78.5 %
+
+The six dump_early groups lie between -0.978 and -1.104 ns at ss (-0.416 to
+-0.440 ns at ff), skew outside the groups is at most 0.418 ns, capture
+follows clk0 by -0.091 to +0.167 ns at ss with at least 4.27 ns of read
+setup slack, and hold buffers take 0.93% of the cell area.

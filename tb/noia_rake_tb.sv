@@ -366,7 +366,7 @@ module noia_rake_tb;
     end
 
     // =========================================================================
-    // Time helpers
+    // Time tasks
     // =========================================================================
     task automatic core_cycles(input int count);
         repeat (count) @(posedge clk_core);
@@ -446,7 +446,7 @@ module noia_rake_tb;
     endtask
 
     // =========================================================================
-    // Reset helpers
+    // Reset tasks
     // =========================================================================
     // The fabric releases hresetn just after an hclk edge
     task automatic release_hresetn();
