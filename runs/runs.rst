@@ -22,4 +22,5 @@ R03     detailed placement (3/bank)   16fea82        +0.273     0.00      --    
 R04     routed, main 5                6062852        +0.526     0.00      +0.130     1,933        0      654,355      R04
 R05     sign-off, main 1 layout       560ba3a        +0.561     0.00      -1.144     --           0      628,670      R05
 R06     whole sign-off, main 5        6062852        +0.526     0.00      +0.120     --           0      629,620      R06
+R07     rebuilt, partial sign-off     6062852        +0.377     0.00      +0.123     1,667        0      651,049      R07
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
