@@ -101,3 +101,10 @@ max = 320
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# Outline at 48% utilization, 1.4:1, from the routed cell area at RTL freeze
+# (0.654 mm2 with taps, six SRAMs): core about 2,073 x 1,481 um plus a 10 um ring
+[[goal]]
+figure = "die_area_um2"
+min = 3120000
+max = 3170000
