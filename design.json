@@ -94,7 +94,8 @@
       "+test=reset_ahb",
       "+test=handshake_sweep",
       "+test=registers",
-      "+test=lap"
+      "+test=lap",
+      "+test=retire_step"
     ]
   },
   "spec": "doc/specification.rst",

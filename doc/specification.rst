@@ -887,9 +887,13 @@ lap                 A finger retired and left idle for a full lap of 128
                     lock detection at exact thresholds, large early
                     correlations and simultaneous dumps with different symbol
                     indices
+retire_step         Finger 0 retired at the end of its fourth symbol with a
+                    code-loop request pending, at ten offsets one cycle apart.
+                    Only a retire that acts at edge k+2 or k+3 both steps the
+                    tracked delay and discards the symbol
 ==================  ===========================================================
 
-All twelve runs pass on the RTL with six fingers. Every run also checks that
+All thirteen runs pass on the RTL with six fingers. Every run also checks that
 each registered output changes only after a rising edge of its own clock.
 
 The workload run prints ``FIGURE cycles_per_symbol N``, the core cycles from

@@ -1100,6 +1100,149 @@ module noia_rake_tb;
     endtask
 
     // =========================================================================
+    // Run: retire_step
+    // =========================================================================
+    // Finger 0 takes a path and is retired at the end of its fourth symbol,
+    // while a code-loop request is pending, once for each retire offset. A
+    // retire that acts at the step edge k+1 or earlier keeps the delay, and
+    // one that acts up to the dump edge k+3 discards the symbol. So exactly
+    // two offsets step the delay and discard the symbol, and a third means
+    // that the step was applied in the cycle of the retire.
+    localparam int RETIRE_DELAY         = 40;
+    localparam int RETIRE_C             = RETIRE_DELAY + 512;
+    localparam int RETIRE_TAG           = 5;
+    localparam int RETIRE_TRIALS        = 10;
+    localparam int RETIRE_FIRST_OFFSET  = 8;
+    localparam int RETIRE_TRIAL_SYMBOLS = 6;
+
+    task automatic test_retire_step();
+        logic [31:0] status;
+        logic [31:0] word;
+        logic [31:0] hash;
+        int sample_count;
+        int offset;
+        int base;
+        int symbol_end;
+        int delay_before;
+        int delay_after;
+        int first_word [RETIRE_TRIALS];
+        int end_symbol [RETIRE_TRIALS];
+        bit stepped [RETIRE_TRIALS];
+        int count;
+        int band;
+        bit done;
+        string outcome;
+
+        // Clocks in an exact 5:2 ratio, so that every trial meets the same
+        // sample phase
+        core_period_ps = 12206;
+        adc_period_ps  = 30515;
+        hclk_period_ps = 20000;
+        core_first_ps  = 2000;
+        adc_first_ps   = 3500;
+        hclk_first_ps  = 1500;
+        note($sformatf("clk_core runs at %0d ps, clk_adc at %0d ps", core_period_ps, adc_period_ps));
+
+        // Noise on antenna 0 that repeats every symbol, so that every trial
+        // takes the same code-loop steps
+        sample_count = 128 * (RETIRE_TRIAL_SYMBOLS * RETIRE_TRIALS + 12);
+        for (int n = 0; n < sample_count; n++) begin
+            hash = 32'(n % 128 + 1) * 32'h9E37_79B1;
+            u_adc.samples[n] = {12'h000, hash[27:16]};
+        end
+        u_adc.sample_count = sample_count;
+        watchdog_ns = real'(sample_count) * 31.0 + 50000.0;
+        clocks_configured = 1;
+
+        // Bring-up, THR 0 so that every dump leaves a request
+        #100;
+        rst_core_n = 1'b1;
+        release_hresetn();
+        wait_core_ready(20);
+        reg_write(ADDR_CTRL, 32'h1);
+        reg_write(ADDR_CODE_LOOP_THRESHOLD, 32'h0);
+        reg_write(ADDR_COMBINE_DELAY, RETIRE_C);
+        @(negedge clk_adc);
+        #2;
+        rst_adc_n = 1'b1;
+        u_adc.start();
+        u_search.enabled = 1;
+
+        // Trials, with timeline value = sample index
+        for (int t = 0; t < RETIRE_TRIALS; t++) begin
+            offset = RETIRE_FIRST_OFFSET + t;
+            base = 2 + RETIRE_TRIAL_SYMBOLS * t;
+            end_symbol[t] = base + 4;
+            wait_sample_core(RETIRE_DELAY + 128 * base + 64);
+            send_report(report_add(1'b0, RETIRE_DELAY, 12'h100, RETIRE_TAG));
+
+            // Delay after the step at the end of the third symbol
+            wait_sample_core(RETIRE_DELAY + 128 * end_symbol[t] + 48);
+            reg_read(ADDR_FINGER_STATUS, status);
+            if (status[1:0] !== 2'd2 || status[7:4] !== 4'(RETIRE_TAG))
+                fail($sformatf("retire offset %0d: FINGER_STATUS0 reads %08h in the fourth symbol", offset, status));
+            delay_before = int'(status[21:8]);
+
+            // Retire, counted from the edge that finds the sample 8 before
+            // the symbol end driven
+            symbol_end = delay_before + 128 * end_symbol[t] + 127;
+            wait_sample_core(symbol_end - 8);
+            core_cycles(offset);
+            @(negedge clk_core);
+            first_word[t] = u_symbols.received_count;
+            u_search.add(report_retire(RETIRE_TAG));
+            u_search.wait_idle(200, done);
+            if (!done)
+                fail($sformatf("retire offset %0d: report not accepted", offset));
+
+            wait_sample_core(symbol_end + 48);
+            reg_read(ADDR_FINGER_STATUS, status);
+            delay_after = int'(status[21:8]);
+            if (status[1:0] !== 2'd0 || (delay_after - delay_before) * (delay_after - delay_before) > 1)
+                fail($sformatf("retire offset %0d: FINGER_STATUS0 reads %08h after the retire, delay %0d before it",
+                               offset, status, delay_before));
+            stepped[t] = (delay_after != delay_before);
+        end
+        wait_sample_core(RETIRE_DELAY + 128 * (end_symbol[RETIRE_TRIALS-1] + 6));
+
+        // Count of the retired symbol's combined word: dumped or discarded
+        outcome = "";
+        band = 0;
+        for (int t = 0; t < RETIRE_TRIALS; t++) begin
+            count = -1;
+            for (int i = first_word[t]; i < u_symbols.received_count; i++) begin
+                word = u_symbols.received[i];
+                if (word[31:30] == 2'd0 && int'(word[25:22]) == (end_symbol[t] & 15)) begin
+                    count = int'(word[29:26]);
+                    break;
+                end
+            end
+            if (count < 0 || count > 1) begin
+                fail($sformatf("retire offset %0d: symbol %0d combined from %0d fingers", RETIRE_FIRST_OFFSET + t,
+                               end_symbol[t], count));
+                outcome = {outcome, "?"};
+            end else if (!stepped[t]) begin
+                outcome = {outcome, count == 1 ? "X" : "A"};
+            end else begin
+                outcome = {outcome, count == 1 ? "C" : "B"};
+                band += (count == 0);
+            end
+        end
+        note($sformatf("retire offsets %0d to %0d: %s (A kept, B stepped and discarded, C stepped and dumped)",
+                       RETIRE_FIRST_OFFSET, RETIRE_FIRST_OFFSET + RETIRE_TRIALS - 1, outcome));
+
+        // Order and width of the band
+        if (outcome[0] != "A" || outcome[RETIRE_TRIALS-1] != "C")
+            fail($sformatf("the retire offsets do not span the symbol end: %s", outcome));
+        for (int t = 1; t < RETIRE_TRIALS; t++)
+            if (outcome[t] < outcome[t-1] || outcome[t] == "X")
+                fail($sformatf("retire offset %0d breaks the order kept, stepped, dumped: %s", RETIRE_FIRST_OFFSET + t,
+                               outcome));
+        if (band != 2)
+            fail($sformatf("%0d retire offsets step the delay and discard the symbol, 2 expected: %s", band, outcome));
+    endtask
+
+    // =========================================================================
     // Runs from the reference model's vectors
     // =========================================================================
     localparam int MAX_WRITES = 1024;
@@ -1649,6 +1792,7 @@ module noia_rake_tb;
         case (test_name)
             "registers":       test_registers();
             "handshake_sweep": test_handshake_sweep();
+            "retire_step":     test_retire_step();
             "workload", "alignment", "window", "carrier", "allocator", "backpressure",
             "reset_core", "reset_adc", "reset_ahb", "lap":
                 test_vectors(test_name);
