@@ -9,14 +9,20 @@ CLOCK_CHECK_DEF     ?= $(BUILD)/$(CLOCK_CHECK_LAYOUT).def
 CLOCK_CHECK_NAME     = $(basename $(notdir $(CLOCK_CHECK_DEF)))
 CLOCK_CHECK_DIR     ?= $(REPORTS)/clock_targets
 CLOCK_CHECK_THREADS ?= $(THREADS)
-CLOCK_CHECK_CORNERS  = $(SLOW_CORNER) $(FAST_CORNER)
-CLOCK_CHECK_FILES    = $(foreach corner,$(CLOCK_CHECK_CORNERS),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(corner).tsv)
+CLOCK_CHECK_CORNERS  = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+CLOCK_CHECK_MODES    = func shift
+CLOCK_CHECK_SESSIONS = $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(mode).$(corner)))
+CLOCK_CHECK_FILES    = $(foreach session,$(CLOCK_CHECK_SESSIONS),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(session).tsv)
 CLOCK_CHECK_VIEWS    = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --settings flow/settings.tcl
+CLOCK_CHECK_SDC_func  = $(FLOW_SDC)
+CLOCK_CHECK_SDC_shift = $(SHIFT_SDC)
 
-# Only a routed layout writes the committed schedule.
-CLOCK_SCHEDULE = $(if $(findstring cts,$(CLOCK_CHECK_NAME)),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst,doc/skew_schedule.rst)
+# Only a routed layout writes the committed schedule, and it is timed on
+# its extraction.
+CLOCK_CHECK_ROUTED   = $(if $(findstring cts,$(CLOCK_CHECK_NAME)),,yes)
+CLOCK_SCHEDULE       = $(if $(CLOCK_CHECK_ROUTED),doc/skew_schedule.rst,$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst)
 
-# Timing is measured in the open timer, one session for each corner.
+# Timing is measured in the open timer, one session for each mode and corner.
 CLOCK_TIMER = openroad -no_init -no_splash -exit -threads $(CLOCK_CHECK_THREADS)
 
 .PHONY: clock-targets clock-targets-bad
@@ -24,17 +30,18 @@ CLOCK_TIMER = openroad -no_init -no_splash -exit -threads $(CLOCK_CHECK_THREADS)
 # -----------------------------------------------------------------------------
 # Measurements and judgement
 # -----------------------------------------------------------------------------
-$(CLOCK_CHECK_FILES): $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).%.tsv: $(CLOCK_CHECK_DEF) flow/checks/clock_targets.tcl $(FLOW_SDC)
+# The stem names the mode and the corner (func.ss_100C_1v60).
+$(CLOCK_CHECK_FILES): $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).%.tsv: $(CLOCK_CHECK_DEF) flow/checks/clock_targets.tcl $(FLOW_SDC) $(SHIFT_SDC)
 	@mkdir -p $(@D)
-	THREADS=$(CLOCK_CHECK_THREADS) CHECK_CORNER=$* CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_OUTPUT=$@ \
-	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" CHECK_LIBERTY=$(LIB_$*) CHECK_SRAM_LIBERTY=$(SRAM_TYP_LIB) \
-	  CHECK_SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(CLOCK_CHECK_THREADS) CHECK_MODE=$(basename $*) CHECK_CORNER=$(subst .,,$(suffix $*)) \
+	  CHECK_DEF=$(CLOCK_CHECK_DEF) CHECK_OUTPUT=$@ CHECK_PARASITICS=$(if $(CLOCK_CHECK_ROUTED),extracted,estimated) \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" CHECK_LIBERTY=$(LIB_$(subst .,,$(suffix $*))) \
+	  CHECK_SRAM_LIBERTY=$(SRAM_TYP_LIB) CHECK_SDC=$(CLOCK_CHECK_SDC_$(basename $*)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(CLOCK_TIMER) flow/checks/clock_targets.tcl > $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$*.log 2>&1 \
 	  || { tail -20 $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$*.log; exit 1; }
 
 clock-targets: $(CLOCK_CHECK_FILES)
-	python3 flow/checks/clock_targets.py --slow $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(SLOW_CORNER).tsv \
-	  --fast $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(FAST_CORNER).tsv \
+	python3 flow/checks/clock_targets.py $(CLOCK_CHECK_FILES) \
 	  --def $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_VIEWS) \
 	  --floorplan-output $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).floorplan.rpt --schedule $(CLOCK_SCHEDULE) \
 	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).rpt
@@ -43,16 +50,26 @@ clock-targets: $(CLOCK_CHECK_FILES)
 # A measurement that must fail
 # -----------------------------------------------------------------------------
 # Finger 4's group lies 0.3 ns later than measured, so its offset is off
-# plan. The judge must exit 1 and name that group.
-CLOCK_BAD_CASE = tests/cases/clock_targets_bad
-CLOCK_BAD_SAYS = ^dump_early finger 4 offset .* FAIL
+# plan. The judge must exit 1 and name that group. Without the shift
+# measurement at the typical corner it must exit 2, as a check that could
+# not run.
+CLOCK_BAD_CASE    = tests/cases/clock_targets_bad
+CLOCK_BAD_FILES   = $(foreach session,$(CLOCK_CHECK_SESSIONS),$(CLOCK_BAD_CASE)/$(session).tsv)
+CLOCK_BAD_SAYS    = ^dump_early finger 4 offset .* FAIL
+CLOCK_BAD_PARTIAL = $(filter-out %/shift.$(TYPICAL_CORNER).tsv,$(CLOCK_BAD_FILES))
+CLOCK_BAD_MISSING = no measurement in shift mode at $(TYPICAL_CORNER)
 
 clock-targets-bad:
 	@mkdir -p $(REPORTS)
-	@python3 flow/checks/clock_targets.py --slow $(CLOCK_BAD_CASE)/$(SLOW_CORNER).tsv \
-	  --fast $(CLOCK_BAD_CASE)/$(FAST_CORNER).tsv --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
+	@python3 flow/checks/clock_targets.py $(CLOCK_BAD_FILES) --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
 	  > $(REPORTS)/clock_targets_bad.rpt; status=$$?; cat $(REPORTS)/clock_targets_bad.rpt; \
 	if [ $$status -ne 1 ]; then echo "clock-targets-bad: exit $$status, where 1 was expected"; exit 1; fi; \
 	if ! grep -Eq '$(CLOCK_BAD_SAYS)' $(REPORTS)/clock_targets_bad.rpt; then \
 	  echo "clock-targets-bad: no line matches '$(CLOCK_BAD_SAYS)'"; exit 1; fi; \
 	echo "clock-targets-bad: exit 1 on the off-plan group, as expected"
+	@python3 flow/checks/clock_targets.py $(CLOCK_BAD_PARTIAL) --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
+	  > $(REPORTS)/clock_targets_partial.rpt; status=$$?; cat $(REPORTS)/clock_targets_partial.rpt; \
+	if [ $$status -ne 2 ]; then echo "clock-targets-bad: exit $$status without a session, where 2 was expected"; exit 1; fi; \
+	if ! grep -q '$(CLOCK_BAD_MISSING)' $(REPORTS)/clock_targets_partial.rpt; then \
+	  echo "clock-targets-bad: no line says '$(CLOCK_BAD_MISSING)'"; exit 1; fi; \
+	echo "clock-targets-bad: exit 2 without the shift measurement at $(TYPICAL_CORNER), as expected"

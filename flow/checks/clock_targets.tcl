@@ -4,6 +4,7 @@
 
 set_thread_count $::env(THREADS)
 set corner   $::env(CHECK_CORNER)
+set mode     $::env(CHECK_MODE)
 set database $::env(CHECK_DEF)
 set output   $::env(CHECK_OUTPUT)
 
@@ -27,11 +28,15 @@ read_sdc $::env(CHECK_SDC)
 # Parasitics
 # -----------------------------------------------------------------------------
 # A routed layout is timed on the extraction that the flow wrote beside it
-# for this corner. Without one, wires are estimated from placement with the
-# platform's layer values, which serve both corners.
+# for this corner, and a missing one stops the session. A layout before
+# routing gets wires estimated from placement with the platform's layer
+# values, which serve every corner.
 set spef [file rootname $database].$corner.spef
 set unannotated_loaded 0
-if {[file exists $spef]} {
+if {$::env(CHECK_PARASITICS) eq "extracted"} {
+  if {![file exists $spef]} {
+    error "$spef is missing"
+  }
   # The flow extracts after it writes the layout, so older parasitics
   # belong to an earlier layout.
   if {[file mtime $spef] < $stamp} {
@@ -75,27 +80,33 @@ proc number {value} {
   format %.4f $value
 }
 
+# A checkout with changes, untracked files included, is not the commit, so
+# it is named by its state alone.
 set commit unknown
 catch {
-  set commit [exec git rev-parse --short HEAD]
-  if {[exec git status --porcelain --untracked-files=no] ne ""} {
-    append commit "+changes"
-  }
+  set head [exec git rev-parse --short HEAD]
+  set changes [exec git status --porcelain]
+  set commit [expr {$changes eq "" ? $head : "uncommitted changes"}]
 }
 record run - corner $corner
+record run - mode $mode
+record run - constraints $::env(CHECK_SDC)
 record run - database $database
 record run - written [clock format $stamp -format "%Y-%m-%d %H:%M"]
 record run - stamp $stamp
+record run - measured [clock format [clock seconds] -format "%Y-%m-%d %H:%M"]
 record run - commit $commit
 record run - parasitics $parasitics
 record run - unannotated_loaded $unannotated_loaded
 
 # -----------------------------------------------------------------------------
-# Register sinks of each clock
+# Clock sinks of each clock
 # -----------------------------------------------------------------------------
-# Latency is the rising clock arrival at the register clock pin, midway
-# between the early and late arrival, which takes the derates out. The SRAM
-# clock pins are measured with their capture registers below.
+# Latency is the rising clock arrival at a clock pin, midway between the
+# early and late arrival, which takes the derates out. Insertion delay
+# covers the register and SRAM clock pins. Skew and group offsets take the
+# registers alone, and the SRAM clock pins are measured once more with
+# their capture registers below.
 set sram_master   sky130_sram_2kbyte_1rw1r_32x512_8
 set group_name    dump_early
 set group_clock   clk_core
@@ -123,23 +134,30 @@ proc summary {section object values} {
   }
 }
 
-foreach clock {clk_core clk_adc hclk} {
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set sinks {}
+  set macros 0
   set other {}
   set groups [dict create]
   set latest -1e9
   set latest_pin ""
   set unreached 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} continue
+    if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} continue
     set latency [pin_latency $pin]
     if {$latency eq ""} {
       incr unreached
       continue
     }
     set name [get_full_name $pin]
+    lappend sinks $latency
     if {$latency > $latest} {
       set latest $latency
       set latest_pin $name
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      incr macros
+      continue
     }
     if {$clock eq $group_clock && [regexp $group_pattern $name -> finger]} {
       dict lappend groups $finger $latency
@@ -148,14 +166,32 @@ foreach clock {clk_core clk_adc hclk} {
     }
   }
 
+  summary insertion $clock $sinks
+  record insertion $clock macros $macros
+  record insertion $clock unreached $unreached
+  record insertion $clock latest_sink $latest_pin
   summary clock $clock $other
-  record clock $clock unreached $unreached
-  record clock $clock latest [number $latest]
-  record clock $clock latest_sink $latest_pin
   foreach finger [lsort -integer [dict keys $groups]] {
     summary group $group_name.$finger [dict get $groups $finger]
   }
 }
+
+# Clock pins that no clock of the mode reaches. The SRAM's second port is
+# unused and its clock pin is tied off, so tied pins are counted apart.
+set tied 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match *__conb_* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+record clock_pins - tied $tied
+record clock_pins - without_clock [llength $unclocked]
+record clock_pins - first_without_clock [expr {[llength $unclocked] ? [lindex $unclocked 0] : "-"}]
 
 # -----------------------------------------------------------------------------
 # SRAM clock and capture registers
@@ -257,8 +293,8 @@ if {[file mtime $database] != $stamp || ([info exists spef_stamp] && [file mtime
 }
 file mkdir [file dirname $output]
 set channel [open $output w]
-puts $channel "# Clock tree measurements of [file tail $database] at $corner, written by clock_targets.tcl"
+puts $channel "# Clock tree measurements of [file tail $database] at $corner in $mode mode, written by clock_targets.tcl"
 puts $channel [join {section object quantity value} \t]
 puts $channel [join $lines \n]
 close $channel
-puts "clock_targets: [llength $lines] measurements at $corner in $output"
+puts "clock_targets: [llength $lines] measurements at $corner in $mode mode in $output"
