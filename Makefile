@@ -8,7 +8,7 @@ SHELL        := /bin/bash
 
 DESIGN            = noia_rake
 FINGERS_PER_BANK ?= 3
-THREADS          ?= 6
+THREADS          ?= 8
 
 # Scan replacement and stitching run inside the floorplan and placement
 # stages. SCAN=0 leaves them out, with a warning in each stage's log.
@@ -85,6 +85,7 @@ LIB_$(FAST_CORNER)    = $(FAST_LIB)
 include tools/tools.mk
 include tools/sim.mk
 include flow/checks/clock_targets.mk
+include flow/checks/views_check.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
 FLOW_COMMON   = flow/settings.tcl flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
@@ -245,7 +246,7 @@ $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.o
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
 $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
 $(BUILD)/7_route.def: $(BUILD)/7_route.odb
-$(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pwr.v: $(BUILD)/final.odb
 $(foreach corner,$(CORNERS),$(BUILD)/final.$(corner).spef): $(BUILD)/final.odb
 
 $(BUILD)/placed.png: $(STAMPS)/image.sum
@@ -255,7 +256,7 @@ $(BUILD)/placed.png: $(STAMPS)/image.sum
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).pwr.v \
                 $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN).$(corner).spef) \
                 $(foreach mode,$(MODES),$(HANDOFF)/$(mode).sdc)
 
@@ -311,7 +312,7 @@ signoff-command: views
 	signoff run signoff/noia_rake.toml -j $(THREADS)
 
 signoff-checks: $(BUILD)/final.def
-	$(MAKE) -k clock-targets floorplan-check-routed sim-checks
+	$(MAKE) -k clock-targets floorplan-check-routed views-check sim-checks
 
 .PHONY: floorplan-check-routed
 floorplan-check-routed: $(BUILD)/final.def

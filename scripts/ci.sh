@@ -45,6 +45,9 @@ step flow make ci-flow THREADS=$THREADS
 step floorplan_check make floorplan-check THREADS=$THREADS
 step floorplan_check_bad make floorplan-check-bad THREADS=$THREADS
 
+# Read-back checks of the hand-off views on their failing fixture
+step views_check_bad make views-check-bad THREADS=$THREADS
+
 # Stitched netlist against the RTL
 step equivalence make equivalence THREADS=$THREADS
 
