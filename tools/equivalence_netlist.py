@@ -9,7 +9,7 @@ import sys
 
 CELL = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_\d+$")
 
 
 def remove_ports(text, top, ports):
@@ -47,9 +47,10 @@ def bridge_latches(text, master, buffer):
 
     def scan_only(net, depth=0):
         for cell_master, pin, pins in loads.get(net, []):
-            if pin in ("Q", "X") or pin == "SCD":
+            if pin in ("Q", "X", "Y") or pin == "SCD":
                 continue
-            if pin == "A" and BUFFER.match(cell_master) and depth < 8 and scan_only(pins["X"], depth + 1):
+            if pin == "A" and BUFFER.match(cell_master) and depth < 8 and \
+                    scan_only(pins.get("X") or pins.get("Y"), depth + 1):
                 continue
             return False
         return True
