@@ -50,3 +50,14 @@ proc routed_faults {drc_report} {
   }
   dict create drc_violations $markers wiring_faults [check_wiring]
 }
+
+# -----------------------------------------------------------------------------
+# Routed repairs
+# -----------------------------------------------------------------------------
+# Slew, capacitance and setup repaired on extracted parasitics of the routed
+# layout, routed and extracted again after each round; a round that makes
+# things worse is undone. Hold is left to the earlier stages, because one
+# extraction serves every corner here.
+proc repair_on_extraction {rules rounds} {
+  repair_routed_timing -rounds $rounds -extract_args [list -ext_model_file $rules] -skip_hold
+}
