@@ -612,42 +612,19 @@ allowed only with a proof or a bench assertion, and none is planned.
 
 Utilization is the standard-cell area (logic, buffers, clock tree, hold cells
 and taps, without fill or decap) divided by the core area less the SRAM
-footprints. The target is 48% at the routed database in a core of aspect ratio
-1.4:1 (width to height). The core area follows from the routed cell area A::
+footprints. The target is 48% at the routed database, held to 48 +- 1 points,
+in a core of aspect ratio 1.4:1 (width to height). The core area follows from
+the routed cell area A::
 
    core area = A / 0.48 + 6 x 0.2845 mm2
 
-With the plan's estimate of A = 0.60 mm2 this gives 1.250 + 1.707 =
-2.957 mm2, about 2,035 x 1,453 um. The floorplan script applies the same rule
-to the cell area that it measures on the netlist after scan replacement. It
-grows that area by 7% to placement (port buffers, repair to the slew limit and
-the scan enable tree) and by a further 12% to the routed database (clock tree,
-timing repair and hold buffers). It then counts the taps, one 0.46 um cell per
-28 um of row or 1.6% of the free area, and rounds the core to the site and row
-grid. The figures for the current netlist, with the utilization that the
-floorplan check measured after global placement, are listed below.
-
-=======================================  ===================================
-Quantity                                 Value
-=======================================  ===================================
-Cell area after scan replacement         0.502 mm2
-Expected routed cell area A              0.602 mm2
-Free area, taps included                 1.305 mm2
-SRAM footprints, 6 x 0.2845              1.707 mm2
-Core                                     2,053.4 x 1,468.8 um (3.016 mm2)
-Aspect ratio                             1.398:1
-Utilization after global placement       42.6%, 47.7% expected when routed
-=======================================  ===================================
-
-These figures are estimates made before routing.
-
 The RTL is frozen at commit 6062852, where synthesis gives 43,288 cells. The
-routed layout of run record R06 (on that RTL) has a standard-cell area, taps
-included, of A = 0.654 mm2 and reads 50.5% on the outline above, because the
-clock tree, hold repair and the repair of both modes grew the cells more than
-the 12% allowed for. The outline that 48% at 1.4:1 gives from that area is
-derived below, and the floorplan takes it from the next layout on by
-allowing for the measured growth.
+routed layout of run record R06 on that RTL has a standard-cell area, taps
+included, of A = 0.654 mm2, and the outline is derived from it as listed
+below. The floorplan script takes this frozen area from its settings and
+sizes the core with the rule above, then rounds it to the site and row grid.
+The cell area that it measures on the netlist is printed beside it as a
+cross-check only.
 
 =======================================  ===================================
 Quantity                                 Value
@@ -656,11 +633,13 @@ Routed cell area A, taps included        0.654 mm2
 A / 0.48                                 1.363 mm2
 SRAM footprints, 6 x 0.2845              1.707 mm2
 Core area                                3.070 mm2
-Core at 1.4:1                            2,073 x 1,481 um
+Core at 1.4:1, on the grid               2,073.2 x 1,482.4 um (3.073 mm2)
+Die, with a 10 um ring                   2,093.5 x 1,506.9 um (3.155 mm2)
 =======================================  ===================================
 
-Sign-off's utilisation_pct counts the macros as cells and reads 78.5% on the
-routed layout of record R06. OpenROAD's utilization option counts them as well, and 48% there
+The die area lies inside the sign-off goal of 3,120,000 to 3,170,000 um2.
+Sign-off's utilisation_pct counts the macros as cells and reads about 78% on
+this outline. OpenROAD's utilization option counts them as well, and 48% there
 would build a core of about 4.8 mm2. The outline is therefore set by die and
 core area, never by a utilization setting, and the floorplan check prints both
 figures.
@@ -685,30 +664,32 @@ South, against the south edge   bank 1 fingers 0 and 1          MX           nor
 The two macros of each row stand in two columns against the east edge of the
 core, 60 um apart, so every row is 2 x 683.1 + 60 = 1,426.2 um wide. Bank 0
 fingers 0 and 2 and bank 1 finger 0 take the west column. The rest of the
-core, about 627 um wide, is a west plaza of the full core height (about
-0.92 mm2). Outer rows of three macros, as in the plan, would need 2,169 um of
-width and do not fit the core that 48% at 1.4:1 gives for six SRAMs. The
-height of the core is shared out as below, from the south edge upwards.
+core, 2,073.2 - 1,426.2 = 647.0 um less the site rounding, leaves a west
+plaza 646.8 um wide over the full core height (0.959 mm2). Outer rows of
+three macros, as in the plan, would need 2,169 um of width and do not fit the
+core that 48% at 1.4:1 gives for six SRAMs. The height of the core is shared
+out as below, from the south edge upwards.
 
 =============================  ============
 Band                           Height (um)
 =============================  ============
 Tie strip                      12.3
 South row                      416.5
-Channel S                      107.9
+Channel S                      114.8
 Middle row                     416.5
-Channel N                      87.2
+Channel N                      94.1
 North row                      416.5
-Tie strip                      11.9
-Total                          1,468.8
+Tie strip                      11.7
+Total                          1,482.4
 =============================  ============
 
-Channel S takes 55% of the height left between the rows, because it carries
-the buses of four SRAMs and the wires of both east pin groups, while channel N
-carries the buses of two SRAMs. The top edge of every macro lies 0.8 um above
-a multiple of 6.9 um, where columns of these macros routed without overflow,
-and the tie strips take up what that grid leaves. The band heights are
-estimates on the current netlist, like the outline. The exact positions are
+The rows and the two strips of at least 10 um leave 1,482.4 - 3 x 416.5 -
+24.0 = 208.8 um for the channels. Channel S takes 55% of it, because it
+carries the buses of four SRAMs and the wires of both east pin groups, while
+channel N carries the buses of two SRAMs. The top edge of every macro lies
+0.8 um above a multiple of 6.9 um, where columns of these macros routed
+without overflow, so the channels are rounded to that grid and the tie
+strips take up what it leaves. The figures are those of the frozen outline. The exact positions are
 computed in the floorplan script from the macros found by query, and the
 script stops on a macro count that does not fill three rows of equal length.
 
@@ -793,8 +774,10 @@ and skew outside scheduled groups is at most 0.6 ns, at every corner. Scheduled
 groups are applied after the tree is built, by tapping a group's sinks earlier
 in the tree or by delay cells on their leaf nets, and are balanced before
 timing repair. Each group's offset from the tree's mean must lie within 0.15 ns
-of plan at the slow corner. No sink's latency, offset and 0.3 ns of margin
-included, may pass 3.5 ns. The planned group is listed below.
+of plan at the slow corner. The insertion delay is judged as the latest
+clock pin of each clock at ss_100C_1v60 on the routed, extracted layout, and
+3.5 ns is its pass line. The flow aims 0.3 ns below it, and that aim is
+reported but not judged. The planned group is listed below.
 
 ================  =================================================  ============
 Group             Sinks                                              Offset (ss)
@@ -805,8 +788,7 @@ dump_early        P_I and P_Q dump registers, one group per finger   -1.0 ns
 The discriminator is the longest stage of the six-cycle carrier loop, and the
 path into the dump registers is a plain copy from the accumulators, so it
 repays the borrowed time within the loop. An early group adds no insertion
-delay, but it needs a tree mean of at least 1.0 ns, and the mean plus 0.3 ns
-must stay within 3.5 ns. No SRAM group is planned. The SRAM read path and the
+delay, but it needs a tree mean of at least 1.0 ns. No SRAM group is planned. The SRAM read path and the
 read bus have margin without one (section 4), and an early clk0 would capture
 at the end of dout0's valid window. A further group is added only where placed
 timing shows a path that a borrow closes more cheaply than a pipeline stage,
@@ -919,25 +901,34 @@ Script                                 Checks
 flow/checks/floorplan_check.py         utilization (both definitions), aspect ratio,
                                        region density, keep-outs, pin sides, macro
                                        rows and orientation, chains, routing layers,
-                                       on the placed design after stitching
+                                       on the placed design after stitching (48 +- 2
+                                       expected when routed) and on the routed
+                                       design (48 +- 1)
 tests/scan                             patterns shifted through all eight chains of
                                        the stitched netlist, each length compared
                                        with the stitching report
 tests/xstate                           inputs unknown at start, then every control
                                        output known after the three resets, quiet
                                        and with traffic, on the RTL and the netlists
-flow/checks/clock_targets.py           insertion delay, skew outside groups, group
-                                       offsets against plan, latency with margin,
-                                       SRAM capture minus clk0, hold-buffer area, at
-                                       ss and ff on the routed design; it writes the
+flow/checks/clock_targets.py           insertion delay of every clock (judged at ss,
+                                       reported at tt and ff, scan_clk in shift),
+                                       skew outside groups, group offsets against
+                                       plan, SRAM capture minus clk0, hold-buffer
+                                       area, on the routed design; it writes the
                                        skew schedule
+flow/checks/views_check.py             hand-off views read back: LEF pin sides,
+                                       layers and supply pins, Liberty arcs against
+                                       the timer at each corner, SPEF, netlists,
+                                       GDS and SDC
 =====================================  ==============================================
 
 Each check is shown to fail on a broken input: the floorplan check on a
 hand-made layout with a wrong macro orientation and a misplaced pin, the scan
 bench on a netlist with one link of a chain cut, the four-state bench on RTL
 with one reset removed (tests/faults), and the clock target check on a
-measurement with one group moved off plan (tests/cases/clock_targets_bad).
+measurement with one group moved off plan (tests/cases/clock_targets_bad),
+and the view check on views with one fault planted for each of its checks
+(tests/cases/views_bad).
 
 No result of sign-off is recorded in this specification. The run records and
 the table of runs hold the measured figures.

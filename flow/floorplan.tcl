@@ -61,13 +61,16 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set tap_width  [expr {[[$db findMaster $tap_master] getWidth] / double($dbu)}]
 
-# The plan's utilization counts taps, which stand one per two tap distances
-# in each row, staggered between rows. Taps grow with the free area, and every
-# other cell with the placement and routing factors.
+# The outline is the frozen one of the specification's section 6.1: the
+# routed standard-cell area at RTL freeze, taps included, at the target
+# utilization, plus the SRAM footprints, at the core aspect ratio. The cell
+# area measured here is printed beside it, with the routed area that the
+# growth factors would give, as a cross-check only.
 set tap_share   [expr {$tap_width / (2.0 * $tap_distance)}]
 set placed_area [expr {$cell_area * $placement_growth}]
-set final_area  [expr {$placed_area * $routed_growth}]
-set free_area   [expr {$final_area / ($target_utilization - $tap_share * $routed_growth)}]
+set grown_area  [expr {$placed_area * $routed_growth}]
+set final_area  $frozen_routed_area
+set free_area   [expr {$final_area / $target_utilization}]
 set sram_area   [expr {$sram_count * $sram_width * $sram_height}]
 set core_area   [expr {$free_area + $sram_area}]
 set core_width  [expr {sqrt($core_area * $core_aspect)}]
@@ -116,13 +119,14 @@ for {set step 0} {$step * $row_height < $macro_row_pitch + $row_height} {incr st
 set core_y1     [expr {$core_y0 + $core_height}]
 set die_y1      [expr {$core_y1 + $margin_y}]
 set free_area   [expr {$core_width * $core_height - $sram_area}]
-set planned_utilization [expr {($final_area / $free_area + $tap_share * $routed_growth)}]
+set planned_utilization [expr {$final_area / $free_area}]
 
 puts "Floorplan"
 puts [format "  cell area with scan    %12.0f um2" $cell_area]
 puts [format "  growth to placement    %12.2f" $placement_growth]
 puts [format "  growth to routing      %12.2f" $routed_growth]
-puts [format "  expected routed area   %12.0f um2 and taps" $final_area]
+puts [format "  grown routed area      %12.0f um2 and taps (cross-check)" $grown_area]
+puts [format "  frozen routed area     %12.0f um2, taps included" $final_area]
 puts [format "  SRAMs                  %12d x %.2f x %.2f um" $sram_count $sram_width $sram_height]
 puts [format "  core                   %12.2f x %.2f um (%.3f:1)" $core_width $core_height [expr {$core_width / $core_height}]]
 puts [format "  core area              %12.0f um2" [expr {$core_width * $core_height}]]
