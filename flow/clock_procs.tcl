@@ -134,6 +134,16 @@ proc muxed_nets {clock} {
   return $nets
 }
 
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -201,18 +211,19 @@ proc inst_xy {inst} {
 # -----------------------------------------------------------------------------
 # Clock gate copies
 # -----------------------------------------------------------------------------
-# Sinks are halved along the longer side of their box until each part fits.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Sinks are halved along the longer side of their box until each part fits
+# both the count and the span, so that a copy drives a compact cluster.
+proc split_sinks {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]
+  concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] [split_sinks [lrange $sorted $half end] $limit $span]
 }
 
 proc place_at_centre {inst sinks} {
@@ -226,7 +237,7 @@ proc place_at_centre {inst sinks} {
 # The registers of a scheduled group get one copy of their own, whatever
 # their count. Cells under dont_touch (the scan lockup latches) stay on the
 # original.
-proc split_gate {gate limit} {
+proc split_gate {gate limit span} {
   set block [ord::get_db_block]
   set output [[$gate findITerm GCLK] getNet]
   set parts {}
@@ -239,7 +250,7 @@ proc split_gate {gate limit} {
   set groups {}
   dict for {key sinks} $parts {
     if {$key eq ""} {
-      lappend groups {*}[split_sinks $sinks $limit]
+      lappend groups {*}[split_sinks $sinks $limit $span]
     } else {
       lappend groups $sinks
     }
@@ -293,9 +304,14 @@ proc retap_gate {gate shift nets corner name} {
     set driver ""
     set distance 1e12
     set nearest {}
+    # On the test clock mux's own net, a tap stands beside the first tree
+    # buffer, at the far end of the mux's wire, which it then does not
+    # lengthen.
+    set mux_net [expr {[driver_of $net] ne "" && [string match *mux2* [[[driver_of $net] getMaster] getName]]}]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+        if {$mux_net} continue
       }
       lassign [inst_xy [$iterm getInst]] x y
       set span [expr {abs($x - $gx) + abs($y - $gy)}]
@@ -364,6 +380,14 @@ proc insert_clock_cell {iterm master name} {
   return $cell
 }
 
+# The repairs size and remove cells put in by hand unless told to keep them.
+proc keep_clock_cells {} {
+  foreach cell $::hand_clock_cells {
+    $cell setDoNotTouch 1
+    set_dont_touch [$cell getName]
+  }
+}
+
 proc remove_clock_cell {cell} {
   set ::hand_clock_cells [lsearch -all -inline -not -exact $::hand_clock_cells $cell]
   set source [[$cell findITerm A] getNet]
@@ -412,19 +436,49 @@ proc pad_clock_pin {iterm name measure {limit ""}} {
   return $kept
 }
 
-# Tries each clock cell size for a cell and keeps the best for the measure
-proc size_clock_cell {cell measure} {
+# Tries each clock cell size for a cell and keeps the best for the measure.
+# With a slew limit, a size whose output edge is slower than the limit at
+# any of its loads is passed over, unless no size meets it.
+proc output_slew {cell} {
+  set worst 0.0
+  foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [iterm_pin $iterm] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc size_clock_cell {cell measure {slew_limit ""} {masters ""}} {
+  if {$masters eq ""} {
+    set masters $::clock_delay_cells
+  }
   estimate_parasitics -placement
-  set best [[$cell getMaster] getName]
-  set best_error [expr {abs([{*}$measure])}]
-  foreach master $::clock_delay_cells {
+  set best ""
+  set best_error 1e9
+  set fastest ""
+  set fastest_slew 1e9
+  foreach master $masters {
     $cell swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
     set error [expr {abs([{*}$measure])}]
+    set slew [output_slew $cell]
+    if {$slew < $fastest_slew} {
+      set fastest_slew $slew
+      set fastest $master
+    }
+    if {$slew_limit ne "" && $slew > $slew_limit} continue
     if {$error < $best_error} {
       set best_error $error
       set best $master
     }
+  }
+  if {$best eq ""} {
+    puts [format "%s: no size keeps the slew within %.3f ns, %s gives %.3f" [$cell getName] $slew_limit \
+      $fastest $fastest_slew]
+    set best $fastest
   }
   $cell swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement

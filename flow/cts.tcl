@@ -23,7 +23,7 @@ set copies 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     $inst swapMaster $gate_master
-    incr copies [split_gate $inst $gate_fanout]
+    incr copies [split_gate $inst $gate_fanout [expr {round($gate_span * $dbu)}]]
   }
 }
 puts "clock gates: $copies copies"
@@ -47,6 +47,68 @@ clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sin
   -apply_ndr none -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
 estimate_parasitics -placement
 latency_note "tree built"
+
+# -----------------------------------------------------------------------------
+# Gate roots by load
+# -----------------------------------------------------------------------------
+# The tree builder roots the subtree of every gate copy in the strongest
+# buffer, whatever it drives. Each such root takes the smallest size that
+# keeps the edge at its loads within the tree's aim at the slow corner,
+# tried for all roots at once, from the smallest size up.
+set gate_roots {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set loads [input_loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {[string match $clock_buffer_pattern [[$root getMaster] getName]]} {
+    lappend gate_roots $root
+  }
+}
+set unsized $gate_roots
+foreach master $gate_root_sizes {
+  foreach root $unsized {
+    $root swapMaster [[ord::get_db] findMaster $master]
+  }
+  estimate_parasitics -placement
+  set unsized [lmap root $unsized {if {[output_slew $root] > $gate_root_slew} {set root} else continue}]
+}
+foreach root $unsized {
+  $root swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+}
+# The repairs would size the roots up again.
+lappend hand_clock_cells {*}$gate_roots
+estimate_parasitics -placement
+puts "gate roots: [llength $gate_roots] sized by load, [llength $unsized] kept at [lindex $clock_buffers 0]"
+latency_note "gate roots sized"
+
+# -----------------------------------------------------------------------------
+# Shorter root
+# -----------------------------------------------------------------------------
+# The tree builder buffers the wire from the clock port to the test clock
+# mux. The port drives the mux directly once the mux stands beside it, which
+# takes a buffer and its long wire out of every path of the tree.
+foreach clock $root_bypass_clocks {
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [input_loads $port_net]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match $clock_buffer_pattern [[$root getMaster] getName]]} continue
+  set mux_loads [input_loads [[$root findITerm X] getNet]]
+  set mux [[lindex $mux_loads 0] getInst]
+  if {[llength $mux_loads] != 1 || ![string match *mux2* [[$mux getMaster] getName]]} continue
+  remove_clock_cell $root
+  set pin_box [[$block findBTerm $clock] getBBox]
+  $mux setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round($mux_pin_distance * $dbu)}]
+  $mux setPlacementStatus PLACED
+  $mux swapMaster [[ord::get_db] findMaster $root_mux_master]
+  lappend hand_clock_cells $mux
+  puts "$clock: port drives [$mux getName] directly"
+}
+
+detailed_placement
+estimate_parasitics -placement
+latency_note "root shortened"
 
 # The tree builder can leave a clock of a few registers without a tree,
 # which sign-off fails. Such a clock gets one buffer at its root.
@@ -149,12 +211,12 @@ foreach index [lsort -integer [dict keys $group_pins]] {
 set tree_mean [mean [dict get [clock_latencies $group_clock $slow_corner] other]]
 dict for {index tap} $taps {
   set pins [dict get $group_pins $index]
-  size_clock_cell $tap [list group_error $pins]
+  size_clock_cell $tap [list group_error $pins] $tap_slew_limit $tap_sizes
   if {[group_error $pins] > $group_aim_tolerance} {
     remove_clock_cell $tap
     set tap [retap_gate [dict get $gate_of $index] [expr {-[group_error $pins]}] $tree_nets $slow_corner \
       "${group_name}_retap_$index"]
-    size_clock_cell $tap [list group_error $pins]
+    size_clock_cell $tap [list group_error $pins] $tap_slew_limit $tap_sizes
   }
   if {[group_error $pins] < -$group_aim_tolerance} {
     pad_clock_pin [$tap findITerm A] "${group_name}_pad_$index" [list group_error $pins]
@@ -168,10 +230,7 @@ dict for {index tap} $taps {
 
 latency_note "groups tapped"
 
-# The repairs size and remove cells put in by hand unless told to keep them.
-foreach cell $hand_clock_cells {
-  $cell setDoNotTouch 1
-}
+keep_clock_cells
 
 # -----------------------------------------------------------------------------
 # Trees under scan_clk
@@ -215,15 +274,17 @@ foreach clock [dict keys $tree_pins] {
       set scan_pin [$mux findITerm $scan_clock_pin]
       if {$scan_pin eq "NULL" || [$scan_pin getNet] eq "NULL"} continue
       set pins [registers_below [[output_iterm $mux] getNet]]
+      if {![llength $pins]} {
+        puts "[$mux getName]: no registers below, left as it is"
+        continue
+      }
       pad_clock_pin $scan_pin ${clock}_shift_pad_[incr shift_pads] [list shift_error $pins $target] $shift_pad_limit
     }
   }
   puts [format "%s under scan_clk: %+.3f ns from %s at %s" $clock \
     [shift_error [dict get $tree_pins $clock] $target] $latest $shift_scene]
 }
-foreach cell $hand_clock_cells {
-  $cell setDoNotTouch 1
-}
+keep_clock_cells
 
 # -----------------------------------------------------------------------------
 # Timing repair

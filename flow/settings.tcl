@@ -23,6 +23,9 @@ set site_name              unithd
 set target_utilization     0.48
 set core_aspect            1.4
 set core_margin            10.0
+# Routed standard-cell area at RTL freeze, taps included (specification,
+# section 6.1). The outline is sized from it, not from the netlist.
+set frozen_routed_area     654000.0
 
 # Cell area at placement over the area with scan flops, for port buffers,
 # repair to the slew limit and the scan enable tree, measured on the placed
@@ -117,11 +120,12 @@ set slow_corner            $::env(SLOW_CORNER)
 set typical_corner         $::env(TYPICAL_CORNER)
 set fast_corner            $::env(FAST_CORNER)
 
-# Clock gates with more registers than this are copied among their
-# registers, and every gate takes the strongest size, before the tree is
-# built. With one gate for each finger the tree reached 3.9 ns at the slow
+# Clock gates with more registers than the fanout, or spread over more than
+# the span (half-perimeter in um), are copied among their registers, and
+# every gate takes the strongest size, before the tree is built. With one gate for each finger the tree reached 3.9 ns at the slow
 # corner, because every gate drove a subtree of three levels.
-set gate_fanout            24
+set gate_fanout            12
+set gate_span              120.0
 set clock_gate_master      sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_pattern     {sky130_fd_sc_hd__sdlclkp_*}
 set clock_buffer_pattern   {sky130_fd_sc_hd__clkbuf_*}
@@ -131,10 +135,20 @@ set tree_clocks            {clk_core clk_adc hclk}
 set cts_max_skew           0.30
 # Register clock pins are held to 150 ps of slew at the typical corner,
 # which is about 0.65 times the slow one. The leaves aim at 9/10 of the sink
-# limit, and the upper levels at a slower edge, which saves levels. A sink
-# limit of 0.26 ns left a routed leaf at 171 ps.
+# limit, and the upper levels at the same edge: a slower aim there (load
+# ratio 1.6) gave the same tree, and a sharper one (0.4) a tree 1.2 ns later.
+# A sink limit of 0.26 ns left a routed leaf at 171 ps.
 set cts_sink_slew          0.23
-set cts_load_ratio         1.6
+set cts_load_ratio         0.6
+# The port of these clocks drives its test clock mux directly, with the mux
+# placed this far inside the core edge.
+set root_bypass_clocks     {clk_core}
+set mux_pin_distance       8.0
+set root_mux_master        sky130_fd_sc_hd__mux2_8
+# The subtree root under a gate copy takes the smallest of these sizes that
+# keeps its loads' edge within this slew at the slow corner.
+set gate_root_sizes        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set gate_root_slew         0.20
 
 set insertion_limit        3.5
 set clock_slew_limit       0.150
@@ -173,6 +187,12 @@ set tap_cell               sky130_fd_sc_hd__clkbuf_8
 set tap_cell_delay         0.35
 set tap_wire_delay         0.0006
 set tap_distance_cost      0.0003
+# A tap drives the gate's clock pin over a long wire, so its size is chosen
+# among the stronger ones that keep that edge within this slew at the slow
+# corner, and clock buffers in front of it trim the rest. A clkbuf_1 tap
+# estimated on plan landed 0.2 ns late once routed.
+set tap_slew_limit         0.30
+set tap_sizes              {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Timing repair after the tree. The hold margin covers the difference
 # between estimated and extracted wires at the fast corner.
@@ -202,3 +222,8 @@ set route_slack_floor      -0.12
 # rows are filled with plain fill cells alone.
 set fill_masters           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
                             sky130_fd_sc_hd__fill_1}
+
+# -----------------------------------------------------------------------------
+# Routed repairs
+# -----------------------------------------------------------------------------
+set eco_rounds             3
