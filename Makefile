@@ -72,8 +72,8 @@ SYNTH_STAGES  = $(shell realpath -m $(BUILD))/synth_stages
 REPORTS       = $(BUILD)/reports
 STAMPS        = $(BUILD)/stamps
 HANDOFF       = $(BUILD)/handoff
-# The final database is the routed one, or the ECO's once it has one.
-FINAL_INPUT  ?= 7_route.odb
+# The final database is the one repaired on extracted parasitics.
+FINAL_INPUT  ?= 7_eco.odb
 
 CORNERS       = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 MODES         = $(basename $(notdir $(wildcard constraints/*.sdc)))
@@ -105,7 +105,7 @@ export SRAM_LEF = $(BUILD)/views/$(SRAM_MASTER).lef
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn global_place place cts route final gds views ci-flow image floorplan-check floorplan-check-bad \
+.PHONY: synth floorplan pdn global_place place cts route eco final gds views ci-flow image floorplan-check floorplan-check-bad \
         clean-flow FORCE
 
 synth:        $(BUILD)/1_synth.v
@@ -115,6 +115,7 @@ global_place: $(BUILD)/4_global_place.odb
 place:        $(BUILD)/5_detail_place.odb $(BUILD)/placed.png
 cts:          $(BUILD)/6_cts.odb
 route:        $(BUILD)/7_route.odb
+eco:          $(BUILD)/7_eco.odb
 final:        $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/routed.png
 gds:          $(BUILD)/final.gds
 image:        $(BUILD)/placed.png
@@ -171,6 +172,9 @@ $(STAMPS)/cts.sum: $(BUILD)/5_detail_place.odb $(SRAM_LIB) FORCE
 $(STAMPS)/route.sum: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(LATE_COMMON) $(BUILD)/6_cts.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
+$(STAMPS)/eco.sum: $(BUILD)/7_route.odb FORCE
+	$(call stamp,flow/eco.tcl $(LATE_COMMON) $(BUILD)/7_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+
 $(STAMPS)/final.sum: $(BUILD)/$(FINAL_INPUT) FORCE
 	$(call stamp,flow/finish.tcl $(LATE_COMMON) $(BUILD)/$(FINAL_INPUT),$(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST))
 
@@ -224,6 +228,10 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+
 $(BUILD)/final.odb: $(STAMPS)/final.sum
 	@mkdir -p $(LOGS) $(REPORTS) $(HANDOFF)
 	FINAL_INPUT=$(FINAL_INPUT) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log
@@ -246,6 +254,7 @@ $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.o
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
 $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
 $(BUILD)/7_route.def: $(BUILD)/7_route.odb
+$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb
 $(BUILD)/final.def $(BUILD)/final.v $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).pwr.v: $(BUILD)/final.odb
 $(foreach corner,$(CORNERS),$(BUILD)/final.$(corner).spef): $(BUILD)/final.odb
 
