@@ -57,7 +57,7 @@ proc routed_faults {drc_report} {
 # Slew, capacitance and setup repaired on extracted parasitics of the routed
 # layout, routed and extracted again after each round; a round that makes
 # things worse is undone. Hold is left to the earlier stages, because one
-# extraction serves every corner here.
+# extraction serves every corner here. Every net is extracted exactly.
 proc repair_on_extraction {rules rounds} {
-  repair_routed_timing -rounds $rounds -extract_args [list -ext_model_file $rules] -skip_hold
+  repair_routed_timing -rounds $rounds -extract_args [list -ext_model_file $rules -exact] -skip_hold
 }
