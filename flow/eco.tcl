@@ -23,9 +23,17 @@ foreach inst [$block getInsts] {
 # Repairs
 # -----------------------------------------------------------------------------
 # Routed wires load some drivers more than the estimates did, so a few data
-# pins exceed the 0.5 ns slew limit at the slow corner once extracted.
+# pins exceed the 0.5 ns slew limit at the slow corner once extracted. The
+# repair aims below the limit, because sign-off's extraction read two pins
+# at 0.526 ns that this one put under 0.5 ns.
 remove_fillers
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $eco_slew_aim [current_design]
+}
+set_mode func
 repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
+read_constraints
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

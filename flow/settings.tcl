@@ -227,3 +227,5 @@ set fill_masters           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky1
 # Routed repairs
 # -----------------------------------------------------------------------------
 set eco_rounds             3
+# Slew that the repair aims at, under the constraints' 0.5 ns limit
+set eco_slew_aim           0.45
