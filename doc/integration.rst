@@ -1,5 +1,5 @@
 .. =============================================================================
-.. integration.rst : integration notes for the chip team
+.. integration.rst : integration datasheet for the chip team
 .. =============================================================================
 
 ###########################
@@ -10,64 +10,164 @@ NOIA-RAKE integration notes
    :depth: 1
    :local:
 
-NOIA-RAKE is delivered as one hard block, ``noia_rake``, routed in sky130hd
-with six fingers and six deskew SRAMs on met1 to met5. It
-needs four clocks and three resets from the chip, a dual ADC on its west edge,
-an AHB-Lite fabric on its north edge, and a searcher and the FEC decoder on its
-east edge. The ports, registers and protocols are specified in the NOIA-RAKE
-port and register interface, and the function in the NOIA-RAKE design
-specification.
+NOIA-RAKE is delivered as one hard block, ``noia_rake``, routed in sky130hd on
+met1 to met5. It holds six fingers, each with its own deskew SRAM
+(sky130_sram_2kbyte_1rw1r_32x512_8), and one supply domain of VPWR and VGND.
+It takes four clocks and three resets from the chip, a dual ADC on its west
+edge, an AHB-Lite fabric on its north edge, a searcher and the FEC decoder on
+its east edge, and the clock, reset and test pins on its south edge. The ports,
+registers and protocols are specified in the NOIA-RAKE port and register
+interface, and the function in the NOIA-RAKE design specification.
+
+Figures in this document name the run that measured them. Values from the
+timing constraints are marked as such. Figures that will change when the open
+items of section 10 are closed are flagged where they appear.
 
 ==========
 1  Clocks
 ==========
 
-The chip supplies the clocks listed below. The setup uncertainty of each clock
-is 3% of its period and the hold uncertainty 50 ps, and the chip's jitter must
-fit within them.
+1.1  Clock pins
+---------------
 
-==========  ===========  ==========================================================
-Clock       Frequency    Source and requirement
-==========  ===========  ==========================================================
-clk_core    81.92 MHz    chip PLL, five times the chip rate
-clk_adc     32.768 MHz   forwarded by the dual ADC with the samples, asynchronous
-hclk        50 MHz       AHB fabric clock, asynchronous
-scan_clk    20 MHz       tester, used in shift only
-==========  ===========  ==========================================================
+The chip supplies the clocks listed below, each with its setup uncertainty,
+which is 3% of its period. The hold uncertainty is 50 ps for every clock (the
+constraints). The chip's jitter must fit within them.
+
+==========  =====  ===========  ===========  ==========  ==========================================
+Clock       Edge   Frequency    Period (ns)  Setup       Source and mode
+                                             unc. (ns)
+==========  =====  ===========  ===========  ==========  ==========================================
+clk_core    south  81.92 MHz    12.207       0.366       chip PLL, five times the chip rate, func
+clk_adc     west   32.768 MHz   30.517       0.916       forwarded by the dual ADC, asynchronous, func
+hclk        north  50 MHz       20.000       0.600       AHB fabric clock, asynchronous, func
+scan_clk    south  20 MHz       50.000       1.500       tester, shift only
+==========  =====  ===========  ===========  ==========  ==========================================
 
 No phase or frequency relation is needed between clk_core, clk_adc and hclk.
 The core keeps up with clk_adc up to 40.96 MHz, half of clk_core. Every clock
-must run while a reset is released, because each release passes through a
-synchronizer.
+must run while a reset is asserted or released, because each release passes
+through a synchronizer.
 
-=====================
+Each functional clock passes a test clock mux at the root of its tree. The mux
+is a plain multiplexer, so test_mode must not change while the block is in
+functional use (section 7.3).
+
+1.2  Insertion delay and scheduled skew
+---------------------------------------
+
+Each clock has its own tree from its pin. The specification sets the insertion
+delay to at most 3.5 ns and the skew outside scheduled groups to at most
+0.6 ns at every corner (NOIA-RAKE design specification, section 7). The
+measured insertion delay of every clock, from its pin to the clock pins of its
+registers and SRAMs, is given as minimum, mean and maximum at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 in the NOIA-RAKE skew schedule, section 2
+(Insertion delay). scan_clk is measured there in the shift mode, where it
+reaches every register through the test clock muxes. The chip's clock planner
+takes the block's latencies from that table. The clk_core tree does not yet
+meet 3.5 ns at ss_100C_1v60, which is one of the open items of section 10.
+
+The skew schedule has one planned group, dump_early, with one group in each
+finger. Its sinks are the finger's pilot dump registers, clocked 1.0 ns before
+the mean of the other clk_core registers at ss_100C_1v60, so that the carrier
+loop's discriminator can borrow time. The group's measured offsets at both
+corners are in the NOIA-RAKE skew schedule, section 3. The groups have no
+effect at the ports, for three reasons:
+
+* Port registers are never in a group, so every port register is clocked by
+  the balanced tree without an offset.
+* An early group adds no insertion delay. The latest clock pins are set by
+  the tree itself, in the SRAM wrappers at the east end of the block (run
+  records R06 and R07).
+* The short paths that a group opens to its neighbours lie inside the block
+  and are repaired there for hold.
+
+Sign-off also holds the clock arrival of every port register close to the
+tree's mean. That check passed in both modes on the layout of run record R07.
+
+================
 2  Resets
-=====================
+================
 
-2.1  Reset ports
-----------------
+2.1  Reset pins
+---------------
 
-Each domain has its own active-low reset, and each may be asserted alone at
-any time. The requirements on the three ports are listed below.
+Each clock domain has its own active-low reset, and each may be asserted alone
+at any time. The requirements on the three pins are listed below. The minimum
+widths are those of the NOIA-RAKE port and register interface, section 7.5.
 
-==========  ==========  ===============================================================
-Reset       Domain      Requirement
-==========  ==========  ===============================================================
-rst_core_n  clk_core    asynchronous, low for at least 100 ns, released in the block
-rst_adc_n   clk_adc     asynchronous, low for at least 100 ns, released in the block
-hresetn     hclk        low for at least 2 hclk cycles, released on an hclk edge
-==========  ==========  ===============================================================
+==========  =====  ========  ========================================  ================
+Reset       Edge   Domain    Assertion and release                     Minimum width
+==========  =====  ========  ========================================  ================
+rst_core_n  south  clk_core  asynchronous, released inside the block   100 ns
+                             through a clk_core synchronizer
+rst_adc_n   west   clk_adc   asynchronous, released inside the block   100 ns
+                             through a clk_adc synchronizer
+hresetn     north  hclk      released by the fabric on an hclk edge,   2 hclk cycles
+                             timed as an hclk input (section 3.2)
+==========  =====  ========  ========================================  ================
 
-hresetn is not synchronized inside the block. The effect of each reset alone,
-and the behaviour of every port while the logic behind it is in reset, are
-given in the NOIA-RAKE port and register interface, section 7.
+rst_core_n and rst_adc_n need no timing relation to any clock at the chip's
+side. hresetn is not synchronized inside the block, because a synchronizer
+would drop an AHB transfer in the first cycle after release, so the fabric must
+release it on an hclk edge within the AHB input budget.
 
-2.2  Power-up sequence
+2.2  Reset of one domain alone
+------------------------------
+
+What a reset of each domain alone does, and what the chip and software must do
+afterwards, is summarized below. The port behaviour in full, including writes
+caught by a reset, is given in the NOIA-RAKE port and register interface,
+sections 7.1 to 7.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Reset
+     - Effect of this reset alone
+     - Afterwards
+   * - rst_core_n
+     - Every finger, the symbol engine, the combiner, the allocator and every
+       register return to their reset values. The timeline returns to 0 and
+       the output FIFO and slot valid bits are cleared, so words not yet taken
+       by the decoder are lost. srch_ready, srch_epoch and sym_valid stay low.
+       The sample FIFO write side is held empty, without overflow counting.
+       The hclk side is not reset, but it answers ERROR to every valid access
+       until about 65 ns after rst_core_n rises.
+     - Software programs the block again (section 4.1). The searcher measures
+       its paths again against srch_epoch, which pulses for the first sample.
+       Where rst_adc_n stays high, the first sample arrives before software
+       can write C, so C is then moved from its reset value as described in
+       section 4.2. The power-up sequence of section 2.3 avoids this.
+   * - rst_adc_n
+     - The sample FIFO is flushed and its write side held empty. The core
+       retires every finger, clears every slot valid bit and sets
+       STATUS.ADC_BREAK, and srch_ready is low. The timeline stops and keeps
+       its value. Registers, counters, the combiner's symbol counter and the
+       output FIFO keep their contents, so symbols already due are still
+       emitted.
+     - The timeline continues from where it stopped but has lost the samples
+       of the break. The searcher must measure its paths again against
+       srch_epoch. Software clears STATUS.ADC_BREAK. CTRL.RUN need not be
+       written again, because srch_ready returns once the break has ended.
+   * - hresetn
+     - The AHB slave and the hclk half of the register bridge reset.
+       ahb_hreadyout is high with OKAY, and transfers are ignored. A register
+       write that the core has already seen completes with its own address and
+       data, and one that it has not seen is dropped. Core registers keep
+       their values and the data path runs on.
+     - A transfer in the first hclk cycle after release is taken. Software
+       that wrote a register just before the reset reads it back to learn
+       whether the write was done.
+
+2.3  Power-up sequence
 ----------------------
 
 The following order brings the block into operation.
 
-1. Hold all three resets low and start the clocks.
+1. Hold all three resets low and start the clocks, with test_mode and scan_en
+   at 0.
 2. Release hresetn and rst_core_n, in either order.
 3. Wait until the bus sees the core out of reset. This takes about 65 ns after
    rst_core_n rises, and accesses before that answer ERROR. A read of ID that
@@ -81,44 +181,119 @@ while it is out of reset, so it is cleared in step 6. rst_adc_n may also be
 released before the registers are programmed. Timeline 0 is then an earlier
 sample, and C is brought to its value as described in section 4.2.
 
-2.3  First sample
+2.4  First sample
 -----------------
 
 The sample present at the third rising clk_adc edge after both rst_adc_n and
 rst_core_n are high is the first one taken. After a core reset it is timeline
-0, and srch_epoch pulses one core cycle after it reaches the fingers. The
-searcher measures its path delays in half-chips from that sample and from every
-later pulse of srch_epoch, which repeats every 16,384 samples.
+0, and srch_epoch pulses in the core cycle after it reaches the fingers. The
+searcher measures its path delays in half-chips from that sample and from
+every later pulse of srch_epoch, which repeats every 16,384 samples.
 
-After an ADC break the timeline continues from where it stopped, but it has
-lost the samples of the break. Every finger has been retired, so the searcher
-must acquire its paths again against srch_epoch.
+===================
+3  Port timing
+===================
 
-==================
-3  Port budgets
-==================
+3.1  Reference point and environment
+------------------------------------
 
-The block is timed with the external delays listed below, and the chip must
-meet them at its side of each port. Port timing is counted from the mean clock
-arrival at the block's port registers, except for adc_sample. The clk_adc pin
-is the reference there, so the chip must route clk_adc and adc_sample from the
-ADC to the block as a matched group.
+Every synchronous port except adc_sample is timed against its clock as it
+arrives at the block's registers, which is the edge at the clock pin delayed
+by the tree's mean insertion delay. The chip must therefore clock its own
+registers on each interface together with the block's registers, that is the
+block's mean insertion delay (section 1.2) after the edge at the block's clock
+pin. The external delays of section 3.2 are then the chip's own budget. The
+Liberty
+views (section 9) count from the block's clock pins and include the insertion
+delay, so a chip timed with them needs no further allowance.
 
-===========================  ==========  ===============================  ===========
-Ports                        Clock       External delay (ns)              Block (ns)
-===========================  ==========  ===============================  ===========
-adc_sample                   clk_adc     input 1.0 min, 10.7 max          18.90
-ahb_* and hresetn            hclk        input and output 10.0            9.40
-srch_*                       clk_core    input and output 6.1             5.74
-sym_*                        clk_core    input and output 5.5             6.34
-every port in shift          scan_clk    input and output 20.0            28.50
-===========================  ==========  ===============================  ===========
+adc_sample is timed against the clk_adc pin itself, because the ADC forwards
+its clock with the data. The chip must route clk_adc and adc_sample from the
+ADC to the block as a matched group, so that the sample window of section 3.2
+holds at the block's pins.
 
-The last column is the part of the period left to the block after the external
-delay and the setup uncertainty. Every port is buffered at the block edge. The
-block is timed with a sky130_fd_sc_hd__buf_2 driving each input and 20 fF on
-each output. The block's clock insertion delay is at most 3.5 ns, and the chip's
-trees must be balanced to the insertion given in the block's Liberty views.
+The block is timed in the environment listed below. The values are those of
+the constraints, and the corners those of the specification. Every port is
+buffered at the block edge.
+
+============================  ==============================================
+Item                          Value
+============================  ==============================================
+Driver on every input         sky130_fd_sc_hd__buf_2
+Load on every output          20 fF
+Maximum transition            0.5 ns on every net of the block
+On-chip variation             5% (derate 0.95 early, 1.05 late)
+SRAM cell delays              10% (derate 0.90 early, 1.10 late), section 8
+Setup corners                 ss_100C_1v60
+Hold corners                  ss_100C_1v60 and ff_n40C_1v95
+============================  ==============================================
+
+The chip's driver on each input must give an edge at least as fast as a
+sky130_fd_sc_hd__buf_2 driving the block's pin, and each output must see no
+more than 20 fF.
+
+3.2  Functional budgets
+-----------------------
+
+The budgets of the functional mode are listed below, in ns (the constraints).
+An input delay is the time from the reference edge until the input is valid
+at the block's pin. An output delay is the time that the chip needs after the
+pin and before the next reference edge. A minimum of 0.0 means that an input
+may change from the reference edge on, and that an output holds its value
+until that edge. The last column is the period left inside the block after
+the external delay and the setup uncertainty.
+
+============  =============================  ========  ============  ==========  ==========  ======
+Interface     Ports                          Clock     Reference     Input       Output      Inside
+                                                                     min / max   min / max
+============  =============================  ========  ============  ==========  ==========  ======
+ADC           adc_sample                     clk_adc   clk_adc pin   1.0 / 10.7              18.90
+AHB in        hresetn, ahb_hsel, ahb_haddr,  hclk      mean arrival  0.0 / 10.0              9.40
+              ahb_htrans, ahb_hwrite,
+              ahb_hsize, ahb_hwdata,
+              ahb_hready
+AHB out       ahb_hreadyout, ahb_hresp,      hclk      mean arrival              0.0 / 10.0  9.40
+              ahb_hrdata
+Searcher in   srch_valid, srch_data          clk_core  mean arrival  0.0 / 6.1               5.74
+Searcher out  srch_ready, srch_epoch         clk_core  mean arrival              0.0 / 6.1   5.74
+Symbol in     sym_ready                      clk_core  mean arrival  0.0 / 5.5               6.34
+Symbol out    sym_valid, sym_data            clk_core  mean arrival              0.0 / 5.5   6.34
+============  =============================  ========  ============  ==========  ==========  ======
+
+hresetn has the AHB input budget and is checked for recovery and removal
+against hclk.
+
+3.3  Asynchronous and static inputs
+-----------------------------------
+
+The remaining inputs of the functional mode follow no functional clock. They
+are listed below with their treatment in the constraints.
+
+=====================  ====================================================
+Input                  Treatment in func
+=====================  ====================================================
+rst_core_n, rst_adc_n  No input delay. The path from the pin to the first
+                       synchronizer stage is bounded inside the block to
+                       12.207 ns, datapath only, with no hold check.
+scan_in                As the resets. It reaches only the scan input of the
+                       first register of its chain, which ignores it.
+test_mode, scan_en     Held at 0 by case analysis and not timed.
+=====================  ====================================================
+
+The crossings between clk_core, clk_adc and hclk all lie inside the block,
+where they are bounded, so the chip has none of them to constrain.
+
+3.4  Shift mode
+---------------
+
+In the shift mode test_mode and scan_en are held at 1, and scan_clk clocks
+every register. Every input and output, scan_in and scan_out as well as the
+functional ports held by the tester, has 20.0 ns of external delay, minimum
+0.0, against the mean arrival of scan_clk at the registers (the constraints).
+That leaves 28.50 ns inside the block. rst_adc_n keeps the datapath-only bound
+of 12.207 ns, because its level still reaches a data synchronizer. The Liberty
+views do not cover this mode, so the tester's timing follows the shift
+constraints.
 
 =====================================
 4  Software programming sequence
@@ -135,7 +310,7 @@ rst_adc_n is still low.
 3. CARRIER_GAIN, CODE_LOOP_THRESHOLD, LOCK_THRESHOLD, ENGINE_CONTROL and
    OUTPUT_SHIFT.
 
-Steps 5 and 6 of section 2.2 follow, and the searcher may then send reports.
+Steps 5 and 6 of section 2.3 follow, and the searcher may then send reports.
 The code, gain and shift registers act on every unit without waiting for a
 symbol boundary, so they are written only while CTRL.RUN is 0.
 
@@ -193,54 +368,247 @@ rises after rst_core_n, until software clears it. STATUS.SYM_DROP means the
 decoder stalled too long, and the gap shows in the sequence numbers of the
 symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 
-======================
-5  Hand-off views
-======================
+=======================
+5  Outline and pins
+=======================
 
-The Makefile builds the views listed below from the routed database. Timing
-figures that depend on the SRAMs rest on the macro's typical-only model, derated
-by 10%, and are estimates in that sense.
+5.1  Outline
+------------
 
-================  ==============================================================
-View              Content
-================  ==============================================================
-GDS               final layout of noia_rake, with the SRAM and cell layouts
-LEF               abstract with pins, blockages and the met5 power straps
-Liberty           timing model of the block at ss_100C_1v60, tt_025C_1v80 and
-                  ff_n40C_1v95
-Netlist           final Verilog netlist, with scan chains and clock trees
-SPEF              parasitics extracted from the routed design
-SDC               constraints of the func and shift modes, one file per mode
-Skew schedule     each scheduled group with its planned latency, its reason and
-                  its measured latency at ss and ff
-================  ==============================================================
+The block is a rectangle with its SRAMs in three rows of two against the east
+edge and its logic in a west plaza of the full core height (NOIA-RAKE design
+specification, section 6). Its size is listed below. The outline will change
+when the utilization item of section 10 is closed, because the specification
+derives a larger core for 48% (section 6.1 there), so the chip floorplan must
+take the outline from the LEF view of the release.
 
-==========================
-6  Power and IR drop
-==========================
+==========  ================================  ================================
+Item        Value                             Source
+==========  ================================  ================================
+Die         2,069.08 x 1,487.84 um            run record R06
+Core        2,048.84 x 1,466.08 um            run record R06
+SRAMs       6, each 683.1 x 416.5 um          the macro's view
+==========  ================================  ================================
 
-The supply nets are VPWR and VGND, and the SRAMs' vccd1 and vssd1 join them
-inside the block. The block's grid is fed where its met5 straps reach the east
-and west edges, and the chip grid must connect there. Static IR drop inside the
-block is held within 3% per rail, with each SRAM taken at 4 mW. That 3% is the
-block's own share, from its met5 feed points to its cells and macros. The chip
-grid's drop to those points adds to it, so the chip must budget its own share
-such that the sum stays within the chip's limit.
+The LEF view obstructs every layer from li1 to met5 over the whole block, so
+no chip wiring may cross it.
+
+5.2  Pins
+---------
+
+Pins are placed on the edge next to the logic that serves them, in the groups
+listed below. Pins on the east and west edges use met3 and those on the north
+and south edges met2. Pins lie on the kit's routing tracks, at least two
+tracks apart, which gives a pitch of at least 1.36 um on met3 and 0.92 um on
+met2. The pin counts follow from the port widths.
+
+=====  ============================================  ====  =====  ======================================
+Edge   Ports                                         Pins  Layer  Place on the edge
+=====  ============================================  ====  =====  ======================================
+West   clk_adc, rst_adc_n, adc_sample[23:0]          26    met3   beside the plaza, over the core height
+                                                                  less 10 um at each end
+North  hclk, hresetn, ahb_*                          88    met2   over the 300 um of the plaza next to
+                                                                  the SRAM rows
+East   srch_valid, srch_ready, srch_data[31:0],      69    met3   facing channel S, between the south
+       srch_epoch, sym_valid, sym_ready,                          and middle SRAM rows
+       sym_data[31:0]
+South  clk_core, rst_core_n, scan_clk, test_mode,    21    met2   under the plaza, from 10 um past its
+       scan_en, scan_in[7:0], scan_out[7:0]                       west end to the SRAM rows
+=====  ============================================  ====  =====  ======================================
+
+The exact positions are in the LEF view. They are computed from the outline,
+so they move with it.
+
+=========================
+6  Power
+=========================
+
+6.1  Supply pins and grid
+-------------------------
+
+The block has one supply domain, with the nets VPWR and VGND. The SRAMs'
+vccd1 and vssd1 are joined to them inside the block. The grid inside the block
+is listed below (the flow's power grid settings).
+
+======  ===========  ===========  ===========  =============  ===============================
+Layer   Direction    Width (um)   Pitch (um)   Offset (um)    Extent
+======  ===========  ===========  ===========  =============  ===============================
+met1    horizontal   0.48         cell rows                   rails along the standard-cell
+                                                              rows
+met4    vertical     1.6          27.14        13.57          over the logic, not over SRAMs
+met5    horizontal   1.6          27.2         13.6           the full width of the die, over
+                                                              the SRAMs as well
+======  ===========  ===========  ===========  =============  ===============================
+
+The pitch is that of one net, and the straps of VPWR and VGND alternate. The
+met4 straps are joined to the met1 rails and to the met5 straps at every
+crossing. Over each SRAM only met5 runs, and a macro grid joins it to the
+macro's own met4 rails.
+
+The supply pins are the met5 straps. Each runs out to the west and east edges
+of the die, and the grid is fed at those ends, so the chip's grid must connect
+to the strap ends of both nets on both edges. The met4 straps stay inside the
+block and are not pins, so the chip's met4 straps end at the block boundary.
+Because met5 is the top layer of the kit and the block uses it, the chip's grid
+cannot cross the block.
+
+6.2  IR drop
+------------
+
+The requirements hold the static IR drop within 3% per rail, with each SRAM
+taken at 4 mW (24 mW for six). That 3% is the block's own share of the chip's
+budget, from the ends of its met5 straps to its cells and macros. The drop of
+the chip's grid to those strap ends adds to it, so the chip must keep the sum
+of its own share and the block's within the chip's limit.
+
+The IR-drop check of the whole sign-off run in run record R06 measured a
+static drop of 0.03% against the block's 3%. The same run gives a power of
+74.8 mW on the testbench's workload. The layout of run record R07 has not had
+an IR-drop run.
 
 =========
 7  Scan
 =========
 
-The block has full scan in eight chains, from scan_in[7:0] to scan_out[7:0],
-balanced to within one register. For shift, test_mode and scan_en are both 1.
-scan_clk then drives every domain through the clock muxes at the roots, every
-clock gate is open, and every internal reset is held released. scan_out is
-gated by test_mode and is 0 in the functional mode, where test_mode and
-scan_en must be 0. A chain that crosses from one clock tree to another passes
-a lockup latch, so the chains shift at 20 MHz on one clock. The chain lengths
-are reported by the stitching step after placement.
+7.1  Chains
+-----------
 
-Only the shift mode is signed off. Capture (test_mode 1, scan_en 0) uses
-scan_clk as well but is not timed as a mode of its own, so test patterns must be
-simulated on the routed netlist before use. The SRAMs are not scanned and must
-be treated as black boxes by pattern generation.
+The block has full scan. Every register is scan-replaced and stitched into
+eight chains, from scan_in[7:0] to scan_out[7:0], balanced to within one
+register. The chains are stitched after global placement, ordered by clock
+tree (clk_core, then clk_adc, then hclk) and along the placement within each
+tree. No chain ends on the first stage of a synchronizer. The figures of the
+stitching on the layout of run record R07 are listed below.
+
+=================================  ============================================
+Item                               Layout of run record R07
+=================================  ============================================
+Scan registers                     8,636
+Chain length                       1,080 registers in chains 0 to 3,
+                                   1,079 in chains 4 to 7
+Lockup latches                     2, both in chain 7
+Trees crossed                      chain 7, from clk_core to clk_adc and from
+                                   clk_adc to hclk
+=================================  ============================================
+
+A lockup latch (sky130_fd_sc_hd__dlxtn_1) is placed wherever a chain passes
+from one clock tree to the next. It is open while the launching register's
+clock is low, so the next tree takes the old bit whatever the skew between the
+trees. One full load of the longest chain takes 1,080 scan_clk cycles, 54 us
+at 20 MHz. The stitching report lists every chain from scan_in to scan_out
+with its latches, and the netlist's chains are checked against it by
+shifting patterns through all eight in simulation.
+
+7.2  test_mode and scan_en
+--------------------------
+
+test_mode and scan_en act as listed below.
+
+==========  ===========  ==========================================================
+test_mode   scan_en      Behaviour
+==========  ===========  ==========================================================
+0           0            Functional mode. scan_out is held at 0, and scan_in is
+                         ignored.
+0           1            Not used.
+1           1            Shift. The test clock muxes pass scan_clk to every
+                         register, every clock gate is open, every internal reset
+                         is held released, and scan_out carries the last register
+                         of each chain.
+1           0            Capture, on scan_clk. Not timed as a mode of its own.
+==========  ===========  ==========================================================
+
+scan_en drives the scan enable of every register and the test enable of every
+clock gate through a buffer tree of its own. test_mode drives the three test
+clock muxes, the reset synchronizers, the hclk reset and the gates of
+scan_out.
+
+7.3  Use in test
+----------------
+
+Scan replacement, the chains and the lockup latches are added by the layout
+flow after synthesis. The synthesized netlist therefore has none of them, and
+the final netlist is checked for equivalence with the RTL with test_mode and
+scan_en held at 0. Pattern generation must use the final netlist of the
+hand-off.
+
+Only the shift mode is signed off. Capture uses scan_clk as well but is not
+timed as a mode of its own, so test patterns must be simulated on the routed
+netlist before use. The SRAMs are not scanned and must be treated as black
+boxes by pattern generation.
+
+The test clock muxes are plain multiplexers, so test_mode may change only
+while the clocks it selects between are stopped or while the block's state is
+of no further use. Because test_mode holds every internal reset released and a
+scan load leaves every register at a pattern value, all three resets must be
+asserted after test and before functional use, as in section 2.3.
+
+=========================================
+8  SRAM timing model and estimates
+=========================================
+
+The deskew SRAM has a Liberty view at the typical corner only (1.8 V, 25 C).
+The flow and sign-off use that view at every corner and derate the macro's own
+delays by 10%, early and late, in place of the 5% that the cells get (the
+constraints and the flow settings). A derate is an allowance and not a
+characterization, so the macro may be slower than modelled at ss_100C_1v60 and
+faster at ff_n40C_1v95.
+
+The figures that rest on the macro's model are therefore estimates. They are
+listed below.
+
+* The read path from dout0 to the capture registers in each wrapper, whose
+  setup slack at both corners is in the NOIA-RAKE skew schedule, section 5
+  (Clock targets). Read data leaves the macro after the falling edge of clk0,
+  so this path has half a cycle.
+* The setup and hold of address, data, chip select and write enable at the
+  macro's pins, at every corner.
+* The limit of 0.3 ns on capture after clk0. It follows from the model's hold
+  of dout0 for 1 ns past the next rising edge, which static timing does not
+  see (NOIA-RAKE design specification, section 4).
+* The macro's timing at its address and mask pins. The model's tables end at
+  an input slew of 0.04 ns, which no cell drives, so the model is used beyond
+  its tables there, and these pins are held to the block's limit of 0.5 ns.
+* The SRAM share of the power and IR-drop figures of section 6.2, for which
+  each macro is taken at a fixed 4 mW.
+
+Every SRAM input is launched and every SRAM output captured by registers in
+the macro's wrapper, so no port path passes a macro. The port budgets of
+section 3 and the Liberty views of the block do not rest on the macro's model.
+
+======================
+9  Hand-off views
+======================
+
+The Makefile builds the views listed below from the routed database.
+
+================  ==============================================================
+View              Content
+================  ==============================================================
+GDS               final layout of noia_rake, with the SRAM and cell layouts
+LEF               abstract with signal pins, the met5 supply straps as pins,
+                  and obstructions on every layer
+Liberty           timing model of the block in the functional mode, one view
+                  each at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+Netlist           final Verilog netlist, with scan chains and clock trees
+SPEF              parasitics extracted from the routed design at the three
+                  corners
+SDC               constraints of the func and shift modes, one file per mode
+Skew schedule     each scheduled group with its plan, its reason and its
+                  measured latency, and the insertion delay of every clock
+================  ==============================================================
+
+The Liberty views are written with the functional constraints less the
+driving cell, so they count from the block's pins. The SDC files take the
+mean-arrival reference of section 3.1 from a helper of the sign-off
+installation, which a chip flow without it must replace with the mean
+insertion delay of the skew schedule.
+
+==================
+10  Open items
+==================
+
+The block is not yet signed off. The open items and the run records behind
+them are kept in the README, section 2 (Status), and in the sign-off's list of
+pending items (``signoff/pending``). The items that an integrator will see are
+the outline, the pin positions and the clk_core insertion delay, which change
+with their fixes, so the views must be taken from the release that closes them.
