@@ -317,8 +317,11 @@ ci:
 signoff:
 	$(MAKE) -k signoff-command signoff-checks
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-command: views
-	signoff run signoff/noia_rake.toml -j $(THREADS)
+	signoff run signoff/noia_rake.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: $(BUILD)/final.def
 	$(MAKE) -k clock-targets floorplan-check-routed views-check sim-checks
