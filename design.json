@@ -94,8 +94,7 @@
       "+test=reset_ahb",
       "+test=handshake_sweep",
       "+test=registers",
-      "+test=lap",
-      "+test=retire_step"
+      "+test=lap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -861,21 +861,22 @@ reset_ahb           hresetn for 200 ns in mid-traffic, write in the first cycle
                     after release and read-back
 handshake_sweep     hresetn and rst_core_n swept after a write in 1 ns steps to
                     40 ns and 3 ns steps to 160 ns, every register read back
-registers           Reset values, access types, W1C, counters, ERROR cases,
-                    ADC break, FIFO overflow and symbol drop, then patterns
-                    shifted from every scan_in to its scan_out in test_mode
+registers           Finger 0 retired at the end of its fourth symbol with a
+                    code-loop request pending, at ten offsets one cycle apart.
+                    Only a retire that acts at edge k+2 or k+3 both steps the
+                    tracked delay and discards the symbol. Then, with every
+                    reset asserted again, reset values, access types, W1C,
+                    counters, ERROR cases, ADC break, FIFO overflow and symbol
+                    drop, and last patterns shifted from every scan_in to its
+                    scan_out in test_mode
 lap                 A finger retired and left idle for a full lap of 128
                     symbols adds nothing when its old slots come round again;
                     lock detection at exact thresholds, large early
                     correlations and simultaneous dumps with different symbol
                     indices
-retire_step         Finger 0 retired at the end of its fourth symbol with a
-                    code-loop request pending, at ten offsets one cycle apart.
-                    Only a retire that acts at edge k+2 or k+3 both steps the
-                    tracked delay and discards the symbol
 ==================  ===========================================================
 
-All thirteen runs pass on the RTL with six fingers. Every run also checks that
+All twelve runs pass on the RTL with six fingers. Every run also checks that
 each registered output changes only after a rising edge of its own clock.
 
 The workload run prints ``FIGURE cycles_per_symbol N``, the core cycles from

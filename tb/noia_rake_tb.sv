@@ -567,9 +567,15 @@ module noia_rake_tb;
         int resp;
         int missing;
         int words_before;
+        longint core_nominal_ps;
 
-        watchdog_ns = 400000.0;
-        clocks_configured = 1;
+        // -----------------------------------------------------------------
+        // Retire trials, first because they start from power-on
+        // -----------------------------------------------------------------
+        watchdog_ns = 800000.0;
+        core_nominal_ps = core_period_ps;
+        retire_step_trials();
+        return_to_power_on(core_nominal_ps);
 
         // -----------------------------------------------------------------
         // Core in reset: ERROR, ports quiet
@@ -1100,7 +1106,7 @@ module noia_rake_tb;
     endtask
 
     // =========================================================================
-    // Run: retire_step
+    // Retire trials of the registers run
     // =========================================================================
     // Finger 0 takes a path and is retired at the end of its fourth symbol,
     // while a code-loop request is pending, once for each retire offset. A
@@ -1115,7 +1121,7 @@ module noia_rake_tb;
     localparam int RETIRE_FIRST_OFFSET  = 8;
     localparam int RETIRE_TRIAL_SYMBOLS = 6;
 
-    task automatic test_retire_step();
+    task automatic retire_step_trials();
         logic [31:0] status;
         logic [31:0] word;
         logic [31:0] hash;
@@ -1151,7 +1157,6 @@ module noia_rake_tb;
             u_adc.samples[n] = {12'h000, hash[27:16]};
         end
         u_adc.sample_count = sample_count;
-        watchdog_ns = real'(sample_count) * 31.0 + 50000.0;
         clocks_configured = 1;
 
         // Bring-up, THR 0 so that every dump leaves a request
@@ -1240,6 +1245,23 @@ module noia_rake_tb;
                                outcome));
         if (band != 2)
             fail($sformatf("%0d retire offsets step the delay and discard the symbol, 2 expected: %s", band, outcome));
+    endtask
+
+    // Every reset asserted, drivers stopped and the symbol record emptied,
+    // with clk_adc back at nominal and clk_core at the run's period
+    task automatic return_to_power_on(input longint core_ps);
+        u_search.enabled = 0;
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        assert_hresetn();
+        u_adc.stop();
+        u_adc.sample_count = 0;
+        u_symbols.received_count = 0;
+        core_period_ps = core_ps;
+        adc_period_ps  = 30517;
+        note($sformatf("every reset asserted, clk_core back at %0d ps, clk_adc at %0d ps", core_period_ps,
+                       adc_period_ps));
     endtask
 
     // =========================================================================
@@ -1792,7 +1814,6 @@ module noia_rake_tb;
         case (test_name)
             "registers":       test_registers();
             "handshake_sweep": test_handshake_sweep();
-            "retire_step":     test_retire_step();
             "workload", "alignment", "window", "carrier", "allocator", "backpressure",
             "reset_core", "reset_adc", "reset_ahb", "lap":
                 test_vectors(test_name);
