@@ -20,13 +20,55 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Weak drivers of long wires
+# -----------------------------------------------------------------------------
+# Timing repair strings inverter pairs of the smallest size along long nets,
+# and a crowded channel can send such a net down to met1. Sign-off read two
+# of them at 0.52 ns while the router's extraction saw no wire on them at
+# all, so the repair below never reached them. Each smallest inverter that
+# drives more routed wire than the limit takes the next size, which has the
+# same footprint, and its nets are routed again.
+remove_fillers
+global_route -start_incremental
+set swapped {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"} continue
+  if {[$wire getLength] / double($dbu) < $weak_driver_length} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $weak_driver_sizes $master] && ![$inst isDoNotTouch]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $weak_driver_sizes $master]]
+      lappend swapped $inst
+    }
+  }
+}
+set rerouted {}
+foreach inst $swapped {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $rerouted} {
+      lappend rerouted $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+global_route -end_incremental
+puts "weak drivers: [llength $swapped] sized up, [llength $rerouted] nets routed again"
+if {[llength $swapped]} {
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 0
+}
+
+# -----------------------------------------------------------------------------
 # Repairs
 # -----------------------------------------------------------------------------
 # Routed wires load some drivers more than the estimates did, so a few data
 # pins exceed the 0.5 ns slew limit at the slow corner once extracted. The
 # repair aims below the limit, because sign-off's extraction read two pins
 # at 0.526 ns that this one put under 0.5 ns.
-remove_fillers
 foreach mode $modes {
   set_mode $mode
   set_max_transition $eco_slew_aim [current_design]

@@ -64,6 +64,11 @@ repair_design
 read_constraints
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Timing repair strings weak inverters along long nets, so slew is repaired
+# once more, with a margin for the difference between global routes and
+# extracted wires.
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 check_placement -verbose
 tee -variable route_text [list global_route -end_incremental]

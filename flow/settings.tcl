@@ -218,6 +218,9 @@ set route_bottom_layer     met1
 # Worst setup slack on global routes below which detailed routing is not
 # started, about 1 % of the clk_core period
 set route_slack_floor      -0.12
+# Percent of the slew limit kept in hand by the last repair before detailed
+# routing
+set route_slew_margin      20
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are filled with plain fill cells alone.
 set fill_masters           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
@@ -229,3 +232,7 @@ set fill_masters           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky1
 set eco_rounds             3
 # Slew that the repair aims at, under the constraints' 0.5 ns limit
 set eco_slew_aim           0.45
+# Smallest drivers that take the next size, of the same footprint, where
+# they drive more routed wire than this (um)
+set weak_driver_length     120.0
+set weak_driver_sizes      {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2}
