@@ -114,9 +114,10 @@ the RTL with six fingers, and the floorplan check, the four-state reset bench
        group at -1.0 ns would push a +1.5 ns loop group to 3.7 ns insertion.
      - High
      - Only dump_early is planned. A further group is added only where placed
-       timing shows that a borrow beats a pipeline stage, and no sink's
-       latency plus 0.3 ns may pass 3.5 ns.
-     - clock target check (flow/checks/clock_targets.py) at ss and ff after routing
+       timing shows that a borrow beats a pipeline stage. No sink's latency
+       may pass 3.5 ns at ss, and the flow aims 0.3 ns below that.
+     - clock target check (flow/checks/clock_targets.py) after routing: insertion
+       judged at ss, reported at tt and ff
    * - R11
      - With clk0 1.0 ns early, the capture edge falls where the macro model
        turns dout0 unknown, which neither static timing nor a zero-delay

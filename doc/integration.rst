@@ -77,13 +77,12 @@ effect at the ports, for three reasons:
 * Port registers are never in a group, so every port register is clocked by
   the balanced tree without an offset.
 * An early group adds no insertion delay. The latest clock pins are set by
-  the tree itself, in the SRAM wrappers at the east end of the block (run
-  records R06 and R07).
+  the tree itself (run record R09).
 * The short paths that a group opens to its neighbours lie inside the block
   and are repaired there for hold.
 
 Sign-off also holds the clock arrival of every port register close to the
-tree's mean. That check passed in both modes on the layout of run record R07.
+tree's mean. That check passed in both modes in run record R09.
 
 ================
 2  Resets
@@ -377,16 +376,15 @@ symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 
 The block is a rectangle with its SRAMs in three rows of two against the east
 edge and its logic in a west plaza of the full core height (NOIA-RAKE design
-specification, section 6). Its size is listed below. The outline will change
-when the utilization item of section 10 is closed, because the specification
-derives a larger core for 48% (section 6.1 there), so the chip floorplan must
-take the outline from the LEF view of the release.
+specification, section 6). Its size is listed below, from the floorplan of
+release 1.0 (run record R09), which takes the frozen outline of the
+specification's section 6.1.
 
 ==========  ================================  ================================
 Item        Value                             Source
 ==========  ================================  ================================
-Die         2,069.08 x 1,487.84 um            run record R06
-Core        2,048.84 x 1,466.08 um            run record R06
+Die         2,093.46 x 1,506.88 um            run record R09
+Core        2,073.22 x 1,482.40 um            run record R09
 SRAMs       6, each 683.1 x 416.5 um          the macro's view
 ==========  ================================  ================================
 
@@ -461,10 +459,11 @@ budget, from the ends of its met5 straps to its cells and macros. The drop of
 the chip's grid to those strap ends adds to it, so the chip must keep the sum
 of its own share and the block's within the chip's limit.
 
-The IR-drop check of the whole sign-off run in run record R06 measured a
-static drop of 0.03% against the block's 3%. The same run gives a power of
-74.8 mW on the testbench's workload. The layout of run record R07 has not had
-an IR-drop run.
+The IR-drop check of the release sign-off run (run record R09) measured a
+static drop of 0.031% (0.56 mV) on each rail against the block's 3%, with the
+supplies ideal at the met5 strap ends. The same run gives a power of 78.0 mW
+on the testbench's workload at tt_025C_1v80. The SRAMs' share is only what
+their view and the 4 mW allowance state, so both figures are estimates.
 
 =========
 7  Scan
@@ -478,10 +477,10 @@ eight chains, from scan_in[7:0] to scan_out[7:0], balanced to within one
 register. The chains are stitched after global placement, ordered by clock
 tree (clk_core, then clk_adc, then hclk) and along the placement within each
 tree. No chain ends on the first stage of a synchronizer. The figures of the
-stitching on the layout of run record R07 are listed below.
+stitching on the layout of run record R09 are listed below.
 
 =================================  ============================================
-Item                               Layout of run record R07
+Item                               Layout of run record R09
 =================================  ============================================
 Scan registers                     8,636
 Chain length                       1,080 registers in chains 0 to 3,
