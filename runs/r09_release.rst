@@ -27,6 +27,10 @@ was clean again, so that the skew schedule names the commit: the first
 measurement followed the sign-off command, whose ``--record`` had changed
 ``runs/signoff.csv`` in the clone. Its figures did not change.
 
+The CI entry point (``.ci/run``, which calls ``make ci``) ran on another
+fresh clone of 42bfacb with an empty home folder and passed its nine steps
+in about ten minutes.
+
 2  Verdicts
 ===========
 
