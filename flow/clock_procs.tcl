@@ -307,7 +307,8 @@ proc retap_gate {gate shift nets corner name} {
     # On the test clock mux's own net, a tap stands beside the first tree
     # buffer, at the far end of the mux's wire, which it then does not
     # lengthen.
-    set mux_net [expr {[driver_of $net] ne "" && [string match *mux2* [[[driver_of $net] getMaster] getName]]}]
+    set net_driver [driver_of $net]
+    set mux_net [expr {$net_driver ne "" && [string match *mux2* [[$net_driver getMaster] getName]]}]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
@@ -436,21 +437,18 @@ proc pad_clock_pin {iterm name measure {limit ""}} {
   return $kept
 }
 
-# Tries each clock cell size for a cell and keeps the best for the measure.
-# With a slew limit, a size whose output edge is slower than the limit at
-# any of its loads is passed over, unless no size meets it.
+# Slowest edge at the loads of a clock cell
 proc output_slew {cell} {
   set worst 0.0
-  foreach iterm [[[$cell findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [iterm_pin $iterm] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
+  foreach iterm [input_loads [[$cell findITerm X] getNet]] {
+    set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
   }
   return $worst
 }
 
+# Tries each clock cell size for a cell and keeps the best for the measure.
+# With a slew limit, a size whose output edge is slower than the limit at
+# any of its loads is passed over, unless no size meets it.
 proc size_clock_cell {cell measure {slew_limit ""} {masters ""}} {
   if {$masters eq ""} {
     set masters $::clock_delay_cells
