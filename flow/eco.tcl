@@ -83,20 +83,13 @@ check_placement -verbose
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-set drc_report $report_dir/7_eco_drc.rpt
-set faults [routed_faults $drc_report]
-tee -variable antenna_text [list check_antennas -report_file $report_dir/7_eco_antennas.rpt]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
+set faults [routed_faults $report_dir/7_eco_drc.rpt]
+set antenna_nets [antenna_violations $report_dir/7_eco_antennas.rpt]
 
-write_db  $build_dir/7_eco.odb
-write_def $build_dir/7_eco.def
-
-foreach {corner rules} [list $slow_corner $::env(RC_RULES_SLOW) $fast_corner $::env(RC_RULES_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/7_eco.$corner.spef
-}
-read_corner_parasitics $build_dir/7_eco
+# -----------------------------------------------------------------------------
+# Layout and timing on extracted wires
+# -----------------------------------------------------------------------------
+write_routed_layout $build_dir/7_eco
 
 write_clock_report $report_dir/7_eco_clocks.rpt
 write_stage_report $report_dir/7_eco.rpt 7_eco [dict merge [list antenna_nets $antenna_nets] $faults]

@@ -68,9 +68,7 @@ read_corner_parasitics $build_dir/final
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-tee -variable antenna_text [list check_antennas -report_file $report_dir/8_final_antennas.rpt]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
+set antenna_nets [antenna_violations $report_dir/8_final_antennas.rpt]
 
 write_clock_report $report_dir/8_final_clocks.rpt
 write_stage_report $report_dir/8_final.rpt 8_final [list antenna_nets $antenna_nets]

@@ -79,6 +79,27 @@ proc read_corner_parasitics {stem} {
   }
 }
 
+# Nets that break the antenna rules, counted from the check's own summary
+proc antenna_violations {report} {
+  tee -variable text [list check_antennas -report_file $report]
+  set count 0
+  regexp {Found (\d+) net violations} $text -> count
+  return $count
+}
+
+# A routed layout, written and then extracted at the slow and fast corners.
+# The router's patches are lost by extraction, so the layout is written
+# first.
+proc write_routed_layout {stem} {
+  write_db  $stem.odb
+  write_def $stem.def
+  foreach {corner rules} [list $::slow_corner $::env(RC_RULES_SLOW) $::fast_corner $::env(RC_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $stem.$corner.spef
+  }
+  read_corner_parasitics $stem
+}
+
 # -----------------------------------------------------------------------------
 # Wires
 # -----------------------------------------------------------------------------

@@ -118,23 +118,12 @@ check_placement -verbose
 # Checks
 # -----------------------------------------------------------------------------
 set faults [routed_faults $drc_report]
-set antenna_report $report_dir/7_route_antennas.rpt
-tee -variable antenna_text [list check_antennas -report_file $antenna_report]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
-
-# The router's patches are lost by extraction, so the layout is written first.
-write_db  $build_dir/7_route.odb
-write_def $build_dir/7_route.def
+set antenna_nets [antenna_violations $report_dir/7_route_antennas.rpt]
 
 # -----------------------------------------------------------------------------
-# Timing on extracted wires
+# Layout and timing on extracted wires
 # -----------------------------------------------------------------------------
-foreach {corner rules} [list $slow_corner $::env(RC_RULES_SLOW) $fast_corner $::env(RC_RULES_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $build_dir/7_route.$corner.spef
-}
-read_corner_parasitics $build_dir/7_route
+write_routed_layout $build_dir/7_route
 
 write_clock_report $report_dir/7_route_clocks.rpt
 write_stage_report $report_dir/7_route.rpt 7_route [dict merge [list overflow $overflow short_edges $short_edges \
