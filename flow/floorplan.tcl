@@ -59,14 +59,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set tap_width  [expr {[[$db findMaster $tap_master] getWidth] / double($dbu)}]
 
 # The outline is the frozen one of the specification's section 6.1: the
 # routed standard-cell area at RTL freeze, taps included, at the target
 # utilization, plus the SRAM footprints, at the core aspect ratio. The cell
 # area measured here is printed beside it, with the routed area that the
 # growth factors would give, as a cross-check only.
-set tap_share   [expr {$tap_width / (2.0 * $tap_distance)}]
 set placed_area [expr {$cell_area * $placement_growth}]
 set grown_area  [expr {$placed_area * $routed_growth}]
 set final_area  $frozen_routed_area

@@ -29,10 +29,12 @@ set frozen_routed_area     654000.0
 
 # Cell area at placement over the area with scan flops, for port buffers,
 # repair to the slew limit and the scan enable tree, measured on the placed
-# design. The routed database is expected to hold 12% more (clock tree, timing
-# repair and hold buffers).
+# design. The routed database holds 23% more (gate copies, clock tree, timing
+# repair and hold buffers: 0.553 to 0.681 mm2 in run R08). The floorplan
+# prints the routed area they give beside the frozen one, and the floorplan
+# check expects it from a placed design.
 set placement_growth       1.07
-set routed_growth          1.12
+set routed_growth          1.23
 
 set tap_master             sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance           14.0

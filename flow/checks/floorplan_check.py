@@ -30,9 +30,6 @@ CLOCK_ORDER           = ["clk_core", "clk_adc", "hclk"]
 ASYNC_INPUTS          = {"rst_core_n", "rst_adc_n", "hresetn"}
 FIRST_STAGE_NAME      = re.compile(r"_sync\.stage1")
 
-# Gate copies, the clock tree, timing repair and hold buffers grow the placed
-# standard-cell area before routing: from 0.553 to 0.681 mm2 in run R08.
-ROUTED_GROWTH = 1.23
 
 # Pin sides of the plan's interface table
 PIN_SIDES = [
@@ -479,7 +476,7 @@ class Report:
             print(f"{'':<20} {line}")
 
 
-def check_utilization(report, design, macros, core, stage):
+def check_utilization(report, design, macros, core, stage, settings):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
     macro_area = 0.0
@@ -502,7 +499,10 @@ def check_utilization(report, design, macros, core, stage):
         judged = plan
         text = f"{plan:.1f} % routed"
     else:
-        judged = plan * ROUTED_GROWTH
+        if "routed_growth" not in settings:
+            report.item("utilization", False, "the flow's settings give no routed_growth for a placed design")
+            return
+        judged = plan * float(settings["routed_growth"])
         text = f"{plan:.1f} % placed, {judged:.1f} % expected when routed"
     report.item("utilization", low <= judged <= high,
                 f"{text} (target {UTILIZATION_TARGET:.0f} +- {tolerance:.0f}), "
@@ -974,7 +974,7 @@ def main():
     report = Report()
     print(f"floorplan_check: {options.def_file}, {len(design.components)} components, "
           f"{len(macro_boxes)} macros, {options.stage}")
-    check_utilization(report, design, macros, core, options.stage)
+    check_utilization(report, design, macros, core, options.stage, settings)
     check_aspect(report, core)
     check_density(report, design, macros, core, macro_boxes, options.stage)
     check_keepouts(report, design, macros, macro_boxes, options.stage)
