@@ -31,6 +31,11 @@ The CI entry point (``.ci/run``, which calls ``make ci``) ran on another
 fresh clone of 42bfacb with an empty home folder and passed its nine steps
 in about ten minutes.
 
+Three later commits (c304395, c17b44c, 0ff4a2a) share code between the flow
+scripts without changing what they do. Rebuilt with them in the same clone,
+the floorplan DEF and, from the clock tree on, the routed, ECO and final
+DEF and the ss SPEF are byte-identical to those of this run.
+
 2  Verdicts
 ===========
 
