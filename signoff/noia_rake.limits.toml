@@ -108,3 +108,14 @@ max = 0
 figure = "die_area_um2"
 min = 3120000
 max = 3170000
+
+# Power recovery after release 1.0: on the workload at tt the clock network took
+# 16.7 of 78.0 mW, with 1,103 clock gates made from 55 and a buffered subtree under
+# most copies; a quarter of its power is to be recovered, with no cost moved elsewhere
+[[goal]]
+figure = "clock_power_mw"
+max = 12.5
+
+[[goal]]
+figure = "power_mw"
+max = 74.0
