@@ -89,7 +89,7 @@ include flow/checks/views_check.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
 FLOW_COMMON   = flow/settings.tcl flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
-LATE_COMMON   = flow/settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
+LATE_COMMON   = flow/settings.tcl flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
                 tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
 
 export DESIGN FINGERS_PER_BANK THREADS SCAN

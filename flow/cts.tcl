@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/clock_settings.tcl
 set stage_input 5_detail_place.odb
 # The trees are built in the functional mode alone. With scan shift loaded
 # the tree builder also balanced the three trees under scan_clk, which made

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/clock_settings.tcl
 set stage_input $::env(FINAL_INPUT)
 set clock_tree_built 1
 set with_typical_corner 1

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/clock_settings.tcl
 set stage_input 6_cts.odb
 set clock_tree_built 1
 source flow/read_corners.tcl
