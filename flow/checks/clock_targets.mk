@@ -50,12 +50,14 @@ clock-targets: $(CLOCK_CHECK_FILES)
 # A measurement that must fail
 # -----------------------------------------------------------------------------
 # Finger 4's group lies 0.3 ns later than measured, so its offset is off
-# plan. The judge must exit 1 and name that group. Without the shift
-# measurement at the typical corner it must exit 2, as a check that could
-# not run.
+# plan, and scan_clk reaches its latest register 5.798 ns after the port at
+# the slow corner in the shift mode, as measured. The judge must exit 1 and
+# name both. Without the shift measurement at the typical corner it must
+# exit 2, as a check that could not run.
 CLOCK_BAD_CASE    = tests/cases/clock_targets_bad
 CLOCK_BAD_FILES   = $(foreach session,$(CLOCK_CHECK_SESSIONS),$(CLOCK_BAD_CASE)/$(session).tsv)
-CLOCK_BAD_SAYS    = ^dump_early finger 4 offset .* FAIL
+CLOCK_BAD_GROUP   = ^dump_early finger 4 offset .* FAIL
+CLOCK_BAD_SCAN    = ^insertion delay scan_clk .* FAIL
 CLOCK_BAD_PARTIAL = $(filter-out %/shift.$(TYPICAL_CORNER).tsv,$(CLOCK_BAD_FILES))
 CLOCK_BAD_MISSING = no measurement in shift mode at $(TYPICAL_CORNER)
 
@@ -64,9 +66,11 @@ clock-targets-bad:
 	@python3 flow/checks/clock_targets.py $(CLOCK_BAD_FILES) --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
 	  > $(REPORTS)/clock_targets_bad.rpt; status=$$?; cat $(REPORTS)/clock_targets_bad.rpt; \
 	if [ $$status -ne 1 ]; then echo "clock-targets-bad: exit $$status, where 1 was expected"; exit 1; fi; \
-	if ! grep -Eq '$(CLOCK_BAD_SAYS)' $(REPORTS)/clock_targets_bad.rpt; then \
-	  echo "clock-targets-bad: no line matches '$(CLOCK_BAD_SAYS)'"; exit 1; fi; \
-	echo "clock-targets-bad: exit 1 on the off-plan group, as expected"
+	for says in '$(CLOCK_BAD_GROUP)' '$(CLOCK_BAD_SCAN)'; do \
+	  if ! grep -Eq "$$says" $(REPORTS)/clock_targets_bad.rpt; then \
+	    echo "clock-targets-bad: no line matches '$$says'"; exit 1; fi; \
+	done; \
+	echo "clock-targets-bad: exit 1 on the off-plan group and the late scan_clk, as expected"
 	@python3 flow/checks/clock_targets.py $(CLOCK_BAD_PARTIAL) --floorplan-report $(CLOCK_BAD_CASE)/floorplan_check.rpt \
 	  > $(REPORTS)/clock_targets_partial.rpt; status=$$?; cat $(REPORTS)/clock_targets_partial.rpt; \
 	if [ $$status -ne 2 ]; then echo "clock-targets-bad: exit $$status without a session, where 2 was expected"; exit 1; fi; \

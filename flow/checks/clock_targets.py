@@ -270,14 +270,13 @@ def judge(sessions, floorplan):
     # Insertion delay, the latest clock pin from the port
     insertion = {clock: {c: clock_session(clock, c).number("insertion", clock, "max") for c in CORNERS}
                  for clocks in MODES.values() for clock in clocks}
-    for clock in CLOCKS:
-        rows.append(target(f"insertion delay {clock}", f"<= {INSERTION_LIMIT:.3f}",
-                           {c: f"{insertion[clock][c]:.3f}" for c in CORNERS},
-                           lambda c: insertion[clock][c] <= INSERTION_LIMIT, [SLOW],
-                           f"latest pin at {SLOW}: {slow.text('insertion', clock, 'latest_sink')}"))
-    for clock in MODES["shift"]:
-        rows.append(Row(f"insertion delay {clock}", "-", "-",
-                        [f"{insertion[clock][c]:.3f}" for c in CORNERS], "report"))
+    for clocks in MODES.values():
+        for clock in clocks:
+            latest = clock_session(clock, SLOW).text("insertion", clock, "latest_sink")
+            rows.append(target(f"insertion delay {clock}", f"<= {INSERTION_LIMIT:.3f}",
+                               {c: f"{insertion[clock][c]:.3f}" for c in CORNERS},
+                               lambda c: insertion[clock][c] <= INSERTION_LIMIT, [SLOW],
+                               f"latest pin at {SLOW}: {latest}"))
     aim = INSERTION_LIMIT - LATENCY_MARGIN
     for clock in CLOCKS:
         met = insertion[clock][SLOW] <= aim
@@ -433,10 +432,10 @@ def write_schedule(path, sessions, offsets, fingers, rows, commit):
                               f"{m.number('insertion', clock, 'mean'):.3f}",
                               f"{m.number('insertion', clock, 'max'):.3f}"])
     text += [rst_table(["Clock", "Mode", "Corner", "Registers", "SRAM pins", "Min", "Mean", "Max"], lines), ""]
-    paragraph(text, f"The maximum of clk_core, clk_adc and hclk must not exceed {INSERTION_LIMIT} ns at {SLOW} "
-              "on the routed and extracted layout. The tree is built for a margin of "
-              f"{LATENCY_MARGIN} ns below that, which is reported as an aim and not judged. The figures at "
-              f"{TYPICAL} and {FAST}, and those of scan_clk, are reported only.")
+    paragraph(text, f"The maximum of every clock must not exceed {INSERTION_LIMIT} ns at {SLOW} on the routed "
+              "and extracted layout, that of scan_clk in the shift mode. The functional trees are built for a "
+              f"margin of {LATENCY_MARGIN} ns below that, which is reported as an aim and not judged. The figures "
+              f"at {TYPICAL} and {FAST} are reported only.")
 
     text += ["3 Measured latency", "==================", ""]
     paragraph(text, "The following table gives the mean latency and offset of each group at the slow and fast "
