@@ -61,3 +61,14 @@ proc routed_faults {drc_report} {
 proc repair_on_extraction {rules rounds} {
   repair_routed_timing -rounds $rounds -extract_args [list -ext_model_file $rules -exact] -skip_hold
 }
+
+# -----------------------------------------------------------------------------
+# Timing views
+# -----------------------------------------------------------------------------
+# By default the router's timer takes a gate whose inputs carry one signal as
+# switching them together, which takes about 30 ps off early delays at the
+# slow corner. The open timer that reads the views times each input alone,
+# so the views are written the same way.
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}
