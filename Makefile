@@ -294,7 +294,8 @@ $(HANDOFF)/model.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell/d' $< > $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/model.sdc flow/timing_view.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/model.sdc flow/timing_view.tcl \
+                             tools/layout_hooks.tcl
 	VIEW_CORNER=$* VIEW_LIB=$(LIB_$*) VIEW_SDC=$(HANDOFF)/model.sdc HANDOFF_DIR=$(HANDOFF) \
 	  $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(LOGS)/view_$*.log
 
