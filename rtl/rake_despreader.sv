@@ -1,11 +1,12 @@
 // ============================================================================
 // rake_despreader.sv    Complex correlator of one code
 // ============================================================================
+// The clock is gated by the finger: it runs only on a cycle that clears the
+// sums or accumulates a sample.
 
 module rake_despreader (
   input  logic              clk,
   input  logic              clear,
-  input  logic              enable,
   input  logic              negate,
   input  logic signed [7:0] y_i,
   input  logic signed [7:0] y_q,
@@ -31,7 +32,7 @@ module rake_despreader (
       acc_i <= '0;
       acc_q <= '0;
     end
-    else if (enable) begin
+    else begin
       acc_i <= acc_i + term_i;
       acc_q <= acc_q + term_q;
     end

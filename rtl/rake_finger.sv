@@ -353,10 +353,33 @@ module rake_finger
   assign tracking_enable = despread && !y_even;
   assign acc_clear       = assign_command || dump_load;
 
+  // Each set of despreaders takes one sample in five, so it runs on a clock
+  // of its own, gated by its enable or a clear, within the finger clock.
+  logic prompt_clk;
+  logic tracking_clk;
+  logic prompt_gate_enable;
+  logic tracking_gate_enable;
+
+  assign prompt_gate_enable   = finger_enable && (acc_clear || prompt_enable);
+  assign tracking_gate_enable = finger_enable && (acc_clear || tracking_enable);
+
+  rake_clock_gate u_prompt_gate (
+    .clk       (clk),
+    .enable    (prompt_gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (prompt_clk)
+  );
+
+  rake_clock_gate u_tracking_gate (
+    .clk       (clk),
+    .enable    (tracking_gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (tracking_clk)
+  );
+
   rake_despreader u_pilot (
-    .clk    (finger_clk),
+    .clk    (prompt_clk),
     .clear  (acc_clear),
-    .enable (prompt_enable),
     .negate (y_prompt_code[0]),
     .y_i    (y_i),
     .y_q    (y_q),
@@ -366,9 +389,8 @@ module rake_finger
 
   for (genvar j = 0; j < 4; j++) begin : g_data
     rake_despreader u_data (
-      .clk    (finger_clk),
+      .clk    (prompt_clk),
       .clear  (acc_clear),
-      .enable (prompt_enable),
       .negate (y_prompt_code[j + 1]),
       .y_i    (y_i),
       .y_q    (y_q),
@@ -379,9 +401,8 @@ module rake_finger
 
   // Odd samples sit between chips c and c+1 when the finger is on time
   rake_despreader u_late (
-    .clk    (finger_clk),
+    .clk    (tracking_clk),
     .clear  (acc_clear),
-    .enable (tracking_enable),
     .negate (y_prompt_code[0]),
     .y_i    (y_i),
     .y_q    (y_q),
@@ -390,9 +411,8 @@ module rake_finger
   );
 
   rake_despreader u_early (
-    .clk    (finger_clk),
+    .clk    (tracking_clk),
     .clear  (acc_clear),
-    .enable (tracking_enable),
     .negate (y_early_code),
     .y_i    (y_i),
     .y_q    (y_q),
