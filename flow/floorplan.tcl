@@ -225,6 +225,17 @@ set north_span [list [expr {$plaza_x1 - $north_pin_span}] [expr {$plaza_x1 - $ma
 set south_span [list [expr {$core_x0 + $edge_strip}] [expr {$plaza_x1 - $macro_halo}]]
 set east_span  [list $south_top $middle_y]
 
+# The clock tree starts at clk_core's test clock mux, placed beside the pin,
+# so the pin sits under the middle of the plaza, which holds most registers.
+# scan_clk enters next to it and drives the same mux in shift, so that its
+# way to the registers is as short as clk_core's.
+set clock_pin_x [expr {($core_x0 + $plaza_x1) / 2.0}]
+set clock_pins  [list $root_clock_pin $clock_pin_x $scan_clock_pin_name [expr {$clock_pin_x + $clock_pin_gap}]]
+foreach {pin x} $clock_pins {
+  place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {[[$block getDieArea] yMin] / double($dbu)}]] \
+    -force_to_die_boundary
+}
+
 set_io_pin_constraint -pin_names $west_pins  -region left:[join $west_span -]
 set_io_pin_constraint -pin_names $north_pins -region top:[join $north_span -]
 set_io_pin_constraint -pin_names $east_pins  -region right:[join $east_span -]

@@ -387,6 +387,26 @@ dict for {name boxes} $regions {
 # and buffers that the placer adds would join none. So the placer weights
 # nets by timing but leaves the netlist alone, and repair follows below once
 # the regions are gone.
+# The placer packs a region to its target density wherever that suits the
+# nets, so the combiner's valid bitmap and read muxes packed in the north of
+# its column, where long north-south nets pass, and global routing overflowed
+# there. Its cells are padded in the ratio of the target to the combiner's
+# padded fill, which spreads them over the whole column.
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set padding [dict create]
+foreach inst [dict get $members combiner] {
+  set sites [expr {[[$inst getMaster] getWidth] / $site_dbu}]
+  set pad [expr {round(($place_density / $combiner_pad_fill - 1.0) * $sites)}]
+  dict lappend padding [list [expr {$pad / 2}] [expr {$pad - $pad / 2}]] [sta::find_instance [$inst getName]]
+}
+set padded 0
+dict for {sides cells} $padding {
+  lassign $sides left right
+  set_placement_padding -instances $cells -left $left -right $right
+  incr padded [llength $cells]
+}
+puts "combiner: $padded cells padded to a fill of $combiner_pad_fill"
+
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # The exceptions for the lockup latches apply once the latches exist.

@@ -69,6 +69,10 @@ set north_pins             {hclk hresetn ahb_*}
 set north_pin_span         300.0
 set east_pins              {srch_* sym_*}
 set south_pins             {clk_core rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
+# clk_core and scan_clk stand side by side, this far apart (um)
+set root_clock_pin         clk_core
+set scan_clock_pin_name    scan_clk
+set clock_pin_gap          2.76
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -91,6 +95,7 @@ set region_fill_limit      0.60
 # The combiner holds the valid bitmap, whose flip-flops and 128-way read
 # muxes are dense in wires, so it takes a lower fill.
 set combiner_fill          0.45
+set combiner_pad_fill      0.35
 set wrapper_fill           0.40
 set wrapper_depth_min      12.0
 # Free rows in front of the channel mouths, in x and beyond each channel in y
