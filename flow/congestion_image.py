@@ -73,7 +73,7 @@ def main():
     for direction, capacity, usage, _, x0, y0, x1, y1 in items:
         over = int(usage) - int(capacity)
         total += max(over, 0)
-        level = min(255, 90 + 30 * over)
+        level = min(255, 90 + 30 * max(over, 0))
         colour = (level, 40, 40) if direction == "Horizontal" else (level, level // 2, 0)
         fill(float(x0), float(y0), float(x1), float(y1), colour)
     fill(die[0], die[1], die[2] - SCALE_UM, die[3] - SCALE_UM, (200, 200, 200), outline=True)

@@ -77,3 +77,20 @@ clock-targets-bad:
 	if ! grep -q '$(CLOCK_BAD_MISSING)' $(REPORTS)/clock_targets_partial.rpt; then \
 	  echo "clock-targets-bad: no line says '$(CLOCK_BAD_MISSING)'"; exit 1; fi; \
 	echo "clock-targets-bad: exit 2 without the shift measurement at $(TYPICAL_CORNER), as expected"
+
+# -----------------------------------------------------------------------------
+# Clock network power by part
+# -----------------------------------------------------------------------------
+# The power check of a sign-off run on this layout gives each instance's
+# power and the workload's activity; the layout gives the tree.
+CLOCK_POWER_RUN ?= build/signoff/$(DESIGN)
+
+.PHONY: clock-power
+clock-power: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	CHECK_DEF=$< CHECK_OUTPUT=$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv \
+	  CHECK_CLOCK_PORTS="clk_core clk_adc hclk scan_clk" CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" \
+	  $(CLOCK_TIMER) flow/checks/clock_power_tree.tcl > $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.log 2>&1 \
+	  || { tail -20 $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.log; exit 1; }
+	python3 flow/checks/clock_power.py $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv --run $(CLOCK_POWER_RUN) \
+	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_power.rpt
