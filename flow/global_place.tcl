@@ -390,8 +390,9 @@ dict for {name boxes} $regions {
 # The placer packs a region to its target density wherever that suits the
 # nets, so the combiner's valid bitmap and read muxes packed in the north of
 # its column, where long north-south nets pass, and global routing overflowed
-# there. Its cells are padded in the ratio of the target to the combiner's
-# padded fill, which spreads them over the whole column.
+# there. Its cells are padded in the ratio of the placement density to a
+# fill of combiner_pad_fill, so that padded they need more than the target
+# density in the column, and the placer spreads them over all of it.
 set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 set padding [dict create]
 foreach inst [dict get $members combiner] {
@@ -405,7 +406,8 @@ dict for {sides cells} $padding {
   set_placement_padding -instances $cells -left $left -right $right
   incr padded [llength $cells]
 }
-puts "combiner: $padded cells padded to a fill of $combiner_pad_fill"
+puts [format "combiner: %d cells padded by %.2f, %.1f %% of the column without padding" $padded \
+  [expr {$place_density / $combiner_pad_fill}] [expr {100.0 * [area_of combiner] / [box_area [dict get $regions combiner]]}]]
 
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
