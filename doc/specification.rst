@@ -618,27 +618,32 @@ the routed cell area A::
 
    core area = A / 0.48 + 6 x 0.2845 mm2
 
-The RTL is frozen at commit 6062852, where synthesis gives 43,288 cells. The
-routed layout of run record R06 on that RTL has a standard-cell area, taps
-included, of A = 0.654 mm2, and the outline is derived from it as listed
-below. The floorplan script takes this frozen area from its settings and
-sizes the core with the rule above, then rounds it to the site and row grid.
-The cell area that it measures on the netlist is printed beside it as a
-cross-check only.
+The RTL of release 1.0 was frozen at commit 6062852 (43,288 cells after
+synthesis), and its routed layout of run record R06 had a standard-cell area,
+taps included, of 0.654 mm2, from which the outline of release 1.0 was
+derived. Release 1.1 gates each finger's despreaders on clocks of their own
+and builds the clock tree with one cell for each clock gate (section 7.1):
+its first routed layout has 0.638 mm2 of cells (run record R11), and the 48%
+outline of that area, a core of 3.036 mm2 and a die of 3.117 mm2, would lie
+just under the die-area goal. The outline is therefore sized from A = 0.640
+mm2, which puts the die at the goal's lower end. The floorplan script takes
+this area from its settings and sizes the core with the rule above, then
+rounds it to the site and row grid. The cell area that it measures on the
+netlist is printed beside it as a cross-check only.
 
 =======================================  ===================================
 Quantity                                 Value
 =======================================  ===================================
-Routed cell area A, taps included        0.654 mm2
-A / 0.48                                 1.363 mm2
+Routed cell area A, taps included        0.640 mm2
+A / 0.48                                 1.333 mm2
 SRAM footprints, 6 x 0.2845              1.707 mm2
-Core area                                3.070 mm2
-Core at 1.4:1, on the grid               2,073.2 x 1,482.4 um (3.073 mm2)
-Die, with a 10 um ring                   2,093.5 x 1,506.9 um (3.155 mm2)
+Core area                                3.040 mm2
+Core at 1.4:1, on the grid               2,063.6 x 1,474.2 um (3.042 mm2)
+Die, with a 10 um ring                   2,083.8 x 1,498.7 um (3.123 mm2)
 =======================================  ===================================
 
 The die area lies inside the sign-off goal of 3,120,000 to 3,170,000 um2.
-Sign-off's utilisation_pct counts the macros as cells and reads about 78% on
+Sign-off's utilisation_pct counts the macros as cells and reads about 77% on
 this outline. OpenROAD's utilization option counts them as well, and 48% there
 would build a core of about 4.8 mm2. The outline is therefore set by die and
 core area, never by a utilization setting, and the floorplan check prints both
@@ -664,8 +669,8 @@ South, against the south edge   bank 1 fingers 0 and 1          MX           nor
 The two macros of each row stand in two columns against the east edge of the
 core, 60 um apart, so every row is 2 x 683.1 + 60 = 1,426.2 um wide. Bank 0
 fingers 0 and 2 and bank 1 finger 0 take the west column. The rest of the
-core, 2,073.2 - 1,426.2 = 647.0 um less the site rounding, leaves a west
-plaza 646.8 um wide over the full core height (0.959 mm2). Outer rows of
+core, 2,063.6 - 1,426.2 = 637.4 um less the site rounding, leaves a west
+plaza 637.1 um wide over the full core height (0.939 mm2). Outer rows of
 three macros, as in the plan, would need 2,169 um of width and do not fit the
 core that 48% at 1.4:1 gives for six SRAMs. The height of the core is shared
 out as below, from the south edge upwards.
@@ -675,21 +680,22 @@ Band                           Height (um)
 =============================  ============
 Tie strip                      12.3
 South row                      416.5
-Channel S                      114.8
+Channel S                      107.9
 Middle row                     416.5
 Channel N                      94.1
 North row                      416.5
-Tie strip                      11.7
-Total                          1,482.4
+Tie strip                      10.4
+Total                          1,474.2
 =============================  ============
 
-The rows and the two strips of at least 10 um leave 1,482.4 - 3 x 416.5 -
-24.0 = 208.8 um for the channels. Channel S takes 55% of it, because it
+The rows and the two strips of at least 10 um leave 1,474.2 - 3 x 416.5 -
+22.7 = 202.0 um for the channels. Channel S takes the larger part, because it
 carries the buses of four SRAMs and the wires of both east pin groups, while
 channel N carries the buses of two SRAMs. The top edge of every macro lies
 0.8 um above a multiple of 6.9 um, where columns of these macros routed
 without overflow, so the channels are rounded to that grid and the tie
-strips take up what it leaves. The figures are those of the frozen outline. The exact positions are
+strips take up what it leaves. The figures are those of the outline of
+release 1.1. The exact positions are
 computed in the floorplan script from the macros found by query, and the
 script stops on a macro count that does not fill three rows of equal length.
 
@@ -799,7 +805,48 @@ Every group opens short paths to its nominal neighbours, which the fast corner
 exposes. Hold buffers must stay under 8% of the standard-cell area, so offsets
 are kept no larger than timing needs. The skew schedule handed off with the
 design lists each group with its planned latency, its reason and its measured
-latency at both corners. No latency has been measured yet.
+latency at both corners.
+
+7.1  Clock structure and power
+------------------------------
+
+The clock network took 16.7 of 78.0 mW on the workload in release 1.0, and
+run record R10 breaks that down: 5.6 mW in the ungated tree that reached
+1,103 gate copies all over the plaza, 4.8 mW in the copies themselves, whose
+latch and output stage switch at every clock edge whether enabled or not,
+and 4.1 mW in the buffers that rooted a subtree under each copy, nearly all
+of them under the finger clock, which runs 95% of the cycles. Release 1.1
+builds clk_core as follows, each step in the clock-tree stage's script.
+
+- Clock gates. Each clock gate of the RTL stays one sdlclkp_4, with the tree
+  builder's subtree below it. A copy that drives its registers directly must
+  keep their edge within the 0.15 ns clock-pin limit at tt, about 0.20 ns at
+  ss, which a sdlclkp_4 reaches at 35 fF: about eight scan flip-flops and
+  their wire. Copies of that size number about 2,000 and cost more than the
+  subtrees they replace (run record R10, section 5). The tree builder sizes
+  the gates by their load; they return to sdlclkp_4 once the tree stands.
+- Despreader clocks. The seven despreaders of a finger take one sample in
+  five, so each set (prompt and tracking) has a clock gate of its own in the
+  RTL, enabled by the finger clock's enable and its own accumulate enable or
+  clear.
+- Root. The clk_core port drives its test clock mux, placed 8 um inside the
+  core above the pin, and scan_clk's port, whose pin stands beside
+  clk_core's, drives the mux's scan input. The way from the mux to the
+  tree's first cells takes clkbuf_16 repeaters every 400 um where it is
+  longer, with a rule of double width and spacing.
+- Upper levels. The tree builder loads its upper levels with 0.2 to 0.25 pF
+  a clkbuf_16 (0.5 ns a level at ss). In the upper five levels, a buffer
+  whose edge is slower than 0.15 ns at ss gets a second buffer beside it,
+  fed from the same net, and each drives the loads on one side.
+- Late leaves. A leaf buffer of the ungated tree, or a clock gate, whose
+  registers lie more than 0.12 ns after the tree's mean at ss is fed from an
+  earlier net of the ungated tree through a tap, at the tree stage on
+  placement estimates and again in the routed repairs on extracted wires.
+- SRAM clocks, dump_early taps and the scan_clk pads follow as in release
+  1.0.
+
+The insertion delay of this structure and what limits it are recorded in
+run records R10 and R11.
 
 =========
 8  Test

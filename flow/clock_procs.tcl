@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_procs.tcl    Clock latency, gate copies and group taps
+# clock_procs.tcl    Clock latency, roots and group taps
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -209,73 +209,119 @@ proc inst_xy {inst} {
 }
 
 # -----------------------------------------------------------------------------
-# Clock gate copies
+# Roots
 # -----------------------------------------------------------------------------
-# Sinks are halved along the longer side of their box until each part fits
-# both the count and the span, so that a copy drives a compact cluster.
-proc split_sinks {sinks limit span} {
+# A clock buffer at a point (um), fed from a net, driving a new net of its
+# own. Legalizing moves it to the nearest free sites.
+proc clock_cell_at {master name x y source} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $source
+  [output_iterm $cell] connect $net
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  lappend ::hand_clock_cells $cell
+  return $cell
+}
+
+# Repeaters on a net from its driver at (x0, y0) towards its loads at
+# (x1, y1), one every stage (um) of Manhattan way, first along y; the loads
+# move to the last repeater. Returns the nets of the way, the first one
+# included.
+proc insert_repeaters {net x0 y0 x1 y1 stage master name} {
+  set loads [input_loads $net]
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $stage)))}]
+  set nets [list $net]
+  set end $net
+  for {set i 1} {$i < $count} {incr i} {
+    set way [expr {$length * $i / double($count)}]
+    if {$way <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $way : -$way)}]
+    } else {
+      set y $y1
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($way - abs($y1 - $y0))}]
+    }
+    set end [[output_iterm [clock_cell_at $master "${name}_$i" $x $y $end]] getNet]
+    lappend nets $end
+  }
+  if {$end ne $net} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $end
+    }
+  }
+  return $nets
+}
+
+# A clock buffer of the upper tree that drives too much gets a second one of
+# the same size beside it, fed from the same net; the loads are halved along
+# the longer side of their box, and each buffer drives one half.
+proc double_clock_buffer {cell name} {
+  set block [ord::get_db_block]
+  set sinks [lmap iterm [input_loads [[output_iterm $cell] getNet]] {list $iterm {*}[inst_xy [$iterm getInst]]}]
+  if {[llength $sinks] < 2} {
+    return ""
+  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
-    return [list $sinks]
-  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_sinks [lrange $sorted 0 $half-1] $limit $span] [split_sinks [lrange $sorted $half end] $limit $span]
+  set copy [odb::dbInst_create $block [$cell getMaster] $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$cell findITerm A] getNet]
+  [output_iterm $copy] connect $net
+  foreach sink [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation {*}[$cell getLocation]
+  $copy setPlacementStatus PLACED
+  return $copy
 }
 
-proc place_at_centre {inst sinks} {
-  set x [mean [lmap sink $sinks {lindex $sink 1}]]
-  set y [mean [lmap sink $sinks {lindex $sink 2}]]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
+# Test clock mux that a clock's port drives
+proc port_mux {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set loads [input_loads $net]
+  set mux [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match *mux2* [[$mux getMaster] getName]]} {
+    error "clock $clock: its port drives [llength $loads] pins, not one test clock mux"
+  }
+  return $mux
 }
 
-# Copies a gate so that each copy drives at most limit registers, near them.
-# The registers of a scheduled group get one copy of their own, whatever
-# their count. Cells under dont_touch (the scan lockup latches) stay on the
-# original.
-proc split_gate {gate limit span} {
+# Places a cell this far (um) inside the core from a port's pin, on the
+# side of the die edge that the pin lies on.
+proc place_beside_pin {inst port distance} {
   set block [ord::get_db_block]
-  set output [[$gate findITerm GCLK] getNet]
-  set parts {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
-    lassign [inst_xy [$iterm getInst]] x y
-    set key [group_index [iterm_pin $iterm]]
-    dict lappend parts $key [list $iterm $x $y]
-  }
-  set groups {}
-  dict for {key sinks} $parts {
-    if {$key eq ""} {
-      lappend groups {*}[split_sinks $sinks $limit $span]
-    } else {
-      lappend groups $sinks
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [[$block findBTerm $port] getBBox]
+  set die [$block getDieArea]
+  set step [expr {round($distance * $dbu)}]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set edges [list \
+    [expr {$y - [$die yMin]}] [list $x [expr {[$pin yMax] + $step}]] \
+    [expr {[$die yMax] - [$pin yMax]}] [list $x [expr {[$pin yMin] - $step - [[$inst getMaster] getHeight]}]] \
+    [expr {$x - [$die xMin]}] [list [expr {[$pin xMax] + $step}] $y] \
+    [expr {[$die xMax] - [$pin xMax]}] [list [expr {[$pin xMin] - $step - [[$inst getMaster] getWidth]}] $y]]
+  set best ""
+  foreach {gap place} $edges {
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set where $place
     }
   }
-  if {[llength $groups] < 2} {
-    return 0
-  }
-  set count 0
-  foreach sinks [lrange $groups 1 end] {
-    incr count
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$count"]
-    set net  [odb::dbNet_create $block "[$output getName]_copy$count"]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $net
-    foreach sink $sinks {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    place_at_centre $copy $sinks
-  }
-  place_at_centre $gate [lindex $groups 0]
-  return $count
+  $inst setLocation {*}$where
+  $inst setPlacementStatus PLACED
 }
 
 # -----------------------------------------------------------------------------
@@ -291,7 +337,11 @@ proc group_mean {pins corner} {
 # the gate off the net, whose other sinks would be delayed by its load.
 # Nets close to the gate are preferred.
 proc retap_gate {gate shift nets corner name} {
-  set clock_pin [$gate findITerm CLK]
+  retap_pin $gate CLK $shift $nets $corner $name
+}
+
+proc retap_pin {gate pin shift nets corner name} {
+  set clock_pin [$gate findITerm $pin]
   set now [pin_latency [iterm_pin $clock_pin] $corner]
   set wanted [expr {$now + $shift}]
   lassign [inst_xy $gate] gx gy
@@ -349,6 +399,110 @@ proc retap_gate {gate shift nets corner name} {
   [$cell findITerm A] connect $net
   $cell setLocation {*}$nearest
   return $cell
+}
+
+# Clock pins below a net, through tree buffers and clock gates: registers
+# and the SRAMs' clk0
+proc clock_pins_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match $::clock_buffer_pattern $master] || [is_clock_gate $inst]} {
+        lappend queue [[output_iterm $inst] getNet]
+      } elseif {$pin eq "CLK" || ($master eq $::sram_master && $pin eq $::sram_clock_pin)} {
+        lappend pins [iterm_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# A leaf of a clock's ungated tree, the buffer that drives a register, or
+# the clock gate above a register, whose clock pins below (SRAM clocks
+# included) reach more than the margin after the tree's mean at the slow
+# corner, is fed from an earlier net of the ungated tree through a tap. The
+# tap brings its latest pin towards the mean plus the margin, and never its
+# earliest pin below the tree's earliest. A gate below a leaf that moves
+# moves with it. A tap that leaves the latest pin no earlier is taken out
+# again. Scheduled groups are left out. Returns the taps kept.
+proc retap_late_points {clock margin prefix} {
+  set latencies [clock_latencies $clock $::slow_corner]
+  set tree_mean [mean [dict get $latencies other]]
+  set tree_first [tcl::mathfunc::min {*}[dict get $latencies other]]
+  set limit [expr {$tree_mean + $margin}]
+  set nets [muxed_nets $clock]
+  set points {}
+  foreach pin [register_sinks $clock] {
+    if {[group_index $pin] ne ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [driving_gate $iterm]
+    set point [expr {$gate ne "" ? [list $gate CLK] : [list [driver_of [$iterm getNet]] A]}]
+    if {[lindex $point 0] eq ""} continue
+    if {[lindex $point 1] eq "A" && ![string match $::clock_buffer_pattern [[[lindex $point 0] getMaster] getName]]} continue
+    if {$point ni $points} {
+      lappend points $point
+    }
+  }
+  # A gate whose clock pin hangs on a leaf of the list moves with that leaf.
+  set leaves [lmap point $points {if {[lindex $point 1] eq "A"} {lindex $point 0} else continue}]
+  set points [lmap point $points {
+    lassign $point cell pin
+    if {$pin eq "CLK" && [driver_of [[$cell findITerm CLK] getNet]] in $leaves} continue
+    set point
+  }]
+  set taps {}
+  set undone 0
+  foreach point $points {
+    lassign $point cell pin
+    set below [clock_pins_below [[output_iterm $cell] getNet]]
+    if {[lsearch -all -inline -not [lmap p $below {group_index $p}] {}] ne ""} continue
+    set values [lmap p $below {pin_latency $p $::slow_corner}]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$latest <= $limit + $::group_aim_tolerance} continue
+    set shift [expr {max($limit - $latest, $tree_first - [tcl::mathfunc::min {*}$values])}]
+    if {$shift > -$::group_aim_tolerance} continue
+    # A cell kept at its size keeps it; only its clock pin moves.
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    set name "${prefix}_[expr {[llength $taps] + $undone + 1}]"
+    set tap [retap_pin $cell $pin $shift $nets $::slow_corner $name]
+    # The tap drives the way to the far pin at the strongest size, with
+    # repeaters every trunk stage, so that the edge stays sharp there.
+    $tap swapMaster [[ord::get_db] findMaster [lindex $::tap_sizes end]]
+    lassign [inst_xy $tap] tx ty
+    lassign [inst_xy $cell] cx cy
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set way [insert_repeaters [[output_iterm $tap] getNet] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] \
+      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $::trunk_stage $::trunk_master ${name}_way]
+    estimate_parasitics_here
+    set now [tcl::mathfunc::max {*}[lmap p $below {pin_latency $p $::slow_corner}]]
+    if {$now >= $latest - $::group_aim_tolerance} {
+      foreach net [lrange [lreverse $way] 0 end-1] {
+        remove_clock_cell [driver_of $net]
+      }
+      remove_clock_cell $tap
+      incr undone
+    } else {
+      lappend taps $tap
+    }
+    $cell setDoNotTouch $kept
+  }
+  puts [format "%s: %d clock pins fed from earlier nets, %d taps taken out again, tree mean %.3f ns at %s" \
+    $prefix [llength $taps] $undone $tree_mean $::slow_corner]
+  return $taps
+}
+
+# Wires are estimated from placement until a stage has global routes.
+set estimate_source placement
+proc estimate_parasitics_here {} {
+  estimate_parasitics -$::estimate_source
 }
 
 # -----------------------------------------------------------------------------
@@ -440,7 +594,7 @@ proc pad_clock_pin {iterm name measure {limit ""}} {
 # Slowest edge at the loads of a clock cell
 proc output_slew {cell} {
   set worst 0.0
-  foreach iterm [input_loads [[$cell findITerm X] getNet]] {
+  foreach iterm [input_loads [[output_iterm $cell] getNet]] {
     set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
   }
   return $worst

@@ -13,12 +13,8 @@ set slow_corner            $::env(SLOW_CORNER)
 set typical_corner         $::env(TYPICAL_CORNER)
 set fast_corner            $::env(FAST_CORNER)
 
-# Clock gates with more registers than the fanout, or spread over more than
-# the span (half-perimeter in um), are copied among their registers, and
-# every gate takes the strongest size, before the tree is built. With one gate for each finger the tree reached 3.9 ns at the slow
-# corner, because every gate drove a subtree of three levels.
-set gate_fanout            12
-set gate_span              120.0
+# Each clock gate of the RTL stays one cell, at the strongest size, with a
+# subtree of its own from the tree builder (run record R10, section 5).
 set clock_gate_master      sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_pattern     {sky130_fd_sc_hd__sdlclkp_*}
 set clock_buffer_pattern   {sky130_fd_sc_hd__clkbuf_*}
@@ -34,14 +30,26 @@ set cts_max_skew           0.30
 set cts_sink_slew          0.23
 set cts_load_ratio         0.6
 # The port of these clocks drives its test clock mux directly, with the mux
-# placed this far inside the core edge.
+# placed this far inside the core edge. scan_clk's port drives clk_core's
+# mux as well.
 set root_bypass_clocks     {clk_core}
 set mux_pin_distance       8.0
 set root_mux_master        sky130_fd_sc_hd__mux2_8
-# The subtree root under a gate copy takes the smallest of these sizes that
-# keeps its loads' edge within this slew at the slow corner.
-set gate_root_sizes        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-set gate_root_slew         0.20
+set scan_clock_port        scan_clk
+set scan_root_clock        clk_core
+# Way from the clk_core mux to its tree: a clkbuf_16 drives a stage of
+# 400 um on the upper clock layers (about 60 to 80 fF) in about 0.3 ns at ss.
+set trunk_clock            clk_core
+set trunk_master           sky130_fd_sc_hd__clkbuf_16
+set trunk_stage            400.0
+set trunk_rule             clock_trunk
+# Upper levels of the tree whose buffers get a second one where their edge
+# is slower than this at ss
+set upper_levels           5
+set upper_slew             0.15
+# Leaves whose registers lie more than this after the tree's mean at ss are
+# fed from an earlier net
+set late_margin            0.0
 
 set insertion_limit        3.5
 set clock_slew_limit       0.150

@@ -17,18 +17,19 @@ source flow/clock_report.tcl
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # -----------------------------------------------------------------------------
-# Clock gate copies
+# Clock gates
 # -----------------------------------------------------------------------------
+# Each clock gate of the RTL stays one cell, at the strongest size, and the
+# tree builder gives it a subtree of its own. Copies of the gates among their
+# registers, driving them directly, made about 1,300 copies at the slew
+# limit, each a load of the ungated tree, and cost more clock power than the
+# subtrees.
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
-set copies 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     $inst swapMaster $gate_master
-    incr copies [split_gate $inst $gate_fanout [expr {round($gate_span * $dbu)}]]
   }
 }
-puts "clock gates: $copies copies"
-detailed_placement
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -49,67 +50,101 @@ clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sin
 estimate_parasitics -placement
 latency_note "tree built"
 
-# -----------------------------------------------------------------------------
-# Gate roots by load
-# -----------------------------------------------------------------------------
-# The tree builder roots the subtree of every gate copy in the strongest
-# buffer, whatever it drives. Each such root takes the smallest size that
-# keeps the edge at its loads within the tree's aim at the slow corner,
-# tried for all roots at once, from the smallest size up.
-set gate_roots {}
+# The tree builder sizes the gates by their load, down to sdlclkp_1, which
+# then takes 0.46 ns at ss where sdlclkp_4 takes about 0.33. The gates go
+# back to the strongest size and are kept there.
 foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} continue
-  set loads [input_loads [[$inst findITerm GCLK] getNet]]
-  if {[llength $loads] != 1} continue
-  set root [[lindex $loads 0] getInst]
-  if {[string match $clock_buffer_pattern [[$root getMaster] getName]]} {
-    lappend gate_roots $root
+  if {[is_clock_gate $inst]} {
+    $inst swapMaster $gate_master
+    lappend hand_clock_cells $inst
   }
 }
-set unsized $gate_roots
-foreach master $gate_root_sizes {
-  foreach root $unsized {
-    $root swapMaster [[ord::get_db] findMaster $master]
-  }
-  estimate_parasitics -placement
-  set unsized [lmap root $unsized {if {[output_slew $root] > $gate_root_slew} {set root} else continue}]
-}
-foreach root $unsized {
-  $root swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-}
-# The repairs would size the roots up again.
-lappend hand_clock_cells {*}$gate_roots
 estimate_parasitics -placement
-puts "gate roots: [llength $gate_roots] sized by load, [llength $unsized] kept at [lindex $clock_buffers 0]"
-latency_note "gate roots sized"
+latency_note "gates at full size"
 
 # -----------------------------------------------------------------------------
-# Shorter root
+# Roots at the ports
 # -----------------------------------------------------------------------------
-# The tree builder buffers the wire from the clock port to the test clock
-# mux. The port drives the mux directly once the mux stands beside it, which
-# takes a buffer and its long wire out of every path of the tree.
+# The tree builder buffers the wire from a clock port to its test clock mux.
+# The port drives the mux directly once the mux stands beside the pin, which
+# takes a buffer and its long wire out of every path of the tree. In shift,
+# scan_clk's port drives clk_core's mux in the same way; the other muxes
+# take scan_clk through the buffers that placement put on its net.
+create_ndr -name $trunk_rule -spacing *2 -width *2
 foreach clock $root_bypass_clocks {
   set port_net [[$block findBTerm $clock] getNet]
   set loads [input_loads $port_net]
   if {[llength $loads] != 1} continue
   set root [[lindex $loads 0] getInst]
-  if {![string match $clock_buffer_pattern [[$root getMaster] getName]]} continue
-  set mux_loads [input_loads [[$root findITerm X] getNet]]
-  set mux [[lindex $mux_loads 0] getInst]
-  if {[llength $mux_loads] != 1 || ![string match *mux2* [[$mux getMaster] getName]]} continue
-  remove_clock_cell $root
-  set pin_box [[$block findBTerm $clock] getBBox]
-  $mux setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round($mux_pin_distance * $dbu)}]
-  $mux setPlacementStatus PLACED
+  if {[string match $clock_buffer_pattern [[$root getMaster] getName]]} {
+    remove_clock_cell $root
+  }
+  set mux [port_mux $clock]
+  set mux_net [[output_iterm $mux] getNet]
+  set tree_root [lmap iterm [input_loads $mux_net] {list {*}[inst_xy [$iterm getInst]]}]
+  place_beside_pin $mux $clock $mux_pin_distance
   $mux swapMaster [[ord::get_db] findMaster $root_mux_master]
   lappend hand_clock_cells $mux
-  puts "$clock: port drives [$mux getName] directly"
+  # The way from the mux to the tree's first cells is planned: repeaters
+  # every trunk stage on the upper clock layers, with a rule of double width
+  # and spacing.
+  lassign [inst_xy $mux] x0 y0
+  set x1 [mean [lmap point $tree_root {lindex $point 0}]]
+  set y1 [mean [lmap point $tree_root {lindex $point 1}]]
+  set trunk [insert_repeaters $mux_net [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $trunk_stage $trunk_master ${clock}_trunk]
+  foreach net $trunk {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+  }
+  puts "$clock: [expr {[llength $trunk] - 1}] repeaters from the mux to the tree"
+  if {$clock eq $scan_root_clock} {
+    set scan_pin [$mux findITerm $scan_clock_pin]
+    $scan_pin disconnect
+    $scan_pin connect [[$block findBTerm $scan_clock_port] getNet]
+    puts "$clock: its port and $scan_clock_port drive [$mux getName] directly"
+  } else {
+    puts "$clock: its port drives [$mux getName] directly"
+  }
 }
-
 detailed_placement
 estimate_parasitics -placement
 latency_note "root shortened"
+
+# -----------------------------------------------------------------------------
+# Upper levels
+# -----------------------------------------------------------------------------
+# Every register's path passes the upper levels, where the tree builder
+# loads a clkbuf_16 with 0.2 to 0.25 pF and takes 0.5 ns a level at ss. A
+# buffer of the upper levels whose edge is slower than the aim gets a second
+# buffer beside it, each driving the loads on one side.
+set level_nets [list [[output_iterm [port_mux $trunk_clock]] getNet]]
+set doubled 0
+for {set level 0} {$level < $upper_levels} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    foreach iterm [input_loads $net] {
+      set cell [$iterm getInst]
+      if {![string match $clock_buffer_pattern [[$cell getMaster] getName]]} continue
+      if {$cell in $hand_clock_cells} {
+        lappend next [[output_iterm $cell] getNet]
+        continue
+      }
+      set copy ""
+      if {[output_slew $cell] > $upper_slew} {
+        set copy [double_clock_buffer $cell "${trunk_clock}_upper_[incr doubled]"]
+      }
+      foreach part [concat $cell $copy] {
+        lappend next [[output_iterm $part] getNet]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set level_nets $next
+}
+puts "$trunk_clock: $doubled buffers of the upper $upper_levels levels doubled"
+detailed_placement
+estimate_parasitics -placement
+latency_note "upper levels doubled"
 
 # The tree builder can leave a clock of a few registers without a tree,
 # which sign-off fails. Such a clock gets one buffer at its root.
@@ -163,6 +198,7 @@ foreach sram $srams {
 }
 
 latency_note "SRAM clocks hung"
+
 
 # -----------------------------------------------------------------------------
 # Scheduled group dump_early
@@ -230,6 +266,17 @@ dict for {index tap} $taps {
 }
 
 latency_note "groups tapped"
+
+# -----------------------------------------------------------------------------
+# Late leaves
+# -----------------------------------------------------------------------------
+# The tree builder leaves some far leaves later than the rest, the SRAM
+# wrappers' registers at the east end of the channels first. They are fed
+# from earlier nets here on placement estimates, and again on global routes.
+retap_late_points $trunk_clock $late_margin late_tap
+keep_clock_cells
+estimate_parasitics -placement
+latency_note "late leaves tapped"
 
 keep_clock_cells
 

@@ -56,6 +56,16 @@ write_stage_report $report_dir/7_route_global.rpt "7_route, global routes" [list
 # over their nets, where timing repair had left a clkbuf_1 on a long wire to
 # the scan outputs (2.6 ns of slew). The slew repair runs with them free.
 global_route -start_incremental
+
+# The tree stage sees the far leaves of clk_core, on placement estimates,
+# earlier than they route. On the global routes the late ones are fed from
+# earlier nets again, ahead of the repairs, which mend the hold paths that
+# this shortens.
+set estimate_source global_routing
+retap_late_points $trunk_clock $late_margin routed_late_tap
+keep_clock_cells
+estimate_parasitics -global_routing
+
 foreach mode $modes {
   set_mode $mode
   unset_case_analysis [get_ports $case_inputs]
