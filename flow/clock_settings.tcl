@@ -49,7 +49,7 @@ set upper_levels           5
 set upper_slew             0.15
 # Leaves whose registers lie more than this after the tree's mean at ss are
 # fed from an earlier net
-set late_margin            0.0
+set late_margin            0.12
 
 set insertion_limit        3.5
 set clock_slew_limit       0.150

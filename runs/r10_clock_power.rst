@@ -132,9 +132,10 @@ Skew limit 0.15 / 0.45 ns                                              3.92 to 4
                                                                        3.85 to 4.04 (5)
 Load ratio 0.45 / 0.35                                                 3.70 to 3.93 /      --
                                                                        4.81 to 5.00 (5)
-No copies, gates back at sdlclkp_4 after the tree (kept)               3.36 to 3.62 (7)    11.92 (8)
+No copies, gates back at sdlclkp_4 after the tree                      3.36 to 3.62 (7)    11.92 (8)
 Same, upper levels split where the edge exceeds 0.25 ns                3.43 to 3.94 (7)    --
 Same, one-load buffers taken off the latest branches                   3.37 to 3.65        --
+Same, upper levels doubled beside each other (kept)                    2.94 to 3.51        11.25 (8)
 =====================================================================  ==================  =========
 
 (1) once the tree was built; (2) the tree builder put its root buffer back
@@ -152,6 +153,13 @@ take 23 fF), which doubles the copies and costs more than the roots they
 save. One gate for each RTL gate, with the tree builder's subtree below it,
 halves the clock power, and the despreader gates take another 0.3 mW off
 the clock and 3.6 mW off the registers (section 6).
+
+On the tree stage's estimates these latencies read 0.1 to 0.3 ns earlier
+than the open timer reads the same layouts, and more so on the far leaves:
+the kept structure's latest pin read 3.51 ns there, 3.82 ns in the open
+timer on the same estimates with the layers' own resistance, and 3.9 ns once
+routed and extracted. The routed trials of section 6 measure the kept
+structure with the project's clock target check and the sign-off command.
 
 The latency does not follow the structure: every structure tried lands
 between 3.3 and 3.7 ns at ss, because the tree builder balances every path
