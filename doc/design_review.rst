@@ -17,7 +17,10 @@ the plan, and their fixes are the departures listed in the NOIA-RAKE design
 specification, section 10. The sources are the NOIA-RAKE block implementation
 specification (the requirements) and the NOIA-RAKE architecture plan. Row C1
 records the change of finger count after the first synthesis, reviewed in the
-same way. A finding is High when it gives wrong output or a missed sign-off
+same way. Rows V1 to V5 come from a review of the changes of release 1.1 (the
+despreaders' clock gates, the clock structure of the specification's section
+7.1 and the outline of its section 6.1), made the same way by a reader who
+had no part in them. A finding is High when it gives wrong output or a missed sign-off
 target, and Medium otherwise. The last column names the testbench run (plusarg
 ``test``) or the check that covers the case. All twelve testbench runs pass on
 the RTL with six fingers, and the floorplan check, the four-state reset bench
@@ -205,6 +208,51 @@ the RTL with six fingers, and the floorplan check, the four-state reset bench
        cell area.
      - floorplan check (macro rows and orientation, utilization, aspect
        ratio, density) and the placement run
+   * - V1
+     - A late point (a leaf buffer or a clock gate) was moved by the tree's
+       mean less its registers' mean, which is positive for a gate whose
+       latest register is late but whose mean is early: the tap then lands
+       later, and a finger gate with registers from 3.05 to 3.45 ns would end
+       near 3.54 ns, with nothing measuring the result.
+     - High
+     - The shift aims the latest pin at the tree's mean plus the margin, a
+       shift that is not earlier by at least the aim tolerance is not made,
+       and a tap that leaves the latest pin no earlier is taken out again.
+     - clock target check on the routed layout (insertion delay, skew)
+   * - V2
+     - A leaf buffer of the ungated tree that also drives clock gates moves
+       them when its input moves, but only its own registers were measured:
+       ten late registers and a gate whose registers sit at 2.95 ns on one
+       leaf give a skew of 0.72 ns.
+     - Medium
+     - A leaf is measured by every clock pin below it, gated registers and
+       SRAM clocks included, its earliest pin is kept at or after the tree's
+       earliest register, and a gate below a moving leaf moves with it.
+     - clock target check (skew outside groups, capture after clk0)
+   * - V3
+     - The specification's outline tables, the README and the integration
+       notes still gave release 1.0's outline after the floorplan took a
+       routed area of 0.640 mm2, which is a value set to reach the die-area
+       goal, not a measured one.
+     - Medium
+     - Specification, sections 6.1 and 6.2, re-derived with the reason for
+       0.640 mm2; README and integration notes updated.
+     - floorplan check (utilization, aspect ratio) and the sign-off goal on
+       die area
+   * - V4
+     - The placement log said the combiner was padded to a fill of 0.35,
+       while its region is sized for 0.45 and the padding only makes the
+       placer spread it.
+     - Medium
+     - The log gives the padding ratio and the combiner's real fill, and the
+       comment says how the padding acts.
+     - placement log
+   * - V5
+     - The specification's section 7.1 and record R10 counted eight
+       despreaders per finger; the RTL has seven.
+     - Medium
+     - Seven, in both.
+     - --
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened
