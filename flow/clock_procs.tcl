@@ -153,8 +153,9 @@ proc driver_of {net} {
   return ""
 }
 
-# Register clock pins below a net, through tree buffers and clock gates
-proc registers_below {net} {
+# Register clock pins below a net, through tree buffers and clock gates,
+# and the SRAMs' clk0 pins too where asked
+proc registers_below {net {with_srams 0}} {
   set pins {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -164,9 +165,10 @@ proc registers_below {net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
       if {[string match $::clock_buffer_pattern $master] || [is_clock_gate $inst]} {
         lappend queue [[output_iterm $inst] getNet]
-      } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK] && $master ne $::sram_master} {
+      } elseif {$master eq $::sram_master ? ($with_srams && $pin eq $::sram_clock_pin) : $pin eq "CLK"} {
         lappend pins [iterm_pin $iterm]
       }
     }
@@ -401,29 +403,6 @@ proc retap_pin {gate pin shift nets corner name} {
   return $cell
 }
 
-# Clock pins below a net, through tree buffers and clock gates: registers
-# and the SRAMs' clk0
-proc clock_pins_below {net} {
-  set pins {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match $::clock_buffer_pattern $master] || [is_clock_gate $inst]} {
-        lappend queue [[output_iterm $inst] getNet]
-      } elseif {$pin eq "CLK" || ($master eq $::sram_master && $pin eq $::sram_clock_pin)} {
-        lappend pins [iterm_pin $iterm]
-      }
-    }
-  }
-  return $pins
-}
-
 # A leaf of a clock's ungated tree, the buffer that drives a register, or
 # the clock gate above a register, whose clock pins below (SRAM clocks
 # included) reach more than the margin after the tree's mean at the slow
@@ -461,7 +440,7 @@ proc retap_late_points {clock margin prefix} {
   set undone 0
   foreach point $points {
     lassign $point cell pin
-    set below [clock_pins_below [[output_iterm $cell] getNet]]
+    set below [registers_below [[output_iterm $cell] getNet] 1]
     if {[lsearch -all -inline -not [lmap p $below {group_index $p}] {}] ne ""} continue
     set values [lmap p $below {pin_latency $p $::slow_corner}]
     set latest [tcl::mathfunc::max {*}$values]

@@ -17,14 +17,7 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $database
 set block [ord::get_db_block]
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+source flow/clock_procs.tcl
 
 proc cell_kind {master} {
   switch -glob -- $master {
@@ -68,7 +61,7 @@ while {[llength $queue]} {
     set name [$inst getName]
     if {[dict exists $seen $name]} continue
     dict set seen $name 1
-    set out [output_of $inst]
+    set out [output_iterm $inst]
     if {$out eq "" || [$out getNet] eq "NULL"} continue
     set out_net [$out getNet]
     # Loads of the output by kind
