@@ -64,8 +64,13 @@ registers and SRAMs, is given as minimum, mean and maximum at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95 in the NOIA-RAKE skew schedule, section 2
 (Insertion delay). scan_clk is measured there in the shift mode, where it
 reaches every register through the test clock muxes. The chip's clock planner
-takes the block's latencies from that table. The clk_core tree does not yet
-meet 3.5 ns at ss_100C_1v60, which is one of the open items of section 10.
+takes the block's latencies from that table. In release 1.1 (run record R11)
+the latest clock pins at ss_100C_1v60 are reached in 3.557 ns for clk_core
+and 3.639 ns for scan_clk in shift, over the 3.5 ns of the specification,
+and in 2.150 ns for clk_adc and 0.930 ns for hclk; the clk_core and scan_clk
+figures are open items (section 10). clk_core's latest pins are registers of
+the SRAM wrappers at the east end of channel N, on the block's own paths; the
+port registers lie within 0.28 ns of the tree's mean in sign-off's check.
 
 The skew schedule has one planned group, dump_early, with one group in each
 finger. Its sinks are the finger's pilot dump registers, clocked 1.0 ns before
@@ -77,12 +82,12 @@ effect at the ports, for three reasons:
 * Port registers are never in a group, so every port register is clocked by
   the balanced tree without an offset.
 * An early group adds no insertion delay. The latest clock pins are set by
-  the tree itself (run record R09).
+  the tree itself (run record R11).
 * The short paths that a group opens to its neighbours lie inside the block
   and are repaired there for hold.
 
 Sign-off also holds the clock arrival of every port register close to the
-tree's mean. That check passed in both modes in run record R09.
+tree's mean. That check passed in both modes in run record R11.
 
 ================
 2  Resets
@@ -377,14 +382,14 @@ symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 The block is a rectangle with its SRAMs in three rows of two against the east
 edge and its logic in a west plaza of the full core height (NOIA-RAKE design
 specification, section 6). Its size is listed below, from the floorplan of
-release 1.0 (run record R09), which takes the frozen outline of the
-specification's section 6.1.
+release 1.1 (run record R11), which takes the outline of the specification's
+section 6.1. Release 1.0's die was 2,093.46 x 1,506.88 um.
 
 ==========  ================================  ================================
 Item        Value                             Source
 ==========  ================================  ================================
-Die         2,093.46 x 1,506.88 um            run record R09
-Core        2,073.22 x 1,482.40 um            run record R09
+Die         2,083.80 x 1,498.72 um            run record R11
+Core        2,063.56 x 1,474.24 um            run record R11
 SRAMs       6, each 683.1 x 416.5 um          the macro's view
 ==========  ================================  ================================
 
@@ -459,10 +464,12 @@ budget, from the ends of its met5 straps to its cells and macros. The drop of
 the chip's grid to those strap ends adds to it, so the chip must keep the sum
 of its own share and the block's within the chip's limit.
 
-The IR-drop check of the release sign-off run (run record R09) measured a
-static drop of 0.031% (0.56 mV) on each rail against the block's 3%, with the
-supplies ideal at the met5 strap ends. The same run gives a power of 78.0 mW
-on the testbench's workload at tt_025C_1v80. The SRAMs' share is only what
+The IR-drop check of the release 1.1 sign-off run (run record R11) measured
+a static drop of 0.031% (0.56 mV) on each rail against the block's 3%, with
+the supplies ideal at the met5 strap ends. The same run gives a power of
+68.5 mW on the testbench's workload at tt_025C_1v80, of which the clock
+network takes 11.5 mW and the SRAMs' views 37.7 mW (release 1.0: 78.0 and
+16.7 mW). The SRAMs' share is only what
 their view and the 4 mW allowance state, so both figures are estimates.
 
 =========
@@ -477,10 +484,11 @@ eight chains, from scan_in[7:0] to scan_out[7:0], balanced to within one
 register. The chains are stitched after global placement, ordered by clock
 tree (clk_core, then clk_adc, then hclk) and along the placement within each
 tree. No chain ends on the first stage of a synchronizer. The figures of the
-stitching on the layout of run record R09 are listed below.
+stitching on the layout of run record R11 are listed below (the same as in
+run record R09).
 
 =================================  ============================================
-Item                               Layout of run record R09
+Item                               Layout of run record R11
 =================================  ============================================
 Scan registers                     8,636
 Chain length                       1,080 registers in chains 0 to 3,
@@ -606,8 +614,10 @@ insertion delay of the skew schedule.
 10  Open items
 ==================
 
-The block is not yet signed off. The open items and the run records behind
-them are kept in the README, section 2 (Status), and in the sign-off's list of
-pending items (``signoff/pending``). The items that an integrator will see are
-the outline, the pin positions and the clk_core insertion delay, which change
-with their fixes, so the views must be taken from the release that closes them.
+Release 1.1 signs off (run record R11). The open items and the run records
+behind them are kept in the README, section 2 (Status), and in the sign-off's
+list of pending items (``signoff/pending``): the insertion delays of clk_core
+and scan_clk at ss, and the first global route's overflow, which does not
+reach the views. An integrator sees the clock latencies of section 1.2, which
+a later fix of the first item would change, so the views must be taken from
+the release that the chip is built with.

@@ -158,7 +158,7 @@ On the tree stage's estimates these latencies read 0.1 to 0.3 ns earlier
 than the open timer reads the same layouts, and more so on the far leaves:
 the kept structure's latest pin read 3.51 ns there, 3.82 ns in the open
 timer on the same estimates with the layers' own resistance, and 3.9 ns once
-routed and extracted. The routed trials of section 6 measure the kept
+routed and extracted. The routed trials of section 7 measure the kept
 structure with the project's clock target check and the sign-off command.
 
 The latency does not follow the structure: every structure tried lands
@@ -182,3 +182,36 @@ prompt set (pilot and four data codes, 140 registers) and the tracking set
 and by its own accumulate enable or the clear. Behaviour is unchanged, cycle
 for cycle. The sign-off command's bench (18 of 18), design (14 of 14),
 coverage and mutant checks (2 of 2 each) passed on the new RTL.
+
+7  Routed trials
+================
+
+Each trial below ran the flow to the final layout from the working tree, and
+was measured with the clock target check (insertion delay at ss, the latest
+pin) and with the sign-off command's power, clocks, slack and electrical
+checks alone (``--only``, in a folder of its own).
+
+==============================================  =========  =========  ======  ========  ===========  ==========
+Trial                                           clk_core   scan_clk   Util.   Clock mW  Power mW     Electrical
+==============================================  =========  =========  ======  ========  ===========  ==========
+No copies, gates at sdlclkp_4, outline of       3.898      3.977      46.7%   11.67     68.53        pass
+release 1.0
+Same on the outline of section 6.1 (3.123       3.543      3.629      48.3%   11.41     68.44        not run
+mm2); upper levels doubled, late leaves fed
+from earlier nets
+Late points chosen by their latest pin, gates   3.559      3.674      48.8%   11.22     68.28        fail (1)
+included, measured below each leaf
+Taps to far pins with repeaters every 400 um    3.557      3.639      48.6%   11.46     68.47        pass
+(kept, the layout of record R11)
+Late margin 0 (every point later than the       5.229      5.317      49.1%   16.90     73.92        fail (2)
+mean)
+==============================================  =========  =========  ======  ========  ===========  ==========
+
+(1) the taps of far gates drove their long way alone, up to 1.11 ns of slew
+at ss; (2) 102 taps on global routes loaded their source nets, up to 2.24 ns
+of slew and 2.23 ns of skew. Release 1.0 reads 16.71 and 78.04 mW.
+
+The first of these trials shows the latency that the tree builder gives
+this structure once routed; the repeaters of the kept trial closed the slew
+misses of the third. Moving more leaves earlier would meet 3.5 ns only by
+loading the nets they are taken from, as the last trial shows.
