@@ -26,6 +26,9 @@ measurement followed the sign-off command, whose ``--record`` had changed
 ``make clock-power`` then broke the run's clock power down by part, and
 ``make readme-image`` drew the README's picture, on the same layout.
 
+The CI entry point (``.ci/run``, which calls ``make ci``) ran on another
+fresh clone of 29784f0 with an empty home folder and passed its nine steps.
+
 The layout is byte-identical (final DEF and tree-stage DEF) to the last
 routed trial of record R10, which was built from the working tree before
 commit 29784f0 moved one command of the tree stage (the creation of the
