@@ -161,7 +161,15 @@ The hand-off views were written with each gate input timed alone, and the
 view check passed at all three corners (13 of 13), where release 1.0 failed
 on srch_valid's hold arcs at ss and tt.
 
-7  What was not done
+7  Later commits
+================
+
+Commit b8392da merges two walks of the clock procedures into one. Rebuilt
+with it from the tree stage in the working folder at 8 threads, the
+tree-stage DEF, the final DEF and the ss SPEF are byte-identical to this
+run's.
+
+8  What was not done
 ====================
 
 The tree builder's sensitivity to its input (record R10) was not cured; the
