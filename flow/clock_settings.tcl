@@ -35,11 +35,11 @@ set cts_load_ratio         0.6
 set root_bypass_clocks     {clk_core}
 set mux_pin_distance       8.0
 set root_mux_master        sky130_fd_sc_hd__mux2_8
-set scan_clock_port        scan_clk
-set scan_root_clock        clk_core
+set scan_clock_port        $scan_clock_pin_name
+set scan_root_clock        $root_clock_pin
 # Way from the clk_core mux to its tree: a clkbuf_16 drives a stage of
 # 400 um on the upper clock layers (about 60 to 80 fF) in about 0.3 ns at ss.
-set trunk_clock            clk_core
+set trunk_clock            $root_clock_pin
 set trunk_master           sky130_fd_sc_hd__clkbuf_16
 set trunk_stage            400.0
 set trunk_rule             clock_trunk

@@ -199,7 +199,6 @@ foreach sram $srams {
 
 latency_note "SRAM clocks hung"
 
-
 # -----------------------------------------------------------------------------
 # Scheduled group dump_early
 # -----------------------------------------------------------------------------
@@ -274,7 +273,6 @@ latency_note "groups tapped"
 # wrappers' registers at the east end of the channels first. They are fed
 # from earlier nets here on placement estimates, and again on global routes.
 retap_late_points $trunk_clock $late_margin late_tap
-keep_clock_cells
 estimate_parasitics -placement
 latency_note "late leaves tapped"
 
