@@ -164,8 +164,10 @@ on srch_valid's hold arcs at ss and tt.
 7  Later commits
 ================
 
-Commit b8392da merges two walks of the clock procedures into one. Rebuilt
-with it from the tree stage in the working folder at 8 threads, the
+Commit b8392da merges two walks of the clock procedures into one, and
+commit 04a4d0e takes the clock pin names of the clock settings from the
+floorplan settings and drops a repeated command of the tree stage. Rebuilt
+with each from the tree stage in the working folder at 8 threads, the
 tree-stage DEF, the final DEF and the ss SPEF are byte-identical to this
 run's.
 
