@@ -9,7 +9,7 @@ import sys
 
 CELL = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_\d+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
 
 
 def remove_ports(text, top, ports):
@@ -35,7 +35,8 @@ def remove_ports(text, top, ports):
 
 def bridge_latches(text, master, buffer):
     # A lockup latch feeds only the scan input of the next register, which
-    # the job holds unused by scan_en = 0, at most through repair buffers.
+    # the job holds unused by scan_en = 0, at most through repair buffers and
+    # antenna diodes.
     # The copy passes D straight to Q, so that the registers pair one to one
     # with the reference.
     cells = list(CELL.finditer(text))
@@ -47,9 +48,9 @@ def bridge_latches(text, master, buffer):
 
     def scan_only(net, depth=0):
         for cell_master, pin, pins in loads.get(net, []):
-            if pin in ("Q", "X", "Y") or pin == "SCD":
+            if pin in ("Q", "X", "Y", "DIODE") or pin == "SCD":
                 continue
-            if pin == "A" and BUFFER.match(cell_master) and depth < 8 and \
+            if pin == "A" and BUFFER.match(cell_master) and depth < 32 and \
                     scan_only(pins.get("X") or pins.get("Y"), depth + 1):
                 continue
             return False
