@@ -94,3 +94,33 @@ clock-power: $(CLOCK_CHECK_DEF)
 	  || { tail -20 $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.log; exit 1; }
 	python3 flow/checks/clock_power.py $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv --run $(CLOCK_POWER_RUN) \
 	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_power.rpt
+
+# -----------------------------------------------------------------------------
+# Latency budget of clk_core
+# -----------------------------------------------------------------------------
+# The routed layout on its extraction, the same layout on the tree stage's
+# estimated wires, and the tree stage's own layout, all at ss in the layout
+# tool, which makes the estimates. The estimated sessions trace the pins
+# that the extraction finds latest and median.
+BUDGET_DIR      = $(REPORTS)/clock_budget
+BUDGET_TREE_DEF ?= $(BUILD)/6_cts.def
+BUDGET_ENV      = THREADS=$(CLOCK_CHECK_THREADS) BUDGET_CORNER=$(SLOW_CORNER) \
+  BUDGET_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" BUDGET_LIBERTY=$(SLOW_LIB) \
+  BUDGET_SRAM_LIBERTY=$(SRAM_TYP_LIB) BUDGET_SRAM_MASTER=$(SRAM_MASTER) BUDGET_SDC=$(FLOW_SDC) \
+  BUDGET_RULES=$(RC_RULES_SLOW) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: clock-budget
+clock-budget: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(BUDGET_DIR)
+	$(BUDGET_ENV) BUDGET_DEF=$(CLOCK_CHECK_DEF) BUDGET_PARASITICS=extracted BUDGET_OUTPUT=$(BUDGET_DIR)/routed.tsv \
+	  $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/routed.log 2>&1 || { tail -20 $(BUDGET_DIR)/routed.log; exit 1; }
+	pins="$$(awk -F'\t' '$$1 == "stage" && ($$2 == "latest" || $$2 == "median") {pin[$$2] = $$19} \
+	  END {print pin["latest"], pin["median"]}' $(BUDGET_DIR)/routed.tsv)"; \
+	$(BUDGET_ENV) BUDGET_PINS="$$pins" BUDGET_DEF=$(CLOCK_CHECK_DEF) BUDGET_PARASITICS=estimated \
+	  BUDGET_OUTPUT=$(BUDGET_DIR)/estimated.tsv $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/estimated.log 2>&1 \
+	  || { tail -20 $(BUDGET_DIR)/estimated.log; exit 1; }; \
+	$(BUDGET_ENV) BUDGET_PINS="$$pins" BUDGET_DEF=$(BUDGET_TREE_DEF) BUDGET_PARASITICS=estimated \
+	  BUDGET_OUTPUT=$(BUDGET_DIR)/tree.tsv $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/tree.log 2>&1 \
+	  || { tail -20 $(BUDGET_DIR)/tree.log; exit 1; }
+	python3 flow/checks/clock_budget.py --routed $(BUDGET_DIR)/routed.tsv --estimated $(BUDGET_DIR)/estimated.tsv \
+	  --tree $(BUDGET_DIR)/tree.tsv --def $(CLOCK_CHECK_DEF) --liberty $(SLOW_LIB) | tee $(BUDGET_DIR)/clock_budget.rpt
