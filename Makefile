@@ -106,6 +106,7 @@ export SRAM_LEF = $(BUILD)/views/$(SRAM_MASTER).lef
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn global_place place cts route eco final gds views ci-flow image floorplan-check floorplan-check-bad \
+        channel-tracks \
         clean-flow FORCE
 
 synth:        $(BUILD)/1_synth.v
@@ -131,6 +132,12 @@ CHECK_VIEWS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings f
 
 floorplan-check: $(BUILD)/4_global_place.def
 	python3 flow/checks/floorplan_check.py --def $< $(CHECK_VIEWS) | tee $(REPORTS)/floorplan_check.rpt
+
+# Channel heights from the nets that cross the channels and the tracks that
+# they offer, on the routed layout
+channel-tracks: $(BUILD)/7_route.def
+	python3 flow/checks/channel_tracks.py --def $< --tech-lef $(TECH_LEF) --sram-lef $(SRAM_KIT_LEF) \
+	  --settings flow/settings.tcl --congestion-report $(REPORTS)/7_route_congestion.rpt | tee $(REPORTS)/channel_tracks.rpt
 
 floorplan-check-bad:
 	python3 flow/checks/floorplan_check.py --def tests/cases/floorplan_bad/floorplan_bad.def $(CHECK_VIEWS) \

@@ -225,14 +225,18 @@ set north_span [list [expr {$plaza_x1 - $north_pin_span}] [expr {$plaza_x1 - $ma
 set south_span [list [expr {$core_x0 + $edge_strip}] [expr {$plaza_x1 - $macro_halo}]]
 set east_span  [list $south_top $middle_y]
 
-# The clock tree starts at clk_core's test clock mux, placed beside the pin,
-# so the pin sits under the middle of the plaza, which holds most registers.
-# scan_clk enters next to it and drives the same mux in shift, so that its
-# way to the registers is as short as clk_core's.
-set clock_pin_x [expr {($core_x0 + $plaza_x1) / 2.0}]
-set clock_pins  [list $root_clock_pin $clock_pin_x $scan_clock_pin_name [expr {$clock_pin_x + $clock_pin_gap}]]
-foreach {pin x} $clock_pins {
-  place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x [expr {[[$block getDieArea] yMin] / double($dbu)}]] \
+# The clock tree starts at clk_core's test clock mux, placed beside the pin.
+# The tree's root stands at the centre of its sinks: the plaza spans the
+# core height, and the wrapper bands of channels N and S lie about evenly
+# above and below the middle row. The pin therefore enters on the west edge
+# at the core's mid-height, where the mux can drive the root directly. From
+# under the plaza on the south edge the way up to the root took a repeater
+# and about 0.4 ns at ss (run record R12). scan_clk enters next to it and
+# drives the same mux in shift.
+set clock_pin_y [expr {($core_y0 + $core_y1) / 2.0}]
+set clock_pins  [list $root_clock_pin $clock_pin_y $scan_clock_pin_name [expr {$clock_pin_y + $clock_pin_gap}]]
+foreach {pin y} $clock_pins {
+  place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list [expr {[[$block getDieArea] xMin] / double($dbu)}] $y] \
     -force_to_die_boundary
 }
 

@@ -50,8 +50,11 @@ set gap_mouth_depth        60.0
 set channel_min            70.0
 set plaza_min              300.0
 # Channel S carries the buses of four SRAMs and the wires of both east pin
-# groups, channel N the buses of two SRAMs.
-set channel_s_share        0.55
+# groups, 275 nets across its west mouth on release 1.1's layout, and
+# channel N 124. The global router offers 2.18 horizontal tracks a micron
+# there, so channel S needs 126 um, 128.6 um on the row grid, which leaves
+# channel N 73.4 um at about 77 % (run record R12, section 8).
+set channel_s_share        0.63
 # Columns of SRAMs routed cleanly with each top edge 0.8 um above a multiple
 # of 6.9 um, and overflowed at 2.5 and 3.6 um.
 set macro_row_pitch        6.9
@@ -64,17 +67,18 @@ set fingers_per_bank       $::env(FINGERS_PER_BANK)
 # Pins
 set pin_layer_horizontal   met3
 set pin_layer_vertical     met2
-set west_pins              {clk_adc rst_adc_n adc_sample*}
+set west_pins              {clk_adc rst_adc_n adc_sample* clk_core scan_clk}
 set north_pins             {hclk hresetn ahb_*}
 # The AHB pins lie over the north-east part of the plaza, where the register
 # file meets the allocator.
 set north_pin_span         300.0
 set east_pins              {srch_* sym_*}
-set south_pins             {clk_core rst_core_n scan_clk test_mode scan_en scan_in* scan_out*}
-# clk_core and scan_clk stand side by side, this far apart (um)
+set south_pins             {rst_core_n test_mode scan_en scan_in* scan_out*}
+# clk_core and scan_clk stand side by side on the west edge, this far apart
+# (um)
 set root_clock_pin         clk_core
 set scan_clock_pin_name    scan_clk
-set clock_pin_gap          2.76
+set clock_pin_gap          2.72
 
 # -----------------------------------------------------------------------------
 # Power grid

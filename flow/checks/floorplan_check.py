@@ -33,10 +33,10 @@ FIRST_STAGE_NAME      = re.compile(r"_sync\.stage1")
 
 # Pin sides of the plan's interface table
 PIN_SIDES = [
-    ("W", r"clk_adc|rst_adc_n|adc_sample\[\d+\]"),
+    ("W", r"clk_adc|rst_adc_n|adc_sample\[\d+\]|clk_core|scan_clk"),
     ("N", r"hclk|hresetn|ahb_\w+(\[\d+\])?"),
     ("E", r"srch_\w+(\[\d+\])?|sym_\w+(\[\d+\])?"),
-    ("S", r"clk_core|rst_core_n|scan_clk|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]"),
+    ("S", r"rst_core_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]"),
 ]
 
 SRAM_MASTER      = "sky130_sram_2kbyte_1rw1r_32x512_8"
