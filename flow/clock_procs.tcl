@@ -9,7 +9,10 @@
 # port budgets count it
 proc pin_latency {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
-  if {[regexp {\(\S+ \^\) r ([0-9.eE+\-]+):([0-9.eE+\-]+)} $text -> early late]} {
+  # A net that an inverter drives rises on the clock's falling edge, and
+  # its rising arrival from the rising edge reads ---.
+  if {[regexp {\(\S+ \^\) r ([0-9.eE+\-]+):([0-9.eE+\-]+)} $text -> early late]
+      && [string is double -strict $early] && [string is double -strict $late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
@@ -94,7 +97,7 @@ proc ungated_nets {clock} {
       set output [output_iterm $inst]
       if {$output eq "" || [$output getNet] eq "NULL"} continue
       set master [[$inst getMaster] getName]
-      if {[string match $::clock_buffer_pattern $master] || [string match *mux2* $master]} {
+      if {[string match $::clock_cell_pattern $master] || [string match *mux2* $master]} {
         lappend queue [$output getNet]
       }
     }
@@ -166,7 +169,7 @@ proc registers_below {net {with_srams 0}} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[string match $::clock_buffer_pattern $master] || [is_clock_gate $inst]} {
+      if {[string match $::clock_cell_pattern $master] || [is_clock_gate $inst]} {
         lappend queue [[output_iterm $inst] getNet]
       } elseif {$master eq $::sram_master ? ($with_srams && $pin eq $::sram_clock_pin) : $pin eq "CLK"} {
         lappend pins [iterm_pin $iterm]
@@ -174,6 +177,17 @@ proc registers_below {net {with_srams 0}} {
     }
   }
   return $pins
+}
+
+# A clock cell whose loads are all clock buffers or clock gates
+proc drives_clock_cells_alone {cell} {
+  foreach iterm [input_loads [[output_iterm $cell] getNet]] {
+    set inst [$iterm getInst]
+    if {![string match $::clock_cell_pattern [[$inst getMaster] getName]] && ![is_clock_gate $inst]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # The clock gate that drives a register clock pin through tree buffers
@@ -193,7 +207,7 @@ proc driving_gate {iterm} {
     if {[is_clock_gate $inst]} {
       return $inst
     }
-    if {![string match $::clock_buffer_pattern [[$inst getMaster] getName]]} {
+    if {![string match $::clock_cell_pattern [[$inst getMaster] getName]]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
@@ -403,6 +417,16 @@ proc retap_pin {gate pin shift nets corner name} {
   return $cell
 }
 
+# Moves a clock pin to another net, also on a cell kept by hand
+proc move_clock_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 # A leaf of a clock's ungated tree, the buffer that drives a register, or
 # the clock gate above a register, whose clock pins below (SRAM clocks
 # included) reach more than the margin after the tree's mean at the slow
@@ -450,6 +474,21 @@ proc retap_late_points {clock margin prefix} {
     # A cell kept at its size keeps it; only its clock pin moves.
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
+    set source [[$cell findITerm $pin] getNet]
+    # An SRAM's clock hangs beside its capture gate, on the same net, and
+    # must move with the gate, or the macro would be clocked after its
+    # capture registers by the whole shift.
+    set companions {}
+    if {$pin eq "CLK"} {
+      foreach iterm [input_loads $source] {
+        set other [$iterm getInst]
+        if {$other eq $cell || ![string match $::clock_buffer_pattern [[$other getMaster] getName]]} continue
+        set reached [registers_below [[output_iterm $other] getNet] 1]
+        if {[llength $reached] == 1 && [string match "*/$::sram_clock_pin" [get_full_name [lindex $reached 0]]]} {
+          lappend companions $iterm
+        }
+      }
+    }
     set name "${prefix}_[expr {[llength $taps] + $undone + 1}]"
     set tap [retap_pin $cell $pin $shift $nets $::slow_corner $name]
     # The tap drives the way to the far pin at the strongest size, with
@@ -460,13 +499,22 @@ proc retap_late_points {clock margin prefix} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set way [insert_repeaters [[output_iterm $tap] getNet] [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] \
       [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $::trunk_stage $::trunk_master ${name}_way]
+    foreach iterm $companions {
+      move_clock_pin $iterm [[$cell findITerm $pin] getNet]
+    }
     estimate_parasitics_here
     set now [tcl::mathfunc::max {*}[lmap p $below {pin_latency $p $::slow_corner}]]
     if {$now >= $latest - $::group_aim_tolerance} {
+      # The pins go back to the net they came from before the tap and its
+      # repeaters come out, which would leave them on the earlier net.
+      foreach clock_pin [concat [list [$cell findITerm $pin]] $companions] {
+        move_clock_pin $clock_pin $source
+      }
       foreach net [lrange [lreverse $way] 0 end-1] {
         remove_clock_cell [driver_of $net]
       }
       remove_clock_cell $tap
+      estimate_parasitics_here
       incr undone
     } else {
       lappend taps $tap
@@ -481,6 +529,12 @@ proc retap_late_points {clock margin prefix} {
 # Wires are estimated from placement until a stage has global routes.
 set estimate_source placement
 proc estimate_parasitics_here {} {
+  # A net made since the last global route has no route, and its wire would
+  # count as none, so the new nets are routed first.
+  if {$::estimate_source eq "global_routing"} {
+    global_route -end_incremental
+    global_route -start_incremental
+  }
   estimate_parasitics -$::estimate_source
 }
 

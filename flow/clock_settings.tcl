@@ -17,10 +17,19 @@ set fast_corner            $::env(FAST_CORNER)
 # subtree of its own from the tree builder (run record R10, section 5).
 set clock_gate_master      sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_pattern     {sky130_fd_sc_hd__sdlclkp_*}
+# The tree is built of clock buffers and clock inverters. A clkinv_16 takes
+# 0.07 to 0.20 ns at ss where a clkbuf_16, two inverters in one cell, takes
+# 0.21 to 0.43 ns (run record R12, section 7). Cells put in by hand are
+# buffers, so that they keep the polarity of the net they hang on.
 set clock_buffer_pattern   {sky130_fd_sc_hd__clkbuf_*}
+set clock_cell_pattern     {sky130_fd_sc_hd__clk[bi]*}
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-                            sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+                            sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_16
+                            sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+                            sky130_fd_sc_hd__clkinv_1}
 set tree_clocks            {clk_core clk_adc hclk}
+# Gates with at least this many registers move to their registers' centre
+set gate_centre_registers  8
 set cts_max_skew           0.30
 # Register clock pins are held to 150 ps of slew at the typical corner,
 # which is about 0.65 times the slow one. The leaves aim at 9/10 of the sink
@@ -36,6 +45,7 @@ set root_bypass_clocks     {clk_core}
 set mux_pin_distance       8.0
 set root_mux_master        sky130_fd_sc_hd__mux2_8
 set scan_clock_port        $scan_clock_pin_name
+set scan_branch_master     sky130_fd_sc_hd__clkbuf_8
 set scan_root_clock        $root_clock_pin
 # Way from the clk_core mux to its tree: a clkbuf_16 drives a stage of
 # 400 um on the upper clock layers (about 60 to 80 fF) in about 0.3 ns at ss.
@@ -43,9 +53,8 @@ set trunk_clock            $root_clock_pin
 set trunk_master           sky130_fd_sc_hd__clkbuf_16
 set trunk_stage            400.0
 set trunk_rule             clock_trunk
-# Upper levels of the tree whose buffers get a second one where their edge
-# is slower than this at ss
-set upper_levels           5
+# Clock cells above the leaves get a second one where their edge is slower
+# than this at ss
 set upper_slew             0.15
 # Leaves whose registers lie more than this after the tree's mean at ss are
 # fed from an earlier net

@@ -31,6 +31,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Placement leaves a gate beside its enable logic, which can be at one end
+# of its registers: a finger's gate drives registers over the full plaza
+# height, and from one end the builder took two more levels to reach them.
+# Each gate moves to the centre of its registers, where its subtree is
+# shallowest. Its enable has a whole clock period to get there.
+set centred 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set points [lmap pin [registers_below [[output_iterm $inst] getNet] 1] {inst_xy [[sta::sta_to_db_pin $pin] getInst]}]
+  if {[llength $points] < $gate_centre_registers} continue
+  set x [expr {round([mean [lmap point $points {lindex $point 0}]])}]
+  set y [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+  $inst setLocation $x $y
+  incr centred
+}
+
+detailed_placement
+puts "$centred clock gates moved to the centre of their registers"
+
 # -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
@@ -99,8 +118,26 @@ foreach clock $root_bypass_clocks {
   puts "$clock: [expr {[llength $trunk] - 1}] repeaters from the mux to the tree"
   if {$clock eq $scan_root_clock} {
     set scan_pin [$mux findITerm $scan_clock_pin]
+    set scan_net [[$block findBTerm $scan_clock_port] getNet]
     $scan_pin disconnect
-    $scan_pin connect [[$block findBTerm $scan_clock_port] getNet]
+    $scan_pin connect $scan_net
+    # The other test clock muxes take scan_clk from a buffer beside the pin,
+    # so that the port drives this mux alone and their wire does not slow
+    # the edge here.
+    set others [lsearch -all -inline -not -exact [input_loads $scan_net] $scan_pin]
+    if {[llength $others]} {
+      set branch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_branch_master] ${scan_clock_port}_branch]
+      set branch_net [odb::dbNet_create $block ${scan_clock_port}_branch_net]
+      $branch_net setSigType CLOCK
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      [$branch findITerm A] connect $scan_net
+      [output_iterm $branch] connect $branch_net
+      place_beside_pin $branch $scan_clock_port [expr {2 * $mux_pin_distance}]
+      lappend hand_clock_cells $branch
+    }
     puts "$clock: its port and $scan_clock_port drive [$mux getName] directly"
   } else {
     puts "$clock: its port drives [$mux getName] directly"
@@ -114,24 +151,29 @@ latency_note "root shortened"
 # Upper levels
 # -----------------------------------------------------------------------------
 # Every register's path passes the upper levels, where the tree builder
-# loads a clkbuf_16 with 0.2 to 0.25 pF and takes 0.5 ns a level at ss. A
-# buffer of the upper levels whose edge is slower than the aim gets a second
-# buffer beside it, each driving the loads on one side.
+# loads a clock cell with 0.2 to 0.25 pF and takes up to 0.5 ns a level at
+# ss. A cell above the leaves whose edge is slower than the aim gets a
+# second one beside it, fed from the same net, and each drives the loads on
+# one side. Below the clock gates this cost 1.0 mW of clock power for 0.06
+# ns routed (run record R12), so the gates end the walk.
 set level_nets [list [[output_iterm [port_mux $trunk_clock]] getNet]]
 set doubled 0
-for {set level 0} {$level < $upper_levels} {incr level} {
+while {[llength $level_nets]} {
   set next {}
   foreach net $level_nets {
     foreach iterm [input_loads $net] {
       set cell [$iterm getInst]
-      if {![string match $clock_buffer_pattern [[$cell getMaster] getName]]} continue
+      if {![string match $clock_cell_pattern [[$cell getMaster] getName]]} continue
       if {$cell in $hand_clock_cells} {
         lappend next [[output_iterm $cell] getNet]
         continue
       }
       set copy ""
-      if {[output_slew $cell] > $upper_slew} {
+      if {[drives_clock_cells_alone $cell] && [output_slew $cell] > $upper_slew} {
         set copy [double_clock_buffer $cell "${trunk_clock}_upper_[incr doubled]"]
+        if {$copy ne ""} {
+          estimate_parasitics -placement
+        }
       }
       foreach part [concat $cell $copy] {
         lappend next [[output_iterm $part] getNet]
@@ -141,7 +183,7 @@ for {set level 0} {$level < $upper_levels} {incr level} {
   estimate_parasitics -placement
   set level_nets $next
 }
-puts "$trunk_clock: $doubled buffers of the upper $upper_levels levels doubled"
+puts "$trunk_clock: $doubled buffers above the leaves doubled"
 detailed_placement
 estimate_parasitics -placement
 latency_note "upper levels doubled"
