@@ -476,15 +476,19 @@ proc retap_late_points {clock margin prefix} {
     $cell setDoNotTouch 0
     set source [[$cell findITerm $pin] getNet]
     # An SRAM's clock hangs beside its capture gate, on the same net, and
-    # must move with the gate, or the macro would be clocked after its
-    # capture registers by the whole shift.
+    # must move with that gate, or the macro would be clocked after its
+    # capture registers by the whole shift. Other gates on the net, and
+    # other SRAMs' clocks, stay.
     set companions {}
     if {$pin eq "CLK"} {
       foreach iterm [input_loads $source] {
         set other [$iterm getInst]
         if {$other eq $cell || ![string match $::clock_buffer_pattern [[$other getMaster] getName]]} continue
         set reached [registers_below [[output_iterm $other] getNet] 1]
-        if {[llength $reached] == 1 && [string match "*/$::sram_clock_pin" [get_full_name [lindex $reached 0]]]} {
+        if {[llength $reached] != 1 || ![string match "*/$::sram_clock_pin" [get_full_name [lindex $reached 0]]]} continue
+        set sram [[sta::sta_to_db_pin [lindex $reached 0]] getInst]
+        set registers [capture_registers $sram]
+        if {[llength $registers] && [driving_gate [[lindex $registers 0] findITerm CLK]] eq $cell} {
           lappend companions $iterm
         }
       }

@@ -20,7 +20,8 @@ set clock_gate_pattern     {sky130_fd_sc_hd__sdlclkp_*}
 # The tree is built of clock buffers and clock inverters. A clkinv_16 takes
 # 0.07 to 0.20 ns at ss where a clkbuf_16, two inverters in one cell, takes
 # 0.21 to 0.43 ns (run record R12, section 7). Cells put in by hand are
-# buffers, so that they keep the polarity of the net they hang on.
+# buffers, so that they keep the polarity of the net they hang on, except
+# the copies of upper cells, which take their cell's master and input net.
 set clock_buffer_pattern   {sky130_fd_sc_hd__clkbuf_*}
 set clock_cell_pattern     {sky130_fd_sc_hd__clk[bi]*}
 set clock_buffers          {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4

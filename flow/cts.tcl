@@ -31,24 +31,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Placement leaves a gate beside its enable logic, which can be at one end
-# of its registers: a finger's gate drives registers over the full plaza
-# height, and from one end the builder took two more levels to reach them.
-# Each gate moves to the centre of its registers, where its subtree is
-# shallowest. Its enable has a whole clock period to get there.
+# Placement leaves a gate beside its enable logic, which can be far from
+# most of its registers: a finger's gate drives registers over the full
+# plaza height. Each gate moves to the mean place of its registers, where
+# its subtree is shallowest. The enable path then spans the way; its slack
+# is timed with every other path.
 set centred 0
+set farthest 0
 foreach inst [$block getInsts] {
   if {![is_clock_gate $inst]} continue
   set points [lmap pin [registers_below [[output_iterm $inst] getNet] 1] {inst_xy [[sta::sta_to_db_pin $pin] getInst]}]
   if {[llength $points] < $gate_centre_registers} continue
   set x [expr {round([mean [lmap point $points {lindex $point 0}]])}]
   set y [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+  lassign [inst_xy $inst] x0 y0
+  set farthest [expr {max($farthest, abs($x - $x0) + abs($y - $y0))}]
   $inst setLocation $x $y
   incr centred
 }
 
 detailed_placement
-puts "$centred clock gates moved to the centre of their registers"
+puts [format "%d clock gates moved to the centre of their registers, the farthest by %.0f um" $centred \
+  [expr {$farthest / double($dbu)}]]
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -157,6 +161,7 @@ latency_note "root shortened"
 # one side. Below the clock gates this cost 1.0 mW of clock power for 0.06
 # ns routed (run record R12), so the gates end the walk.
 set level_nets [list [[output_iterm [port_mux $trunk_clock]] getNet]]
+set named 0
 set doubled 0
 while {[llength $level_nets]} {
   set next {}
@@ -170,8 +175,9 @@ while {[llength $level_nets]} {
       }
       set copy ""
       if {[drives_clock_cells_alone $cell] && [output_slew $cell] > $upper_slew} {
-        set copy [double_clock_buffer $cell "${trunk_clock}_upper_[incr doubled]"]
+        set copy [double_clock_buffer $cell "${trunk_clock}_upper_[incr named]"]
         if {$copy ne ""} {
+          incr doubled
           estimate_parasitics -placement
         }
       }
@@ -183,7 +189,7 @@ while {[llength $level_nets]} {
   estimate_parasitics -placement
   set level_nets $next
 }
-puts "$trunk_clock: $doubled buffers above the leaves doubled"
+puts "$trunk_clock: $doubled clock cells above the leaves doubled"
 detailed_placement
 estimate_parasitics -placement
 latency_note "upper levels doubled"
