@@ -231,8 +231,11 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--congestion-report",
                         help="congestion report of the first global route, for the router's own capacity")
-    parser.add_argument("--fill", type=float, default=1.0,
-                        help="share of the adjusted capacity that the demand may take")
+    # The global router gave the full edges of release 1.1's channel S 81%
+    # of the adjusted track count, because the cells' pins take part of
+    # met1, so a channel is sized for its wires at that share.
+    parser.add_argument("--fill", type=float, default=0.81,
+                        help="share of the adjusted track count that the wires may take")
     options = parser.parse_args()
 
     tech = read_tech(options.tech_lef)
@@ -287,19 +290,16 @@ def main():
                   f"{100 * options.fill:.0f}% fill")
             if worst is None or need > worst[1]:
                 worst = (cut_name, need, max(total_wires, pin_demand(band, x, points)), density)
+        # The router's own capacity is listed only for the edges over it,
+        # which are the channel's worst, so it is shown beside the track
+        # count and not used for the height.
         if options.congestion_report:
             router, edges, sampled = router_capacity(options.congestion_report, band)
-            # Where the channel is no longer full, the few edges left over
-            # capacity are its worst ones and would understate the rest.
-            if router and sampled < 2 * height:
-                print(f"  router capacity not used: {edges} edges over capacity cover less than two "
-                      f"columns of the channel")
-                router = None
             if router:
-                need = worst[2] / (router * options.fill)
-                print(f"  router capacity on {edges} full edges {router:.3f} tracks per um, the {worst[2]} tracks at the "
-                      f"{worst[0]} need {need:.1f} um at {100 * options.fill:.0f}% fill")
-                worst = (worst[0], need, worst[2], router)
+                print(f"  router capacity on {edges} edges over it: {router:.3f} tracks per um, "
+                      f"{100 * router / worst[3]:.0f}% of the adjusted track count")
+            else:
+                print(f"  no edge of the channel over the router's capacity")
         results[channel] = (height, worst)
         print()
 
