@@ -44,6 +44,9 @@ set congestion_report $report_dir/7_route_congestion.rpt
 tee -variable route_text [list global_route -allow_congestion -verbose -congestion_report_file $congestion_report]
 set overflow [route_overflow $route_text]
 puts "global route: overflow $overflow tracks"
+# The incremental routes below write their overflow into the same report, so
+# the first route's is kept beside it.
+file copy -force $congestion_report $report_dir/7_route_congestion_first.rpt
 
 # -----------------------------------------------------------------------------
 # Timing on global routes
