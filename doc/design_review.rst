@@ -20,7 +20,10 @@ records the change of finger count after the first synthesis, reviewed in the
 same way. Rows V1 to V5 come from a review of the changes of release 1.1 (the
 despreaders' clock gates, the clock structure of the specification's section
 7.1 and the outline of its section 6.1), made the same way by a reader who
-had no part in them. A finding is High when it gives wrong output or a missed sign-off
+had no part in them. Rows V6 to V10 come from a review of the changes of
+release 1.2 (the clock pins on the west edge, the channel split, the clock
+tree's inverters and copies, gate placement and the late-leaf taps), made
+the same way. A finding is High when it gives wrong output or a missed sign-off
 target, and Medium otherwise. The last column names the testbench run (plusarg
 ``test``) or the check that covers the case. All twelve testbench runs pass on
 the RTL with six fingers, and the floorplan check, the four-state reset bench
@@ -252,6 +255,51 @@ the RTL with six fingers, and the floorplan check, the four-state reset bench
        despreaders per finger; the RTL has seven.
      - Medium
      - Seven, in both.
+     - --
+   * - V6
+     - Capture gates 4 and 5 share a clock net, and deskew 1's request gate
+       shares its capture gate's net. A late-leaf tap on one of these gates
+       moved every SRAM clock on the net with it: with deskew 1's request
+       registers 0.165 ns late, SRAM 1's clk0 would move 0.17 ns earlier
+       while its capture registers stay, and capture after clk0 passes the
+       0.3 ns limit once the shift exceeds 0.22 ns.
+     - High
+     - Only the SRAM clock whose capture registers lie below the gate that
+       moves goes with it. The fault did not arise on the release layout,
+       which rebuilds byte-identically with the fix (run record R13).
+     - clock target check (capture after clk0)
+   * - V7
+     - The specification said each gate sits up to 290 um from its registers'
+       centre and keeps a whole clock period for its enable; centring moved
+       seven gates more than 500 um, and the enable path of the farthest
+       starts after the gate's clock.
+     - Medium
+     - Text corrected; the stage prints the farthest move, and the enable
+       paths are timed with all others (worst slack 2.40 ns at ss on the
+       release layout).
+     - sign-off setup check (clock-gating paths)
+   * - V8
+     - The channel script sized channel S from the router's capacity where
+       the channel was over-full and from the track count elsewhere, so on
+       release 1.2's layout it gave release 1.1's split (104 um) back.
+     - Medium
+     - The script sizes a channel for its wires at the router's measured
+       share of the track count (81%) on every layout; both layouts give
+       128.6 um.
+     - make channel-tracks
+   * - V9
+     - The clock settings said every cell added by hand is a buffer, but a
+       copy of an upper cell takes its cell's master (five copies are
+       inverters), and the stage's log counted 75 doubled cells where 32
+       copies stood.
+     - Medium
+     - Comments and specification say so; the log counts the copies made.
+     - tree-stage log
+   * - V10
+     - The integration datasheet gave release 1.2's pins beside release
+       1.1's outline source and insertion delays.
+     - Medium
+     - Datasheet figures taken from run record R13.
      - --
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB

@@ -14,8 +14,9 @@ NOIA-RAKE is delivered as one hard block, ``noia_rake``, routed in sky130hd on
 met1 to met5. It holds six fingers, each with its own deskew SRAM
 (sky130_sram_2kbyte_1rw1r_32x512_8), and one supply domain of VPWR and VGND.
 It takes four clocks and three resets from the chip, a dual ADC on its west
-edge, an AHB-Lite fabric on its north edge, a searcher and the FEC decoder on
-its east edge, and the clock, reset and test pins on its south edge. The ports,
+edge with clk_core and scan_clk beside it, an AHB-Lite fabric on its north
+edge, a searcher and the FEC decoder on its east edge, and the core reset and
+test pins on its south edge. The ports,
 registers and protocols are specified in the NOIA-RAKE port and register
 interface, and the function in the NOIA-RAKE design specification.
 
@@ -38,10 +39,10 @@ constraints). The chip's jitter must fit within them.
 Clock       Edge   Frequency    Period (ns)  Setup       Source and mode
                                              unc. (ns)
 ==========  =====  ===========  ===========  ==========  ==========================================
-clk_core    south  81.92 MHz    12.207       0.366       chip PLL, five times the chip rate, func
+clk_core    west   81.92 MHz    12.207       0.366       chip PLL, five times the chip rate, func
 clk_adc     west   32.768 MHz   30.517       0.916       forwarded by the dual ADC, asynchronous, func
 hclk        north  50 MHz       20.000       0.600       AHB fabric clock, asynchronous, func
-scan_clk    south  20 MHz       50.000       1.500       tester, shift only
+scan_clk    west   20 MHz       50.000       1.500       tester, shift only
 ==========  =====  ===========  ===========  ==========  ==========================================
 
 No phase or frequency relation is needed between clk_core, clk_adc and hclk.
@@ -64,13 +65,11 @@ registers and SRAMs, is given as minimum, mean and maximum at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95 in the NOIA-RAKE skew schedule, section 2
 (Insertion delay). scan_clk is measured there in the shift mode, where it
 reaches every register through the test clock muxes. The chip's clock planner
-takes the block's latencies from that table. In release 1.1 (run record R11)
-the latest clock pins at ss_100C_1v60 are reached in 3.557 ns for clk_core
-and 3.639 ns for scan_clk in shift, over the 3.5 ns of the specification,
-and in 2.150 ns for clk_adc and 0.930 ns for hclk; the clk_core and scan_clk
-figures are open items (section 10). clk_core's latest pins are registers of
-the SRAM wrappers at the east end of channel N, on the block's own paths; the
-port registers lie within 0.28 ns of the tree's mean in sign-off's check.
+takes the block's latencies from that table. In release 1.2 (run record R13)
+the latest clock pins at ss_100C_1v60 are reached in 3.384 ns for clk_core
+and 3.432 ns for scan_clk in shift, within the 3.5 ns of the specification,
+and in 1.430 ns for clk_adc and 0.889 ns for hclk. clk_core's latest pins are
+registers of the SRAM wrappers in channel N, on the block's own paths.
 
 The skew schedule has one planned group, dump_early, with one group in each
 finger. Its sinks are the finger's pilot dump registers, clocked 1.0 ns before
@@ -82,12 +81,12 @@ effect at the ports, for three reasons:
 * Port registers are never in a group, so every port register is clocked by
   the balanced tree without an offset.
 * An early group adds no insertion delay. The latest clock pins are set by
-  the tree itself (run record R11).
+  the tree itself (run record R13).
 * The short paths that a group opens to its neighbours lie inside the block
   and are repaired there for hold.
 
 Sign-off also holds the clock arrival of every port register close to the
-tree's mean. That check passed in both modes in run record R11.
+tree's mean. That check passed in both modes in run record R13.
 
 ================
 2  Resets
@@ -382,14 +381,15 @@ symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 The block is a rectangle with its SRAMs in three rows of two against the east
 edge and its logic in a west plaza of the full core height (NOIA-RAKE design
 specification, section 6). Its size is listed below, from the floorplan of
-release 1.1 (run record R11), which takes the outline of the specification's
-section 6.1. Release 1.0's die was 2,093.46 x 1,506.88 um.
+release 1.2 (run record R13), which takes the outline of the specification's
+section 6.1, the same as release 1.1's. Release 1.0's die was 2,093.46 x
+1,506.88 um.
 
 ==========  ================================  ================================
 Item        Value                             Source
 ==========  ================================  ================================
-Die         2,083.80 x 1,498.72 um            run record R11
-Core        2,063.56 x 1,474.24 um            run record R11
+Die         2,083.80 x 1,498.72 um            run record R13
+Core        2,063.56 x 1,474.24 um            run record R13
 SRAMs       6, each 683.1 x 416.5 um          the macro's view
 ==========  ================================  ================================
 
@@ -410,13 +410,15 @@ Edge   Ports                                         Pins  Layer  Place on the e
 =====  ============================================  ====  =====  ======================================
 West   clk_adc, rst_adc_n, adc_sample[23:0]          26    met3   beside the plaza, over the core height
                                                                   less 10 um at each end
+West   clk_core, scan_clk                            2     met3   at the core's mid-height, 2.72 um
+                                                                  apart
 North  hclk, hresetn, ahb_*                          88    met2   over the 300 um of the plaza next to
                                                                   the SRAM rows
 East   srch_valid, srch_ready, srch_data[31:0],      69    met3   facing channel S, between the south
        srch_epoch, sym_valid, sym_ready,                          and middle SRAM rows
        sym_data[31:0]
-South  clk_core, rst_core_n, scan_clk, test_mode,    21    met2   under the plaza, from 10 um past its
-       scan_en, scan_in[7:0], scan_out[7:0]                       west end to the SRAM rows
+South  rst_core_n, test_mode, scan_en,               19    met2   under the plaza, from 10 um past its
+       scan_in[7:0], scan_out[7:0]                                west end to the SRAM rows
 =====  ============================================  ====  =====  ======================================
 
 The exact positions are in the LEF view. They are computed from the outline,
@@ -464,12 +466,12 @@ budget, from the ends of its met5 straps to its cells and macros. The drop of
 the chip's grid to those strap ends adds to it, so the chip must keep the sum
 of its own share and the block's within the chip's limit.
 
-The IR-drop check of the release 1.1 sign-off run (run record R11) measured
+The IR-drop check of the release 1.2 sign-off run (run record R13) measured
 a static drop of 0.031% (0.56 mV) on each rail against the block's 3%, with
 the supplies ideal at the met5 strap ends. The same run gives a power of
-68.5 mW on the testbench's workload at tt_025C_1v80, of which the clock
-network takes 11.5 mW and the SRAMs' views 37.7 mW (release 1.0: 78.0 and
-16.7 mW). The SRAMs' share is only what
+69.0 mW on the testbench's workload at tt_025C_1v80, of which the clock
+network takes 11.8 mW and the SRAMs' views 37.7 mW (release 1.1: 68.5 and
+11.5 mW; release 1.0: 78.0 and 16.7 mW). The SRAMs' share is only what
 their view and the 4 mW allowance state, so both figures are estimates.
 
 =========
@@ -484,11 +486,11 @@ eight chains, from scan_in[7:0] to scan_out[7:0], balanced to within one
 register. The chains are stitched after global placement, ordered by clock
 tree (clk_core, then clk_adc, then hclk) and along the placement within each
 tree. No chain ends on the first stage of a synchronizer. The figures of the
-stitching on the layout of run record R11 are listed below (the same as in
-run record R09).
+stitching on the layout of run record R13 are listed below (the same as in
+run records R09 and R11).
 
 =================================  ============================================
-Item                               Layout of run record R11
+Item                               Layout of run record R13
 =================================  ============================================
 Scan registers                     8,636
 Chain length                       1,080 registers in chains 0 to 3,
@@ -614,10 +616,10 @@ insertion delay of the skew schedule.
 10  Open items
 ==================
 
-Release 1.1 signs off (run record R11). The open items and the run records
-behind them are kept in the README, section 2 (Status), and in the sign-off's
-list of pending items (``signoff/pending``): the insertion delays of clk_core
-and scan_clk at ss, and the first global route's overflow, which does not
-reach the views. An integrator sees the clock latencies of section 1.2, which
-a later fix of the first item would change, so the views must be taken from
-the release that the chip is built with.
+Release 1.2 signs off (run record R13) and meets every limit of the
+specification. The open items and the run records behind them are kept in
+the README, section 2 (Status), and in the project's list of pending items
+(``signoff/pending``): the first global route's overflow and the tree
+stage's estimate of the clock wires, neither of which reaches the views.
+The clock latencies of section 1.2 changed from release 1.1 to 1.2, so the
+views must be taken from the release that the chip is built with.

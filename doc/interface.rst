@@ -34,6 +34,8 @@ Port               Width  Dir.   Clock       External delay
 clk_adc            1      in     (clock)     32.768 MHz from the ADC
 rst_adc_n          1      in     none        asynchronous, active low
 adc_sample         24     in     clk_adc     input 1.0 min, 10.7 max
+clk_core           1      in     (clock)     81.92 MHz from the chip PLL
+scan_clk           1      in     (clock)     20 MHz, shift only
 **North**
 hclk               1      in     (clock)     50 MHz from the AHB fabric
 hresetn            1      in     hclk        input 10.0, active low
@@ -56,9 +58,7 @@ sym_valid          1      out    clk_core    output 5.5
 sym_ready          1      in     clk_core    input 5.5
 sym_data           32     out    clk_core    output 5.5
 **South**
-clk_core           1      in     (clock)     81.92 MHz from the chip PLL
 rst_core_n         1      in     none        asynchronous, active low
-scan_clk           1      in     (clock)     20 MHz, shift only
 test_mode          1      in     none        0 in func, 1 in shift
 scan_en            1      in     none        0 in func, 1 in shift
 scan_in            8      in     scan_clk    input 20.0 in shift

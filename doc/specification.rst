@@ -680,22 +680,30 @@ Band                           Height (um)
 =============================  ============
 Tie strip                      12.3
 South row                      416.5
-Channel S                      107.9
+Channel S                      128.6
 Middle row                     416.5
-Channel N                      94.1
+Channel N                      73.4
 North row                      416.5
 Tie strip                      10.4
 Total                          1,474.2
 =============================  ============
 
 The rows and the two strips of at least 10 um leave 1,474.2 - 3 x 416.5 -
-22.7 = 202.0 um for the channels. Channel S takes the larger part, because it
-carries the buses of four SRAMs and the wires of both east pin groups, while
-channel N carries the buses of two SRAMs. The top edge of every macro lies
-0.8 um above a multiple of 6.9 um, where columns of these macros routed
-without overflow, so the channels are rounded to that grid and the tie
-strips take up what it leaves. The figures are those of the outline of
-release 1.1. The exact positions are
+22.7 = 202.0 um for the channels. Channel S carries the buses of four SRAMs
+and the wires of both east pin groups, channel N the buses of two SRAMs, and
+each channel's height follows from the nets that cross its west mouth and
+the horizontal tracks that the global router offers there (run record R12,
+section 8). On the routed layout of release 1.1, 275 nets crossed channel
+S's mouth and 124 channel N's. The channel offers 2.70 horizontal tracks per
+micron of height (met1, met3 and met5, less the rails, the met5 straps and
+the capacity held back for detailed routing), of which the global router
+gave its full edges 81%, 2.18 tracks per micron, since the cells' pins take
+part of met1. At that share channel S needs 124 to 126 um, and on the
+layout of release 1.2, with 280 nets, 128.5 um. Channel N keeps the rest,
+where its nets take about 64% of the tracks. The top edge of every macro lies 0.8 um above a multiple of 6.9 um,
+where columns of these macros routed without overflow, so the channels are
+rounded to that grid and the tie strips take up what it leaves. The exact
+positions are
 computed in the floorplan script from the macros found by query, and the
 script stops on a macro count that does not fill three rows of equal length.
 
@@ -745,11 +753,11 @@ south edges met2.
 Edge    Ports                                                       Place
 ======  ==========================================================  ====================================
 West    clk_adc, rst_adc_n, adc_sample                              west edge of the plaza
+        clk_core, scan_clk                                          west edge, at the core's mid-height
 North   hclk, hresetn, ahb_*                                        north edge, east 300 um of the plaza
 East    srch_valid, srch_ready, srch_data, srch_epoch,              east end of channel S
         sym_valid, sym_ready, sym_data
-South   clk_core, rst_core_n, scan_clk, test_mode, scan_en,         south edge of the plaza
-        scan_in, scan_out
+South   rst_core_n, test_mode, scan_en, scan_in, scan_out           south edge of the plaza
 ======  ==========================================================  ====================================
 
 The AHB pins enter over the plaza and not through a widened gap of the north
@@ -760,6 +768,14 @@ routing overflow in the first placement (run record R02 First placement at
 eight fingers). The searcher pins sit beside the symbol pins at channel S,
 because the allocator is placed in the plaza and would gain nothing from the
 narrower channel N.
+
+clk_core enters level with the root of its tree, which stands at the centre
+of its registers: the plaza spans the core height, and the wrapper bands of
+channels N and S lie about evenly above and below the middle row. From the
+south edge the clock climbed 1,100 um to the root through its test clock mux
+and a repeater (0.83 ns at ss, run record R12), where the mux beside a west
+pin drives the root directly. scan_clk enters beside it, because it drives
+the same mux in shift.
 
 6.5  Power grid
 ---------------
@@ -816,6 +832,10 @@ run record R10 breaks that down: 5.6 mW in the ungated tree that reached
 latch and output stage switch at every clock edge whether enabled or not,
 and 4.1 mW in the buffers that rooted a subtree under each copy, nearly all
 of them under the finger clock, which runs 95% of the cycles. Release 1.1
+gave up the copies for power and missed the 3.5 ns insertion limit by 57
+ps. Run record R12 measures where its latency went: ten cells of 0.26 to
+0.49 ns on the latest path and 0.11 ns of wire, so the limit is set by the
+number and the speed of the cells on the deepest branches. Release 1.2
 builds clk_core as follows, each step in the clock-tree stage's script.
 
 - Clock gates. Each clock gate of the RTL stays one sdlclkp_4, with the tree
@@ -825,28 +845,55 @@ builds clk_core as follows, each step in the clock-tree stage's script.
   their wire. Copies of that size number about 2,000 and cost more than the
   subtrees they replace (run record R10, section 5). The tree builder sizes
   the gates by their load; they return to sdlclkp_4 once the tree stands.
+- Gate placement. A finger's registers span the plaza's full height, and
+  placement leaves each gate beside its enable logic, in release 1.1 up to
+  290 um from the centre of its registers' box. Each gate of eight registers
+  or more moves to the mean place of its registers before the tree is
+  built, where its subtree is shallowest; in release 1.2 seven gates moved
+  more than 500 um, the farthest about 780 um. The enable path then spans that
+  way, and it is timed with every other path: the gate's clock arrives
+  earlier than the enable's register clock, and the worst enable path kept
+  2.4 ns of slack at ss.
 - Despreader clocks. The seven despreaders of a finger take one sample in
   five, so each set (prompt and tracking) has a clock gate of its own in the
   RTL, enabled by the finger clock's enable and its own accumulate enable or
   clear.
+- Cells. The tree builder takes clock inverters beside clock buffers. A
+  clkinv_16 takes 0.07 to 0.20 ns at ss, a clkbuf_16 (two inverting stages)
+  0.21 to 0.43 ns, and the tree with inverters stood 0.37 ns earlier on the
+  same placement. The cells that the flow adds by hand are buffers, except
+  the copies of upper cells, which take their cell's master and input net,
+  and a tap hangs only on a net on which the clock rises.
 - Root. The clk_core port drives its test clock mux, placed 8 um inside the
-  core above the pin, and scan_clk's port, whose pin stands beside
-  clk_core's, drives the mux's scan input. The way from the mux to the
-  tree's first cells takes clkbuf_16 repeaters every 400 um where it is
-  longer, with a rule of double width and spacing.
-- Upper levels. The tree builder loads its upper levels with 0.2 to 0.25 pF
-  a clkbuf_16 (0.5 ns a level at ss). In the upper five levels, a buffer
-  whose edge is slower than 0.15 ns at ss gets a second buffer beside it,
-  fed from the same net, and each drives the loads on one side.
+  core beside the pin on the west edge, level with the tree's root, which
+  the mux then drives directly. scan_clk's port, whose pin stands beside
+  clk_core's, drives the mux's scan input, and a buffer beside its pin takes
+  scan_clk on to the other test clock muxes. Where the root lies further
+  than 400 um from the mux, clkbuf_16 repeaters with a rule of double width
+  and spacing take the way.
+- Upper levels. The tree builder loads its upper levels with up to 0.25 pF
+  a cell. Above the clock gates, a cell that drives clock cells alone and
+  whose edge is slower than 0.15 ns at ss gets a second cell beside it, fed
+  from the same net, and each drives the loads on one side. Below the gates
+  this cost 1.0 mW of clock power for 0.06 ns, because the finger clock
+  runs 95% of the cycles, so it stops at the gates.
 - Late leaves. A leaf buffer of the ungated tree, or a clock gate, whose
   registers lie more than 0.12 ns after the tree's mean at ss is fed from an
   earlier net of the ungated tree through a tap, at the tree stage on
-  placement estimates and again in the routed repairs on extracted wires.
+  placement estimates and again on global routes, where each new net is
+  routed before it is timed. A tap that does not help is taken out and the
+  pin goes back to its own net. The SRAM clock that hangs beside a capture
+  gate moves with that gate alone.
 - SRAM clocks, dump_early taps and the scan_clk pads follow as in release
   1.0.
 
-The insertion delay of this structure and what limits it are recorded in
-run records R10 and R11.
+Wire width and layers were judged and not changed (run record R12, section
+7). The wire between two cells of the latest path takes at most 0.03 ns, so
+a rule of double width buys nothing; met5's least width gives it 0.24 fF
+per routed micron against 0.18 to 0.19 on met3 and met4, so the long nets
+stay on the layers that the router picks among met3 to met5; and a
+double-spacing rule on the upper nets added 400 tracks of global-route
+overflow for 0.02 ns.
 
 =========
 8  Test

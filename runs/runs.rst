@@ -9,8 +9,8 @@ Run table
 Each row is one run that decided something. Slack is setup at ss_100C_1v60,
 and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
 exists. Area is the standard-cell area, with taps in the flow's figures
-(R02 to R04, R07, R08, R10) and without them in sign-off's (R05, R06, R09,
-R11).
+(R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
+R09, R11, R13).
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
 The commit is that of the RTL.
 
@@ -28,4 +28,6 @@ R08     closure trials, routed        6062852        +0.601     0.00      +0.133
 R09     release 1.0, whole sign-off   6062852        +0.706     0.00      +0.112     545          0      647,524      R09
 R10     clock-power trials, routed    7abc0f5        +0.465     0.00      +0.131     743          0      648,862      R10
 R11     release 1.1, whole sign-off   7abc0f5        +0.585     0.00      +0.122     763          0      628,047      R11
+R12     latency trials, routed        7abc0f5        +0.532     0.00      +0.102     512          0      650,984      R12
+R13     release 1.2, whole sign-off   7abc0f5        +0.532     0.00      +0.102     512          0      630,107      R13
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========

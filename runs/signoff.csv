@@ -1,16 +1,16 @@
 name,figure,value
 noia_rake,bench_cycles_per_symbol,320
 noia_rake,bench_dropped_samples,0
-noia_rake,cell_area_um2,628047
+noia_rake,cell_area_um2,630107
 noia_rake,core_area_um2,3.04218e+06
 noia_rake,die_area_um2,3.12303e+06
-noia_rake,excepted_endpoints,516
+noia_rake,excepted_endpoints,518
 noia_rake,exceptions,28
-noia_rake,hold_slack_ns,0.122308
+noia_rake,hold_slack_ns,0.102419
 noia_rake,max_delays_ns,12.207
 noia_rake,period_ns,12.207
-noia_rake,power_mw,68.4703
-noia_rake,setup_slack_ns,0.585019
+noia_rake,power_mw,68.9584
+noia_rake,setup_slack_ns,0.532106
 noia_rake,synth_cells,42037
-noia_rake,timed_endpoints,40548
-noia_rake,wire_length_um,2.47778e+06
+noia_rake,timed_endpoints,40549
+noia_rake,wire_length_um,2.55832e+06
