@@ -51,6 +51,37 @@ ns, loads in pF).
 10  clkbuf_leaf_108 (builder)   clkbuf_1   0.011   0.008   37        met1 95           0.261  0.211  3.559
 ==  ==========================  =========  ======  ======  ========  ================  =====  =====  =======
 
+The report of ``make clock-budget`` gives both paths with the wire delay
+and the edge at each stage; its columns pair the extraction with the same
+layout on estimated wires, and the last gives the tree-stage layout's
+arrival where the cell was already there::
+
+      sink g_deskew[1].u_deskew_ram.read_return$_DFF_PP0_/CLK
+       # driver                             cell         fo   load    est wire um layers                     cell    est   wire    est   slew    est arrival    est   tree
+       1 port                               clk_core      1      -      -      19 1:29 2:71                 0.000  0.000  0.055  0.055  0.080  0.080   0.055  0.055  0.055
+       2 u_clock_reset.u_core_clock_mux.u_c mux2_8        2 0.0783 0.0700     389 4:99 clock_trunk          0.426  0.410  0.004  0.003  0.234  0.214   0.484  0.468  0.472
+       3 clk_core_trunk_1                   clkbuf_16     7 0.1114 0.0978     415 4:93 clock_trunk          0.401  0.378  0.005  0.005  0.193  0.174   0.890  0.850  0.856
+       4 clk_core_upper_1                   clkbuf_16     5 0.0958 0.0862     353 3:8 4:91                  0.365  0.346  0.006  0.006  0.171  0.158   1.262  1.202      -
+       5 clk_core_upper_5                   clkbuf_8      3 0.0733 0.0693     218 3:77 4:22                 0.385  0.371  0.002  0.002  0.211  0.201   1.649  1.576      -
+       6 clk_core_upper_10                  clkbuf_16     4 0.1185 0.1242     539 3:52 4:47                 0.398  0.399  0.005  0.005  0.203  0.211   2.052  1.980      -
+       7 clk_core_upper_17                  clkbuf_8      2 0.0533 0.0545     210 3:49 4:51                 0.363  0.369  0.002  0.002  0.162  0.165   2.417  2.351      -
+       8 clkbuf_5_2__f__00386_              clkbuf_16     7 0.2370 0.2010    1202 3:79 4:20                 0.491  0.459  0.031  0.026  0.375  0.321   2.939  2.836      -
+       9 routed_late_tap_1                  clkbuf_16     1 0.0233 0.0199     107 3:98                      0.358  0.332  0.001  0.001  0.074  0.069   3.298  3.168      -
+      10 clkbuf_leaf_108__00386_            clkbuf_1      1 0.0111 0.0075      37 1:95                      0.261  0.211  0.001  0.001  0.221  0.156   3.559  3.380  3.381
+
+      sink g_finger[4].u_finger.u_nco.sine[7]$_DFF_P_/CLK
+       # driver                             cell         fo   load    est wire um layers                     cell    est   wire    est   slew    est arrival    est   tree
+       1 port                               clk_core      1      -      -      19 1:29 2:71                 0.000  0.000  0.055  0.055  0.080  0.080   0.055  0.055  0.055
+       2 u_clock_reset.u_core_clock_mux.u_c mux2_8        2 0.0783 0.0700     389 4:99 clock_trunk          0.426  0.410  0.004  0.003  0.234  0.214   0.484  0.468  0.472
+       3 dump_early_pad_5_0                 clkbuf_4      1 0.0081 0.0084       0 1:100                     0.310  0.302  0.000  0.000  0.071  0.072   0.794  0.770  0.776
+       4 dump_early_pad_5_1                 clkbuf_16     2 0.0152 0.0157      16 1:34 2:66                 0.215  0.216  0.000  0.000  0.061  0.062   1.010  0.987  0.993
+       5 dump_early_tap_5                   clkbuf_8      3 0.0879 0.0906     326 1:7 2:19 3:74             0.358  0.366  0.004  0.002  0.248  0.254   1.372  1.355  1.359
+       6 late_tap_3                         clkbuf_16     1 0.0505 0.0490     240 3:32 4:68                 0.342  0.343  0.003  0.002  0.108  0.106   1.716  1.700  1.701
+       7 g_finger[4].u_finger.u_finger_gate sdlclkp_4     1 0.0112 0.0113      15 1:50 2:50                 0.330  0.329  0.001  0.000  0.096  0.096   2.046  2.030  2.030
+       8 clkbuf_0__00391_                   clkbuf_16     5 0.1877 0.1890     891 3:8 4:92                  0.419  0.420  0.010  0.010  0.299  0.301   2.475  2.460  2.459
+       9 clkbuf_2_0__f__00391_              clkbuf_16     9 0.1531 0.1462     471 3:68 4:32                 0.472  0.465  0.005  0.007  0.253  0.243   2.952  2.932  2.931
+      10 clkbuf_leaf_5__00391_              clkbuf_16    21 0.0704 0.0757     209 2:34 3:34 4:30            0.365  0.366  0.001  0.001  0.136  0.143   3.318  3.299  3.299
+
 The median pin, a finger 4 NCO register, passes the mux (0.426), two
 dump_early pads and the finger 4 group tap (0.310, 0.215, 0.358), a tree-stage
 late tap (0.342), the finger clock gate (0.330) and three levels of the
