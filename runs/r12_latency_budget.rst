@@ -196,8 +196,8 @@ double width, reads 22% light, and the long upper nets 5 to 20%. Holding
 the upper nets to the layers that the estimate prices (met4 and met5, or
 met3 and met4) and a double-spacing rule, which would have made them lone
 wires as the estimate reads them, were judged in section 7 and cost more
-load or overflow than they gained. The 0.05 ns that the work asked for is
-not reached, and the item stands in signoff/pending (clock_estimate).
+load or overflow than they gained. The aim of 0.05 ns is not reached, and
+the item stands in signoff/pending (clock_estimate).
 
 7  Structure trials
 ===================
