@@ -216,7 +216,7 @@ def router_capacity(path, band):
             capacity += int(value)
             height += float(y1) - float(y0)
             edges += 1
-    return (capacity / height if height else None), edges, height
+    return (capacity / height if height else None), edges
 
 
 # -----------------------------------------------------------------------------
@@ -294,7 +294,7 @@ def main():
         # which are the channel's worst, so it is shown beside the track
         # count and not used for the height.
         if options.congestion_report:
-            router, edges, sampled = router_capacity(options.congestion_report, band)
+            router, edges = router_capacity(options.congestion_report, band)
             if router:
                 print(f"  router capacity on {edges} edges over it: {router:.3f} tracks per um, "
                       f"{100 * router / worst[3]:.0f}% of the adjusted track count")

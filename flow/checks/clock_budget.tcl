@@ -73,17 +73,9 @@ if {$::env(BUDGET_PARASITICS) eq "extracted"} {
 # -----------------------------------------------------------------------------
 # Helpers
 # -----------------------------------------------------------------------------
-proc rise {pin property} {
-  set value [get_property $pin ${property}_max_rise]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return ""
-  }
-  return $value
-}
-
 # Arrival of the clock's rising edge midway between early and late, which
 # takes the derates out, as the clock target check counts latency
-proc late_arrival {pin} {
+proc clock_arrival {pin} {
   set text ""
   with_output_to_variable text [list report_arrival -digits 5 $pin]
   # Behind an odd number of inverters the rising clock edge arrives as a
@@ -121,7 +113,6 @@ proc slew_at {pin} {
 # The input of a clock cell that carries the clock: A of buffers, CLK of
 # gates, A0 of the test clock mux in the functional mode
 proc clock_input {inst} {
-  set master [[$inst getMaster] getName]
   foreach name {CLK A0 A} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
@@ -182,7 +173,7 @@ record run parasitics $parasitics
 set mux_net [[output_iterm [port_mux $clock]] getNet]
 set sinks {}
 foreach pin [registers_below $mux_net 1] {
-  set arrival [late_arrival $pin]
+  set arrival [clock_arrival $pin]
   if {$arrival ne ""} {
     lappend sinks [list [get_full_name $pin] $arrival]
   }
@@ -247,14 +238,14 @@ proc trace {label name} {
     lassign $stage inst master out_pin net sink_pin in_pin
     set fanout [llength [input_loads $net]]
     lassign [net_box $net] x0 y0 x1 y1
-    set sink_arrival [late_arrival $sink_pin]
+    set sink_arrival [clock_arrival $sink_pin]
     if {$inst eq "port"} {
       set cell_delay 0.0
       set out_arrival 0.0
       set load ""
     } else {
-      set in_arrival [expr {$in_pin eq "" ? "" : [late_arrival $in_pin]}]
-      set out_arrival [late_arrival $out_pin]
+      set in_arrival [expr {$in_pin eq "" ? "" : [clock_arrival $in_pin]}]
+      set out_arrival [clock_arrival $out_pin]
       set cell_delay [expr {$in_arrival eq "" || $out_arrival eq "" ? "" : $out_arrival - $in_arrival}]
       set load [net_load $net]
     }
@@ -284,13 +275,13 @@ foreach inst [$block getInsts] {
     lassign [inst_xy [[sta::sta_to_db_pin $pin] getInst]] x y
     lappend xs $x
     lappend ys $y
-    set arrival [late_arrival $pin]
+    set arrival [clock_arrival $pin]
     if {$arrival ne ""} {
       lappend late $arrival
     }
   }
   if {![llength $xs]} continue
-  set gate_arrival [late_arrival [iterm_pin [$inst findITerm CLK]]]
+  set gate_arrival [clock_arrival [iterm_pin [$inst findITerm CLK]]]
   lassign [inst_xy $inst] gx gy
   record gate [$inst getName] [llength $xs] [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::min {*}$ys]] \
     [um [tcl::mathfunc::max {*}$xs]] [um [tcl::mathfunc::max {*}$ys]] [um $gx] [um $gy] [ns $gate_arrival] \
