@@ -247,7 +247,7 @@ writing 1.
 Offset         Name                 Access  Reset       Content
 =============  ===================  ======  ==========  ==========================================
 0x000          ID                   RO      0x52414B01  block identifier
-0x004          CTRL                 RW      0x00000000  run and counter clear
+0x004          CTRL                 RW      0x00000000  run, counter clear, merge retirement
 0x008          STATUS               W1C     0x00000000  sticky event bits
 0x00C          COMBINE_DELAY        RW      0x00001000  combine delay C, half-chips
 0x010          CODE_SELECT          RW      0x04030201  Walsh index of each data code
@@ -262,7 +262,7 @@ Offset         Name                 Access  Reset       Content
 0x034          FIFO_OVERFLOW_COUNT  RO      0x00000000  samples dropped at the sample FIFO
 0x038          SYMBOL_DROP_COUNT    RO      0x00000000  symbols dropped at the output FIFO
 0x03C          ALLOC_COUNTS         RO      0x00000000  allocator refusals and duplicates
-0x040          ALLOC_EVENTS         RO      0x00000000  replacements and window retirements
+0x040          ALLOC_EVENTS         RO      0x00000000  replacements and retirements
 0x080 + 4f     FINGER_STATUS f      RO      0x00000000  status of finger f, f < NUM_FINGERS
 =============  ===================  ======  ==========  ==========================================
 
@@ -287,6 +287,15 @@ The fields are listed below. A field not listed is unused.
      - 1
      - 0
      - CLEAR_COUNTS. Writing 1 clears every counter. Reads 0.
+   * - CTRL
+     - 2
+     - 0
+     - MERGE_RETIRE (from release 1.3). While 1, the window monitor also
+       retires the weaker of two non-idle fingers on one antenna whose
+       tracked delays lie within 1 of each other, and ALLOC_EVENTS.
+       RETIRED_MERGED counts it (NOIA-RAKE design specification, section
+       3.10). While 0, the block behaves as release 1.2. Release 1.2 reads 0
+       here and ignores a write.
    * - STATUS
      - 0
      - 0
@@ -372,6 +381,14 @@ The fields are listed below. A field not listed is unused.
      - 7:0, 15:8
      - 0
      - REPLACED, RETIRED_WINDOW, each saturating at 255.
+   * - ALLOC_EVENTS
+     - 23:16
+     - 0
+     - RETIRED_MERGED (from release 1.3), fingers retired on a merged mark,
+       which only a judgement made while CTRL.MERGE_RETIRE was 1 sets,
+       saturating at 255. A finger that leaves the window and is merged in
+       the same judgement counts as RETIRED_WINDOW only. Release 1.2 reads 0
+       here.
    * - FINGER_STATUS f
      - 1:0
      - 0
@@ -593,6 +610,18 @@ below, or that the order is free.
        monitor retires the finger depends on the monitor's phase, so the
        words of that symbol may or may not include the finger. The order is
        free, and the testbench masks the count, I and Q of those words.
+   * - Merged-path retirement and the dump of the symbol just ending
+     - As for a window retirement: whether the symbol that ends while a
+       merged finger waits for the monitor includes that finger depends on
+       the monitor's phase. The order is free, and the testbench masks the
+       count, I and Q of those words.
+   * - CTRL.MERGE_RETIRE written while the monitor judges
+     - A judgement takes the value that CTRL holds in the cycle of its
+       measure stage, so the write acts from the judgement whose measure
+       stage follows the cycle in which CTRL takes it. Which finger that is
+       depends on the monitor's phase. Clearing the bit while a merged finger
+       waits for its retirement does not cancel that retirement, which is
+       counted in RETIRED_MERGED.
    * - CTRL.RUN written 0, or an ADC break, and a report
      - A report still being processed when RUN falls or the break starts is
        dropped without counting. Every finger is retired and srch_ready stays

@@ -518,6 +518,51 @@ CTRL.RUN to 0 retires every finger, and so does the ADC break for as long as it
 lasts. All counters are 8 bits wide and saturate. CTRL.CLEAR_COUNTS clears all
 of them, and a clear and an increment in the same cycle give 1.
 
+Merged-path retirement (from release 1.3). Two fingers on one antenna can come
+to track the same path: each was assigned from a distinct report, but their
+code loops converge when two paths merge or one drifts onto another. Rule 2
+catches such a duplicate only at assignment, so from then on the combiner adds
+one path twice and a finger is wasted. CTRL.MERGE_RETIRE (bit 2, reset 0) turns
+on a second test of the window monitor:
+
+* While MERGE_RETIRE is 1, the monitor, as it judges a non-idle finger k,
+  also compares k with every other non-idle finger j on the same antenna. If
+  j's tracked delay lies within 1 of k's (modulo 16,384, the distance of
+  rule 2), and j's stored energy is greater than k's, or equal with j < k,
+  finger k is merged.
+* The stored energy of a finger is the e of the report that last assigned it.
+* A merged finger is retired as a finger that leaves the window is: one
+  retirement per action, after a full round of judgements with no action in
+  between, the lowest-numbered finger first, whichever of the two marks it
+  carries. ALLOC_RETIRED_MERGED (ALLOC_EVENTS bits 23:16, 8 bits,
+  saturating, cleared by CTRL.CLEAR_COUNTS) counts the fingers retired on a
+  merged mark. A finger that leaves the window and is merged in the same
+  judgement is retired once and counted once, as ALLOC_RETIRED_WINDOW.
+* srch_ready stays low while a merged finger waits for its retirement, as it
+  does for a finger outside the window.
+
+So of each merged pair the finger with the lower stored energy is retired,
+the higher index on a tie, within one round of the monitor after the pair is
+seen, and of three fingers on one path the two weaker go in two rounds, one
+after the other. Fingers on different antennas never merge.
+
+The test uses the values that the monitor samples. In its select stage it
+takes k's state, delay and antenna, and compares the stored energies of
+every finger with k's; in its measure stage, one cycle later, it takes every
+other finger's state, antenna and tracked delay, and the MERGE_RETIRE value
+that CTRL holds in that cycle. Stored energies change only with an
+assignment, which is an action, and a judgement counts, as for the window,
+only when both samples were taken after the last action. A mark once set
+stands until the next action: a merged finger is retired, and counted, even
+if MERGE_RETIRE is cleared while it waits. A write of CTRL sets RUN and
+MERGE_RETIRE from bits 0 and 2 in every case, also when bit 1 clears the
+counters. With MERGE_RETIRE at 0 the block behaves exactly as release 1.2,
+and ALLOC_EVENTS bits 23:16 keep the count made while the bit was 1.
+
+Release 1.2 has no such bit: there CTRL bit 2 and ALLOC_EVENTS bits 23:16
+read 0. The change is made on release 1.2's signed-off layout as a functional
+ECO (section 11).
+
 3.11  Register bridge
 ---------------------
 
@@ -968,6 +1013,30 @@ lap                 A finger retired and left idle for a full lap of 128
                     lock detection at exact thresholds, large early
                     correlations and simultaneous dumps with different symbol
                     indices
+merge_window        Release 1.3, after the window run. C drops by 64 past all
+                    six fingers while fingers 4 and 5 track one path with
+                    MERGE_RETIRE at 0. The bit is set while they wait for the
+                    monitor, and all six count as RETIRED_WINDOW only
+merge_pair          Release 1.3, after the allocator run, as are the next
+                    four. A path drifts onto another on antenna 0 while both
+                    are tracked, and the weaker finger is retired and counted
+                    in RETIRED_MERGED
+merge_off           The stimulus of merge_pair with MERGE_RETIRE at 0. Both
+                    fingers stay, as in release 1.2
+merge_tie           Two fingers of equal stored energy meet across the wrap of
+                    the delay and the higher index goes. On the other antenna
+                    the weaker finger goes although its index is the lower
+merge_antenna       Fingers of both antennas at one delay, and a finger that
+                    comes to lie beside an idle one, all kept
+merge_three         Three fingers converge on one path with MERGE_RETIRE at 0,
+                    and the two weaker go one after the other once it is set
+merge_write         Release 1.3, after the reset_adc run. MERGE_RETIRE set and
+                    cleared in traffic, RUN cleared in the write that sets
+                    it, and a merged pair met by an ADC break, with the bit
+                    set during the break
+merge_count         Release 1.3, after the reset_ahb run. 264 merged-path
+                    retirements, RETIRED_MERGED read at 252 and at its
+                    saturation at 255, CLEAR_COUNTS, and counting again
 ==================  ===========================================================
 
 All twelve runs pass on the RTL with six fingers. Every run also checks that
