@@ -22,7 +22,7 @@ SIM_SUMMARY   = ^(ERROR|XSTATE|SCAN|chain |read |quiet |traffic |resets |cut_sca
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-SIM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XSTATE_BENCH   = tests/xstate/noia_rake_xstate_tb.sv
 XSTATE_FAULT   = tests/faults/combiner_fill_reset.patch
 SCAN_BENCH     = tests/scan/noia_rake_scan_tb.sv
