@@ -11,7 +11,7 @@ PENDING = 1
 ACTIVE = 2
 
 COUNTER_NAMES = ("refused_window", "refused_busy", "duplicate", "unknown_tag",
-                 "replaced", "retired_window")
+                 "replaced", "retired_window", "retired_merged")
 
 
 def inside_window(combine_delay, delay):
@@ -92,14 +92,34 @@ class Allocator:
     def retire_window(self):
         self.count("retired_window")
 
+    def retire_merged(self):
+        self.count("retired_merged")
+
+    def merged(self, fingers, k):
+        """Finger k has a stronger non-idle finger on its antenna within 1 of its delay.
+
+        A tie in stored energy goes to the lower index, so the higher one is merged.
+        """
+        finger = fingers[k]
+        for j, other in enumerate(fingers):
+            if j == k or other.state == IDLE or other.antenna != finger.antenna:
+                continue
+            if delay_distance(other.delay, finger.delay) > 1:
+                continue
+            if self.energy[j] > self.energy[k] or (self.energy[j] == self.energy[k] and j < k):
+                return True
+        return False
+
 
 def expected_counters(counters):
     """ALLOC_COUNTS and ALLOC_EVENTS register values from the counter values.
 
     ALLOC_COUNTS holds REFUSED_WINDOW, REFUSED_BUSY, DUPLICATE and UNKNOWN_TAG
-    from bit 0 upwards, ALLOC_EVENTS holds REPLACED and RETIRED_WINDOW.
+    from bit 0 upwards, ALLOC_EVENTS holds REPLACED, RETIRED_WINDOW and
+    RETIRED_MERGED.
     """
     alloc_counts = (counters["refused_window"] | counters["refused_busy"] << 8
                     | counters["duplicate"] << 16 | counters["unknown_tag"] << 24)
-    alloc_events = counters["replaced"] | counters["retired_window"] << 8
+    alloc_events = (counters["replaced"] | counters["retired_window"] << 8
+                    | counters["retired_merged"] << 16)
     return alloc_counts, alloc_events

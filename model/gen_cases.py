@@ -54,9 +54,11 @@ class Scenario:
         self.paths = {}
         self.allow_mask = False
         self.mapping = None
+        self.expected_events = None
 
-    def add_path(self, tag, antenna, delay, gain, phase, drift=0.0):
-        self.paths[tag] = transmitter.Path(antenna, delay, gain, drift=drift, phase=phase)
+    def add_path(self, tag, antenna, delay, gain, phase, drift=0.0, end_delay=None):
+        self.paths[tag] = transmitter.Path(antenna, delay, gain, drift=drift, phase=phase,
+                                           end_delay=end_delay)
         return self.paths[tag]
 
     def make_samples(self, count, carrier_offset, noise, extra_paths=()):
@@ -152,6 +154,11 @@ def evaluate(scenario):
                         % (case.name, gaps, run_a.dropped))
 
     checks = build_checks(case, run_a, run_b)
+    if scenario.expected_events is not None:
+        events = run_a.snapshots[0]["registers"][ALLOC_EVENTS]
+        if events != scenario.expected_events:
+            raise CaseError("%s: ALLOC_EVENTS ends at %08x, the case is built for %08x"
+                            % (case.name, events, scenario.expected_events))
     reads = build_reads(case, run_a, run_b)
     decoded = decode.check(run_a, scenario.transmitter, scenario.paths)
     figure = cycles_per_symbol(run_a, count // per_symbol)
@@ -773,8 +780,269 @@ def lap():
     return scenario
 
 
+# -----------------------------------------------------------------------------
+# Merged-path retirement, from release 1.3
+# -----------------------------------------------------------------------------
+
+MERGE_WRITES = [(0, CTRL, 0x00000005)] + BASE_WRITES[1:]
+MERGE_DRIFT = 1.0 / 250
+
+
+def converging_pair(name, merge_retire):
+    """A path drifts onto another on antenna 0 while both are tracked."""
+    description = ("weaker of two converging fingers retired" if merge_retire
+                   else "two converging fingers kept with MERGE_RETIRE at 0")
+    scenario = Scenario(name, 111, description)
+    case = scenario.case
+    case.writes = ((MERGE_WRITES if merge_retire else BASE_WRITES)
+                   + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)])
+    case.choose_adc_release()
+    scenario.allow_mask = merge_retire
+    scenario.expected_events = 0x00010000 if merge_retire else 0
+    scenario.add_path(1, 0, 300, 4.5, phase=0.4)
+    scenario.add_path(2, 0, 310, 4.0, phase=1.7, drift=-MERGE_DRIFT, end_delay=300)
+    scenario.add_path(3, 1, 420, 4.5, phase=-0.8)
+    count = 3500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, energy in ((1, 900), (2, 600), (3, 800)):
+        path = scenario.paths[tag]
+        sample = scenario.report_add(sample, path.antenna, int(path.delay), energy, tag) + 24
+    return scenario
+
+
+def merge_pair():
+    return converging_pair("merge_pair", True)
+
+
+def merge_off():
+    return converging_pair("merge_off", False)
+
+
+def merge_tie():
+    scenario = Scenario("merge_tie", 121, "equal energies across the delay wrap, weaker finger of lower index")
+    case = scenario.case
+    case.writes = MERGE_WRITES + [(0, COMBINE_DELAY, 600), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+    scenario.expected_events = 0x00020000
+
+    # Antenna 1: equal energies, the later path drifts up to 16383 beside
+    # the first at 1, so that the pair meets across the wrap of the delay
+    scenario.add_path(1, 1, 1, 4.5, phase=0.6)
+    scenario.add_path(2, 1, -6, 4.0, phase=2.1, drift=MERGE_DRIFT, end_delay=-1)
+
+    # Antenna 0: the drifting finger is the weaker and has the lower index
+    scenario.add_path(3, 0, 206, 4.0, phase=-1.1, drift=-MERGE_DRIFT, end_delay=200)
+    scenario.add_path(4, 0, 200, 4.5, phase=0.3)
+    count = 3000
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, energy in ((1, 700), (2, 700), (3, 400), (4, 800)):
+        path = scenario.paths[tag]
+        delay = int(path.delay) & 0x3FFF
+        sample = scenario.report_add(sample, path.antenna, delay, energy, tag) + 24
+    return scenario
+
+
+def merge_antenna():
+    scenario = Scenario("merge_antenna", 131, "one delay on both antennas, a finger beside an idle one")
+    case = scenario.case
+    case.writes = MERGE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.expected_events = 0
+
+    # A path on antenna 1 drifts onto the delay of a path on antenna 0
+    scenario.add_path(1, 0, 400, 4.5, phase=0.2)
+    scenario.add_path(2, 1, 406, 4.5, phase=1.4, drift=-MERGE_DRIFT, end_delay=400)
+
+    # Fingers 2 and 3 are retired by tag, and a weaker report then takes
+    # finger 2 two half-chips beside finger 3's path, where it settles next
+    # to idle finger 3
+    scenario.add_path(3, 1, 600, 4.0, phase=-0.5)
+    scenario.add_path(4, 0, 700, 4.5, phase=2.4)
+    scenario.paths[5] = scenario.paths[4]
+    count = 3500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, energy in ((1, 500), (2, 900), (3, 600), (4, 900)):
+        path = scenario.paths[tag]
+        sample = scenario.report_add(sample, path.antenna, int(path.delay), energy, tag) + 24
+    sample = scenario.report_retire(1500, 3, delays=[600]) + 24
+    sample = scenario.report_retire(sample, 4, delays=[700]) + 24
+    scenario.report_add(sample, 0, 702, 300, 5)
+    return scenario
+
+
+def merge_three():
+    scenario = Scenario("merge_three", 141, "three fingers on one path, MERGE_RETIRE set once they meet")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.expected_events = 0x00020000
+    scenario.add_path(1, 0, 300, 5.0, phase=0.4)
+    scenario.paths[2] = scenario.paths[1]
+    scenario.paths[3] = scenario.paths[1]
+    scenario.add_path(4, 1, 420, 4.5, phase=-0.8)
+    count = 2500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, antenna, delay, energy in ((1, 0, 300, 900), (2, 0, 302, 500), (3, 0, 298, 600),
+                                        (4, 1, 420, 800)):
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+
+    # Fingers 1 and 2 lie within 1 of finger 0 from timeline 1068 to 1195
+    case.writes.append((1100, CTRL, 0x00000005))
+    return scenario
+
+
+def merge_window():
+    scenario = Scenario("merge_window", 151, "C moved past six fingers, MERGE_RETIRE set while they wait")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+    scenario.expected_events = 0x00000600
+
+    # Every finger lies within 64 half-chips of the window's edge. Fingers 4
+    # and 5 track one path, and finger 4 is the weaker and the lower index.
+    layout = [(1, 0, 712, 4.5, 800), (2, 0, 736, 4.0, 800), (3, 1, 720, 4.5, 800),
+              (4, 1, 744, 4.0, 800), (5, 1, 758, 5.0, 300), (6, 1, 756, 5.0, 900)]
+    for tag, antenna, delay, gain, _ in layout:
+        scenario.add_path(tag, antenna, delay, gain, phase=0.7 * tag)
+    scenario.paths[5] = scenario.paths[6]
+    count = 2500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, antenna, delay, _, energy in layout:
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+
+    # C drops by 64, which takes all six fingers out of the window. They are
+    # retired one at a time, so MERGE_RETIRE, written next, finds finger 4
+    # outside the window and merged while it waits.
+    sample = place_write(scenario, 1600, (1024, 960))
+    case.writes.append((sample, COMBINE_DELAY, 960))
+    case.writes.append((sample + 1, CTRL, 0x00000005))
+    return scenario
+
+
+def merge_write():
+    scenario = Scenario("merge_write", 161, "MERGE_RETIRE set and cleared in traffic, RUN and the ADC break")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+    scenario.expected_events = 0x00020000
+    scenario.add_path(1, 0, 300, 5.0, phase=0.4)
+    for tag in (2, 3, 4, 5, 6):
+        scenario.paths[tag] = scenario.paths[1]
+    scenario.add_path(9, 1, 420, 4.5, phase=-0.8)
+    scenario.paths[10] = scenario.paths[9]
+    count = 2900
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+
+    # Finger 2 reaches 301 beside finger 0 at timeline 557 and stays while
+    # MERGE_RETIRE is 0, then goes when it is set
+    sample = 100
+    for tag, antenna, delay, energy in ((1, 0, 300, 900), (9, 1, 420, 800), (2, 0, 302, 500)):
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+    case.writes.append((600, CTRL, 0x00000005))
+
+    # Cleared again, a new weaker finger is kept when it reaches 301 at 1069
+    case.writes.append((700, CTRL, 0x00000001))
+    scenario.report_add(720, 0, 302, 400, 3)
+
+    # RUN falls in the write that sets MERGE_RETIRE, so the fingers are all
+    # retired and none is counted
+    case.writes.append((1120, CTRL, 0x00000004))
+    case.writes.append((1250, CTRL, 0x00000005))
+    sample = 1300
+    for tag, antenna, delay, energy in ((4, 0, 300, 900), (5, 0, 302, 500), (10, 1, 420, 800)):
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+
+    # The pair stands again with MERGE_RETIRE at 0. An ADC break retires it,
+    # and MERGE_RETIRE set during the break finds nothing to retire.
+    case.writes.append((1800, CTRL, 0x00000001))
+    scenario.report_add(1830, 0, 302, 500, 6)
+    target = 2350
+    while scenario.timeline(target) % 128 != 100:
+        target += 1
+    start = clear_ns(case, case.sample_time(target) // 1000)
+    for _ in range(200):
+        case.resets = [(2, start, clear_ns(case, start + 1000))]
+        trial = simulation.simulate(case, False)
+        if not trial.hazards:
+            break
+        start = clear_ns(case, start + 3)
+    scenario.map_timeline()
+    case.writes.append((target + 12, CTRL, 0x00000005))
+    return scenario
+
+
+def merge_count():
+    scenario = Scenario("merge_count", 171, "RETIRED_MERGED to saturation, cleared, counting again")
+    case = scenario.case
+    case.writes = MERGE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x0000)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+
+    # Noise-free pilot alone, so that a finger on a path never steps, while
+    # one two half-chips off steps onto it at the end of its second symbol
+    # (THR 0). Anchors on each antenna, a half symbol apart, each take two
+    # such fingers every three symbols, one on either side.
+    scenario.transmitter = transmitter.Transmitter(171, data_amplitude=0.0)
+    anchors = [(0, 300, 1), (1, 364, 2)]
+    for antenna, delay, tag in anchors:
+        scenario.add_path(tag, antenna, delay, 5.0, phase=0.0)
+    cleared_at = 260
+    rounds = (cleared_at + 4) // 4
+    first_round = 3
+    count = 128 * (first_round + 3 * rounds + 7)
+    scenario.make_samples(count, 0.0, 0.0)
+    scenario.clipped = 0
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for antenna, delay, tag in anchors:
+        sample = scenario.report_add(sample, antenna, delay, 4000, tag) + 24
+
+    tag = 3
+    merges = 0
+    for r in range(rounds):
+        for antenna, delay, _ in anchors:
+            sample = delay + 128 * (first_round + 3 * r) + 30
+            for side in (2, -2):
+                sample = scenario.report_add(sample, antenna, delay + side, 100, tag) + 14
+                tag = 3 if tag == 15 else tag + 1
+        merges += 4
+
+        # The four merges of a round are counted 100 samples after the
+        # anchors' symbol boundary that ends it, and the next come 384 later
+        settled = anchors[0][1] + 128 * (first_round + 3 * r + 3) + 100
+        if merges in (252, 256, cleared_at):
+            case.reads.append((settled, ALLOC_EVENTS, 0xFFFFFFFF))
+        if merges == cleared_at:
+            case.writes.append((settled + 30, CTRL, 0x00000007))
+            case.reads.append((settled + 60, ALLOC_EVENTS, 0xFFFFFFFF))
+    scenario.expected_events = (rounds * 4 - cleared_at) << 16
+    return scenario
+
+
 SCENARIOS = [workload, alignment, window, carrier, allocator_case, backpressure, reset_core,
-             reset_adc, reset_ahb, lap]
+             reset_adc, reset_ahb, lap, merge_pair, merge_off, merge_tie, merge_antenna, merge_three,
+             merge_window, merge_write, merge_count]
 
 
 

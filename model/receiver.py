@@ -50,7 +50,7 @@ REGISTER_DEFAULTS = {
 }
 
 REGISTER_MASKS = {
-    CTRL:                0x00000001,
+    CTRL:                0x00000005,
     COMBINE_DELAY:       0x00003FFF,
     CODE_SELECT:         0xFFFFFFFF,
     CODE_ENABLE:         0x0000000F,
@@ -78,6 +78,7 @@ class Registers:
     def refresh(self):
         value = self.values
         self.run = value[CTRL] & 1
+        self.merge_retire = (value[CTRL] >> 2) & 1
         self.combine_delay = value[COMBINE_DELAY]
         self.code_enable = value[CODE_ENABLE]
         self.kp = value[CARRIER_GAIN] & 0xF
@@ -388,6 +389,7 @@ class Core:
         self.overflow_count = 0
         self.status = 0
         self.monitor_due = {}
+        self.merge_waiting = set()
         self.pops = []
         self.flushing = False
 
@@ -481,28 +483,68 @@ class Core:
                 if not 16 <= (self.timeline - delay) & 127 <= 112:
                     self.hazards.append("report at timeline %d within 16 of the boundary of delay %d"
                                         % (self.timeline, delay))
+            if self.monitor_due:
+                self.hazards.append("report action while finger %d waits for the monitor"
+                                    % min(self.monitor_due))
             if action[0] == "assign":
                 finger.assign(action[2], action[3], action[4])
             else:
                 finger.state = IDLE
                 finger.cancel()
             self.monitor_due.pop(action[1], None)
+            self.merge_waiting.discard(action[1])
 
     def monitor(self, number):
+        """Window and merge judgements, and the retirement that they call for.
+
+        A finger is retired `latency.monitor` cycles after it is first seen
+        outside the window or merged. One finger is retired per cycle, the
+        lowest index first, and every other waiting finger then waits as long
+        again, because the design needs a full round of judgements after an
+        action. A merged finger stays due when MERGE_RETIRE is cleared.
+        """
         combine_delay = self.registers.combine_delay
+        merge_retire = self.registers.merge_retire
         for finger in self.fingers:
+            index = finger.index
             if finger.state == IDLE:
                 continue
-            if alloc.inside_window(combine_delay, finger.delay):
-                self.monitor_due.pop(finger.index, None)
-                continue
-            due = self.monitor_due.setdefault(finger.index, number + self.latency.monitor)
-            if number >= due:
-                finger.state = IDLE
-                finger.cancel()
-                self.allocator.retire_window()
-                self.monitor_due.pop(finger.index, None)
-                self.window_retires.append((number, finger.index))
+            outside = not alloc.inside_window(combine_delay, finger.delay)
+            if merge_retire and self.allocator.merged(self.fingers, index):
+                self.merge_waiting.add(index)
+            if outside or index in self.merge_waiting:
+                self.monitor_due.setdefault(index, number + self.latency.monitor)
+            else:
+                self.monitor_due.pop(index, None)
+
+        due = [index for index, when in self.monitor_due.items() if number >= when]
+        if not due:
+            return
+        index = min(due)
+        finger = self.fingers[index]
+        finger.state = IDLE
+        finger.cancel()
+        if not alloc.inside_window(combine_delay, finger.delay):
+            self.allocator.retire_window()
+        else:
+            if not self.allocator.merged(self.fingers, index):
+                self.hazards.append("finger %d no longer merged at its retirement" % index)
+            self.allocator.retire_merged()
+        del self.monitor_due[index]
+        self.merge_waiting.discard(index)
+        for other in self.monitor_due:
+            self.monitor_due[other] = number + self.latency.monitor
+        self.window_retires.append((number, index))
+
+    def stop_run(self):
+        """CTRL.RUN written 0: every finger retired, nothing counted."""
+        for finger in self.fingers:
+            if finger.state != IDLE and finger.end_in_flight():
+                self.hazards.append("finger %d symbol end in flight as RUN falls" % finger.index)
+            finger.state = IDLE
+            finger.cancel()
+        self.monitor_due = {}
+        self.merge_waiting = set()
 
     def adc_break(self):
         if self.combining is not None or self.pushes:
@@ -518,4 +560,5 @@ class Core:
             self.valid[f] = [False] * 128
         self.engine_events = []
         self.monitor_due = {}
+        self.merge_waiting = set()
         self.status |= 1

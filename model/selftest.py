@@ -8,6 +8,7 @@ import sys
 
 sys.dont_write_bytecode = True
 
+import allocator
 import codes
 import gen_cases
 import receiver
@@ -140,6 +141,104 @@ check(count > 0, "one flipped sample bit is caught (%d words differ)" % count)
 
 count = perturbed_run(lambda: None, lambda: None)
 check(count == 0, "the unperturbed run still matches")
+
+# -----------------------------------------------------------------------------
+# Merged-path retirement
+# -----------------------------------------------------------------------------
+
+class HandFinger:
+    def __init__(self, state, antenna, delay):
+        self.state = state
+        self.antenna = antenna
+        self.delay = delay
+
+
+def merged_set(entries):
+    """Indexes that the merge rule retires, from (state, antenna, delay, energy) per finger."""
+    rule = allocator.Allocator(len(entries))
+    rule.energy = [entry[3] for entry in entries]
+    fingers = [HandFinger(*entry[:3]) for entry in entries]
+    return [k for k in range(len(fingers)) if fingers[k].state != receiver.IDLE and rule.merged(fingers, k)]
+
+
+ACTIVE = receiver.ACTIVE
+IDLE = receiver.IDLE
+check(merged_set([(ACTIVE, 0, 300, 900), (ACTIVE, 0, 301, 600)]) == [1],
+      "merge: the weaker of two fingers one half-chip apart")
+check(merged_set([(ACTIVE, 0, 301, 600), (ACTIVE, 0, 300, 900)]) == [0],
+      "merge: the weaker goes when it has the lower index")
+check(merged_set([(ACTIVE, 1, 40, 700), (ACTIVE, 1, 40, 700)]) == [1],
+      "merge: on a tie the higher index goes")
+check(merged_set([(ACTIVE, 0, 0, 900), (ACTIVE, 0, 16383, 600), (ACTIVE, 0, 16382, 500)]) == [1, 2],
+      "merge: distance taken across the delay wrap")
+check(merged_set([(ACTIVE, 0, 0, 900), (ACTIVE, 0, 16382, 600)]) == [],
+      "merge: two half-chips apart across the wrap is no merge")
+check(merged_set([(ACTIVE, 0, 300, 900), (ACTIVE, 1, 300, 600)]) == [],
+      "merge: fingers of different antennas never merge")
+check(merged_set([(IDLE, 0, 300, 900), (ACTIVE, 0, 300, 600)]) == [],
+      "merge: an idle finger's delay is not compared")
+check(merged_set([(receiver.PENDING, 0, 300, 900), (ACTIVE, 0, 299, 600)]) == [1],
+      "merge: a pending finger counts as non-idle")
+
+# Register side: bit 2 of CTRL is stored, and RETIRED_MERGED sits in bits 23:16
+registers = receiver.Registers()
+registers.write(receiver.CTRL, 0xFFFFFFFF)
+check(registers.values[receiver.CTRL] == 0x5 and registers.merge_retire == 1,
+      "CTRL keeps RUN and MERGE_RETIRE, CLEAR_COUNTS reads 0")
+counters = dict.fromkeys(allocator.COUNTER_NAMES, 0)
+counters["retired_merged"] = 255
+counters["retired_window"] = 3
+check(allocator.expected_counters(counters)[1] == 0x00FF0300, "RETIRED_MERGED in ALLOC_EVENTS bits 23:16")
+
+# One stimulus with the bit at 1 and at 0: the words agree until the merge,
+# and only the bit at 1 retires finger 1 and counts it
+pair = gen_cases.evaluate(gen_cases.merge_pair())
+kept = gen_cases.evaluate(gen_cases.merge_off())
+same = 0
+while same < len(kept["expected"]) and pair["expected"][same] == kept["expected"][same]:
+    same += 1
+pair_core = pair["result"].core
+kept_core = kept["result"].core
+check(pair_core.fingers[1].state == IDLE and pair_core.allocator.counters["retired_merged"] == 1
+      and kept_core.fingers[1].state != IDLE and kept_core.allocator.counters["retired_merged"] == 0
+      and 0 < same < len(kept["expected"]),
+      "merge_pair retires finger 1 and merge_off keeps it; words agree up to word %d" % same)
+check(pair["expected"] == committed_words("merge_pair") and kept["expected"] == committed_words("merge_off"),
+      "merge_pair and merge_off vectors equal a fresh model run")
+
+# A reversed tie-break must show in the tie case's words
+tie_reference = committed_words("merge_tie")
+original_merged = allocator.Allocator.merged
+
+
+def reversed_tie(self, fingers, k):
+    """The merge rule with the lower index going on a tie."""
+    saved = self.energy
+    self.energy = [4 * value + (2 if f > k else 1 if f == k else 0) for f, value in enumerate(saved)]
+    try:
+        return original_merged(self, fingers, k)
+    finally:
+        self.energy = saved
+
+
+tie_mask = read_hex(os.path.join(gen_cases.CASES, "merge_tie", "expected_mask.hex"))
+
+
+def masked_mismatches(words, reference, mask):
+    count = sum(1 for a, b, m in zip(words, reference, mask) if (a ^ b) & m)
+    return count + abs(len(reference) - min(len(words), len(reference)))
+
+
+allocator.Allocator.merged = reversed_tie
+try:
+    tie_result = simulation.simulate(gen_cases.merge_tie().case, False)
+finally:
+    allocator.Allocator.merged = original_merged
+count = masked_mismatches(tie_result.accepted, tie_reference, tie_mask)
+check(count > 0, "merge_tie catches a reversed tie-break (%d words differ)" % count)
+tie_result = simulation.simulate(gen_cases.merge_tie().case, True)
+count = masked_mismatches(tie_result.accepted, tie_reference, tie_mask)
+check(count == 0, "merge_tie with the other latencies differs only in masked words")
 
 # -----------------------------------------------------------------------------
 # Table coverage of the whole vector set

@@ -235,6 +235,8 @@ def simulate(case, run_b):
             _, address, data = write_effect[1]
             if core.registers.write(address, data):
                 core.allocator.clear_counts()
+            if address == receiver.CTRL and not core.registers.run:
+                core.stop_run()
             result.write_log.append((number, core.timeline, address, data))
             write_free_time = core_time + 200000
             write_effect = None
@@ -310,7 +312,7 @@ def register_value(core, address):
         receiver.ALLOC_COUNTS: counts,
         receiver.ALLOC_EVENTS: events,
         receiver.STATUS: core.status,
-        receiver.CTRL: core.registers.run,
+        receiver.CTRL: core.registers.values[receiver.CTRL],
     }
     if address in values:
         return values[address]
@@ -328,7 +330,7 @@ def snapshot(core, number):
             receiver.ALLOC_EVENTS: events,
             receiver.STATUS: core.status,
             receiver.COMBINE_DELAY: core.registers.combine_delay,
-            receiver.CTRL: core.registers.run,
+            receiver.CTRL: core.registers.values[receiver.CTRL],
         },
         "fingers": [f.status_word() for f in core.fingers],
     }

@@ -14,17 +14,24 @@ ADC_MAX = 31
 
 
 class Path:
-    """One propagation path, delay in half-chips of sample index."""
+    """One propagation path, delay in half-chips of sample index.
 
-    def __init__(self, antenna, delay, gain, drift=0.0, phase=0.0):
+    A drifting path stops at end_delay when one is given.
+    """
+
+    def __init__(self, antenna, delay, gain, drift=0.0, phase=0.0, end_delay=None):
         self.antenna = antenna
         self.delay = delay
         self.gain = gain
         self.drift = drift
         self.phase = phase
+        self.end_delay = end_delay
 
     def delay_at(self, sample):
-        return self.delay + self.drift * sample
+        value = self.delay + self.drift * sample
+        if self.end_delay is not None and (value - self.end_delay) * self.drift > 0:
+            return self.end_delay
+        return value
 
 
 class Transmitter:

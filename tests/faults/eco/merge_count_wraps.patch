@@ -1,0 +1,16 @@
+# =============================================================================
+# merge_count_wraps.patch    deliberate test bug, RETIRED_MERGED wraps instead of saturating
+# =============================================================================
+# RETIRED_MERGED wraps from 255 to 0 instead of saturating. Applied to the
+# release 1.3 RTL with patch -p1 -d build/noia_rake_eco.
+--- a/rtl/rake_register_file.sv
++++ b/rtl/rake_register_file.sv
+@@ -255,7 +255,7 @@
+       unknown_tag_count    <= count_next(unknown_tag_count,    clear_counts, unknown_tag);
+       replaced_count       <= count_next(replaced_count,       clear_counts, replaced);
+       retired_window_count <= count_next(retired_window_count, clear_counts, retired_window);
+-      retired_merged_count <= count_next(retired_merged_count, clear_counts, retired_merged);
++      retired_merged_count <= (clear_counts ? 8'd0 : retired_merged_count) + 8'(retired_merged);
+     end
+   end
+ 
