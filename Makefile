@@ -81,6 +81,9 @@ LIB_$(SLOW_CORNER)    = $(SLOW_LIB)
 LIB_$(TYPICAL_CORNER) = $(TYPICAL_LIB)
 LIB_$(FAST_CORNER)    = $(FAST_LIB)
 
+# The design file names the RTL; the ECO's names the patched copy.
+DESIGN_JSON  ?= design.json
+
 # The included rules name build files, so they follow the folders.
 include tools/tools.mk
 include tools/sim.mk
@@ -105,7 +108,7 @@ export SRAM_LEF = $(BUILD)/views/$(SRAM_MASTER).lef
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: synth floorplan pdn global_place place cts route eco final gds views ci-flow image floorplan-check floorplan-check-bad \
+.PHONY: synth floorplan pdn global_place place cts route repair final gds views ci-flow image floorplan-check floorplan-check-bad \
         channel-tracks \
         clean-flow FORCE
 
@@ -116,7 +119,7 @@ global_place: $(BUILD)/4_global_place.odb
 place:        $(BUILD)/5_detail_place.odb $(BUILD)/placed.png
 cts:          $(BUILD)/6_cts.odb
 route:        $(BUILD)/7_route.odb
-eco:          $(BUILD)/7_eco.odb
+repair:       $(BUILD)/7_eco.odb
 final:        $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/routed.png
 gds:          $(BUILD)/final.gds
 image:        $(BUILD)/placed.png
@@ -305,6 +308,113 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/
                              tools/layout_hooks.tcl
 	VIEW_CORNER=$* VIEW_LIB=$(LIB_$*) VIEW_SDC=$(HANDOFF)/model.sdc HANDOFF_DIR=$(HANDOFF) \
 	  $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(LOGS)/view_$*.log
+
+# -----------------------------------------------------------------------------
+# Release 1.3: functional ECO on the release 1.2 layout
+# -----------------------------------------------------------------------------
+# rtl/ stays the RTL of release 1.2. The change is a patch to it, applied to a
+# copy in the ECO's build folder.
+ECO_BUILD     = build/$(DESIGN)_eco
+ECO_PATCH     = eco/merge_retire.patch
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_BUILD)/rtl/patch.sum
+
+$(ECO_BUILD)/rtl/patch.sum: $(ECO_PATCH) $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(RTL_FILES) $(@D)/
+	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
+	sha256sum $(ECO_PATCH) $(RTL_FILES) > $@
+
+# The ECO runs in a make of its own on the ECO's build folder, with the
+# patched RTL. Its base is the routed, repaired layout of the base flow, which
+# the first make builds or finds up to date.
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FINAL_INPUT=9_eco_route.odb DESIGN_JSON=design_eco.json
+
+.PHONY: eco eco-change eco-change-update
+eco:
+	$(MAKE) final
+	$(MAKE) eco-rtl
+	$(ECO_MAKE) final views
+
+# Sign-off of the ECO: the ECO's configuration and the project's own checks
+# on the ECO layout. The scan runs take the final netlist with the chains as
+# the ECO's placement step stitched them.
+ECO_CHECKS = clock-targets floorplan-check-routed views-check xstate xstate-synth xstate-placed scan-sim scan-sim-cut \
+             equivalence-final eco-change
+
+.PHONY: eco-signoff eco-signoff-command eco-signoff-checks
+eco-signoff: eco
+	$(ECO_MAKE) -k eco-signoff-command eco-signoff-checks
+
+eco-signoff-command: views
+	signoff run signoff/noia_rake_eco.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+eco-signoff-checks: $(BUILD)/final.def
+	$(MAKE) -k $(ECO_CHECKS) SCAN_NETLIST=$(BUILD)/final.v
+
+# Release 1.2's worst setup path and each layout's worst ends, before and
+# after the ECO, by the layout's timer on the final extracted parasitics
+.PHONY: eco-paths
+eco-paths: $(BASE_BUILD)/final.odb $(ECO_BUILD)/final.odb flow/checks/eco_paths.tcl
+	@mkdir -p $(ECO_BUILD)/reports
+	rm -f $(ECO_BUILD)/reports/eco_paths.rpt
+	PATH_LABEL=base PATH_REPORT=$(ECO_BUILD)/reports/eco_paths.rpt $(LAYOUT) flow/checks/eco_paths.tcl \
+	  > $(ECO_BUILD)/logs/eco_paths_base.log 2>&1
+	BUILD_DIR=$(ECO_BUILD) REPORT_DIR=$(ECO_BUILD)/reports PATH_LABEL=eco PATH_REPORT=$(ECO_BUILD)/reports/eco_paths.rpt \
+	  $(LAYOUT) flow/checks/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_eco.log 2>&1
+	cat $(ECO_BUILD)/reports/eco_paths.rpt
+
+# The README's picture of the ECO layout, the change's cells marked
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final.def $(BASE_BUILD)/final.def $(ECO_CHANGE) flow/eco_image.py
+	@mkdir -p doc/images
+	python3 flow/eco_image.py --def $(ECO_BUILD)/final.def --base-def $(BASE_BUILD)/final.def --change $(ECO_CHANGE) \
+	  --sram-lef $(SRAM_KIT_LEF) --output doc/images/eco_layout.png
+
+# Step 3: the change, generated from the reference netlist and the base
+# layout's netlist, is committed; the layout takes the committed file, and
+# the flow stops where a new generation differs from it.
+BASE_BUILD    = build/$(DESIGN)
+ECO_CHANGE    = eco/merge_retire.change
+ECO_GENERATED = $(BUILD)/eco_change.txt
+# 0 lets a trial take another change file without the comparison
+ECO_CHECK_CHANGE ?= 1
+
+$(STAMPS)/eco_change.sum: $(BUILD)/1_synth.v $(BASE_BUILD)/final.v FORCE
+	$(call stamp,flow/eco_change.py $(BUILD)/1_synth.v $(BASE_BUILD)/final.v $(BASE_BUILD)/final.def,$(SLOW_LIB) $(SRAM_TYP_LIB))
+
+$(ECO_GENERATED): $(STAMPS)/eco_change.sum
+	python3 flow/eco_change.py --base $(BASE_BUILD)/final.v --base-def $(BASE_BUILD)/final.def \
+	  --reference $(BUILD)/1_synth.v --lib $(SLOW_LIB) --lib $(SRAM_TYP_LIB) \
+	  --hold scan_en=0 --hold test_mode=0 --out $@ 2>&1 | tee $(LOGS)/9_eco_change.log
+
+eco-change: $(ECO_GENERATED)
+	@cmp -s $(ECO_CHANGE) $< || { diff $(ECO_CHANGE) $< | head -20; \
+	  echo "eco-change: $(ECO_CHANGE) is not the change that the reference gives ($<)"; exit 1; }
+	@echo "eco-change: $(ECO_CHANGE) equals the generated change"
+
+eco-change-update: $(ECO_GENERATED)
+	cp $< $(ECO_CHANGE)
+
+# Step 4: the change on the base layout, placed, clocked and stitched
+$(STAMPS)/eco_place.sum: $(BASE_BUILD)/7_eco.odb $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,flow/eco_place.tcl $(LATE_COMMON) $(BASE_BUILD)/7_eco.odb $(ECO_CHANGE) $(BASE_BUILD)/reports/scan_chains.rpt,)
+
+$(BUILD)/9_eco_place.odb: $(STAMPS)/eco_place.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(if $(filter 1,$(ECO_CHECK_CHANGE)),$(MAKE) --no-print-directory eco-change)
+	ECO_BASE_ODB=$(shell realpath -m --relative-to=$(BUILD) $(BASE_BUILD))/7_eco.odb ECO_CHANGE=$(ECO_CHANGE) ECO_BASE_CHAINS=$(BASE_BUILD)/reports/scan_chains.rpt \
+	  $(LAYOUT) flow/eco_place.tcl 2>&1 | tee $(LOGS)/9_eco_place.log
+
+# Step 5: routes of the changed nets, and repair of their paths
+$(STAMPS)/eco_route.sum: $(BUILD)/9_eco_place.odb FORCE
+	$(call stamp,flow/eco_route.tcl $(LATE_COMMON) $(BUILD)/9_eco_place.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+
+$(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	ECO_CHANGE=$(ECO_CHANGE) $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco_route.log
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,260 @@
+# =============================================================================
+# eco_route.tcl    Functional ECO, step 5: repair of the paths that the
+#                  change touches, incremental global and detailed routing
+#                  of the changed nets, and repair on extracted wires
+# =============================================================================
+
+source flow/settings.tcl
+source flow/clock_settings.tcl
+set stage_input 9_eco_place.odb
+set clock_tree_built 1
+source flow/read_corners.tcl
+source flow/clock_procs.tcl
+source flow/clock_report.tcl
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set channel [open $build_dir/9_eco_place.nets]
+set net_names [split [string trim [read $channel]] \n]
+close $channel
+
+# The change's cells, by the names the database gives them
+set change_cells [dict create]
+set channel [open $::env(ECO_CHANGE)]
+foreach line [split [read $channel] \n] {
+  set words [split [string trim $line] " "]
+  if {[lindex $words 0] in {add register}} {
+    dict set change_cells [lindex $words 1] 1
+  }
+}
+close $channel
+
+# -----------------------------------------------------------------------------
+# Holding the base
+# -----------------------------------------------------------------------------
+# Repair may size and buffer the change's own cells, the cells that repair
+# adds for it and the nets whose pins the change moved; every other cell and
+# net is held as it is while a repair runs. Held by name, since a repair
+# step that is taken back makes its cells anew.
+proc hold_base {} {
+  set ::held_cells {}
+  set ::held_nets {}
+  set free_nets [dict create]
+  foreach name $::net_names {
+    dict set free_nets $name 1
+  }
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::change_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::held_cells [$inst getName]
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::held_nets [$net getName]
+    }
+  }
+  puts "eco_route: [dict size $::change_cells] cells and [dict size $free_nets] nets free for repair,\
+    [llength $::held_cells] cells and [llength $::held_nets] nets held"
+}
+
+proc release_base {} {
+  set lost {}
+  foreach name $::held_cells {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend lost $name
+    } else {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach name $::held_nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  if {[llength $lost]} {
+    error "eco_route: the repair removed held cells: [lrange $lost 0 9]"
+  }
+}
+
+# Cells that a repair added join the change, their nets its routes
+proc adopt_new_cells {before} {
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    lappend added [$inst getName]
+    dict set ::change_cells [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend ::net_names [$net getName]
+      }
+    }
+  }
+  set ::net_names [lsort -unique $::net_names]
+  return $added
+}
+
+# Base cells keep their places while the repair's cells are legalized
+proc lock_base {} {
+  set ::locked {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::change_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::locked [$inst getName]
+    }
+  }
+}
+
+proc unlock_base {} {
+  foreach name $::locked {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [$::block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# -----------------------------------------------------------------------------
+# Repair on placed wires
+# -----------------------------------------------------------------------------
+# Synthesis leaves the buffering of wide nets to the layout, and the
+# change's comparators sit on long nets from the fingers.
+remove_fillers
+hold_base
+set before [cell_names]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# The repair's cells take free sites; base cells stay where they are.
+lock_base
+detailed_placement
+unlock_base
+release_base
+set placed_repair [adopt_new_cells $before]
+puts "eco_route: repair on placed wires added [llength $placed_repair] cells"
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Global route of the changed nets
+# -----------------------------------------------------------------------------
+# Every net whose pins changed loses its wires; a new net, which has none,
+# is marked for the router by taking one pin off and back.
+proc route_again {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    } else {
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr count
+  }
+  return $count
+}
+
+global_route -start_incremental
+set rerouted [route_again $net_names]
+tee -variable route_text [list global_route -end_incremental]
+puts "eco_route: $rerouted nets routed again"
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+set drc_report $report_dir/9_eco_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -verbose 1
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+# The routes of the change detour round the plaza's crowded parts, so its
+# paths are repaired once more on extracted wires, with the base held; the
+# repair routes what it changes.
+remove_fillers
+hold_base
+set before [cell_names]
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $eco_slew_aim [current_design]
+}
+set_mode func
+lock_base
+repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
+unlock_base
+read_constraints
+release_base
+set routed_repair [adopt_new_cells $before]
+puts "eco_route: repair on extracted wires added [llength $routed_repair] cells"
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+set channel [open $build_dir/9_eco_repair.cells w]
+puts $channel [join [concat $placed_repair $routed_repair] \n]
+close $channel
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+set faults [routed_faults $drc_report]
+set antenna_nets [antenna_violations $report_dir/9_eco_route_antennas.rpt]
+
+# -----------------------------------------------------------------------------
+# Layout and timing on extracted wires
+# -----------------------------------------------------------------------------
+write_routed_layout $build_dir/9_eco_route
+
+# Paths through the changed nets, at every scene
+set channel [open $report_dir/9_eco_paths.rpt w]
+set pins {}
+foreach name $net_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [iterm_pin $iterm]
+    }
+  }
+}
+foreach scene [scene_names] {
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $pins -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
+    foreach path $paths {
+      puts $channel [format "%-22s %s slack %7.3f ns  end %s" $scene $delay [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+close $channel
+puts [exec cat $report_dir/9_eco_paths.rpt]
+
+write_clock_report $report_dir/9_eco_route_clocks.rpt
+write_stage_report $report_dir/9_eco_route.rpt 9_eco_route [dict merge [list nets_rerouted $rerouted \
+  repair_cells [expr {[llength $placed_repair] + [llength $routed_repair]}] antenna_nets $antenna_nets] $faults]
