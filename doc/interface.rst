@@ -615,6 +615,13 @@ below, or that the order is free.
        merged finger waits for the monitor includes that finger depends on
        the monitor's phase. The order is free, and the testbench masks the
        count, I and Q of those words.
+   * - A searcher report and the monitor's finding of a merged finger
+     - The report is checked against the fingers as they stand when the
+       allocator takes it. In the cycle in which the monitor finds a merged
+       finger, srch_ready may already be high, so a report taken then, and
+       one that retires the merged finger's tag, may act before or after
+       the merged retirement: the order is free. Once the finding is made,
+       srch_ready stays low until the retirement.
    * - CTRL.MERGE_RETIRE written while the monitor judges
      - A judgement takes the value that CTRL holds in the cycle of its
        measure stage, so the write acts from the judgement whose measure

@@ -1018,7 +1018,7 @@ merge_window        Release 1.3, after the window run. C drops by 64 past all
                     MERGE_RETIRE at 0. The bit is set while they wait for the
                     monitor, and all six count as RETIRED_WINDOW only
 merge_pair          Release 1.3, after the allocator run, as are the next
-                    four. A path drifts onto another on antenna 0 while both
+                    five. A path drifts onto another on antenna 0 while both
                     are tracked, and the weaker finger is retired and counted
                     in RETIRED_MERGED
 merge_off           The stimulus of merge_pair with MERGE_RETIRE at 0. Both
@@ -1030,6 +1030,10 @@ merge_antenna       Fingers of both antennas at one delay, and a finger that
                     comes to lie beside an idle one, all kept
 merge_three         Three fingers converge on one path with MERGE_RETIRE at 0,
                     and the two weaker go one after the other once it is set
+merge_ready         24 retire reports for finger 0, each offered 4 to 10
+                    cycles after the finger steps beside a stronger one.
+                    The report or the monitor may retire it first, and
+                    UNKNOWN_TAG must read equal to RETIRED_MERGED
 merge_write         Release 1.3, after the reset_adc run. MERGE_RETIRE set and
                     cleared in traffic, RUN cleared in the write that sets
                     it, and a merged pair met by an ADC break, with the bit

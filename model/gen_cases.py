@@ -55,6 +55,8 @@ class Scenario:
         self.allow_mask = False
         self.mapping = None
         self.expected_events = None
+        self.free_fields = {}
+        self.equal_fields = []
 
     def add_path(self, tag, antenna, delay, gain, phase, drift=0.0, end_delay=None):
         self.paths[tag] = transmitter.Path(antenna, delay, gain, drift=drift, phase=phase,
@@ -153,7 +155,8 @@ def evaluate(scenario):
         raise CaseError("%s: symbol sequence gaps %s not explained by drops %s"
                         % (case.name, gaps, run_a.dropped))
 
-    checks = build_checks(case, run_a, run_b)
+    checks = build_checks(case, run_a, run_b, scenario.free_fields)
+    pairs = build_pairs(scenario, run_a, run_b)
     if scenario.expected_events is not None:
         events = run_a.snapshots[0]["registers"][ALLOC_EVENTS]
         if events != scenario.expected_events:
@@ -176,6 +179,7 @@ def evaluate(scenario):
         "expected": expected,
         "masks": masks,
         "checks": checks,
+        "pairs": pairs,
         "reads": reads,
         "decoded": decoded,
         "per_symbol": per_symbol,
@@ -224,7 +228,7 @@ def expected_gaps(result, symbols):
     return gaps
 
 
-def build_checks(case, run_a, run_b):
+def build_checks(case, run_a, run_b, free_fields):
     if case.check_sample is None:
         return []
     if len(run_a.snapshots) < 2 or len(run_b.snapshots) < 2:
@@ -233,10 +237,11 @@ def build_checks(case, run_a, run_b):
     checks = []
     for address in (CTRL, COMBINE_DELAY, STATUS, FIFO_OVERFLOW_COUNT, SYMBOL_DROP_COUNT,
                     ALLOC_COUNTS, ALLOC_EVENTS):
-        values = {run.snapshots[k]["registers"][address] for run in (run_a, run_b) for k in (0, 1)}
+        mask = 0xFFFFFFFF & ~free_fields.get(address, 0)
+        values = {run.snapshots[k]["registers"][address] & mask for run in (run_a, run_b) for k in (0, 1)}
         if len(values) != 1:
             raise CaseError("%s: register %03x changes during the checks" % (case.name, address))
-        checks.append((address, first["registers"][address], 0xFFFFFFFF))
+        checks.append((address, first["registers"][address] & mask, mask))
     for f in range(case.finger_count):
         words = {run.snapshots[k]["fingers"][f] for run in (run_a, run_b) for k in (0, 1)}
         mask = 0xFFFFFFFF
@@ -252,6 +257,23 @@ def build_checks(case, run_a, run_b):
             mask &= ~DELAY_LOCK_BITS
         checks.append((FINGER_STATUS + 4 * f, first["fingers"][f], mask & 0xFFFFFFFF))
     return checks
+
+
+def build_pairs(scenario, run_a, run_b):
+    """Counter fields that the order of two events leaves free, but that must
+    read equal to each other in every run and at both ends of the checks."""
+    pairs = []
+    for (address_a, shift_a), (address_b, shift_b), mask in scenario.equal_fields:
+        for run in (run_a, run_b):
+            for snapshot in run.snapshots:
+                value_a = (snapshot["registers"][address_a] >> shift_a) & mask
+                value_b = (snapshot["registers"][address_b] >> shift_b) & mask
+                if value_a != value_b:
+                    raise CaseError("%s: fields %03x[%d] and %03x[%d] differ (%d, %d)"
+                                    % (scenario.name, address_a, shift_a, address_b, shift_b,
+                                       value_a, value_b))
+        pairs.append((address_a, shift_a, address_b, shift_b, mask))
+    return pairs
 
 
 # A read waits for the bus while a write or another read of the vectors has it
@@ -300,6 +322,7 @@ def write_case(scenario, outcome):
         resets += [kind, start, stop, restarts.pop(0) if kind == 1 else 0xFFFFFFFF]
     ready = [value for window in case.ready for value in window]
     checks = [value for check in outcome["checks"] for value in check]
+    pairs = [value for pair in outcome["pairs"] for value in pair]
     reads = [value for read in outcome["reads"] for value in read]
     reports = [value for report in case.reports for value in report]
     writes = [value for entry in case.writes for value in entry]
@@ -327,6 +350,7 @@ def write_case(scenario, outcome):
     header[18] = outcome["per_symbol"]
     header[19] = ppm & 0xFFFFFFFF
     header[20] = len(outcome["reads"])
+    header[21] = len(outcome["pairs"])
 
     write_hex(folder, "header.hex", header)
     write_hex(folder, "samples.hex", case.samples)
@@ -337,6 +361,8 @@ def write_case(scenario, outcome):
     write_hex(folder, "ready.hex", ready)
     write_hex(folder, "checks.hex", checks)
     write_hex(folder, "reads.hex", reads)
+    if pairs:
+        write_hex(folder, "pairs.hex", pairs)
     if outcome["masks"]:
         write_hex(folder, "expected_mask.hex",
                   [outcome["masks"].get(i, 0xFFFFFFFF) for i in range(len(outcome["expected"]))])
@@ -1040,9 +1066,78 @@ def merge_count():
     return scenario
 
 
+def offer_edge(case, sample):
+    """clk_core edge at which a report of this sample index is offered."""
+    return -(-(case.drive_time(sample) - case.core_first + 1) // case.core_period)
+
+
+def merge_ready():
+    scenario = Scenario("merge_ready", 181, "retire reports for a merged finger around its judgement")
+    case = scenario.case
+    case.writes = MERGE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x0000)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+
+    # A retire report for a finger that has just become merged goes either
+    # before the monitor finds the finger, and retires it by tag, or after
+    # the monitor has retired it, and then finds no finger. Which one is free,
+    # but in both UNKNOWN_TAG and RETIRED_MERGED count together.
+    case.free_order = True
+    scenario.free_fields = {ALLOC_COUNTS: 0xFF000000, ALLOC_EVENTS: 0x00FF0000}
+    scenario.equal_fields = [((ALLOC_COUNTS, 24), (ALLOC_EVENTS, 16), 0xFF)]
+
+    # Noise-free pilot alone, as in merge_count, so that a finger two
+    # half-chips off an anchor steps onto it at the end of its second symbol.
+    # The anchors lie 65 half-chips apart, which moves the step against the
+    # monitor's cycle of six.
+    scenario.transmitter = transmitter.Transmitter(181, data_amplitude=0.0)
+    anchors = [(0, 300, 1), (1, 365, 2)]
+    for antenna, delay, tag in anchors:
+        scenario.add_path(tag, antenna, delay, 5.0, phase=0.0)
+    trials = 24
+    count = 128 * (3 * trials + 8)
+    scenario.make_samples(count, 0.0, 0.0)
+    scenario.clipped = 0
+    finish(scenario, count)
+    scenario.map_timeline()
+
+    # Every trial takes finger 0, the weaker of the pair and the first that
+    # the scan of a report reads. The first trial is reported before the
+    # anchors, which take fingers 1 and 2.
+    plan = []
+    for trial in range(trials):
+        antenna, delay, _ = anchors[trial % 2]
+        side = 2 if trial % 4 < 2 else -2
+        plan.append((antenna, delay + side, 3 + trial % 13))
+    antenna, delay, tag = plan[0]
+    sample = scenario.report_add(100, antenna, delay, 100, tag)
+    ends = [boundary_after(sample, delay) + 255]
+    sample += 24
+    for antenna, delay, tag in anchors:
+        sample = scenario.report_add(sample, antenna, delay, 4000, tag) + 24
+    for antenna, delay, tag in plan[1:]:
+        sample = scenario.report_add(ends[-1] + 24, antenna, delay, 100, tag)
+        ends.append(boundary_after(sample, delay) + 255)
+
+    # Each retire report is offered at least 3 to 8 cycles after its finger
+    # steps, 4 to 10 on the grid of sample drives, so that the trials span
+    # the cycles in which the monitor may find the finger.
+    steps = simulation.simulate(case, True).core.fingers[0].delay_changes
+    if len(steps) != trials:
+        raise CaseError("merge_ready: %d delay steps on finger 0 for %d trials" % (len(steps), trials))
+    retires = []
+    for trial, step in enumerate(steps):
+        sample = ends[trial] - 8
+        while offer_edge(case, sample) < step + 3 + trial % 6:
+            sample += 1
+        retires.append((sample, alloc.encode_report(0, tag=plan[trial][2])))
+    case.reports = sorted(case.reports + retires, key=lambda report: report[0])
+    return scenario
+
+
 SCENARIOS = [workload, alignment, window, carrier, allocator_case, backpressure, reset_core,
              reset_adc, reset_ahb, lap, merge_pair, merge_off, merge_tie, merge_antenna, merge_three,
-             merge_window, merge_write, merge_count]
+             merge_window, merge_write, merge_count, merge_ready]
 
 
 

@@ -389,7 +389,9 @@ class Core:
         self.overflow_count = 0
         self.status = 0
         self.monitor_due = {}
+        self.monitor_found = set()
         self.merge_waiting = set()
+        self.free_order = False
         self.pops = []
         self.flushing = False
 
@@ -480,10 +482,15 @@ class Core:
             if action[0] == "assign":
                 delays.append(action[3])
             for delay in delays:
-                if not 16 <= (self.timeline - delay) & 127 <= 112:
+                position = (self.timeline - delay) & 127
+                # A retirement whose finger has no symbol end in flight may
+                # come just after the boundary, because nothing of that
+                # symbol is left to cancel.
+                low = 0 if action[0] == "retire" else 16
+                if not low <= position <= 112:
                     self.hazards.append("report at timeline %d within 16 of the boundary of delay %d"
                                         % (self.timeline, delay))
-            if self.monitor_due:
+            if self.monitor_due and not self.free_order:
                 self.hazards.append("report action while finger %d waits for the monitor"
                                     % min(self.monitor_due))
             if action[0] == "assign":
@@ -492,6 +499,7 @@ class Core:
                 finger.state = IDLE
                 finger.cancel()
             self.monitor_due.pop(action[1], None)
+            self.monitor_found.discard(action[1])
             self.merge_waiting.discard(action[1])
 
     def monitor(self, number):
@@ -502,6 +510,10 @@ class Core:
         lowest index first, and every other waiting finger then waits as long
         again, because the design needs a full round of judgements after an
         action. A merged finger stays due when MERGE_RETIRE is cleared.
+
+        The monitor has found a waiting finger from one cycle before its
+        first due cycle, and from then on no report is taken until every
+        found finger is retired. Before that a report may still go first.
         """
         combine_delay = self.registers.combine_delay
         merge_retire = self.registers.merge_retire
@@ -513,9 +525,12 @@ class Core:
             if merge_retire and self.allocator.merged(self.fingers, index):
                 self.merge_waiting.add(index)
             if outside or index in self.merge_waiting:
-                self.monitor_due.setdefault(index, number + self.latency.monitor)
+                due = self.monitor_due.setdefault(index, number + self.latency.monitor)
+                if number >= due - 1:
+                    self.monitor_found.add(index)
             else:
                 self.monitor_due.pop(index, None)
+                self.monitor_found.discard(index)
 
         due = [index for index, when in self.monitor_due.items() if number >= when]
         if not due:
@@ -531,6 +546,7 @@ class Core:
                 self.hazards.append("finger %d no longer merged at its retirement" % index)
             self.allocator.retire_merged()
         del self.monitor_due[index]
+        self.monitor_found.discard(index)
         self.merge_waiting.discard(index)
         for other in self.monitor_due:
             self.monitor_due[other] = number + self.latency.monitor
@@ -544,6 +560,7 @@ class Core:
             finger.state = IDLE
             finger.cancel()
         self.monitor_due = {}
+        self.monitor_found = set()
         self.merge_waiting = set()
 
     def adc_break(self):
@@ -560,5 +577,6 @@ class Core:
             self.valid[f] = [False] * 128
         self.engine_events = []
         self.monitor_due = {}
+        self.monitor_found = set()
         self.merge_waiting = set()
         self.status |= 1

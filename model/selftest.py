@@ -240,6 +240,35 @@ tie_result = simulation.simulate(gen_cases.merge_tie().case, True)
 count = masked_mismatches(tie_result.accepted, tie_reference, tie_mask)
 check(count == 0, "merge_tie with the other latencies differs only in masked words")
 
+# merge_ready: the slow monitor lets every retire report go first, the fast
+# one retires every finger before its report, and both keep the counts equal
+ready = gen_cases.merge_ready()
+ready_outcome = gen_cases.evaluate(ready)
+slow = ready_outcome["result"].core.allocator.counters
+fast = ready_outcome["other"].core.allocator.counters
+check(slow["unknown_tag"] == slow["retired_merged"] == 0
+      and fast["unknown_tag"] == fast["retired_merged"] == 24,
+      "merge_ready takes both orders of report and monitor (%d, %d merged)"
+      % (slow["retired_merged"], fast["retired_merged"]))
+check(ready_outcome["expected"] == committed_words("merge_ready"),
+      "merge_ready vectors equal a fresh model run")
+
+# A report offered between the two retirements of merge_three waits for the
+# second, so its tag is no longer found
+three = gen_cases.merge_three()
+retired = simulation.simulate(three.case, False).window_retires
+first, second = retired[0][0], retired[1][0]
+sample = next(n for n in range(len(three.case.samples))
+              if gen_cases.offer_edge(three.case, n) > first + 4)
+three.case.reports.append((sample, allocator.encode_report(0, tag=3)))
+held = simulation.simulate(three.case, False)
+taken = held.report_log[-1][0]
+check(gen_cases.offer_edge(three.case, sample) < second < taken
+      and held.core.allocator.counters["unknown_tag"] == 1
+      and held.core.allocator.counters["retired_merged"] == 2 and not held.hazards,
+      "a report waits while a merged finger that the monitor found waits (edge %d, retired at %d)"
+      % (taken, second))
+
 # -----------------------------------------------------------------------------
 # Table coverage of the whole vector set
 # -----------------------------------------------------------------------------

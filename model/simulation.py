@@ -41,6 +41,7 @@ class Case:
         self.reads = []
         self.finger_count = finger_count
         self.flags = 0
+        self.free_order = False
 
     # time base
     def first_adc_index(self):
@@ -89,6 +90,7 @@ def simulate(case, run_b):
         target.combine_log = combine_log
         target.dropped = dropped
         target.window_retires = window_retires
+        target.free_order = case.free_order
 
     attach(core)
     for _, address, data in case.initial_writes():
@@ -224,7 +226,8 @@ def simulate(case, run_b):
             result.report_log.append((number, core.timeline, word, actions))
             report_effect = None
             report_ready_time = core_time
-        if report_effect is None and report_next < len(reports):
+        # srch_ready stays low while a finger that the monitor has found waits
+        if report_effect is None and report_next < len(reports) and not core.monitor_found:
             sample, word = reports[report_next]
             if core_time > max(case.drive_time(sample), report_ready_time):
                 report_effect = (number + latency.report, word)

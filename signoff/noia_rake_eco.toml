@@ -249,3 +249,8 @@ fails = "bench"
 name  = "merge_wrap_missed"
 build = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_wrap_missed.patch"
 fails = "bench"
+
+[[fault]]
+name  = "merge_ready_not_held"
+build = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_ready_not_held.patch"
+fails = "bench"

@@ -3,11 +3,6 @@
 // =============================================================================
 `timescale 1ns/1ps
 
-// Release 1.3 adds MERGE_RETIRE to CTRL, and its design file sets 32'h5 here
-`ifndef CTRL_RW_MASK
-`define CTRL_RW_MASK 32'h0000_0001
-`endif
-
 module noia_rake_tb;
 
     // =========================================================================
@@ -45,7 +40,7 @@ module noia_rake_tb;
         ADDR_CTRL, ADDR_COMBINE_DELAY, ADDR_CODE_SELECT, ADDR_CODE_ENABLE, ADDR_SCRAMBLE_SEED,
         ADDR_CARRIER_GAIN, ADDR_CODE_LOOP_THRESHOLD, ADDR_LOCK_THRESHOLD, ADDR_ENGINE_CONTROL, ADDR_OUTPUT_SHIFT};
     localparam logic [31:0] RW_MASK [NUM_RW] = '{
-        `CTRL_RW_MASK, 32'h0000_3FFF, 32'hFFFF_FFFF, 32'h0000_000F, 32'h0000_03FF,
+        32'h0000_0001, 32'h0000_3FFF, 32'hFFFF_FFFF, 32'h0000_000F, 32'h0000_03FF,
         32'h0000_0F0F, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_1F07, 32'h0000_001F};
     localparam logic [31:0] RW_RESET [NUM_RW] = '{
         32'h0000_0000, 32'h0000_1000, 32'h0403_0201, 32'h0000_000F, 32'h0000_03FF,
@@ -80,70 +75,47 @@ module noia_rake_tb;
         return real'(ps) / 1000.0;
     endfunction
 
-    // A run that takes several vector sets holds the clocks between them and
-    // starts them again from a new origin, so that every set meets the clock
-    // phases that the model gave it.
-    bit clocks_held = 0;
-    longint clock_origin_ps = 0;
-
-    function automatic real origin_ns();
-        return ps_to_ns(clock_origin_ps);
-    endfunction
-
-    // Delay from now to a clock's first rising edge after the origin
-    function automatic real until_first_edge(input longint first_ps);
-        return ps_to_ns(clock_origin_ps + first_ps) - $realtime;
-    endfunction
-
     initial begin
+        wait (clocks_configured);
+        #(ps_to_ns(core_first_ps));
         forever begin
-            wait (clocks_configured && !clocks_held);
-            #(until_first_edge(core_first_ps));
-            while (!clocks_held) begin
-                clk_core = 1'b1;
-                #(ps_to_ns(core_period_ps / 2));
-                clk_core = 1'b0;
-                #(ps_to_ns(core_period_ps - core_period_ps / 2));
-            end
+            clk_core = 1'b1;
+            #(ps_to_ns(core_period_ps / 2));
+            clk_core = 1'b0;
+            #(ps_to_ns(core_period_ps - core_period_ps / 2));
         end
     end
 
     initial begin
+        wait (clocks_configured);
+        #(ps_to_ns(adc_first_ps));
         forever begin
-            wait (clocks_configured && !clocks_held);
-            #(until_first_edge(adc_first_ps));
-            while (!clocks_held) begin
-                clk_adc = 1'b1;
-                #(ps_to_ns(adc_period_ps / 2));
-                clk_adc = 1'b0;
-                #(ps_to_ns(adc_period_ps - adc_period_ps / 2));
-            end
+            clk_adc = 1'b1;
+            #(ps_to_ns(adc_period_ps / 2));
+            clk_adc = 1'b0;
+            #(ps_to_ns(adc_period_ps - adc_period_ps / 2));
         end
     end
 
     initial begin
+        wait (clocks_configured);
+        #(ps_to_ns(hclk_first_ps));
         forever begin
-            wait (clocks_configured && !clocks_held);
-            #(until_first_edge(hclk_first_ps));
-            while (!clocks_held) begin
-                hclk = 1'b1;
-                #(ps_to_ns(hclk_period_ps / 2));
-                hclk = 1'b0;
-                #(ps_to_ns(hclk_period_ps - hclk_period_ps / 2));
-            end
+            hclk = 1'b1;
+            #(ps_to_ns(hclk_period_ps / 2));
+            hclk = 1'b0;
+            #(ps_to_ns(hclk_period_ps - hclk_period_ps / 2));
         end
     end
 
     initial begin
+        wait (clocks_configured);
+        #(ps_to_ns(scan_period_ps / 2));
         forever begin
-            wait (clocks_configured && !clocks_held);
-            #(until_first_edge(scan_period_ps / 2));
-            while (!clocks_held) begin
-                scan_clk = 1'b1;
-                #(ps_to_ns(scan_period_ps / 2));
-                scan_clk = 1'b0;
-                #(ps_to_ns(scan_period_ps - scan_period_ps / 2));
-            end
+            scan_clk = 1'b1;
+            #(ps_to_ns(scan_period_ps / 2));
+            scan_clk = 1'b0;
+            #(ps_to_ns(scan_period_ps - scan_period_ps / 2));
         end
     end
 
@@ -296,8 +268,7 @@ module noia_rake_tb;
 
     initial begin
         wait (clocks_configured);
-        while ($realtime < watchdog_ns)
-            #(watchdog_ns - $realtime);
+        #(watchdog_ns);
         fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_ns / 1000.0));
         finish_run();
     end
@@ -1360,14 +1331,12 @@ module noia_rake_tb;
     // Rising edge of hclk at or after a time, in ns
     function automatic real next_hclk_rise(input real time_ns);
         longint t_ps;
-        longint first_ps;
         longint k;
         t_ps = longint'(time_ns * 1000.0);
-        first_ps = clock_origin_ps + hclk_first_ps;
-        if (t_ps <= first_ps)
-            return ps_to_ns(first_ps);
-        k = (t_ps - first_ps + hclk_period_ps - 1) / hclk_period_ps;
-        return ps_to_ns(first_ps + k * hclk_period_ps);
+        if (t_ps <= hclk_first_ps)
+            return ps_to_ns(hclk_first_ps);
+        k = (t_ps - hclk_first_ps + hclk_period_ps - 1) / hclk_period_ps;
+        return ps_to_ns(hclk_first_ps + k * hclk_period_ps);
     endfunction
 
     // Present an access whose address phase is taken by the first hclk rising
@@ -1412,9 +1381,9 @@ module noia_rake_tb;
     // -------------------------------------------------------------------------
     task automatic run_ready_windows();
         for (int i = 0; i < ready_count; i++) begin
-            wait_until_ns(origin_ns() + real'(ready_list[2*i]));
+            wait_until_ns(real'(ready_list[2*i]));
             u_symbols.ready_level = 0;
-            wait_until_ns(origin_ns() + real'(ready_list[2*i+1]));
+            wait_until_ns(real'(ready_list[2*i+1]));
             u_symbols.ready_level = 1;
         end
     endtask
@@ -1442,8 +1411,8 @@ module noia_rake_tb;
             realtime assert_ns;
             realtime release_ns;
             kind = int'(reset_list[4*i]);
-            assert_ns = origin_ns() + real'(reset_list[4*i+1]);
-            release_ns = origin_ns() + real'(reset_list[4*i+2]);
+            assert_ns = real'(reset_list[4*i+1]);
+            release_ns = real'(reset_list[4*i+2]);
             case (kind)
                 RESET_CORE: pulse_core(i, assert_ns, release_ns);
                 RESET_ADC:  pulse_adc(assert_ns, release_ns);
@@ -1719,13 +1688,12 @@ module noia_rake_tb;
         if (check_count > 0) $readmemh({directory, "checks.hex"}, check_list, 0, 3 * check_count - 1);
         if (read_count > 0) $readmemh({directory, "reads.hex"}, read_list, 0, 4 * read_count - 1);
 
-        end_ns = origin_ns() + real'(header[10]) + ps_to_ns(adc_period_ps) * real'(last_sample + 4);
+        end_ns = real'(header[10]) + ps_to_ns(adc_period_ps) * real'(last_sample + 4);
         watchdog_ns = end_ns + 50000.0;
         clocks_configured = 1;
-        clocks_held = 0;
 
         // Initial resets and configuration
-        wait_until_ns(origin_ns() + real'(header[9]));
+        wait_until_ns(real'(header[9]));
         rst_core_n = 1'b1;
         release_hresetn();
         claim_bus();
@@ -1736,10 +1704,10 @@ module noia_rake_tb;
             reg_write(write_list[3*i+1][11:0], write_list[3*i+2]);
         end
         release_bus();
-        if ($realtime >= origin_ns() + real'(header[10]))
+        if ($realtime >= real'(header[10]))
             fail($sformatf("configuration writes ended at %0.1f ns, after the rst_adc_n release at %0d ns",
                            $realtime, header[10]));
-        wait_until_ns(origin_ns() + real'(header[10]));
+        wait_until_ns(real'(header[10]));
         rst_adc_n = 1'b1;
         u_adc.start();
         u_symbols.compare = 1;
@@ -1829,52 +1797,6 @@ module noia_rake_tb;
                        u_symbols.expected_count, u_search.accepted, write_count));
     endtask
 
-    // -------------------------------------------------------------------------
-    // Further vector sets in the same run
-    // -------------------------------------------------------------------------
-    // The twelve runs are all that a bench may have, so design_eco.json runs
-    // the merged-path sets of release 1.3 after the window, allocator,
-    // reset_adc and reset_ahb runs, as +then=NAME,NAME. Each set starts from
-    // power-on, with every reset asserted while the clocks run, and the
-    // clocks then held and started again on the next whole microsecond.
-    task automatic power_on_again();
-        longint now_ps;
-        disable fork;
-        u_search.enabled = 0;
-        u_symbols.compare = 0;
-        @(negedge clk_core);
-        rst_core_n = 1'b0;
-        rst_adc_n = 1'b0;
-        assert_hresetn();
-        u_adc.stop();
-        #500;
-        clocks_held = 1;
-        #100;
-        now_ps = longint'($realtime * 1000.0);
-        clock_origin_ps = (now_ps / 1000000 + 1) * 1000000;
-        u_symbols.received_count = 0;
-        reads_done = 0;
-        writes_done = 0;
-        bus_busy = 0;
-        core_in_reset_pulse = 0;
-        adc_break_seen = 0;
-    endtask
-
-    task automatic test_further_vectors();
-        string names;
-        int start;
-        if (!$value$plusargs("then=%s", names))
-            return;
-        start = 0;
-        for (int i = 0; i <= names.len(); i++) begin
-            if (i == names.len() || names[i] == ",") begin
-                power_on_again();
-                test_vectors(names.substr(start, i - 1));
-                start = i + 1;
-            end
-        end
-    endtask
-
     // =========================================================================
     // Run selection
     // =========================================================================
@@ -1893,10 +1815,8 @@ module noia_rake_tb;
             "registers":       test_registers();
             "handshake_sweep": test_handshake_sweep();
             "workload", "alignment", "window", "carrier", "allocator", "backpressure",
-            "reset_core", "reset_adc", "reset_ahb", "lap": begin
+            "reset_core", "reset_adc", "reset_ahb", "lap":
                 test_vectors(test_name);
-                test_further_vectors();
-            end
             default: begin
                 clocks_configured = 1;
                 fail($sformatf("unknown run %s", test_name));
