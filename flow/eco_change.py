@@ -872,6 +872,14 @@ def main():
             return tie(1)
         return result
 
+    def same_function(ref_net, base_net):
+        """A pin keeps its net only if both nets carry one function: the
+        random values can miss a difference that a rare input shows."""
+        if ref_sim.value(ref_net) != base_sim.value(base_net):
+            return False
+        proofs[0] += 1
+        return prover.equal(prover.lit("ref", reference, ref_net), prover.lit("base", base, base_net))
+
     reconnects = []
     for endpoint in endpoints:
         if endpoint[0] == "register":
@@ -884,7 +892,7 @@ def main():
                 if pin not in twin.pins:
                     raise SystemExit("eco_change: %s takes pin %s that base %s (%s) lacks"
                                      % (instance.name, pin, twin.name, twin.master))
-                if ref_sim.value(net) != base_sim.value(twin.pins[pin]):
+                if not same_function(net, twin.pins[pin]):
                     reconnects.append((twin.name, pin, need_net(net), twin.pins[pin]))
             for pin in twin.pins:
                 if pin_direction(cell_base, pin) == "input" and pin not in instance.pins \

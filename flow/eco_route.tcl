@@ -185,6 +185,33 @@ tee -variable route_text [list global_route -end_incremental]
 puts "eco_route: $rerouted nets routed again"
 
 # -----------------------------------------------------------------------------
+# Repair on global routes
+# -----------------------------------------------------------------------------
+# The change's routes detour round the plaza's crowded parts, longer than
+# placement estimates, so its nets are repaired again on their global
+# routes, with a slew margin for the difference from extracted wires, as
+# the base flow does; the incremental session routes what the repair
+# changes.
+remove_fillers
+hold_base
+set before [cell_names]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+lock_base
+detailed_placement
+unlock_base
+tee -variable route_text [list global_route -end_incremental]
+release_base
+set global_repair [adopt_new_cells $before]
+puts "eco_route: repair on global routes added [llength $global_repair] cells"
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 set drc_report $report_dir/9_eco_route_drc.rpt
@@ -217,7 +244,7 @@ global_connect
 check_placement -verbose
 
 set channel [open $build_dir/9_eco_repair.cells w]
-puts $channel [join [concat $placed_repair $routed_repair] \n]
+puts $channel [join [concat $placed_repair $global_repair $routed_repair] \n]
 close $channel
 
 # -----------------------------------------------------------------------------
@@ -257,4 +284,5 @@ puts [exec cat $report_dir/9_eco_paths.rpt]
 
 write_clock_report $report_dir/9_eco_route_clocks.rpt
 write_stage_report $report_dir/9_eco_route.rpt 9_eco_route [dict merge [list nets_rerouted $rerouted \
-  repair_cells [expr {[llength $placed_repair] + [llength $routed_repair]}] antenna_nets $antenna_nets] $faults]
+  repair_cells [expr {[llength $placed_repair] + [llength $global_repair] + [llength $routed_repair]}] \
+  antenna_nets $antenna_nets] $faults]
