@@ -400,7 +400,7 @@ eco-change-update: $(ECO_GENERATED)
 
 # Step 4: the change on the base layout, placed, clocked and stitched
 $(STAMPS)/eco_place.sum: $(BASE_BUILD)/7_eco.odb $(SRAM_LIB) $(SRAM_LEF) FORCE
-	$(call stamp,flow/eco_place.tcl $(LATE_COMMON) $(BASE_BUILD)/7_eco.odb $(ECO_CHANGE) $(BASE_BUILD)/reports/scan_chains.rpt,)
+	$(call stamp,flow/eco_place.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BASE_BUILD)/7_eco.odb $(ECO_CHANGE) $(BASE_BUILD)/reports/scan_chains.rpt,)
 
 $(BUILD)/9_eco_place.odb: $(STAMPS)/eco_place.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -410,7 +410,7 @@ $(BUILD)/9_eco_place.odb: $(STAMPS)/eco_place.sum
 
 # Step 5: routes of the changed nets, and repair of their paths
 $(STAMPS)/eco_route.sum: $(BUILD)/9_eco_place.odb FORCE
-	$(call stamp,flow/eco_route.tcl $(LATE_COMMON) $(BUILD)/9_eco_place.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco_route.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_place.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -6,6 +6,7 @@
 
 source flow/settings.tcl
 source flow/clock_settings.tcl
+source flow/eco_settings.tcl
 set stage_input $::env(ECO_BASE_ODB)
 set clock_tree_built 1
 source flow/read_corners.tcl

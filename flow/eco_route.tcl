@@ -6,6 +6,7 @@
 
 source flow/settings.tcl
 source flow/clock_settings.tcl
+source flow/eco_settings.tcl
 set stage_input 9_eco_place.odb
 set clock_tree_built 1
 source flow/read_corners.tcl
@@ -39,7 +40,7 @@ close $channel
 # adds for it and the nets whose pins the change moved; every other cell and
 # net is held as it is while a repair runs. Held by name, since a repair
 # step that is taken back makes its cells anew.
-proc hold_base {} {
+proc hold_base {{hold_nets 1}} {
   set ::held_cells {}
   set ::held_nets {}
   set free_nets [dict create]
@@ -52,7 +53,7 @@ proc hold_base {} {
       lappend ::held_cells [$inst getName]
     }
   }
-  foreach net [$::block getNets] {
+  foreach net [expr {$hold_nets ? [$::block getNets] : {}}] {
     if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend ::held_nets [$net getName]
@@ -189,15 +190,14 @@ puts "eco_route: $rerouted nets routed again"
 # -----------------------------------------------------------------------------
 # The change's routes detour round the plaza's crowded parts, longer than
 # placement estimates, so its nets are repaired again on their global
-# routes, with a slew margin for the difference from extracted wires, as
-# the base flow does; the incremental session routes what the repair
-# changes.
+# routes, with a slew margin for the difference from extracted wires; the
+# incremental session routes what the repair changes.
 remove_fillers
 hold_base
 set before [cell_names]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $eco_route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 lock_base
@@ -221,17 +221,59 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
-# The routes of the change detour round the plaza's crowded parts, so its
-# paths are repaired once more on extracted wires, with the base held; the
-# repair routes what it changes.
+# The detailed router moves neighbouring wires to make room for the
+# change's, so the paths are repaired once more on extracted wires. Base
+# cells are held and keep their places; free are the change's nets and the
+# base nets whose slew or load limits the routes broke (the base met every
+# limit), which the repair may buffer. It aims at the constraints' limits,
+# since the base flow's tighter aim would buffer base nets that the change
+# left as they were. The repair routes what it changes.
 remove_fillers
+extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+tee -variable limit_text [list report_check_types -max_slew -max_capacitance -violators]
+set broken 0
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_text] {
+  # the timer prints names without the database's escapes
+  set slash [string last / $pin]
+  if {$slash < 0} {
+    set net [[$block findBTerm $pin] getNet]
+  } else {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for the pin $pin over its limit"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  }
+  lappend net_names [$net getName]
+  incr broken
+}
+set net_names [lsort -unique $net_names]
+# The repair buffers no net whose driver is held, so the drivers of the
+# broken nets are free to be buffered from and sized, and may shift to fit.
+# A net of a clock tree, which feeds clock pins or tree cells, stays held.
+proc feeds_clocks {net} {
+  foreach iterm [input_loads $net] {
+    if {[[$iterm getMTerm] getName] in {CLK clk0 clk1}
+        || [string match $::clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set drivers 0
+foreach name $net_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver ne "" && ![dict exists $change_cells [$driver getName]] && ![$driver isDoNotTouch]
+      && ![feeds_clocks $net]} {
+    dict set change_cells [$driver getName] 1
+    incr drivers
+  }
+}
+puts "eco_route: $broken pins over their limits on extracted wires, $drivers base drivers freed"
 hold_base
 set before [cell_names]
-foreach mode $modes {
-  set_mode $mode
-  set_max_transition $eco_slew_aim [current_design]
-}
-set_mode func
 lock_base
 repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
 unlock_base

@@ -160,9 +160,3 @@ set eco_slew_aim           0.45
 # they drive more routed wire than this (um)
 set weak_driver_length     120.0
 set weak_driver_sizes      {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2}
-
-# -----------------------------------------------------------------------------
-# Functional ECO
-# -----------------------------------------------------------------------------
-# Fill to which the placer spreads the change's cells among the base cells
-set eco_place_density      0.65
