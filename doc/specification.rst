@@ -1162,3 +1162,79 @@ The floorplan follows the six SRAMs of the finger count. Outer rows of three
 do not fit the core that 48% at 1.4:1 gives for six macros, so every row holds
 two, and the plaza, now of the full core height, takes every finger. The AHB
 pins enter over the plaza for the reason given in section 6.4.
+
+===================================
+11  Functional ECO of release 1.3
+===================================
+
+11.1  Why an ECO
+----------------
+
+Release 1.2's layout, its clock trees and its skew schedule are what chip
+integration has timed against. Release 1.3 adds the merged-path retirement of
+section 3.10 to that layout as a functional ECO, so that the trees, the pins
+and the outline stay as they are; a new implementation would reopen them all,
+since the same tree code gave a clock latency 0.5 ns later on another
+placement (run record R12). ``rtl/`` stays the RTL of release 1.2, which the
+base flow lays out; the change is a patch to it (``eco/``), applied by make
+to a copy in the ECO's build folder.
+
+11.2  Steps
+-----------
+
+``make eco`` runs one scripted stage a step, each saving its database:
+
+1. Base: the routed, repaired database of release 1.2, rebuilt by the base
+   flow from committed files (``build/noia_rake/7_eco.odb``; its DEF is the
+   start of the ECO's frozen check).
+2. Reference: the patched RTL synthesized by release 1.2's synthesis script
+   and settings, registers kept by name.
+3. Change: the logic difference between the reference and the base layout's
+   netlist, written as a netlist change (new registers, new cells, pins
+   reconnected, cells removed), committed as ``eco/merge_retire.change`` with
+   its generator. The flow takes the committed file and stops where a new
+   generation differs from it.
+4. Placement: the change on the base database. New cells start at the mean
+   place of the base cells they connect to and are spread by the placer
+   among the locked base cells to a fill of 0.65; no base cell moves. Each
+   new register hangs on an existing leaf net of its clock (below the same
+   clock gate, or the same root, as the register of the reference that
+   shares its clock, at the same polarity), the leaf nearest to its data,
+   and stands among that leaf's registers; no clock cell is added, moved,
+   sized or removed. New registers join the shortest scan chains, ahead of a
+   register of their own tree, so that the chains stay within one register
+   of each other (section 8) and no lockup latch is needed.
+5. Repair and route: repair of the change's cells and nets on placed wires,
+   every other cell and net held; incremental global routes of the changed
+   nets and detailed routing; a last repair on extracted wires with the base
+   cells held and locked in place, which buffers only nets whose limits or
+   timing the change broke.
+6. Final database, GDS, views and the ECO's sign-off, by the base flow's own
+   final, view and stream scripts.
+
+11.3  The change
+----------------
+
+No tool computes a functional patch. ``flow/eco_change.py`` pairs the two
+netlists' registers, ports and macro pins by name and simulates both on the
+same random values at those cut points. A register whose next state differs,
+or that the base lacks, is an endpoint; so is one whose cone reads a new
+register and which a SAT proof finds different, since a difference that only
+a rare input shows (an address decode, a full round of the monitor) can pass
+random values unseen. Each endpoint's pins take copies of the reference's
+cones, back to the cut points or to base nets that a SAT proof finds equal to
+the reference's net (a nearly constant net is tried on fewer candidates,
+since it matches many). Base cells that then drive nothing are removed. The
+change is proved again on the final netlist by equivalence checking against
+the reference netlist and the patched RTL.
+
+11.4  What the ECO may not keep
+-------------------------------
+
+The outline is fixed, so the change's cells raise the utilization of section
+6.1: the merged-path test costs some 4,200 um2 synthesized alone and more
+with the buffers that its long nets from the fingers need, against about
+3,100 um2 left under the 49% bound of release 1.2's layout. Keeping the bound
+would have meant a weaker function (equal delays only and no energy rule,
+some 2,100 um2); the specification's function was kept, and the bound is
+missed (run record R14).
