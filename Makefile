@@ -330,7 +330,7 @@ $(ECO_BUILD)/rtl/patch.sum: $(ECO_PATCH) $(RTL_FILES)
 # The ECO runs in a make of its own on the ECO's build folder, with the
 # patched RTL. Its base is the routed, repaired layout of the base flow, which
 # the first make builds or finds up to date.
-ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FINAL_INPUT=9_eco_route.odb DESIGN_JSON=design_eco.json
+ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FINAL_INPUT=9_eco_fix.odb DESIGN_JSON=design_eco.json
 
 .PHONY: eco eco-change eco-change-update
 eco:
@@ -415,6 +415,14 @@ $(STAMPS)/eco_route.sum: $(BUILD)/9_eco_place.odb FORCE
 $(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	ECO_CHANGE=$(ECO_CHANGE) $(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco_route.log
+
+# The last violations, mended on the routed database
+$(STAMPS)/eco_fix.sum: $(BUILD)/9_eco_route.odb FORCE
+	$(call stamp,flow/eco_fix.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+
+$(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(LAYOUT) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/9_eco_fix.log
 
 # -----------------------------------------------------------------------------
 # Continuous integration
