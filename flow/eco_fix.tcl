@@ -39,9 +39,16 @@ proc db_iterm {pin} {
   return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
 }
 
+# Both modes: scan_en and the scan links toggle only in shift.
 proc broken_nets {} {
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES_SLOW)
-  tee -variable limit_text [list report_check_types -max_slew -max_capacitance -violators]
+  set limit_text ""
+  foreach mode $::modes {
+    set_mode $mode
+    tee -variable text [list report_check_types -max_slew -max_capacitance -violators]
+    append limit_text $text
+  }
+  set_mode func
   set broken [dict create]
   foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_text] {
     set iterm [db_iterm $pin]

@@ -414,10 +414,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [$inst findITerm Q] connect $q_net
   }
   [$inst findITerm SCD] connect $scan_in
-  [$inst findITerm SCE] connect [[$best findITerm SCE] getNet]
+  # scan_en from the net of the nearest register on the same clock leaf,
+  # since the chain neighbour may stand far off in a far chain
+  set sce_net [[$best findITerm SCE] getNet]
+  set sce_distance 1e18
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [$other findITerm SCE] eq "NULL" || [[$other findITerm SCE] getNet] eq "NULL"} continue
+    lassign [inst_xy $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < $sce_distance} {
+      set sce_distance $distance
+      set sce_net [[$other findITerm SCE] getNet]
+    }
+  }
+  [$inst findITerm SCE] connect $sce_net
   [$best findITerm SCD] disconnect
   [$best findITerm SCD] connect $q_net
-  lappend touched_nets [$scan_in getName] [$q_net getName] [[[$best findITerm SCE] getNet] getName]
+  lappend touched_nets [$scan_in getName] [$q_net getName] [$sce_net getName]
   set members [dict get $chains $index]
   set position [lsearch -exact $members [$best getName]]
   dict set chains $index [linsert $members $position [$inst getName]]

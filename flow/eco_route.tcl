@@ -103,10 +103,14 @@ proc adopt_new_cells {before} {
 }
 
 # Base cells keep their places while the repair's cells are legalized
+# Base cells that a repair may size stay in place too
+set sizable [dict create]
 proc lock_base {} {
   set ::locked {}
   foreach inst [$::block getInsts] {
-    if {![dict exists $::change_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {(![dict exists $::change_cells $name] || [dict exists $::sizable $name])
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend ::locked [$inst getName]
     }
@@ -232,6 +236,7 @@ remove_fillers
 extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
 tee -variable limit_text [list report_check_types -max_slew -max_capacitance -violators]
 set broken 0
+set broken_names {}
 foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_text] {
   # the timer prints names without the database's escapes
   set slash [string last / $pin]
@@ -245,11 +250,12 @@ foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
   }
   lappend net_names [$net getName]
+  lappend broken_names [$net getName]
   incr broken
 }
 set net_names [lsort -unique $net_names]
 # The repair buffers no net whose driver is held, so the drivers of the
-# broken nets are free to be buffered from and sized, and may shift to fit.
+# broken nets are free to be buffered from and sized, in their places.
 # A net of a clock tree, which feeds clock pins or tree cells, stays held.
 proc feeds_clocks {net} {
   foreach iterm [input_loads $net] {
@@ -261,13 +267,14 @@ proc feeds_clocks {net} {
   return 0
 }
 set drivers 0
-foreach name $net_names {
+foreach name [lsort -unique $broken_names] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set driver [driver_of $net]
   if {$driver ne "" && ![dict exists $change_cells [$driver getName]] && ![$driver isDoNotTouch]
       && ![feeds_clocks $net]} {
     dict set change_cells [$driver getName] 1
+    dict set sizable [$driver getName] 1
     incr drivers
   }
 }
