@@ -23,12 +23,25 @@ despreaders' clock gates, the clock structure of the specification's section
 had no part in them. Rows V6 to V10 come from a review of the changes of
 release 1.2 (the clock pins on the west edge, the channel split, the clock
 tree's inverters and copies, gate placement and the late-leaf taps), made
-the same way. A finding is High when it gives wrong output or a missed sign-off
-target, and Medium otherwise. The last column names the testbench run (plusarg
-``test``) or the check that covers the case. All twelve testbench runs pass on
-the RTL with six fingers, and the floorplan check, the four-state reset bench
-(tests/xstate), the scan shift bench (tests/scan) and the clock target check
-(flow/checks/clock_targets.py) are in place.
+the same way. Rows V11 onward come from a review of the change of release
+1.3, the merged-path retirement of the NOIA-RAKE design specification, section
+3.10, made the same way on the patched allocator. A finding is High when it
+gives wrong output or a missed sign-off target, and Medium otherwise. The last
+column names the testbench run (plusarg ``test``, with ``then`` for the merge
+cases that follow it) or the check that covers the case. All twelve testbench
+runs pass on the RTL with six fingers, the twelve runs of release 1.3's
+testbench pass on its patched RTL with the merge cases, and the floorplan
+check, the four-state reset bench (tests/xstate), the scan shift bench
+(tests/scan) and the clock target check (flow/checks/clock_targets.py) are in
+place.
+
+In rows V11 onward an action (an assignment, a retirement or any other
+decision of a report) is taken in cycle a, and a judgement is named by the
+cycle of its judge stage, so its select and measure stages lie two cycles and
+one cycle earlier. Where a row says so, the case was also simulated on the
+patched allocator alone, with the fingers' command and status registers
+modelled, in a bench that the project does not keep. The findings V13, V16
+and V19 are open, and the RTL and the cases are as release 1.3 has them.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +314,196 @@ the RTL with six fingers, and the floorplan check, the four-state reset bench
      - Medium
      - Datasheet figures taken from run record R13.
      - --
+   * - V11
+     - No fault found. CTRL.MERGE_RETIRE written in cycle w holds its new
+       value from w + 1. A judgement whose measure stage lies in w + 1 or
+       later takes the new value, and one measured in w or earlier takes the
+       old one, even where its judge stage lies in w + 1. A mark set by the
+       judgement in cycle x is not judged away: once a round is complete the
+       finger is retired in x + 1, and within a round it is judged again six
+       cycles later, no earlier than the end of the round in a + 11, where
+       the retirement takes priority. Clearing the bit thus cancels no mark
+       except behind a report (V13). Simulated with the bit cleared at eleven
+       offsets around a finding: the finger was retired and counted whenever
+       its measure stage came before the clear, and kept otherwise.
+     - none
+     - None needed. The bit is taken in the measure stage, as the
+       specification states.
+     - test=reset_adc then=merge_write (set and cleared in traffic),
+       test=window then=merge_window (set while fingers wait). Not covered:
+       a write in the cycles of a finding, which the model keeps away from
+       findings
+   * - V12
+     - No fault found. An action in a drives the finger command in a + 1,
+       the finger registers it in a + 2 and its state, delay and antenna
+       change at the end of a + 2. The stored energy of an assigned finger
+       is written at the end of a + 1. settle reads 5 in a + 1, so the
+       judgements of a to a + 4 are void and the first valid one, in a + 5,
+       selects in a + 3 and measures in a + 4. Its select stage sees the new
+       state with no cycle to spare, as the window test of release 1.2 does,
+       and the new energy with one. The action clears every mark in a, so no
+       mark made on old state or old energy survives it. A report taken in
+       the cycle of a finding acts first (V13), and one offered later waits
+       behind srch_ready and is checked against the fingers as they stand
+       after the retirement.
+     - none
+     - None needed.
+     - test=allocator then=merge_ready (retire reports 4 to 10 cycles after
+       the step, over the monitor's phases), then=merge_antenna (retirement
+       by tag, assignment beside an idle finger), test=reset_ahb
+       then=merge_count (an assignment beside each anchor every three
+       symbols)
+   * - V13
+     - Finger 0 (energy 100) steps to 309 beside finger 1 (energy 900) at
+       310 on antenna 0 with MERGE_RETIRE at 1. An add report for another
+       path is taken in cycle t and decides in t + 8, a judgement between t
+       and t + 7 marks finger 0, and CTRL is then written 0x1 before the
+       report decides. The decision is an action and clears the mark, and
+       the next round judges finger 0 with the bit at 0, so the finger stays
+       and RETIRED_MERGED reads 0. The NOIA-RAKE port and register
+       interface, section 8, says that clearing the bit does not cancel a
+       waiting retirement, and that srch_ready stays low until the
+       retirement once the finding is made. The specification's rule that a
+       mark stands until the next action is what the RTL does. Simulated for
+       reports taken 0 to 14 cycles after the step, with CTRL written a few
+       cycles after t: the finger stayed for findings made in t to t + 3.
+     - Medium
+     - Open. Proposed: the two rows of the interface's section 8 state that
+       the decision of a report processed while the monitor finds a merged
+       finger clears the mark, and that the finger is then judged again with
+       the bit as CTRL holds it. Assumptions 11 and 12 of the model
+       (NOIA-RAKE test vector cases, section 6) follow the same text.
+     - Not covered: the model stops with an error where a report acts
+       while a finger waits, except in merge_ready, which never clears the
+       bit
+   * - V14
+     - No fault found. CTRL.RUN at 0 or the synchronized ADC break gives
+       halt. In the idle state halt is an action in every cycle: every
+       finger is retired, the marks and the round count are cleared, settle
+       is loaded again, and window_retire is blocked, so a standing mark is
+       retired with the other fingers and counts nothing. A monitor
+       retirement issued in the cycle before halt is counted once. A report
+       in its scan decides with halt at most eight cycles after it was
+       taken, and that decision retires every finger. After the last cycle
+       h of halt the first valid judgement is in h + 5. Simulated with RUN
+       cleared at 13 offsets around a finding: no count where RUN fell in
+       or before the cycle of the retirement, one count otherwise.
+     - none
+     - None needed.
+     - test=reset_adc then=merge_write (RUN cleared in the write that sets
+       the bit, a merged pair met by an ADC break, the bit set during it).
+       Not covered: RUN falling in the cycles of a finding
+   * - V15
+     - No fault found for three fingers within 1 of each other. With
+       fingers 0, 1 and 2 on antenna 0 at 300, 300 and 301 and equal stored
+       energies, the round after an action marks finger 1 (finger 0 wins the
+       tie by its index) and finger 2 (fingers 0 and 1). Finger 1 is retired
+       in a + 11, finger 2 one round later in a + 22, and finger 0 stays.
+       With finger 0 the weakest and fingers 1 and 2 equal, fingers 0 and 2
+       go in that order and finger 1 stays. The first case was simulated.
+     - none
+     - None needed.
+     - test=allocator then=merge_three (distinct energies), then=merge_tie
+       (a tie of two). Not covered: a tie of three
+   * - V16
+     - Fingers 0, 1 and 2 on antenna 0 at 10, 11 and 12, with stored
+       energies 900, 500 and 100, stand with MERGE_RETIRE at 0, and CTRL is
+       then written 0x5. Finger 1 is merged by finger 0 and finger 2 by
+       finger 1. Once a round is complete, window_retire acts in the cycle
+       after the first mark is set. If the first measure stage after the
+       write is finger 2's (one phase in six), finger 2 is retired first and
+       finger 1 a round later, so finger 0 stays alone and RETIRED_MERGED
+       counts 2. In the other five phases finger 1 goes first, finger 2 then
+       lies 2 from finger 0 and stays, and the count is 1. The
+       specification's order (lowest-numbered finger first, every mark
+       voided by the next action) gives the second result. The model keeps
+       finger 2 due after finger 1 goes and stops with an error when it
+       falls due no longer merged, so it cannot generate the case. Simulated
+       at all six phases.
+     - Medium
+     - Open. Proposed: the monitor decides its retirements once per round
+       of six judgements, from the marks of that round, which delays a
+       retirement by up to six cycles. Otherwise the specification says
+       that fingers are retired in the order found, and the interface's
+       section 8 lists the outcome of such a chain as free.
+     - Not covered: in merge_three both weaker fingers are merged by
+       finger 0 itself, so either order retires both
+   * - V17
+     - No fault found. A write of CTRL with bit 1 set raises clear_counts
+       one cycle later. RETIRED_MERGED (ALLOC_EVENTS bits 23:16) takes the
+       update that every counter shares: 0 on a clear, then 1 added unless
+       the value is 255. A retirement at 255 leaves 255, and a clear and a
+       retirement in one cycle give 1. The same write loads RUN and
+       MERGE_RETIRE from bits 0 and 2.
+     - none
+     - None needed.
+     - test=reset_ahb then=merge_count (252, 255, CTRL written 0x7, then 4
+       more), test=registers (CTRL read back with bit 2). Not covered: a
+       clear and a merged retirement in one cycle
+   * - V18
+     - No fault found. A judgement of finger k writes outside[k] and
+       merged[k] together, and the retirement takes its event from the
+       window mark of the finger it retires. A finger that is both outside
+       and merged is therefore counted once, as RETIRED_WINDOW. Simulated
+       with C moved past a merged pair: both fingers were counted as
+       RETIRED_WINDOW, none as RETIRED_MERGED.
+     - none
+     - None needed.
+     - test=window then=merge_window (finger 4 outside and merged), and
+       the hand mutant merge_counted_twice
+   * - V19
+     - With C = 1024, finger 0 (energy 100) at 768 lies inside the window
+       ((C - d) mod 16384 = 256) and finger 1 (energy 900) at 769 lies
+       outside it (255), both on antenna 0, and both are marked in the
+       round after an action. Finger 0 is merged and has the lower index, so it is retired
+       and counted in RETIRED_MERGED, and finger 1 follows for the window a
+       round later. The path that finger 0 still tracks inside the window
+       keeps no finger until the searcher reports it again. With the indices
+       exchanged, the outside finger goes first and the weaker finger,
+       judged again with no stronger neighbour, stays. The pair arises where
+       the weaker finger steps beside the stronger while that waits for its
+       window retirement. Simulated in both numberings.
+     - Medium
+     - Open. Proposed: window marks are retired ahead of merged marks, so
+       that the weaker finger is judged again after its partner has gone.
+       While V16 is open the monitor's phase can still put the merged mark
+       first.
+     - Not covered
+   * - V20
+     - No fault found. Finger j lies within 1 of finger k at delay D when
+       j's delay bits 13:1 equal those of D, or j's delay equals D + 1 for
+       odd D and D - 1 for even D, in 14-bit arithmetic. For each of the
+       16,384 values of D this gives the set D - 1, D and D + 1 modulo
+       16,384: 16,383 and 0 match, 16,383 and 1 do not, and no distance of
+       2 matches.
+     - none
+     - None needed.
+     - test=allocator then=merge_tie (a pair that meets across the wrap),
+       and the hand mutants merge_wrap_missed and merge_distance_zero
+   * - V21
+     - No fault found. The antenna of k is sampled in the select stage and
+       that of every j in the measure stage. Neither changes without an
+       assignment, which voids the judgement, so fingers of different
+       antennas at one delay are never compared.
+     - none
+     - None needed.
+     - test=allocator then=merge_antenna (fingers of both antennas at one
+       delay), and the hand mutant merge_antenna_dropped
+   * - V22
+     - No fault found. Finger j counts only when its state in the measure
+       stage is not IDLE, and finger k only when its state in the select
+       stage was not IDLE, so the stale stored energy of an idle finger is
+       never compared. A PENDING finger counts as non-idle in both places,
+       with the delay and energy of its assignment. Simulated with a finger
+       stepping beside a stronger PENDING finger: it was retired on its
+       merged mark.
+     - none
+     - None needed.
+     - test=allocator then=merge_antenna (idle j, hand mutant
+       merge_idle_compared), then=merge_pair and then=merge_ready, and
+       test=reset_ahb then=merge_count (a retired finger lies idle beside
+       its stronger partner and would be counted again). Not covered: a
+       PENDING finger as j or as k
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

@@ -621,14 +621,18 @@ below, or that the order is free.
        finger, srch_ready may already be high, so a report taken then, and
        one that retires the merged finger's tag, may act before or after
        the merged retirement: the order is free. Once the finding is made,
-       srch_ready stays low until the retirement.
+       srch_ready stays low until the retirement, and a report taken before
+       it that decides in the meantime clears the mark as every action does.
    * - CTRL.MERGE_RETIRE written while the monitor judges
      - A judgement takes the value that CTRL holds in the cycle of its
        measure stage, so the write acts from the judgement whose measure
        stage follows the cycle in which CTRL takes it. Which finger that is
-       depends on the monitor's phase. Clearing the bit while a merged finger
-       waits for its retirement does not cancel that retirement, which is
-       counted in RETIRED_MERGED.
+       depends on the monitor's phase. A mark once set stands until the next
+       action: clearing the bit while a merged finger waits does not cancel
+       its retirement, which is counted in RETIRED_MERGED, unless a report
+       taken before the finding decides first. That decision is an action,
+       which clears every mark, and the finger is then judged again with the
+       bit as CTRL holds it.
    * - CTRL.RUN written 0, or an ADC break, and a report
      - A report still being processed when RUN falls or the break starts is
        dropped without counting. Every finger is retired and srch_ready stays

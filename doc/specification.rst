@@ -543,8 +543,18 @@ on a second test of the window monitor:
 
 So of each merged pair the finger with the lower stored energy is retired,
 the higher index on a tie, within one round of the monitor after the pair is
-seen, and of three fingers on one path the two weaker go in two rounds, one
-after the other. Fingers on different antennas never merge.
+seen, and of three fingers within 1 of each other the two weaker go in two
+rounds, one after the other. Fingers on different antennas never merge.
+"Lowest-numbered first" orders the marks that stand when a retirement is
+made; after a round without an action the first mark found is retired at
+once, so which marks stand then depends on the monitor's phase. Two
+consequences are accepted and listed as open (design review rows V16 and
+V19): where three fingers form a chain (delays d, d + 1, d + 2, the middle one
+stronger than the last and weaker than the first), retiring the middle one
+first leaves the last one, and retiring the last one first leaves only the
+first; and where a weaker finger inside the window is merged with a stronger
+one just outside it, retiring the weaker first leaves the path without a
+finger until the searcher reports it again.
 
 The test uses the values that the monitor samples. In its select stage it
 takes k's state, delay and antenna, and compares the stored energies of
