@@ -36,8 +36,11 @@ def trace_chain(cells, loads, chain):
             if pin == "SCD" or (pin == "D" and "__dlxtn" in master):
                 step = (name, "Q")
                 break
-            if pin == "A" and re.search(r"__(buf|clkbuf)_", master):
+            # repair, hold and port buffers, and inverter pairs, in a final netlist
+            if pin == "A" and re.search(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_", master):
                 step = (name, "X")
+            if pin == "A" and re.search(r"__(inv|clkinv)_", master):
+                step = (name, "Y")
         if step is None:
             return members
         name, output = step
