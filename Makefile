@@ -315,7 +315,9 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/
 # rtl/ stays the RTL of release 1.2. The change is a patch to it, applied to a
 # copy in the ECO's build folder.
 ECO_BUILD     = build/$(DESIGN)_eco
+BASE_BUILD    = build/$(DESIGN)
 ECO_PATCH     = eco/merge_retire.patch
+ECO_CHANGE    = eco/merge_retire.change
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-rtl
@@ -376,8 +378,6 @@ eco-image: $(ECO_BUILD)/final.def $(BASE_BUILD)/final.def $(ECO_CHANGE) flow/eco
 # Step 3: the change, generated from the reference netlist and the base
 # layout's netlist, is committed; the layout takes the committed file, and
 # the flow stops where a new generation differs from it.
-BASE_BUILD    = build/$(DESIGN)
-ECO_CHANGE    = eco/merge_retire.change
 ECO_GENERATED = $(BUILD)/eco_change.txt
 # 0 lets a trial take another change file without the comparison
 ECO_CHECK_CHANGE ?= 1
