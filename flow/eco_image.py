@@ -44,10 +44,13 @@ def main():
             added.append(words[1])
         elif words and words[0] == "remove":
             removed.append(words[1])
-    missing = [name for name in added if name not in components] + [name for name in removed if name not in base]
+    missing = [name for name in removed if name not in base]
     if missing:
-        print("eco_image: not in the layouts: %s" % " ".join(missing[:10]))
+        print("eco_image: removed cells not in the base layout: %s" % " ".join(missing[:10]))
         return 1
+    # the repair may take out buffers of the change, which are then counted
+    gone = [name for name in added if name not in components]
+    added = [name for name in added if name in components]
 
     width = int(die[2] / SCALE_UM) + 1
     height = int(die[3] / SCALE_UM) + 1
@@ -94,8 +97,9 @@ def main():
     write_png(options.output, pixels, width, height)
     xs = [components[name][1] for name in added]
     ys = [components[name][2] for name in added]
-    print("eco_image: %d cells added in x %.0f to %.0f um, y %.0f to %.0f um; %d removed; %s"
-          % (len(added), min(xs), max(xs), min(ys), max(ys), len(removed), options.output))
+    print("eco_image: %d cells of the change in x %.0f to %.0f um, y %.0f to %.0f um (%d taken out again by the "
+          "repair); %d base cells removed; %s"
+          % (len(added), min(xs), max(xs), min(ys), max(ys), len(gone), len(removed), options.output))
     return 0
 
 
