@@ -371,6 +371,33 @@ rises after rst_core_n, until software clears it. STATUS.SYM_DROP means the
 decoder stalled too long, and the gap shows in the sequence numbers of the
 symbol words. CTRL.CLEAR_COUNTS clears every counter in one write.
 
+4.5  Merged-path retirement (release 1.3)
+-----------------------------------------
+
+Release 1.3 adds one control bit and one counter; release 1.2 reads both as 0
+and ignores the bit. The fields are those of the NOIA-RAKE port and register
+interface, section 6.
+
+=============  ============  =====  =====  ====================================================
+Register       Offset        Bits   Reset  Field
+=============  ============  =====  =====  ====================================================
+CTRL           0x004         0      0      RUN
+CTRL           0x004         1      0      CLEAR_COUNTS, reads 0
+CTRL           0x004         2      0      MERGE_RETIRE (release 1.3): retire the weaker of two
+                                           fingers on one antenna within 1 half-chip
+ALLOC_EVENTS   0x040         7:0    0      REPLACED
+ALLOC_EVENTS   0x040         15:8   0      RETIRED_WINDOW
+ALLOC_EVENTS   0x040         23:16  0      RETIRED_MERGED (release 1.3)
+=============  ============  =====  =====  ====================================================
+
+Software sets MERGE_RETIRE together with RUN (write 0x5 to CTRL), and keeps
+bit 2 in every later write of CTRL, since a write sets RUN and MERGE_RETIRE
+from its bits 0 and 2 also when bit 1 clears the counters. A merged finger is
+retired as one that leaves the window is, and srch_ready stays low while it
+waits, so a searcher sees only a short pause. RETIRED_MERGED counts the
+fingers freed this way; a rising count while the paths are stable means that
+two searcher reports named one path.
+
 =======================
 5  Outline and pins
 =======================
@@ -485,28 +512,30 @@ The block has full scan. Every register is scan-replaced and stitched into
 eight chains, from scan_in[7:0] to scan_out[7:0], balanced to within one
 register. The chains are stitched after global placement, ordered by clock
 tree (clk_core, then clk_adc, then hclk) and along the placement within each
-tree. No chain ends on the first stage of a synchronizer. The figures of the
-stitching on the layout of run record R13 are listed below (the same as in
-run records R09 and R11).
+tree. No chain ends on the first stage of a synchronizer. Release 1.3's ECO
+put each of its 24 new registers into the shortest chain, ahead of a
+clk_core register, so the lockup latches stand where they were. The figures
+of the stitching of releases 1.2 and 1.3 (run records R13 and R14) are
+listed below.
 
-=================================  ============================================
-Item                               Layout of run record R13
-=================================  ============================================
-Scan registers                     8,636
-Chain length                       1,080 registers in chains 0 to 3,
-                                   1,079 in chains 4 to 7
-Lockup latches                     2, both in chain 7
-Trees crossed                      chain 7, from clk_core to clk_adc and from
+=================================  ======================  ======================
+Item                               Release 1.2 (R13)       Release 1.3 (R14)
+=================================  ======================  ======================
+Scan registers                     8,636                   8,660
+Chain length                       1,080 in chains 0 to    1,083 in chains 0 to
+                                   3, 1,079 in 4 to 7      3, 1,082 in 4 to 7
+Lockup latches                     2, both in chain 7      2, both in chain 7
+Trees crossed                      chain 7, clk_core to    the same
                                    clk_adc to hclk
-=================================  ============================================
+=================================  ======================  ======================
 
 A lockup latch (sky130_fd_sc_hd__dlxtn_1) is placed wherever a chain passes
 from one clock tree to the next. It is open while the launching register's
 clock is low, so the next tree takes the old bit whatever the skew between the
 trees. One full load of the longest chain takes 1,080 scan_clk cycles, 54 us
-at 20 MHz. The stitching report lists every chain from scan_in to scan_out
-with its latches, and the netlist's chains are checked against it by
-shifting patterns through all eight in simulation.
+at 20 MHz, and 1,083 cycles in release 1.3. The stitching report lists every
+chain from scan_in to scan_out with its latches, and the netlist's chains are
+checked against it by shifting patterns through all eight in simulation.
 
 7.2  test_mode and scan_en
 --------------------------
@@ -616,10 +645,16 @@ insertion delay of the skew schedule.
 10  Open items
 ==================
 
-Release 1.2 signs off (run record R13) and meets every limit of the
-specification. The open items and the run records behind them are kept in
-the README, section 2 (Status), and in the project's list of pending items
-(``signoff/pending``): the first global route's overflow and the tree
-stage's estimate of the clock wires, neither of which reaches the views.
-The clock latencies of section 1.2 changed from release 1.1 to 1.2, so the
-views must be taken from the release that the chip is built with.
+Release 1.3 (run record R14) is release 1.2's layout with the functional
+ECO of the NOIA-RAKE design specification, section 11. Its pins, outline and
+clock trees are release 1.2's, so a chip built on release 1.2's abstract
+takes release 1.3's views without a new floorplan; the clock latencies of
+section 1.2 moved by up to 0.02 ns (clk_core's latest pin 3.403 ns at ss,
+against 3.384 ns), so the timing views and the skew schedule must be taken
+from release 1.3. Its open items are kept in the README, section 2, and in
+the project's list of pending items (``signoff/pending``): seven pins of the
+change's nets over the slew limit, the utilization over its target, and the
+base's open items (the first global route's overflow, the tree stage's
+estimate of the clock wires), none of which changes the views. Release 1.2
+and 1.3 hold no spare cells, so a later change is a functional ECO with new
+cells, not a metal-only one.

@@ -1216,9 +1216,12 @@ to a copy in the ECO's build folder.
    of each other (section 8) and no lockup latch is needed.
 5. Repair and route: repair of the change's cells and nets on placed wires,
    every other cell and net held; incremental global routes of the changed
-   nets and detailed routing; a last repair on extracted wires with the base
-   cells held and locked in place, which buffers only nets whose limits or
-   timing the change broke.
+   nets, repair again on those routes, and detailed routing; a repair on
+   extracted wires with the base cells held and locked in place, which
+   buffers only the nets whose limits or timing the change broke and sizes
+   their drivers in place; and a last stage on the routed database, which
+   gives each net still over a slew or load limit a buffer beside its far
+   loads and routes it again.
 6. Final database, GDS, views and the ECO's sign-off, by the base flow's own
    final, view and stream scripts.
 
