@@ -410,7 +410,7 @@ $(BUILD)/9_eco_place.odb: $(STAMPS)/eco_place.sum
 
 # Step 5: routes of the changed nets, and repair of their paths
 $(STAMPS)/eco_route.sum: $(BUILD)/9_eco_place.odb FORCE
-	$(call stamp,flow/eco_route.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_place.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco_route.tcl flow/eco_procs.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_place.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -418,7 +418,7 @@ $(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
 
 # The last violations, mended on the routed database
 $(STAMPS)/eco_fix.sum: $(BUILD)/9_eco_route.odb FORCE
-	$(call stamp,flow/eco_fix.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
 	@mkdir -p $(LOGS) $(REPORTS)

@@ -12,6 +12,7 @@ set clock_tree_built 1
 source flow/read_corners.tcl
 source flow/clock_procs.tcl
 source flow/clock_report.tcl
+source flow/eco_procs.tcl
 
 # A net still over its slew or load limit after the repairs gets this buffer
 # beside its loads that lie farther than this from its driver (um)
@@ -26,19 +27,6 @@ foreach {layer adjustment} $route_adjustments {
 # -----------------------------------------------------------------------------
 # Pins over their limits, and a buffer for each such net
 # -----------------------------------------------------------------------------
-# The timer prints names without the database's escapes
-proc db_iterm {pin} {
-  set slash [string last / $pin]
-  if {$slash < 0} {
-    return ""
-  }
-  set inst [$::block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL"} {
-    error "eco_fix: no instance for the pin $pin over its limit"
-  }
-  return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-}
-
 # Both modes: scan_en and the scan links toggle only in shift.
 proc broken_nets {} {
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES_SLOW)
@@ -50,7 +38,7 @@ proc broken_nets {} {
   }
   set_mode func
   set broken [dict create]
-  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_text] {
+  foreach pin [limit_violations $limit_text] {
     set iterm [db_iterm $pin]
     if {$iterm eq ""} continue
     set net [$iterm getNet]

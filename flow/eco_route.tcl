@@ -12,6 +12,7 @@ set clock_tree_built 1
 source flow/read_corners.tcl
 source flow/clock_procs.tcl
 source flow/clock_report.tcl
+source flow/eco_procs.tcl
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
@@ -40,7 +41,7 @@ close $channel
 # adds for it and the nets whose pins the change moved; every other cell and
 # net is held as it is while a repair runs. Held by name, since a repair
 # step that is taken back makes its cells anew.
-proc hold_base {{hold_nets 1}} {
+proc hold_base {} {
   set ::held_cells {}
   set ::held_nets {}
   set free_nets [dict create]
@@ -53,7 +54,7 @@ proc hold_base {{hold_nets 1}} {
       lappend ::held_cells [$inst getName]
     }
   }
-  foreach net [expr {$hold_nets ? [$::block getNets] : {}}] {
+  foreach net [$::block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend ::held_nets [$net getName]
@@ -237,17 +238,12 @@ extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
 tee -variable limit_text [list report_check_types -max_slew -max_capacitance -violators]
 set broken 0
 set broken_names {}
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $limit_text] {
-  # the timer prints names without the database's escapes
-  set slash [string last / $pin]
-  if {$slash < 0} {
+foreach pin [limit_violations $limit_text] {
+  set iterm [db_iterm $pin]
+  if {$iterm eq ""} {
     set net [[$block findBTerm $pin] getNet]
   } else {
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-    if {$inst eq "NULL"} {
-      error "eco_route: no instance for the pin $pin over its limit"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set net [$iterm getNet]
   }
   lappend net_names [$net getName]
   lappend broken_names [$net getName]
