@@ -1,5 +1,5 @@
 # =============================================================================
-# sim.mk    Simulator runs of the reset and scan benches
+# sim.mk    Simulator runs of the reset, scan and allocator benches
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -17,7 +17,7 @@ SIMULATE      = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/
                 -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
 
 # Summary lines of a run log, since the SRAM model prints every access
-SIM_SUMMARY   = ^(ERROR|XSTATE|SCAN|chain |read |quiet |traffic |resets |cut_scan)
+SIM_SUMMARY   = ^(ERROR|XSTATE|SCAN|ALLOCATOR|REACHED |chain |read |quiet |traffic |resets |cut_scan)
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -49,7 +49,7 @@ define sim_fail
 	  [ $$status -ne 0 ] && grep -q '$(3)' $(SIM_DIR)/$(2).log && echo "$(2): failed as it must"
 endef
 
-.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
+.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -84,3 +84,21 @@ scan-sim-cut: $(SCAN_NETLIST)
 	@mkdir -p $(SIM_DIR)
 	python3 tests/scan/cut_scan_link.py $< $(SIM_DIR)/scan_cut.v --chain $(SCAN_CUT_CHAIN)
 	$(call sim_fail,$(SIMULATE) --top noia_rake_scan_tb $(SIM_DIR)/scan_cut.v $(SCAN_BENCH) $(scan_lengths),scan_cut,chain $(SCAN_CUT_CHAIN): the walking one never reached)
+
+# -----------------------------------------------------------------------------
+# Allocator bench of the release 1.3 change
+# -----------------------------------------------------------------------------
+ECO_UNIT_BENCH = tests/eco_unit/rake_allocator_merge_tb.sv
+ECO_UNIT_RTL   = rake_pkg.sv rake_sync.sv rake_clock_gate.sv rake_register_file.sv rake_allocator.sv
+ECO_UNIT_CASES = clear_merge merge_write run_fall tie3 pending_j pending_k
+
+# The patched copy is read as it stands and never remade here, so that a
+# fault planted in it after make eco-rtl is the RTL that runs.
+eco-unit: SIM_DIR = $(ECO_BUILD)/sim
+eco-unit:
+	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "eco-unit: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
+	$(call sim_pass,$(SIMULATE) --top rake_allocator_merge_tb $(addprefix $(ECO_BUILD)/rtl/,$(ECO_UNIT_RTL)) $(ECO_UNIT_BENCH),eco_unit,ALLOCATOR PASS)
+	@for name in $(ECO_UNIT_CASES); do \
+	  grep -q "^REACHED $$name " $(SIM_DIR)/eco_unit.log || { echo "eco-unit: case $$name not reached"; exit 1; }; \
+	done
+	@echo "eco-unit: all cases reached and passed"
