@@ -40,7 +40,12 @@ decision of a report) is taken in cycle a, and a judgement is named by the
 cycle of its judge stage, so its select and measure stages lie two cycles and
 one cycle earlier. Where a row says so, the case was also simulated on the
 patched allocator alone, with the fingers' command and status registers
-modelled, in a bench that the project does not keep. The findings V13, V16
+modelled, in a bench that the project does not keep. The allocator bench of
+the change (tests/eco_unit, make eco-unit) is kept and passes. It runs the
+patched allocator and register file with the same finger model, reaches the
+cases that the top-level testbench leaves uncovered in rows V11, V14, V15,
+V17 and V22, each at a cycle that its log names, and checks them against the
+specification and the reference model's merge rule. The findings V13, V16
 and V19 are open, and the RTL and the cases are as release 1.3 has them.
 
 .. list-table::
@@ -330,9 +335,13 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - None needed. The bit is taken in the measure stage, as the
        specification states.
      - test=reset_adc then=merge_write (set and cleared in traffic),
-       test=window then=merge_window (set while fingers wait). Not covered:
-       a write in the cycles of a finding, which the model keeps away from
-       findings
+       test=window then=merge_window (set while fingers wait). A write in
+       the cycles of a finding, which the model keeps away from findings:
+       make eco-unit, clear_w and set_w (the bit written from three cycles
+       before the judge cycle x to two after it). Cleared in x - 1 or later,
+       the finger was retired and counted; cleared earlier, it stayed. Set
+       in x - 1 or later, it went one round later. Hand mutant
+       merge_mark_needs_bit, which the top-level testbench passes
    * - V12
      - No fault found. An action in a drives the finger command in a + 1,
        the finger registers it in a + 2 and its state, delay and antenna
@@ -392,7 +401,13 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - None needed.
      - test=reset_adc then=merge_write (RUN cleared in the write that sets
        the bit, a merged pair met by an ADC break, the bit set during it).
-       Not covered: RUN falling in the cycles of a finding
+       RUN falling in the cycles of a finding: make eco-unit, run_w (RUN
+       written from three cycles before the judge cycle x to three after
+       it). Every finger was retired, srch_ready stayed low and no mark was
+       retired after RUN fell. RUN written in x - 1 or earlier counted
+       nothing and in x + 1 or later counted 1, as the specification fixes.
+       Written in x, where the halt and the merged retirement fall in one
+       cycle and the specification leaves the count open, it counted 0
    * - V15
      - No fault found for three fingers within 1 of each other. With
        fingers 0, 1 and 2 on antenna 0 at 300, 300 and 301 and equal stored
@@ -404,7 +419,14 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - none
      - None needed.
      - test=allocator then=merge_three (distinct energies), then=merge_tie
-       (a tie of two). Not covered: a tie of three
+       (a tie of two). A tie of three: make eco-unit, tie3_action (fingers
+       0, 1 and 2 at 300, 301 and 301, the bit set before an assignment
+       decides; fingers 1 and 2 went in that order a round apart), tie3_phase
+       (the bit set at each of the six phases; finger 2 went first in one,
+       finger 1 in five, both went and finger 0 stayed) and tie3_wrap
+       (fingers 1, 3 and 5 at 16383, 0 and 0 after a retirement by tag;
+       fingers 3 then 5 went). Hand mutant merge_tie_next_index, which the
+       top-level testbench passes
    * - V16
      - Fingers 0, 1 and 2 on antenna 0 at 10, 11 and 12, with stored
        energies 900, 500 and 100, stand with MERGE_RETIRE at 0, and CTRL is
@@ -438,8 +460,11 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - none
      - None needed.
      - test=reset_ahb then=merge_count (252, 255, CTRL written 0x7, then 4
-       more), test=registers (CTRL read back with bit 2). Not covered: a
-       clear and a merged retirement in one cycle
+       more), test=registers (CTRL read back with bit 2). A clear and a
+       merged retirement in one cycle: make eco-unit, clear_c (the clear from
+       two cycles before an increment from 1 to two after it; 1 up to and in
+       the increment's cycle, 0 after it). Hand mutant
+       merge_count_clear_wins, which the top-level testbench passes
    * - V18
      - No fault found. A judgement of finger k writes outside[k] and
        merged[k] together, and the retirement takes its event from the
@@ -502,8 +527,12 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - test=allocator then=merge_antenna (idle j, hand mutant
        merge_idle_compared), then=merge_pair and then=merge_ready, and
        test=reset_ahb then=merge_count (a retired finger lies idle beside
-       its stronger partner and would be counted again). Not covered: a
-       PENDING finger as j or as k
+       its stronger partner and would be counted again). A PENDING finger
+       as j or as k: make eco-unit, pending_j and pending_tie (a finger
+       stepping beside a stronger PENDING finger, or one of equal energy and
+       lower index, was retired) and pending_k (a PENDING finger beside a
+       stronger one was retired while PENDING). Hand mutant
+       merge_pending_ignored, which the top-level testbench passes
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

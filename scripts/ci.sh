@@ -38,9 +38,9 @@ step model_selftest python3 model/selftest.py
 # Bench on the RTL, with mutants
 step function signoff run $CONFIG --only lock,design,bench,coverage,mutants -j $THREADS --out build/signoff/ci_function
 
-# The ECO's bench on the patched RTL, with its mutants and the hand mutants
-# of the change
-step eco_function bash -c "make eco-rtl && signoff run signoff/noia_rake_eco.toml \
+# The ECO's allocator bench and top-level bench on the patched RTL, with
+# their mutants and the hand mutants of the change
+step eco_function bash -c "make eco-rtl && make eco-unit && signoff run signoff/noia_rake_eco.toml \
     --only lock,design,bench,coverage,mutants,faults -j $THREADS --out build/signoff/ci_eco_function"
 
 # Flow through global placement, with its own constraint, macro and supply checks

@@ -266,3 +266,31 @@ fails = "bench"
 name  = "merge_ready_not_held"
 build = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_ready_not_held.patch"
 fails = "bench"
+
+# The allocator bench of the change (make eco-unit) catches these four, each
+# in the case that the top-level bench does not reach: a clear in the cycle
+# of a merged increment, MERGE_RETIRE cleared in the cycle of a finding, a
+# tie of three, and a PENDING finger in a merged pair.
+[[fault]]
+name    = "merge_count_clear_wins"
+build   = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_count_clear_wins.patch"
+command = "make eco-unit"
+says    = "ALLOCATOR FAIL clear_merge"
+
+[[fault]]
+name    = "merge_mark_needs_bit"
+build   = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_mark_needs_bit.patch"
+command = "make eco-unit"
+says    = "ALLOCATOR FAIL merge_write"
+
+[[fault]]
+name    = "merge_tie_next_index"
+build   = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_tie_next_index.patch"
+command = "make eco-unit"
+says    = "ALLOCATOR FAIL tie3"
+
+[[fault]]
+name    = "merge_pending_ignored"
+build   = "make eco-rtl && patch -s -p1 -d build/noia_rake_eco < tests/faults/eco/merge_pending_ignored.patch"
+command = "make eco-unit"
+says    = "ALLOCATOR FAIL pending"
