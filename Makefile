@@ -368,12 +368,25 @@ eco-paths: $(BASE_BUILD)/final.odb $(ECO_BUILD)/final.odb flow/checks/eco_paths.
 	  $(LAYOUT) flow/checks/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_eco.log 2>&1
 	cat $(ECO_BUILD)/reports/eco_paths.rpt
 
+# The flow's extraction against sign-off's on the change's nets, from the
+# files of a sign-off run on the ECO layout
+ECO_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_eco
+.PHONY: eco-correlation
+eco-correlation: $(ECO_BUILD)/final.def flow/checks/eco_slew_correlation.py flow/checks/eco_pin_slews.tcl
+	@mkdir -p $(ECO_BUILD)/reports
+	SRAM_TYP_LIB=$(SRAM_TYP_LIB) python3 flow/checks/eco_slew_correlation.py \
+	  --signoff-spef $(ECO_SIGNOFF_RUN)/parasitics/$(SLOW_CORNER).spef --signoff-odb $(ECO_SIGNOFF_RUN)/layout/final.odb \
+	  --stage-spef $(ECO_BUILD)/final.$(SLOW_CORNER).spef \
+	  --cells $(ECO_CHANGE) $(ECO_BUILD)/9_eco_repair.cells $(ECO_BUILD)/9_eco_fix.cells \
+	  --openroad "openroad -no_init -no_splash -exit -threads $(THREADS)" --work $(ECO_BUILD)/correlation \
+	  | tee $(ECO_BUILD)/reports/eco_correlation.rpt
+
 # The README's picture of the ECO layout, the change's cells marked
 .PHONY: eco-image
 eco-image: $(ECO_BUILD)/final.def $(BASE_BUILD)/final.def $(ECO_CHANGE) flow/eco_image.py
 	@mkdir -p doc/images
 	python3 flow/eco_image.py --def $(ECO_BUILD)/final.def --base-def $(BASE_BUILD)/final.def --change $(ECO_CHANGE) \
-	  --sram-lef $(SRAM_KIT_LEF) --output doc/images/eco_layout.png
+	  --fix-cells $(ECO_BUILD)/9_eco_fix.cells --sram-lef $(SRAM_KIT_LEF) --output doc/images/eco_layout.png
 
 # Step 3: the change, generated from the reference netlist and the base
 # layout's netlist, is committed; the layout takes the committed file, and
@@ -418,11 +431,11 @@ $(BUILD)/9_eco_route.odb: $(STAMPS)/eco_route.sum
 
 # The last violations, mended on the routed database
 $(STAMPS)/eco_fix.sum: $(BUILD)/9_eco_route.odb FORCE
-	$(call stamp,flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_settings.tcl $(LATE_COMMON) $(BUILD)/9_eco_route.odb $(ECO_CHANGE) $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(LAYOUT) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/9_eco_fix.log
+	ECO_CHANGE=$(ECO_CHANGE) $(LAYOUT) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/9_eco_fix.log
 
 # -----------------------------------------------------------------------------
 # Continuous integration
