@@ -1220,8 +1220,15 @@ to a copy in the ECO's build folder.
    extracted wires with the base cells held and locked in place, which
    buffers only the nets whose limits or timing the change broke and sizes
    their drivers in place; and a last stage on the routed database, which
-   gives each net still over a slew or load limit a buffer beside its far
-   loads and routes it again.
+   mends each net still over a slew or load limit by its cause and routes
+   it again: a net routed far longer than the box round its cells is routed
+   anew, a weak driver of the change or of its repairs with its loads near
+   takes the next drive strength (a base driver only in place, at the same
+   footprint), far loads get a buffer beside each group of them, and any
+   other net a buffer beside its driver. That stage judges its own
+   extraction at 0.478 ns, the 0.5 ns limit times the lowest ratio of its
+   slews to sign-off's measured on the change's nets (``make
+   eco-correlation``).
 6. Final database, GDS, views and the ECO's sign-off, by the base flow's own
    final, view and stream scripts.
 

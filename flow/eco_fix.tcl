@@ -1,7 +1,7 @@
 # =============================================================================
 # eco_fix.tcl    Functional ECO, the last step of repair: nets that still
-#                break a slew or load limit on extracted wires get a buffer
-#                beside their far loads, and are routed again
+#                break a slew or load limit on extracted wires are mended
+#                by their cause, and routed again
 # =============================================================================
 
 source flow/settings.tcl
@@ -14,20 +14,42 @@ source flow/clock_procs.tcl
 source flow/clock_report.tcl
 source flow/eco_procs.tcl
 
-# A net still over its slew or load limit after the repairs gets this buffer
-# beside its loads that lie farther than this from its driver (um)
-set eco_fix_buffer sky130_fd_sc_hd__buf_4
-set eco_fix_reach  60.0
-
 set_placement_padding -masters $tie_master -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Cells that the change and its repair added, which may take another size
+set new_cells [read_change_cells $::env(ECO_CHANGE)]
+set channel [open $build_dir/9_eco_repair.cells]
+foreach name [split [string trim [read $channel]] \n] {
+  dict set new_cells $name 1
+}
+close $channel
+
+# A buffer for far loads, the reach beyond which a load is far (um), and
+# the routed length past which a net counts as a detour: twice the box
+# round its cells and 100 um more than it
+set eco_fix_buffer        sky130_fd_sc_hd__buf_4
+set eco_fix_reach         60.0
+set eco_fix_detour_ratio  2.0
+set eco_fix_detour_excess 100.0
+set eco_fix_passes        6
+
 # -----------------------------------------------------------------------------
-# Pins over their limits, and a buffer for each such net
+# Pins over their limits
 # -----------------------------------------------------------------------------
-# Both modes: scan_en and the scan links toggle only in shift.
+# Both modes: scan_en and the scan links toggle only in shift. The stage's
+# extraction reads slews up to 4.4 % under sign-off's on the change's nets,
+# so it judges at the aim of the settings, not at the constraints' limit.
+proc judge_at_aim {} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $::eco_fix_slew_aim [current_design]
+  }
+  set_mode func
+}
+
 proc broken_nets {} {
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES_SLOW)
   set limit_text ""
@@ -48,81 +70,227 @@ proc broken_nets {} {
   return [dict keys $broken]
 }
 
-# The loads farther than the reach from the net's driver move to a buffer:
-# at their mean place in the first pass, so that the driver sees one load
-# and the buffer a short wire; halfway to the driver in a later pass, which
-# splits a wire that is still too long.
-proc buffer_far_loads {name pass} {
-  set net [$::block findNet $name]
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  lassign [inst_xy $driver] dx dy
-  set far {}
+# -----------------------------------------------------------------------------
+# Causes
+# -----------------------------------------------------------------------------
+# Half the perimeter of the box round a net's cells, in um
+proc net_span {net} {
   set xs {}
   set ys {}
-  foreach iterm [input_loads $net] {
+  foreach iterm [$net getITerms] {
     lassign [inst_xy [$iterm getInst]] x y
-    if {(abs($x - $dx) + abs($y - $dy)) / double($::dbu) > $::eco_fix_reach} {
-      lappend far [iterm_pin $iterm]
-      lappend xs $x
-      lappend ys $y
-    }
+    lappend xs $x
+    lappend ys $y
   }
-  if {![llength $far]} {
-    puts "eco_fix: $name has no load beyond $::eco_fix_reach um of its driver, left as it is"
-    return ""
-  }
-  set x [mean $xs]
-  set y [mean $ys]
-  if {$pass > 1} {
-    set x [expr {($x + $dx) / 2.0}]
-    set y [expr {($y + $dy) / 2.0}]
-  }
-  set x [expr {$x / double($::dbu)}]
-  set y [expr {$y / double($::dbu)}]
-  set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $far -location [list $x $y] \
-    -buffer_name eco_fix -net_name eco_fix_net]
-  puts [format "eco_fix: pass %d, %s, %d loads beyond %.0f um to a buffer at (%.1f, %.1f)" $pass $name \
-    [llength $far] $::eco_fix_reach $x $y]
-  return [get_full_name $buffer]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}
 }
 
-set fixed {}
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  expr {[$wire getLength] / double($::dbu)}
+}
+
+# A detour: the routed wire runs far longer than the box round its cells.
+# Its wires go, and the router takes the net again on the present routes.
+proc is_detour {net} {
+  set span [net_span $net]
+  set wire [wire_length $net]
+  expr {$wire > $::eco_fix_detour_ratio * $span && $wire - $span > $::eco_fix_detour_excess}
+}
+
+# Far loads: the loads farther than the reach from the net's driver go to
+# buffers, one for each group of far loads that lie within the reach of one
+# another, at the group's mean place in the first pass, so that the driver
+# sees few loads and each buffer a short wire; halfway to the driver in a
+# later pass, which splits a wire that is still too long.
+proc far_load_groups {net} {
+  lassign [inst_xy [driver_of $net]] dx dy
+  set reach [expr {$::eco_fix_reach * $::dbu}]
+  set groups {}
+  foreach iterm [input_loads $net] {
+    lassign [inst_xy [$iterm getInst]] x y
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) <= $reach} {
+        lappend members [list $iterm $x $y]
+        set gx [mean [lmap member $members {lindex $member 1}]]
+        set gy [mean [lmap member $members {lindex $member 2}]]
+        lset groups $index [list $gx $gy $members]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
+    }
+  }
+  return $groups
+}
+
+proc buffer_far_loads {net pass} {
+  lassign [inst_xy [driver_of $net]] dx dy
+  set buffers {}
+  foreach group [far_load_groups $net] {
+    lassign $group x y members
+    if {$pass > 1} {
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+    set pins [lmap member $members {iterm_pin [lindex $member 0]}]
+    set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_fix -net_name eco_fix_net]
+    puts [format "eco_fix: pass %d, %s, %d loads beyond %.0f um to a buffer at (%.1f, %.1f)" $pass \
+      [$net getName] [llength $pins] $::eco_fix_reach $x $y]
+    lappend buffers [$::block findInst [get_full_name $buffer]]
+  }
+  return $buffers
+}
+
+# A cell that grows, or a buffer beside a driver in a full row, can be
+# legalized away from its nets. The last two passes neither widen a cell nor
+# put a buffer beside a driver, so that they can still mend what the earlier
+# passes moved.
+#
+# A weak driver: a cell of the change or of its repair takes the next drive
+# strength of its kind, once, where all its loads lie within reach, or where
+# it is of the smallest size and its wire no longer than twice the reach
+# (a buffer there would only lengthen a chain of buffers). A base cell is
+# sized only in place, to a next size of the same footprint. Otherwise a
+# buffer beside the driver takes all its loads, so that the driver sees one
+# pin on a short wire.
+proc next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [[$master getLib] getMasters] {
+    if {[regexp {^(.*)_(\d+)$} [$candidate getName] -> other bigger] && $other eq $stem && $bigger > $size
+        && ($best eq "" || $bigger < [lindex $best 0])} {
+      set best [list $bigger $candidate]
+    }
+  }
+  lindex $best 1
+}
+
+proc size_driver {net pass} {
+  set driver [driver_of $net]
+  if {[$driver isDoNotTouch] || [lsearch -exact $::tried [$driver getName]] >= 0} {
+    return ""
+  }
+  set master [next_size [$driver getMaster]]
+  if {$master eq ""} {
+    return ""
+  }
+  set wider [expr {[$master getWidth] != [[$driver getMaster] getWidth]}]
+  if {$wider && $pass > $::eco_fix_passes - 2} {
+    return ""
+  }
+  if {[dict exists $::new_cells [$driver getName]]} {
+    set near [expr {![llength [far_load_groups $net]]}]
+    set smallest [string match *_1 [[$driver getMaster] getName]]
+    if {!$near && !($smallest && [wire_length $net] <= 2 * $::eco_fix_reach)} {
+      return ""
+    }
+  } elseif {$wider} {
+    return ""
+  }
+  lappend ::tried [$driver getName]
+  $driver swapMaster $master
+  return $driver
+}
+
+proc buffer_driver {net pass} {
+  set driver [driver_of $net]
+  lassign [inst_xy $driver] x y
+  set pins [lmap iterm [input_loads $net] {iterm_pin $iterm}]
+  set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $pins \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name eco_fix -net_name eco_fix_net]
+  puts [format "eco_fix: pass %d, %s, %d loads to a buffer beside the driver %s" $pass [$net getName] \
+    [llength $pins] [$driver getName]]
+  $::block findInst [get_full_name $buffer]
+}
+
+# -----------------------------------------------------------------------------
+# Passes
+# -----------------------------------------------------------------------------
+set buffers {}
+set sized {}
+set tried {}
+set detours {}
 set drc_report $report_dir/9_eco_fix_drc.rpt
+judge_at_aim
 remove_fillers
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
   set broken [broken_nets]
-  puts "eco_fix: pass $pass, [llength $broken] nets over their limits"
+  puts "eco_fix: pass $pass, [llength $broken] nets over the aim"
   if {![llength $broken]} break
 
   global_route -start_incremental
-  set added {}
+  set changed {}
+  set moved {}
   foreach name $broken {
-    set buffer [buffer_far_loads $name $pass]
-    if {$buffer ne ""} {
-      lappend added $buffer
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set net [$block findNet $name]
+    if {[driver_of $net] eq ""} {
+      puts "eco_fix: pass $pass, $name, no driver, left as it is"
+      continue
+    }
+    set driver [driver_of $net]
+    set from [[$driver getMaster] getName]
+    if {[is_detour $net] && $name ni $detours} {
+      puts [format "eco_fix: pass %d, %s, wire %.0f um round a box of %.0f um, routed again" $pass $name \
+        [wire_length $net] [net_span $net]]
+      lappend detours $name
+      lappend changed $net
+    } elseif {[size_driver $net $pass] ne ""} {
+      puts [format "eco_fix: pass %d, %s, driver %s from %s to %s" $pass $name [$driver getName] $from \
+        [[$driver getMaster] getName]]
+      lappend sized [$driver getName]
+      lappend moved $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend changed [$iterm getNet]
+        }
       }
+    } elseif {[llength [set added [buffer_far_loads $net $pass]]]} {
+      foreach buffer $added {
+        lappend buffers [$buffer getName]
+        dict set new_cells [$buffer getName] 1
+        lappend moved $buffer
+      }
+      lappend changed $net
+    } elseif {$pass > $eco_fix_passes - 2} {
+      puts "eco_fix: pass $pass, $name, left as it is in the last passes"
+    } else {
+      set buffer [buffer_driver $net $pass]
+      lappend buffers [$buffer getName]
+      dict set new_cells [$buffer getName] 1
+      lappend moved $buffer
+      lappend changed $net
     }
   }
-  if {![llength $added]} {
+  if {![llength $changed]} {
     global_route -end_incremental
     break
   }
-  lappend fixed {*}$added
-
-  # Base cells keep their places
-  set free [dict create]
-  foreach name $added {
-    dict set free [string map {[ \\[ ] \\]} $name] 1
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+
+  # Only the new buffers and the sized cells move
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -138,21 +306,24 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   for {set call 1} {$call <= 6} {incr call} {
     tee -variable route_text [list detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
       -top_routing_layer $route_top_layer -verbose 1]
-    set left 0
+    set violations 0
     foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
-      set left $count
+      set violations $count
     }
-    puts "eco_fix: pass $pass, detailed route call $call leaves $left violations"
-    if {$left == 0} break
+    puts "eco_fix: pass $pass, detailed route call $call leaves $violations violations"
+    if {$violations == 0} break
   }
 }
-puts "eco_fix: [llength $fixed] buffers"
+set left [broken_nets]
+puts "eco_fix: [llength $buffers] buffers, [llength $sized] cells sized, [llength [lsort -unique $detours]]\
+  detours routed again, [llength $left] nets over the aim: [lrange $left 0 9]"
+read_constraints
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 set channel [open $build_dir/9_eco_fix.cells w]
-puts $channel [join $fixed \n]
+puts $channel [join [lsort -unique [concat $buffers $sized]] \n]
 close $channel
 
 # -----------------------------------------------------------------------------
@@ -162,5 +333,6 @@ set faults [routed_faults $drc_report]
 set antenna_nets [antenna_violations $report_dir/9_eco_fix_antennas.rpt]
 write_routed_layout $build_dir/9_eco_fix
 write_clock_report $report_dir/9_eco_fix_clocks.rpt
-write_stage_report $report_dir/9_eco_fix.rpt 9_eco_fix [dict merge [list buffers [llength $fixed] \
+write_stage_report $report_dir/9_eco_fix.rpt 9_eco_fix [dict merge [list buffers [llength $buffers] \
+  sized [llength $sized] detours [llength [lsort -unique $detours]] nets_left [llength $left] \
   antenna_nets $antenna_nets] $faults]

@@ -3,8 +3,9 @@
 # eco_image.py    Picture of the ECO layout with the change's cells marked
 # =============================================================================
 """Standard cells in grey by their density, the SRAMs in blue, the cells
-that the change adds in red and the places of the cells that it removes in
-yellow, over the outline of the layout."""
+that the change adds in red, the places of the cells that it removes in
+yellow and the cells of the last repair stage in cyan, over the outline of
+the layout."""
 
 import argparse
 import re
@@ -32,6 +33,7 @@ def main():
     parser.add_argument("--base-def", required=True, help="DEF of the base layout")
     parser.add_argument("--change", required=True)
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--fix-cells", required=True, help="cells that the last repair stage added or sized")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -47,6 +49,11 @@ def main():
     missing = [name for name in removed if name not in base]
     if missing:
         print("eco_image: removed cells not in the base layout: %s" % " ".join(missing[:10]))
+        return 1
+    fixed = [name for name in open(options.fix_cells).read().split()]
+    lost = [name for name in fixed if name not in components]
+    if lost:
+        print("eco_image: cells of the last repair stage not in the layout: %s" % " ".join(lost[:10]))
         return 1
     # the repair may take out buffers of the change, which are then counted
     gone = [name for name in added if name not in components]
@@ -94,12 +101,14 @@ def main():
         mark(base[name][1], base[name][2], (240, 220, 40))
     for name in added:
         mark(components[name][1], components[name][2], (240, 40, 40))
+    for name in fixed:
+        mark(components[name][1], components[name][2], (40, 220, 240))
     write_png(options.output, pixels, width, height)
     xs = [components[name][1] for name in added]
     ys = [components[name][2] for name in added]
     print("eco_image: %d cells of the change in x %.0f to %.0f um, y %.0f to %.0f um (%d taken out again by the "
-          "repair); %d base cells removed; %s"
-          % (len(added), min(xs), max(xs), min(ys), max(ys), len(gone), len(removed), options.output))
+          "repair); %d base cells removed; %d cells of the last repair stage; %s"
+          % (len(added), min(xs), max(xs), min(ys), max(ys), len(gone), len(removed), len(fixed), options.output))
     return 0
 
 

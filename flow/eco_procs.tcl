@@ -24,3 +24,17 @@ proc db_iterm {pin} {
   }
   return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
 }
+
+# The change's cells, added or registers, by the names the database gives them
+proc read_change_cells {path} {
+  set cells [dict create]
+  set channel [open $path]
+  foreach line [split [read $channel] \n] {
+    set words [split [string trim $line] " "]
+    if {[lindex $words 0] in {add register}} {
+      dict set cells [lindex $words 1] 1
+    }
+  }
+  close $channel
+  return $cells
+}

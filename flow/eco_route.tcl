@@ -23,16 +23,7 @@ set channel [open $build_dir/9_eco_place.nets]
 set net_names [split [string trim [read $channel]] \n]
 close $channel
 
-# The change's cells, by the names the database gives them
-set change_cells [dict create]
-set channel [open $::env(ECO_CHANGE)]
-foreach line [split [read $channel] \n] {
-  set words [split [string trim $line] " "]
-  if {[lindex $words 0] in {add register}} {
-    dict set change_cells [lindex $words 1] 1
-  }
-}
-close $channel
+set change_cells [read_change_cells $::env(ECO_CHANGE)]
 
 # -----------------------------------------------------------------------------
 # Holding the base
@@ -232,9 +223,11 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer
 # base nets whose slew or load limits the routes broke (the base met every
 # limit), which the repair may buffer. It aims at the constraints' limits,
 # since the base flow's tighter aim would buffer base nets that the change
-# left as they were. The repair routes what it changes.
+# left as they were. The repair routes what it changes. The pins over
+# their limits are read on an extraction that the timer takes in (without
+# -for_timing it reads the earlier global-route estimates instead).
 remove_fillers
-extract_parasitics -ext_model_file $::env(RC_RULES_SLOW)
+extract_parasitics -for_timing -ext_model_file $::env(RC_RULES_SLOW)
 tee -variable limit_text [list report_check_types -max_slew -max_capacitance -violators]
 set broken 0
 set broken_names {}

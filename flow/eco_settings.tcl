@@ -9,3 +9,10 @@ set eco_place_density      0.65
 # Percent of the slew limit kept in hand by the change's repair on global
 # routes; the repair on extracted wires after it mends what is left
 set eco_route_slew_margin  10
+# Slew at which the last repair stage judges its own extraction (ns). On
+# the 822 pins of the change's nets (those of the change's cells and of its
+# repairs) that sign-off read at 0.35 ns or more at ss on release 1.3's
+# layout, this extraction read 0.956 to 1.150 times sign-off's slew (make
+# eco-correlation, run record R15), so the 0.5 ns limit is held here at
+# 0.5 x 0.956.
+set eco_fix_slew_aim       0.478

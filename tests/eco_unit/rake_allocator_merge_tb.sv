@@ -743,6 +743,22 @@ module rake_allocator_merge_tb;
     step(1, -1);
   endtask
 
+  // Finger 0 left PENDING beside finger 1, which steps within 1 of it: the
+  // weaker of the two must go as merged
+  task automatic pending_trial(input string name, input int energy0, input int energy1, input int weaker,
+                               input string states, input string message);
+    int index;
+    begin_trial(name);
+    watch_pending = 1'b1;
+    pair_setup(CTRL_RUN_MERGE, energy0, energy1, 1'b0, 1'b1);
+    wait_until(STEP_CYCLE + 60);
+    index = retirement_of(weaker, STEP_CYCLE);
+    if ((index < 0) || !retirements[index].merged) begin
+      fail(message);
+    end
+    check_end(states, 1, CTRL_RUN_MERGE);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1096,37 +1112,14 @@ module rake_allocator_merge_tb;
     case_name = "pending";
 
     // PENDING j, stronger: finger 1 (100) merged by finger 0 (900)
-    begin_trial("pending_j");
-    watch_pending = 1'b1;
-    pair_setup(CTRL_RUN_MERGE, 900, 100, 1'b0, 1'b1);
-    wait_until(STEP_CYCLE + 60);
-    index = retirement_of(1, STEP_CYCLE);
-    if ((index < 0) || !retirements[index].merged) begin
-      fail("finger 1 not retired beside PENDING finger 0");
-    end
-    check_end("PIIIII", 1, CTRL_RUN_MERGE);
+    pending_trial("pending_j", 900, 100, 1, "PIIIII", "finger 1 not retired beside PENDING finger 0");
 
     // PENDING k, weaker: finger 0 (100) merged by finger 1 (900)
-    begin_trial("pending_k");
-    watch_pending = 1'b1;
-    pair_setup(CTRL_RUN_MERGE, 100, 900, 1'b0, 1'b1);
-    wait_until(STEP_CYCLE + 60);
-    index = retirement_of(0, STEP_CYCLE);
-    if ((index < 0) || !retirements[index].merged) begin
-      fail("PENDING finger 0 not retired beside finger 1");
-    end
-    check_end("IAIIII", 1, CTRL_RUN_MERGE);
+    pending_trial("pending_k", 100, 900, 0, "IAIIII", "PENDING finger 0 not retired beside finger 1");
 
     // PENDING j on a tie: finger 1 merged by finger 0, the lower index
-    begin_trial("pending_tie");
-    watch_pending = 1'b1;
-    pair_setup(CTRL_RUN_MERGE, 500, 500, 1'b0, 1'b1);
-    wait_until(STEP_CYCLE + 60);
-    index = retirement_of(1, STEP_CYCLE);
-    if ((index < 0) || !retirements[index].merged) begin
-      fail("finger 1 not retired beside PENDING finger 0 of equal energy");
-    end
-    check_end("PIIIII", 1, CTRL_RUN_MERGE);
+    pending_trial("pending_tie", 500, 500, 1, "PIIIII",
+                  "finger 1 not retired beside PENDING finger 0 of equal energy");
 
     // ------------------------------------------------------------------------
     // Summary
