@@ -759,6 +759,27 @@ module rake_allocator_merge_tb;
     check_end(states, 1, CTRL_RUN_MERGE);
   endtask
 
+  // Fingers 0, 1 and 2 on antenna 0 at 300, 302 and 304 with equal stored
+  // energy, stepped to 300, 301 and 301 by cycle 230
+  task automatic tie3_setup();
+    write_ctrl(CTRL_RUN);
+    assign_path(1'b0, 300, 500, 1);
+    assign_path(1'b0, 302, 500, 2);
+    assign_path(1'b0, 304, 500, 3);
+    wait_until(SETUP_DONE);
+    activate(0);
+    activate(1);
+    activate(2);
+    wait_until(200);
+    step(1, -1);
+    wait_until(210);
+    step(2, -1);
+    wait_until(220);
+    step(2, -1);
+    wait_until(230);
+    step(2, -1);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -958,22 +979,7 @@ module rake_allocator_merge_tb;
     // finger 2 one full round later, and finger 0 stays.
     case_name = "tie3";
     begin_trial("tie3_action");
-    write_ctrl(CTRL_RUN);
-    assign_path(1'b0, 300, 500, 1);
-    assign_path(1'b0, 302, 500, 2);
-    assign_path(1'b0, 304, 500, 3);
-    wait_until(SETUP_DONE);
-    activate(0);
-    activate(1);
-    activate(2);
-    wait_until(200);
-    step(1, -1);
-    wait_until(210);
-    step(2, -1);
-    wait_until(220);
-    step(2, -1);
-    wait_until(230);
-    step(2, -1);
+    tie3_setup();
     wait_until(260);
     watch_tie = 1'b1;
     offer(report_word(1'b1, 1'b1, 1000, 500, 4), at);
@@ -1010,22 +1016,7 @@ module rake_allocator_merge_tb;
     // finger a round apart, and both go while finger 0 stays.
     for (int phase = 0; phase < NUM_FINGERS; phase++) begin
       begin_trial($sformatf("tie3_phase%0d", phase));
-      write_ctrl(CTRL_RUN);
-      assign_path(1'b0, 300, 500, 1);
-      assign_path(1'b0, 302, 500, 2);
-      assign_path(1'b0, 304, 500, 3);
-      wait_until(SETUP_DONE);
-      activate(0);
-      activate(1);
-      activate(2);
-      wait_until(200);
-      step(1, -1);
-      wait_until(210);
-      step(2, -1);
-      wait_until(220);
-      step(2, -1);
-      wait_until(230);
-      step(2, -1);
+      tie3_setup();
       watch_tie = 1'b1;
       write_ctrl_at(CTRL_RUN_MERGE, 300 + phase);
       wait_until(380);
