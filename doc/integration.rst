@@ -516,7 +516,7 @@ tree. No chain ends on the first stage of a synchronizer. Release 1.3's ECO
 put each of its 24 new registers into the shortest chain, ahead of a
 clk_core register, so the lockup latches stand where they were. The figures
 of the stitching of releases 1.2 and 1.3 (run records R13 and R14) are
-listed below.
+listed below; release 1.3.1 keeps release 1.3's chains.
 
 =================================  ======================  ======================
 Item                               Release 1.2 (R13)       Release 1.3 (R14)
@@ -645,16 +645,18 @@ insertion delay of the skew schedule.
 10  Open items
 ==================
 
-Release 1.3 (run record R14) is release 1.2's layout with the functional
-ECO of the NOIA-RAKE design specification, section 11. Its pins, outline and
-clock trees are release 1.2's, so a chip built on release 1.2's abstract
-takes release 1.3's views without a new floorplan; the clock latencies of
-section 1.2 moved by up to 0.02 ns (clk_core's latest pin 3.403 ns at ss,
-against 3.384 ns), so the timing views and the skew schedule must be taken
-from release 1.3. Its open items are kept in the README, section 2, and in
-the project's list of pending items (``signoff/pending``): seven pins of the
-change's nets over the slew limit, the utilization over its target, and the
-base's open items (the first global route's overflow, the tree stage's
-estimate of the clock wires), none of which changes the views. Release 1.2
-and 1.3 hold no spare cells, so a later change is a functional ECO with new
-cells, not a metal-only one.
+Release 1.3.1 (run record R15) is release 1.2's layout with the functional
+ECO of the NOIA-RAKE design specification, section 11, as release 1.3 made
+it (run record R14), and with the ECO's last repair stage made again, so
+that every pin meets the slew limit. Its pins, outline and clock trees are
+release 1.2's, so a chip built on release 1.2's abstract takes release
+1.3.1's views without a new floorplan; the clock latencies of section 1.2
+moved by a few picoseconds (clk_core's latest pin 3.387 ns at ss, against
+3.384 ns in release 1.2 and 3.403 ns in release 1.3), so the timing views
+and the skew schedule must be taken from release 1.3.1, not from release
+1.3, whose layout differs in the change's corner. Its open items are kept in the README, section 2, and in
+the project's list of pending items (``signoff/pending``): the utilization
+over its target, and the base's open items (the first global route's
+overflow, the tree stage's estimate of the clock wires), none of which
+changes the views. Release 1.2 and 1.3.1 hold no spare cells, so a later
+change is a functional ECO with new cells, not a metal-only one.

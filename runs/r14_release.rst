@@ -199,7 +199,9 @@ order:
   buffers far loads left 7 (this release). Judging that stage at 0.45 ns
   and sizing the change's cells left 52 pins and lost 0.70 ns of setup in
   sign-off's view, and was not kept. The router's extraction reads these
-  nets under 0.5 ns where sign-off's reads up to 0.61 ns.
+  nets under 0.5 ns where sign-off's reads up to 0.61 ns. (Corrected in
+  run record R15, section 3: the router's extraction reads them over the
+  limit too, 0.55 to 0.63 ns, and the last stage had no mend for them.)
 * Base settings edited for the ECO reran the base stages; the ECO's settings
   now stand in a file of their own. The base, rebuilt from the floorplan
   twice meanwhile, came out byte-identical each time.

@@ -31,4 +31,5 @@ R11     release 1.1, whole sign-off   7abc0f5        +0.585     0.00      +0.122
 R12     latency trials, routed        7abc0f5        +0.532     0.00      +0.102     512          0      650,984      R12
 R13     release 1.2, whole sign-off   7abc0f5        +0.532     0.00      +0.102     512          0      630,107      R13
 R14     release 1.3, ECO sign-off     ed2ecea        +0.078     0.00      +0.103     --           0      639,214      R14
+R15     release 1.3.1, ECO sign-off   ed2ecea        +0.127     0.00      +0.103     --           0      639,277      R15
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========

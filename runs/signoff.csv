@@ -16,16 +16,16 @@ noia_rake,timed_endpoints,40549
 noia_rake,wire_length_um,2.55832e+06
 noia_rake_eco,bench_cycles_per_symbol,320
 noia_rake_eco,bench_dropped_samples,0
-noia_rake_eco,cell_area_um2,639214
+noia_rake_eco,cell_area_um2,639277
 noia_rake_eco,core_area_um2,3.04218e+06
 noia_rake_eco,die_area_um2,3.12303e+06
 noia_rake_eco,excepted_endpoints,520
 noia_rake_eco,exceptions,28
-noia_rake_eco,hold_slack_ns,0.102881
+noia_rake_eco,hold_slack_ns,0.102642
 noia_rake_eco,max_delays_ns,12.207
 noia_rake_eco,period_ns,12.207
-noia_rake_eco,power_mw,70.0489
-noia_rake_eco,setup_slack_ns,0.078242
+noia_rake_eco,power_mw,70.0479
+noia_rake_eco,setup_slack_ns,0.126604
 noia_rake_eco,synth_cells,44173
 noia_rake_eco,timed_endpoints,40669
-noia_rake_eco,wire_length_um,2.64375e+06
+noia_rake_eco,wire_length_um,2.64421e+06
