@@ -759,6 +759,28 @@ module rake_allocator_merge_tb;
     check_end(states, 1, CTRL_RUN_MERGE);
   endtask
 
+  // Fingers lower and upper of a tie both retired on merged marks after a
+  // cycle, the lower first and the upper at least a round later; first is
+  // the lower one's retirement, or -1 where either is missing
+  task automatic check_tie_pair(input int lower, input int upper, input int after, output int first);
+    int second;
+    first = retirement_of(lower, after);
+    second = retirement_of(upper, after);
+    if ((first < 0) || (second < 0)) begin
+      fail($sformatf("fingers %0d and %0d not both retired", lower, upper));
+      first = -1;
+    end else begin
+      if (!retirements[first].merged || !retirements[second].merged) begin
+        fail("a retirement of the tie not counted as merged");
+      end
+      if (retirements[first].at >= retirements[second].at) begin
+        fail($sformatf("finger %0d retired before finger %0d, though both marks stood", upper, lower));
+      end else if (retirements[second].at - retirements[first].at < NUM_FINGERS) begin
+        fail("second retirement within a round of the first");
+      end
+    end
+  endtask
+
   // Fingers 0, 1 and 2 on antenna 0 at 300, 302 and 304 with equal stored
   // energy, stepped to 300, 301 and 301 by cycle 230
   task automatic tie3_setup();
@@ -791,7 +813,6 @@ module rake_allocator_merge_tb;
     int index;
     int at;
     int first;
-    int second;
     int count;
     bit counted_before;
     retirement_t late [$];
@@ -988,22 +1009,9 @@ module rake_allocator_merge_tb;
     if ((assignments.size() != 4) || (assignments[3] - 1 < at + 4)) begin
       fail("MERGE_RETIRE not set before the report decided");
     end
-    first = retirement_of(1, at);
-    second = retirement_of(2, at);
-    if ((first < 0) || (second < 0)) begin
-      fail("fingers 1 and 2 not both retired");
-    end else begin
-      if (!retirements[first].merged || !retirements[second].merged) begin
-        fail("a retirement of the tie not counted as merged");
-      end
-      if (retirements[first].at >= retirements[second].at) begin
-        fail("finger 2 retired before finger 1, though both marks stood");
-      end else if (retirements[second].at - retirements[first].at < NUM_FINGERS) begin
-        fail("second retirement within a round of the first");
-      end
-      if (retirements[first].marks[2:1] != 2'b11) begin
-        fail($sformatf("marks %b at the first retirement, a full round after the action", retirements[first].marks));
-      end
+    check_tie_pair(1, 2, at, first);
+    if ((first >= 0) && (retirements[first].marks[2:1] != 2'b11)) begin
+      fail($sformatf("marks %b at the first retirement, a full round after the action", retirements[first].marks));
     end
     check_end("AIIPII", 2, CTRL_RUN_MERGE);
 
@@ -1075,24 +1083,11 @@ module rake_allocator_merge_tb;
     offer(report_word(1'b0, 1'b0, 0, 0, 5), at);
     write_ctrl_at(CTRL_RUN_MERGE, at + 4);
     wait_until(at + 60);
-    first = retirement_of(3, at);
-    second = retirement_of(5, at);
     index = retirement_of(4, at);
     if ((index < 0) || retirements[index].merged || (retirements[index].fingers != 6'b010000)) begin
       fail("finger 4 not retired by its tag alone");
     end
-    if ((first < 0) || (second < 0)) begin
-      fail("fingers 3 and 5 not both retired");
-    end else begin
-      if (!retirements[first].merged || !retirements[second].merged) begin
-        fail("a retirement of the tie not counted as merged");
-      end
-      if (retirements[first].at >= retirements[second].at) begin
-        fail("finger 5 retired before finger 3, though both marks stood");
-      end else if (retirements[second].at - retirements[first].at < NUM_FINGERS) begin
-        fail("second retirement within a round of the first");
-      end
-    end
+    check_tie_pair(3, 5, at, first);
     check_end("AAAIII", 2, CTRL_RUN_MERGE);
 
     // ------------------------------------------------------------------------
