@@ -134,6 +134,13 @@ proc far_load_groups {net} {
   return $groups
 }
 
+# A buffer of the stage for these pins, at a place given in database units
+proc fix_buffer {pins x y} {
+  set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $pins \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name eco_fix -net_name eco_fix_net]
+  $::block findInst [get_full_name $buffer]
+}
+
 proc buffer_far_loads {net pass} {
   lassign [inst_xy [driver_of $net]] dx dy
   set buffers {}
@@ -143,14 +150,10 @@ proc buffer_far_loads {net pass} {
       set x [expr {($x + $dx) / 2.0}]
       set y [expr {($y + $dy) / 2.0}]
     }
-    set x [expr {$x / double($::dbu)}]
-    set y [expr {$y / double($::dbu)}]
     set pins [lmap member $members {iterm_pin [lindex $member 0]}]
-    set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_fix -net_name eco_fix_net]
+    lappend buffers [fix_buffer $pins $x $y]
     puts [format "eco_fix: pass %d, %s, %d loads beyond %.0f um to a buffer at (%.1f, %.1f)" $pass \
-      [$net getName] [llength $pins] $::eco_fix_reach $x $y]
-    lappend buffers [$::block findInst [get_full_name $buffer]]
+      [$net getName] [llength $pins] $::eco_fix_reach [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   }
   return $buffers
 }
@@ -212,11 +215,10 @@ proc buffer_driver {net pass} {
   set driver [driver_of $net]
   lassign [inst_xy $driver] x y
   set pins [lmap iterm [input_loads $net] {iterm_pin $iterm}]
-  set buffer [insert_buffer -buffer_cell $::eco_fix_buffer -load_pins $pins \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] -buffer_name eco_fix -net_name eco_fix_net]
+  set buffer [fix_buffer $pins $x $y]
   puts [format "eco_fix: pass %d, %s, %d loads to a buffer beside the driver %s" $pass [$net getName] \
     [llength $pins] [$driver getName]]
-  $::block findInst [get_full_name $buffer]
+  return $buffer
 }
 
 # -----------------------------------------------------------------------------
@@ -239,11 +241,11 @@ for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
   set moved {}
   foreach name $broken {
     set net [$block findNet $name]
-    if {[driver_of $net] eq ""} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
       puts "eco_fix: pass $pass, $name, no driver, left as it is"
       continue
     }
-    set driver [driver_of $net]
     set from [[$driver getMaster] getName]
     if {[is_detour $net] && $name ni $detours} {
       puts [format "eco_fix: pass %d, %s, wire %.0f um round a box of %.0f um, routed again" $pass $name \
