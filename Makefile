@@ -91,8 +91,10 @@ include flow/checks/clock_targets.mk
 include flow/checks/views_check.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
-FLOW_COMMON   = flow/settings.tcl flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
-LATE_COMMON   = flow/settings.tcl flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
+LEVEL_SETTINGS ?=
+export LEVEL_SETTINGS
+FLOW_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
+LATE_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
                 tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
 
 export DESIGN FINGERS_PER_BANK THREADS SCAN
@@ -436,6 +438,34 @@ $(STAMPS)/eco_fix.sum: $(BUILD)/9_eco_route.odb FORCE
 $(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
 	@mkdir -p $(LOGS) $(REPORTS)
 	ECO_CHANGE=$(ECO_CHANGE) $(LAYOUT) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/9_eco_fix.log
+
+# -----------------------------------------------------------------------------
+# Derivative noia_rake8: four fingers per bank, eight deskew SRAMs
+# -----------------------------------------------------------------------------
+# Its RTL is release 1.2's with release 1.3's merged-path retirement and the
+# derivative's own patch applied, in a copy in its build folder. Its layout
+# takes the level's settings on top of the block's.
+RAKE8_BUILD     = build/noia_rake8
+RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
+RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
+RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
+                  DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl
+
+.PHONY: rake8-rtl rake8
+rake8-rtl: $(RAKE8_BUILD)/rtl/patch.sum
+
+$(RAKE8_BUILD)/rtl/patch.sum: $(RAKE8_PATCHES) $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(RTL_FILES) $(@D)/
+	for file in $(RAKE8_PATCHES); do patch -p1 -s -f --no-backup-if-mismatch -d $(RAKE8_BUILD) < $$file || exit 1; done
+	sha256sum $(RAKE8_PATCHES) $(RTL_FILES) > $@
+
+rake8: rake8-rtl
+	$(RAKE8_MAKE) final views
+
+# Any target of the block on the derivative, such as rake8-global_place
+rake8-%: rake8-rtl
+	$(RAKE8_MAKE) $*
 
 # -----------------------------------------------------------------------------
 # Continuous integration

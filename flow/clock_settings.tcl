@@ -110,3 +110,11 @@ set tap_sizes              {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 
 set setup_margin           0.0
 set hold_margin            0.15
 set hold_area_limit        0.08
+
+# -----------------------------------------------------------------------------
+# Derivative level
+# -----------------------------------------------------------------------------
+# A derivative's own settings, on top of the block's
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

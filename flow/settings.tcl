@@ -160,3 +160,11 @@ set eco_slew_aim           0.45
 # they drive more routed wire than this (um)
 set weak_driver_length     120.0
 set weak_driver_sizes      {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2}
+
+# -----------------------------------------------------------------------------
+# Derivative level
+# -----------------------------------------------------------------------------
+# A derivative's own settings, on top of the block's
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
