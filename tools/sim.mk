@@ -49,7 +49,7 @@ define sim_fail
 	  [ $$status -ne 0 ] && grep -q '$(3)' $(SIM_DIR)/$(2).log && echo "$(2): failed as it must"
 endef
 
-.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit
+.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -102,3 +102,27 @@ eco-unit:
 	  grep -q "^REACHED $$name " $(SIM_DIR)/eco_unit.log || { echo "eco-unit: case $$name not reached"; exit 1; }; \
 	done
 	@echo "eco-unit: all cases reached and passed"
+
+# -----------------------------------------------------------------------------
+# Allocator bench at eight fingers, on the derivative's RTL
+# -----------------------------------------------------------------------------
+# The bench's own cases at eight fingers come on top of the six, and every
+# retirement that they print is replayed on the reference model.
+RAKE8_UNIT_CASES = $(ECO_UNIT_CASES) chain_banks tie_pairs upper_pair all_busy every_pair
+
+# The RTL copy is read as it stands, as for eco-unit. The verdict lines are
+# shown apart, so that a long list of errors cannot push them out.
+rake8-unit: SIM_DIR = $(RAKE8_BUILD)/sim
+rake8-unit:
+	@[ -f $(RAKE8_BUILD)/rtl/patch.sum ] || { echo "rake8-unit: no RTL in $(RAKE8_BUILD)/rtl, run make rake8-rtl"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	$(SIMULATE) --top rake_allocator_merge_tb -GNUM_FINGERS=8 $(addprefix $(RAKE8_BUILD)/rtl/,$(ECO_UNIT_RTL)) $(ECO_UNIT_BENCH) \
+	  > $(SIM_DIR)/rake8_unit.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|REACHED )' $(SIM_DIR)/rake8_unit.log | head -60; \
+	  grep -E '^ALLOCATOR' $(SIM_DIR)/rake8_unit.log; \
+	  [ $$status -eq 0 ] && grep -q '^ALLOCATOR PASS' $(SIM_DIR)/rake8_unit.log
+	@for name in $(RAKE8_UNIT_CASES); do \
+	  grep -q "^REACHED $$name " $(SIM_DIR)/rake8_unit.log || { echo "rake8-unit: case $$name not reached"; exit 1; }; \
+	done
+	python3 tests/eco_unit/allocator_model_check.py $(SIM_DIR)/rake8_unit.log --fingers 8
+	@echo "rake8-unit: all cases reached and passed"
