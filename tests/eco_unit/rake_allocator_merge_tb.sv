@@ -3,21 +3,36 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module rake_allocator_merge_tb;
+module rake_allocator_merge_tb #(
+  parameter int NUM_FINGERS = 6
+);
   import rake_pkg::*;
 
   // --------------------------------------------------------------------------
   // Settings
   // --------------------------------------------------------------------------
-  localparam int NUM_FINGERS     = 6;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int WAIT_LIMIT      = 200;
   localparam int PRINT_LIMIT     = 40;
 
+  // The monitor judges finger 1 in the cycles that leave 3 modulo
+  // NUM_FINGERS. A pair's step is placed a fixed lead before such a
+  // judgement, so that the CTRL writes around the finding keep the same
+  // distances from the step at every finger count.
+  function automatic int step_before(input int goal, input int lead);
+    return goal - ((goal + lead - 3) % NUM_FINGERS);
+  endfunction
+
   // Trial timetable, in cycles after the reset
   localparam int SETUP_DONE  = 150;
-  localparam int STEP_CYCLE  = 200;
+  localparam int STEP_CYCLE  = step_before(200, 7);
+  localparam int SECOND_STEP = step_before(400, 5);
   localparam int TRIAL_END   = 600;
+
+  // Timetable of the trials on eight busy fingers
+  localparam int BUSY_SETUP_DONE = 300;
+  localparam int BUSY_ACTION     = 340;
+  localparam int BUSY_CHECK      = 480;
 
   localparam logic [31:0] CTRL_RUN         = 32'h1;
   localparam logic [31:0] CTRL_CLEAR       = 32'h2;
@@ -332,6 +347,79 @@ module rake_allocator_merge_tb;
     return 1'b0;
   endfunction
 
+  // Finger k in a chain of three non-idle fingers on one antenna (delays d,
+  // d + 1 and d + 2, energies falling along it) past its first finger, with
+  // the three in both banks
+  function automatic bit chain_across_banks(input logic [NUM_FINGERS*2-1:0] states,
+                                            input logic [NUM_FINGERS-1:0] antennas,
+                                            input logic [NUM_FINGERS*14-1:0] delays,
+                                            input int k);
+    int bank_size;
+    bank_size = NUM_FINGERS / 2;
+    for (int a = 0; a < NUM_FINGERS; a++) begin
+      for (int b = 0; b < NUM_FINGERS; b++) begin
+        for (int c = 0; c < NUM_FINGERS; c++) begin
+          if ((a == b) || (b == c) || (a == c) || ((k != b) && (k != c))) begin
+            continue;
+          end
+          if ((state_of(states, a) == FINGER_IDLE) || (state_of(states, b) == FINGER_IDLE) ||
+              (state_of(states, c) == FINGER_IDLE)) begin
+            continue;
+          end
+          if ((antennas[a] != antennas[b]) || (antennas[b] != antennas[c])) begin
+            continue;
+          end
+          if ((distance(delay_of(delays, a), delay_of(delays, b)) != 1) ||
+              (distance(delay_of(delays, b), delay_of(delays, c)) != 1) ||
+              (distance(delay_of(delays, a), delay_of(delays, c)) != 2)) begin
+            continue;
+          end
+          if ((stored_energy[a] <= stored_energy[b]) || (stored_energy[b] <= stored_energy[c])) begin
+            continue;
+          end
+          if (((a / bank_size) != (b / bank_size)) || ((b / bank_size) != (c / bank_size))) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Pairs of non-idle fingers on one antenna within 1 of each other and with
+  // equal stored energies, k being the upper finger of one of them
+  function automatic int tied_pairs(input logic [NUM_FINGERS*2-1:0] states,
+                                    input logic [NUM_FINGERS-1:0] antennas,
+                                    input logic [NUM_FINGERS*14-1:0] delays,
+                                    input int k);
+    int  count;
+    bit  upper;
+    count = 0;
+    upper = 1'b0;
+    for (int a = 0; a < NUM_FINGERS; a++) begin
+      for (int b = a + 1; b < NUM_FINGERS; b++) begin
+        if ((state_of(states, a) == FINGER_IDLE) || (state_of(states, b) == FINGER_IDLE) ||
+            (antennas[a] != antennas[b]) || (stored_energy[a] != stored_energy[b])) begin
+          continue;
+        end
+        if (distance(delay_of(delays, a), delay_of(delays, b)) <= 1) begin
+          count++;
+          upper |= (b == k);
+        end
+      end
+    end
+    return upper ? count : 0;
+  endfunction
+
+  function automatic bit all_busy(input logic [NUM_FINGERS*2-1:0] states);
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      if (state_of(states, f) == FINGER_IDLE) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
@@ -385,6 +473,21 @@ module rake_allocator_merge_tb;
   int          ready_while_halted;
   bit          watch_pending;
   bit          watch_tie;
+  bit          watch_chain;
+  bit          watch_pairs;
+  bit          watch_upper;
+  bit          watch_busy;
+  bit          watch_every;
+  string       armed_case;
+
+  // Finger pairs seen merging, kept over the whole run
+  bit          pair_seen [NUM_FINGERS][NUM_FINGERS];
+  int          pairs_seen = 0;
+
+  // Lines for the reference model's check of a trial's retirements
+  bit          model_watch;
+  string       model_kind;
+  int          model_start;
 
   // Samples of the cycle before (measure stage) and two before (select)
   logic [NUM_FINGERS*2-1:0]  measured_state,   selected_state;
@@ -432,6 +535,10 @@ module rake_allocator_merge_tb;
       if (retired_window) begin
         fail("no finger leaves the window here, but RETIRED_WINDOW is raised");
       end
+      if ((retire != '0) && !retired_merged && (armed_case != "")) begin
+        watch_case(armed_case);
+        armed_case = "";
+      end
       if (assign_valid != '0) begin
         assignments.push_back(cycle);
       end
@@ -448,6 +555,9 @@ module rake_allocator_merge_tb;
       end
       if ({merge_retire, run} != ctrl_last) begin
         ctrl_changes.push_back(cycle);
+      end
+      if (model_watch && merge_retire && !ctrl_last[1]) begin
+        print_model_start();
       end
       ctrl_last = {merge_retire, run};
       if (!run && !run_last && srch_ready) begin
@@ -479,6 +589,43 @@ module rake_allocator_merge_tb;
             mark_reached("tie3", cycle, $sformatf("finger %0d judged in a tie of three, MERGE_RETIRE 1", k));
             watch_tie = 1'b0;
           end
+
+          // eight-finger cases, each on a judgement that marks k
+          if (merged_rule(measured_state, measured_antenna, measured_delay, k)) begin
+            if (watch_chain && chain_across_banks(measured_state, measured_antenna, measured_delay, k)) begin
+              mark_reached("chain_banks", cycle, $sformatf("finger %0d judged merged in a chain of three across both banks", k));
+              watch_chain = 1'b0;
+            end
+            if (watch_pairs && (tied_pairs(measured_state, measured_antenna, measured_delay, k) >= 2)) begin
+              mark_reached("tie_pairs", cycle, $sformatf("finger %0d judged merged with %0d tied pairs standing", k,
+                                                         tied_pairs(measured_state, measured_antenna, measured_delay, k)));
+              watch_pairs = 1'b0;
+            end
+            if (watch_upper && (k >= 6)) begin
+              for (int j = 6; j < NUM_FINGERS; j++) begin
+                if (watch_upper && merges(measured_state, measured_antenna, measured_delay, j, k)) begin
+                  mark_reached("upper_pair", cycle, $sformatf("finger %0d judged merged by finger %0d", k, j));
+                  watch_upper = 1'b0;
+                end
+              end
+            end
+            for (int j = 0; j < NUM_FINGERS; j++) begin
+              if (watch_every && merges(measured_state, measured_antenna, measured_delay, j, k) &&
+                  !pair_seen[(j < k) ? j : k][(j < k) ? k : j]) begin
+                pair_seen[(j < k) ? j : k][(j < k) ? k : j] = 1'b1;
+                pairs_seen++;
+                if (pairs_seen == NUM_FINGERS * (NUM_FINGERS - 1) / 2) begin
+                  mark_reached("every_pair", cycle, $sformatf("finger %0d judged merged by finger %0d, pair %0d of %0d",
+                                                              k, j, pairs_seen, pairs_seen));
+                end
+              end
+            end
+            if (watch_busy && all_busy(selected_state) && all_busy(measured_state)) begin
+              mark_reached("all_busy", cycle, $sformatf("finger %0d judged merged with all %0d fingers busy", k,
+                                                        NUM_FINGERS));
+              watch_busy = 1'b0;
+            end
+          end
         end
       end
 
@@ -506,6 +653,14 @@ module rake_allocator_merge_tb;
     step_down = '0;
     watch_pending = 1'b0;
     watch_tie = 1'b0;
+    watch_chain = 1'b0;
+    watch_pairs = 1'b0;
+    watch_upper = 1'b0;
+    watch_busy = 1'b0;
+    watch_every = 1'b0;
+    armed_case = "";
+    model_watch = 1'b0;
+    model_start = -1;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
     clear_logs();
@@ -652,22 +807,19 @@ module rake_allocator_merge_tb;
   // --------------------------------------------------------------------------
   // Checks at the end of a trial
   // --------------------------------------------------------------------------
-  // states: one letter a finger, I, P or A
+  // states: one letter a finger, I, P or A, and I for fingers past the string
   task automatic check_end(input string states, input int merged_count, input logic [31:0] ctrl);
     logic [31:0] value;
     string       seen;
+    string       expected;
     wait_until(TRIAL_END);
-    seen = "";
-    for (int f = 0; f < NUM_FINGERS; f++) begin
-      case (state_of(finger_state, f))
-        FINGER_IDLE:    seen = {seen, "I"};
-        FINGER_PENDING: seen = {seen, "P"};
-        FINGER_ACTIVE:  seen = {seen, "A"};
-        default:        seen = {seen, "X"};
-      endcase
+    expected = states;
+    while (expected.len() < NUM_FINGERS) begin
+      expected = {expected, "I"};
     end
-    if (seen != states) begin
-      fail($sformatf("finger states %s, %s expected", seen, states));
+    seen = states_seen();
+    if (seen != expected) begin
+      fail($sformatf("finger states %s, %s expected", seen, expected));
     end
     read_register(REG_ALLOC_EVENTS, value);
     if (value !== (32'(merged_count) << 16)) begin
@@ -698,6 +850,20 @@ module rake_allocator_merge_tb;
       fail("srch_ready low at the end");
     end
   endtask
+
+  function automatic string states_seen();
+    string seen;
+    seen = "";
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      case (state_of(finger_state, f))
+        FINGER_IDLE:    seen = {seen, "I"};
+        FINGER_PENDING: seen = {seen, "P"};
+        FINGER_ACTIVE:  seen = {seen, "A"};
+        default:        seen = {seen, "X"};
+      endcase
+    end
+    return seen;
+  endfunction
 
   // Trial name with a signed offset, clear_w-1 or clear_w+0
   function automatic string offset_name(input string prefix, input int offset);
@@ -802,6 +968,133 @@ module rake_allocator_merge_tb;
     step(2, -1);
   endtask
 
+  // One path a finger in index order, with tag f + 1, and every finger
+  // started. MERGE_RETIRE is 0 meanwhile, then finger f steps moves[f]
+  // half-chips into its place.
+  task automatic busy_setup(input bit antennas [8], input int delays [8], input int energies [8],
+                            input int moves [8]);
+    write_ctrl(CTRL_RUN);
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      assign_path(antennas[f], delays[f], energies[f], f + 1);
+    end
+    wait_until(BUSY_SETUP_DONE);
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      activate(f);
+    end
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      for (int i = 0; i < ((moves[f] < 0) ? -moves[f] : moves[f]); i++) begin
+        step(f, moves[f]);
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  function automatic void watch_case(input string name);
+    watch_chain = (name == "chain_banks");
+    watch_pairs = (name == "tie_pairs");
+    watch_upper = (name == "upper_pair");
+    watch_busy  = (name == "all_busy");
+    watch_every = (name == "every_pair");
+  endfunction
+
+  // Merged retirements after a cycle: one finger each, the lowest mark
+  // standing, a round apart, and in the given order where it is fixed
+  task automatic check_sequence(input int after, input string order, input int count);
+    retirement_t late [$];
+    int          index;
+    late = retirements.find(item) with ((item.at > after) && item.merged);
+    if (late.size() != count) begin
+      fail($sformatf("%0d merged retirements, %0d expected", late.size(), count));
+    end
+    foreach (late[i]) begin
+      index = $clog2(late[i].fingers);
+      if (!$onehot(late[i].fingers)) begin
+        fail($sformatf("merged retirement of fingers %b", late[i].fingers));
+      end else if ((late[i].marks == '0) || (index != $clog2(late[i].marks & -late[i].marks))) begin
+        fail($sformatf("finger %0d retired, marks %b stood", index, late[i].marks));
+      end
+      if ((i < order.len()) && (index != (order[i] - "0"))) begin
+        fail($sformatf("finger %0d retired in place %0d, finger %s expected", index, i, order.substr(i, i)));
+      end
+      if ((i > 0) && (late[i].at - late[i-1].at < NUM_FINGERS)) begin
+        fail("merged retirement within a round of the one before");
+      end
+    end
+  endtask
+
+  // A trial on every finger busy. A retire report for one finger's tag is
+  // the action, with MERGE_RETIRE set before it decides, so that the round
+  // after it marks every merged finger and the lowest goes first. Without
+  // such a finger, MERGE_RETIRE is set in cycle set_at with no action, and
+  // the monitor's phase picks the first retirement.
+  task automatic busy_trial(input string name, input bit antennas [8], input int delays [8],
+                            input int energies [8], input int moves [8], input int tag_finger,
+                            input int set_at, input string order, input int count, input string states);
+    int at;
+    int index;
+    begin_trial(name);
+    busy_setup(antennas, delays, energies, moves);
+    model_watch = 1'b1;
+    if (tag_finger >= 0) begin
+      // the case is watched from the action on
+      armed_case = case_name;
+      model_kind = "action";
+      wait_until(BUSY_ACTION);
+      offer(report_word(1'b0, 1'b0, 0, 0, tag_finger + 1), at);
+      write_ctrl_at(CTRL_RUN_MERGE, at + 4);
+      wait_until(BUSY_CHECK);
+      index = retirement_of(tag_finger, at);
+      if ((index < 0) || retirements[index].merged || (retirements[index].fingers != (NUM_FINGERS'(1) << tag_finger))) begin
+        fail($sformatf("finger %0d not retired by its tag alone", tag_finger));
+      end else if (retirements[index].at - 1 < at + 4) begin
+        fail("MERGE_RETIRE not set before the retire report decided");
+      end
+    end else begin
+      watch_case(case_name);
+      model_kind = "phase";
+      write_ctrl_at(CTRL_RUN_MERGE, set_at);
+      wait_until(BUSY_CHECK);
+    end
+    if (model_start < 0) begin
+      fail("MERGE_RETIRE never seen rising");
+    end
+    check_sequence(model_start, order, count);
+    check_end(states, count, CTRL_RUN_MERGE);
+    print_model_end();
+  endtask
+
+  // Lines for the reference model: the fingers when MERGE_RETIRE rises (index,
+  // state, antenna, delay, stored energy), every retirement after it, and the
+  // end of the trial
+  function automatic void print_model_start();
+    string line;
+    string letters;
+    model_start = cycle;
+    letters = states_seen();
+    line = $sformatf("MODEL start %s %s", trial, model_kind);
+    for (int f = 0; f < NUM_FINGERS; f++) begin
+      line = {line, $sformatf(" %0d:%s:%0d:%0d:%0d", f, letters.substr(f, f), finger_antenna[f],
+                              delay_of(finger_delay, f), stored_energy[f])};
+    end
+    $display("%s", line);
+  endfunction
+
+  task automatic print_model_end();
+    string how;
+    foreach (retirements[i]) begin
+      if ((model_start < 0) || (retirements[i].at < model_start)) begin
+        continue;
+      end
+      how = retirements[i].merged ? "merged" : (retirements[i].window ? "window" : "tag");
+      for (int f = 0; f < NUM_FINGERS; f++) begin
+        if (retirements[i].fingers[f]) begin
+          $display("MODEL retire %s %0d %s %0d", trial, f, how, retirements[i].at);
+        end
+      end
+    end
+    $display("MODEL end %s %s %0d", trial, states_seen(), merged_events.size());
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -875,7 +1168,7 @@ module rake_allocator_merge_tb;
     // ------------------------------------------------------------------------
     // Set in finding - 2 or earlier, the judgement marks finger 1 as in the
     // reference. Set later, the finding judgement takes 0, and the next
-    // judgement of finger 1, one round of six later, marks it.
+    // judgement of finger 1, one round later, marks it.
     for (int offset = -3; offset <= 2; offset++) begin
       begin_trial(offset_name("set_w", offset));
       pair_setup(CTRL_RUN, 900, 100, 1'b1, 1'b1);
@@ -959,7 +1252,7 @@ module rake_allocator_merge_tb;
     assign_path(1'b0, 302, 100, 3);
     wait_until(380);
     activate(1);
-    wait_until(400);
+    wait_until(SECOND_STEP);
     step(1, -1);
     wait_until(460);
     second_at = (merged_events.size() == 2) ? merged_events[1] : -1;
@@ -975,7 +1268,7 @@ module rake_allocator_merge_tb;
       assign_path(1'b0, 302, 100, 3);
       wait_until(380);
       activate(1);
-      wait_until(400);
+      wait_until(SECOND_STEP);
       step(1, -1);
       write_ctrl_at(CTRL_RUN_MERGE | CTRL_CLEAR, second_at + offset);
       wait_until(460);
@@ -1084,7 +1377,7 @@ module rake_allocator_merge_tb;
     write_ctrl_at(CTRL_RUN_MERGE, at + 4);
     wait_until(at + 60);
     index = retirement_of(4, at);
-    if ((index < 0) || retirements[index].merged || (retirements[index].fingers != 6'b010000)) begin
+    if ((index < 0) || retirements[index].merged || (retirements[index].fingers != (NUM_FINGERS'(1) << 4))) begin
       fail("finger 4 not retired by its tag alone");
     end
     check_tie_pair(3, 5, at, first);
@@ -1108,15 +1401,104 @@ module rake_allocator_merge_tb;
                   "finger 1 not retired beside PENDING finger 0 of equal energy");
 
     // ------------------------------------------------------------------------
+    // Eight fingers, every one busy
+    // ------------------------------------------------------------------------
+    // Fingers that take no part in a case sit on antenna 1 at 2000 and up,
+    // ten half-chips apart. Where a trial has an action, it is the retire
+    // report for finger 5's tag.
+    if (NUM_FINGERS == 8) begin
+      // Chain 6, 2, 7 at 300, 301 and 302 (900, 600, 300): finger 2 is the
+      // lowest mark and goes first, which leaves finger 7 two half-chips
+      // from finger 6, and it stays.
+      case_name = "chain_banks";
+      busy_trial("chain_middle_first", '{1, 1, 0, 1, 1, 1, 0, 0},
+                 '{2000, 2010, 302, 2020, 2030, 2040, 300, 304}, '{700, 710, 600, 720, 730, 740, 900, 300},
+                 '{0, 0, -1, 0, 0, 0, 0, -2}, 5, 0, "2", 1, "AAIAAIAA");
+
+      // Chain 1, 7, 4 (900, 600, 300): finger 4 goes first, then finger 7,
+      // and finger 1 stays alone.
+      busy_trial("chain_last_first", '{1, 0, 1, 1, 0, 1, 1, 0},
+                 '{2000, 300, 2010, 2020, 304, 2030, 2040, 302}, '{700, 900, 710, 720, 300, 730, 740, 600},
+                 '{0, 0, 0, 0, -2, 0, 0, -1}, 5, 0, "47", 2, "AAAAIIAI");
+
+      // Pairs 0-7 on antenna 0 and 3-4 on antenna 1, all four at 500: the
+      // higher index of each pair goes, finger 4 first.
+      case_name = "tie_pairs";
+      busy_trial("tie_pairs", '{0, 1, 1, 1, 1, 1, 1, 0},
+                 '{300, 2000, 2010, 1000, 1002, 2020, 2030, 302}, '{500, 700, 710, 500, 500, 720, 730, 500},
+                 '{0, 0, 0, 0, -1, 0, 0, -1}, 5, 0, "47", 2, "AAAAIIAI");
+
+      // Fingers 6 and 7 at 1000 and 1001 on antenna 1: finger 6 goes when
+      // it is the weaker, finger 7 on a tie.
+      case_name = "upper_pair";
+      busy_trial("upper_pair_weaker", '{1, 1, 1, 1, 1, 1, 1, 1},
+                 '{2000, 2010, 2020, 2030, 2040, 2050, 1000, 1002}, '{700, 710, 720, 730, 740, 750, 100, 900},
+                 '{0, 0, 0, 0, 0, 0, 0, -1}, 5, 0, "6", 1, "AAAAAIIA");
+      busy_trial("upper_pair_tie", '{1, 1, 1, 1, 1, 1, 1, 1},
+                 '{2000, 2010, 2020, 2030, 2040, 2050, 1000, 1002}, '{700, 710, 720, 730, 740, 750, 500, 500},
+                 '{0, 0, 0, 0, 0, 0, 0, -1}, 5, 0, "7", 1, "AAAAAIAI");
+
+      // Four pairs across the banks, 0-4 and 2-6 on antenna 0, 1-5 and 3-7
+      // on antenna 1, and no action: fingers 4, 1, 2 and 7 go, whatever the
+      // phase at which MERGE_RETIRE is set.
+      case_name = "all_busy";
+      for (int phase = 0; phase < NUM_FINGERS; phase++) begin
+        busy_trial($sformatf("all_busy_phase%0d", phase), '{0, 1, 0, 1, 0, 1, 0, 1},
+                   '{300, 500, 700, 900, 302, 502, 702, 902}, '{900, 200, 300, 500, 100, 800, 700, 500},
+                   '{0, 0, 0, 0, -1, -1, -1, -1}, -1, BUSY_ACTION + phase, "", 4, "AIIAIAAI");
+      end
+
+      // Each of the 28 pairs on antenna 0 at 300 and 301, beside the other
+      // six fingers on antenna 1: the weaker goes, which is the lower finger
+      // of the pair where the sum of the two indices is odd.
+      case_name = "every_pair";
+      for (int a = 0; a < 8; a++) begin
+        for (int b = a + 1; b < 8; b++) begin
+          bit    antennas [8];
+          int    delays [8];
+          int    energies [8];
+          int    moves [8];
+          int    weaker;
+          string states;
+          weaker = ((a + b) % 2 == 1) ? a : b;
+          states = "";
+          for (int f = 0; f < 8; f++) begin
+            antennas[f] = 1'b1;
+            delays[f] = 2000 + 10 * f;
+            energies[f] = 700 + 10 * f;
+            moves[f] = 0;
+            states = {states, (f == weaker) ? "I" : "A"};
+          end
+          antennas[a] = 1'b0;
+          antennas[b] = 1'b0;
+          delays[a] = 300;
+          delays[b] = 302;
+          moves[b] = -1;
+          energies[a] = (weaker == a) ? 100 : 900;
+          energies[b] = (weaker == b) ? 100 : 900;
+          busy_trial($sformatf("pair_%0d_%0d", a, b), antennas, delays, energies, moves, -1, BUSY_ACTION,
+                     $sformatf("%0d", weaker), 1, states);
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
     // Summary
     // ------------------------------------------------------------------------
     finish_run();
   end
 
   task automatic finish_run();
-    string names [6] = '{"clear_merge", "merge_write", "run_fall", "tie3", "pending_j", "pending_k"};
-    string cases [5] = '{"clear_merge", "merge_write", "run_fall", "tie3", "pending"};
+    string names [$] = '{"clear_merge", "merge_write", "run_fall", "tie3", "pending_j", "pending_k"};
+    string cases [$] = '{"clear_merge", "merge_write", "run_fall", "tie3", "pending"};
+    string busy_cases [5] = '{"chain_banks", "tie_pairs", "upper_pair", "all_busy", "every_pair"};
     int    failures = 0;
+    if (NUM_FINGERS == 8) begin
+      foreach (busy_cases[i]) begin
+        names.push_back(busy_cases[i]);
+        cases.push_back(busy_cases[i]);
+      end
+    end
     foreach (names[i]) begin
       if (!reached.exists(names[i])) begin
         $display("ALLOCATOR FAIL %s not reached", names[i]);
