@@ -25,15 +25,20 @@ release 1.2 (the clock pins on the west edge, the channel split, the clock
 tree's inverters and copies, gate placement and the late-leaf taps), made
 the same way. Rows V11 onward come from a review of the change of release
 1.3, the merged-path retirement of the NOIA-RAKE design specification, section
-3.10, made the same way on the patched allocator. A finding is High when it
-gives wrong output or a missed sign-off target, and Medium otherwise. The last
+3.10, made the same way on the patched allocator. Rows D1 to D5 come from a
+review of the derivative noia_rake8 (NOIA-RAKE design specification, section
+12), made the same way against the requirements, the released block's run
+records and the derivative's limits, where the block goes from six fingers
+and macros to eight. A finding is High when it gives wrong output or a missed
+sign-off target, and Medium otherwise. The last
 column names the testbench run (plusarg ``test``, with ``then`` for the merge
 cases that follow it) or the check that covers the case. All twelve testbench
 runs pass on the RTL with six fingers, the twelve runs of release 1.3's
 testbench pass on its patched RTL with the merge cases, and the floorplan
 check, the four-state reset bench (tests/xstate), the scan shift bench
 (tests/scan) and the clock target check (flow/checks/clock_targets.py) are in
-place.
+place. Rows D1 to D5 are covered by the derivative's own layout runs and
+benches, which the last column names with their run records.
 
 In rows V11 onward an action (an assignment, a retirement or any other
 decision of a report) is taken in cycle a, and a judgement is named by the
@@ -534,8 +539,100 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        stronger one was retired while PENDING). Hand mutant
        merge_pending_ignored, which the top-level testbench passes
 
+   * - D1
+     - Release 1.3.1's latest clk_core and scan_clk pins read 3.387 and
+       3.435 ns at ss, about 2,400 um of route from the clock pin. In a
+       2,325 x 1,661 um core a west pin at mid-height lies about 3,150 um
+       from the east corners, where macros, capture registers and east port
+       registers stand. The extra 750 um costs about 0.4 ns at the kit's best
+       repeater rate, which gives about 3.8 ns against the 3.5 ns limit, and
+       the floorplan was to be chosen on overflow and slack alone.
+     - High
+     - Each floorplan candidate is also judged on its latest clock pin and
+       skew at the tree stage. The clock pins and the test clock mux stand
+       where the candidate's latency budget puts the roots, and the tree
+       stage aims 0.3 ns under the limit less the estimate's error of
+       0.17 ns.
+     - Clock budget and clock target check at the tree stage for each
+       candidate (run record R16), clock target check on the routed layout
+       at ss in both modes (run record R17)
+   * - D2
+     - The merged-path test was release 1.3.1's worst path (+0.127 ns) with
+       six fingers in one 637 x 1,474 um plaza. Placing each finger beside
+       its own macro spreads eight fingers over about 2,000 x 1,400 um,
+       adds wire that 0.23 mm alone uses up, and sends each finger's 150 dump
+       nets across the die to the shared engine. The reason given for it was
+       wrong, because the engine makes every deskew write over one write
+       bus.
+     - High
+     - The fingers are placed by their connections to the sample broadcast,
+       the engine, the allocator and the register file, and only the write
+       bus and the read buses run to the macros. The paths into the
+       merged-path test are read at the first placement at eight fingers and
+       pipelined in the RTL before freeze where their slack is within 5% of
+       the period.
+     - Placed timing at eight fingers with the paths into the merged-path
+       test and the assignment (run record R16). Release 1.3's merge cases
+       at eight fingers in the derivative's testbench (tb/noia_rake8_tb.sv)
+       and the allocator bench at eight fingers (make rake8-unit)
+   * - D3
+     - Two of the three planned floorplan candidates, rows of 3, 3 and 2 and
+       rows of three with the last two in the middle band, are one
+       arrangement. It was placed at eight fingers in run record R02, where
+       28% of the die overflowed, up to 365%. A macro turned by 90 degrees
+       has its met4 supply sides (x = 4.76 to 6.5 and 676.6 to 678.34 um in
+       its own frame) parallel to the met5 straps, and met4 over the macro is
+       obstructed, so the macro grid finds no crossing and the macro is
+       unpowered.
+     - High
+     - The middle-row pattern is recorded as R02's result and is no
+       candidate. The candidates are two rows of four turned macros with
+       paired port-0 gaps, and rows of three against the edges facing one
+       central plaza with the last two turned and paired at one end. Each
+       turned macro gets met5 straps over its turned met4 sides, and the
+       floorplan check's orientation rule covers R90 and R270.
+     - Supply check of the grid stage, and sign-off's grid, LVS and IR-drop
+       checks on the chosen layout (run record R17). First global-route
+       overflow of both candidates beside R02's (run record R16)
+   * - D4
+     - Spare cells of 1% of about 0.76 mm2 make about 7,600 um2, some 120
+       clusters, each with a scan flip-flop whose inputs are tied. The scan
+       check requires every register in one of eight balanced chains and
+       fails on them.
+     - Medium
+     - Spare flip-flops carry a fixed name prefix and stay outside the
+       chains with their clock tied, for the reason given in the
+       specification's section 12.7. The scan check counts them apart from
+       the functional registers.
+     - Scan check of the floorplan check on the derivative's placed layout,
+       with the spares counted apart, and its fixture with one functional
+       register left unstitched, on which it must fail
+   * - D5
+     - The derivative's limits hold clock_power_mw / power_mw to 0.18 while
+       citing the six-finger block's 17.1%. On a workload near 90 mW the 0.9
+       points allow about 0.8 mW more, and a ratio passes when all power
+       grows.
+     - Medium
+     - Partly taken. The share stays at 0.18, because the larger core's
+       ungated tree (about 5.7 mW on the six-finger block) grows with the
+       die's side by about 12%, which alone moves the share by about 0.7
+       points, and the limits' comment says so. A ceiling on the block's
+       power, derived by unit from release 1.3.1's power on its workload and
+       scaled by each unit's count, joins the limits at RTL freeze.
+     - Release 1.3.1's power by unit on its workload at tt, recorded (run
+       record R17), and sign-off's power figures on the derivative's
+       workload
+
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened
 gap, the crossing bounds of 12.207 ns and the 8-entry sample FIFO, and found
 that they close (NOIA-RAKE design review of the architecture plan, section
-Checked and found to close).
+Checked and found to close). The review of the derivative recomputed its sizing
+(a core of 3.86 mm2 at 1.4:1 with the macros at 59%), the finger status offsets
+and the 4-bit contributing count at eight fingers, the combiner's sum width,
+the engine's 100-cycle bound, the six-cycle carrier loop, the dump_early
+offsets, the hold-buffer area, the SRAM capture, the IR drop at 32 mW, the scan
+ports, and the clocks, ports, corners and crossings of the derivative's limits,
+and found that they close too. It estimated the engine's service at about 78
+cycles at eight fingers, where 86 cycles were measured on the RTL (NOIA-RAKE
+design specification, section 12.2).

@@ -657,3 +657,35 @@ the engine and the write. The allocator admits only reports that keep it and
 retires a finger that leaves it. A dump already loaded is still written after
 the retirement, so software must also keep the rule when it moves C, by steps
 of at most 64 half-chips (NOIA-RAKE integration notes, sections 4.2 and 4.3).
+
+===============================
+9  Derivative noia_rake8
+===============================
+
+The derivative noia_rake8 has eight fingers, 0 to 3 in bank 0 and 4 to 7 in
+bank 1 (NOIA-RAKE design specification, section 12). Its ports, timing,
+protocols, resets and ordering are those of sections 1 to 8, with
+CTRL.MERGE_RETIRE and ALLOC_EVENTS.RETIRED_MERGED as in release 1.3. What
+differs at the ports and registers is listed below.
+
+==================================  ====================  ====================
+Item                                Six fingers           Eight fingers
+==================================  ====================  ====================
+FINGER_STATUS f                     f = 0 to 5            f = 0 to 7
+FINGER_STATUS offsets               0x080 to 0x094        0x080 to 0x09C
+First offset after them (ERROR)     0x098                 0x0A0
+Count field of a symbol word        0 to 6                0 to 8
+Least time between two reports      20 clk_core cycles    24 clk_core cycles
+Window monitor round                6 clk_core cycles     8 clk_core cycles
+==================================  ====================  ====================
+
+No port and no register field holds a finger index, so every field keeps its
+width. The count field (bits 29:26) holds up to 8 in its four bits, and the
+allocator's counters stay 8 bits wide and saturate at 255. ID reads
+0x52414B01 in both builds. Software that must tell them apart can read
+FINGER_STATUS 6 at 0x098, which answers OKAY only with eight fingers.
+
+The limit of operation of section 8 holds with the same window rule. At eight
+fingers the dump, the engine and the write of a symbol take at most about 90
+cycles, against at least 320 cycles that the rule leaves before the symbol is
+due.

@@ -30,7 +30,8 @@ of fingers per bank. It may be 3 to 5 and is 3 as built (section 3.1), and
 NUM_FINGERS is twice its value. Fingers 0 to FINGERS_PER_BANK - 1 form bank 0
 and the others form bank 1, so the block has six fingers, 0 to 2 in bank 0 and
 3 to 5 in bank 1. Every finger has its own deskew SRAM, so the macro count
-follows the parameter while the output rate does not.
+follows the parameter while the output rate does not. The derivative
+noia_rake8 of section 12 is the same block with four fingers per bank.
 
 The main rates follow from the chip rate and are used throughout this
 specification.
@@ -174,7 +175,8 @@ their estimates (about 4,300 and 6,900 cells at 4), the combiner mainly through
 the slot valid bits of section 3.9. The RTL and the reference model still take
 3 to 5. The floorplan of section 6 is made for six SRAMs, and its script
 accepts only a macro count that fills three rows of equal length, so 4 and 5
-would need a new floorplan.
+would need a new floorplan. The derivative noia_rake8 is built at 4 on a
+floorplan of its own (section 12).
 
 In the formulas of this section ``>>>`` is an arithmetic shift right, which
 rounds towards minus infinity, and ``<<<`` and ``<<`` are shifts left.
@@ -1258,3 +1260,280 @@ with the buffers that its long nets from the fingers need, against about
 would have meant a weaker function (equal delays only and no energy rule,
 some 2,100 um2); the specification's function was kept, and the bound is
 missed (run record R14).
+
+===============================
+12  Derivative noia_rake8
+===============================
+
+12.1  Design
+------------
+
+The derivative noia_rake8 is the block at the finger count that its
+requirements plan. It is the top module ``noia_rake`` with FINGERS_PER_BANK =
+4, so it has eight fingers, 0 to 3 in bank 0 and 4 to 7 in bank 1, and eight
+sky130_sram_2kbyte_1rw1r_32x512_8 deskew macros. It is a level of its own,
+with the sign-off configuration signoff/noia_rake8.toml, and is built in
+build/noia_rake8 beside the released block, which it leaves unchanged.
+
+Its RTL is release 1.2's with release 1.3's merged-path retirement (section
+3.10) and the derivative's own patch, which sets the parameter. ``make
+rake8-rtl`` applies eco/merge_retire.patch and derivative/noia_rake8.patch to a
+copy of rtl/ in build/noia_rake8/rtl. The retirement is therefore part of the
+derivative's RTL and no longer an ECO. CTRL.MERGE_RETIRE and
+ALLOC_EVENTS.RETIRED_MERGED act as in release 1.3, and with the bit at 0 the
+derivative behaves as release 1.2.
+
+Everything that does not depend on the finger count is as sections 1 to 9
+state it: the names of modules, ports and registers, the four clocks, the two
+modes, the resets, the port budgets, the crossings and their bounds, the
+corners, the eight scan ports, the formulas and the rates. The output rate
+does not follow the finger count, so the block still emits one word per
+enabled code every 320 cycles.
+
+12.2  Units at eight fingers
+----------------------------
+
+Every unit takes its finger count from NUM_FINGERS, so each keeps its function
+and grows in width or in length. The figures that differ are listed below.
+The cycle counts were measured in simulation of the allocator and of the
+symbol engine alone on the derivative's RTL, in benches that the project does
+not keep.
+
+=========================================  ===================  ===================
+Quantity                                   Six fingers          Eight fingers
+=========================================  ===================  ===================
+**Register file**
+FINGER_STATUS registers                    0x080 to 0x094       0x080 to 0x09C
+First unmapped offset after them           0x098                0x0A0
+Finger status nets (22 per finger)         132                  176
+**Sample broadcast**
+Finger loads on each of its 39 nets        6                    8
+**Allocator**
+Report scan, one finger per cycle          6 cycles             8 cycles
+Least time between two reports             20 cycles            24 cycles
+Window monitor round                       6 cycles             8 cycles
+Finger pairs of the merged-path test       15                   28
+Stored energies of 12 bits                 6                    8
+**Symbol engine**
+Dump nets from the fingers (150 each)      900                  1,200
+Pilot and noise states of 49 bits          6                    8
+Writes after a dump of every finger        24                   32
+Last slot valid bit after that dump        68 cycles            86 cycles
+**Deskew memories**
+SRAM macros                                6                    8
+Wrappers on the address and write bus      6                    8
+Registered read buses of 32 bits           6                    8
+**Combiner**
+Slot valid bitmap                          6 x 128 bits         8 x 128 bits
+Read spacing                               6 cycles             8 cycles
+Read bus per symbol with four codes        24 cycles            32 cycles
+Largest sum magnitude                      3,133,440            4,177,920
+Contributing count in a symbol word        0 to 6               0 to 8
+=========================================  ===================  ===================
+
+Register file. FINGER_STATUS f stays at 0x080 + 4f, now for f = 0 to 7, and
+every offset from 0x0A0 on answers ERROR. ID (0x52414B01), the 8-bit
+saturating fields of ALLOC_COUNTS and ALLOC_EVENTS and every other register
+keep their offsets, widths and reset values. No register field holds a finger
+index. What software sees differently is listed in the NOIA-RAKE port and
+register interface, section 9.
+
+Allocator. An add report is assigned to the lowest-numbered IDLE finger of
+eight, or replaces the non-idle finger with the lowest stored energy of eight,
+the lowest index on a tie, by the rules of section 3.10. The report scan checks
+one finger per cycle and the allocator then waits for a full round of the
+window monitor, so reports are accepted at most once every 2 x NUM_FINGERS + 8
+cycles. A finger that leaves the window is still retired within about 30
+cycles. The merged-path test compares the finger under judgement with the seven
+others, which covers the 28 pairs of eight fingers in one round. Its rule and
+outcomes are those of section 3.10.
+
+The merged-path test reads every finger's state, antenna and tracked delay in
+one cycle, and it was release 1.3.1's worst path with six fingers. Its paths
+are therefore read at the first placement at eight fingers, and they are
+pipelined in the RTL before the derivative's RTL freeze if their slack is
+within 5% of the period (0.61 ns).
+
+Symbol engine. The front end takes nine cycles a finger (difference, filter,
+noise, scale, four divide steps and the hand-off), and the back end writes
+the finger's four words in the following eight cycles, starting on a write
+slot. After a dump of every finger in one cycle the last finger's slot valid
+bit is set about 9 x NUM_FINGERS + 14 cycles after its dump edge, 86 cycles
+at eight fingers. The engine's assertion holds every dump to 100 cycles. The
+window rule of section 3.10 leaves 320 cycles between a symbol's last sample
+and its due time, against at most about 90 cycles for the dump, the engine
+and the write.
+
+Deskew memories. The word address {code j-1, symbol index} and the slot plan
+of section 3.8 do not change. Each SRAM takes 4 writes and 4 reads per symbol
+against 160 slots of each kind, and the shared write bus carries at most 32
+writes per symbol. The address and write data reach eight wrappers, and eight
+read buses converge on the combiner.
+
+Combiner. The slot valid bitmap has 8 x 128 = 1,024 bits. The combiner walks
+the eight capture registers one word per cycle, so its reads are eight cycles
+apart and the four codes of a symbol take 32 cycles of the read bus. The sum
+stays 24 bits wide, because eight products of at most 255 x 2,048 add up to
+4,177,920, below 2^23. The contributing count (symbol word bits 29:26) runs
+from 0 to 8 in its four bits.
+
+Sample broadcast. The registered sample, sample_valid and the timeline value
+(39 nets) reach eight fingers, and the combiner and register file take part of
+them. The allocator's command fields and the configuration registers reach
+eight fingers as well, and each finger registers them at its input (section
+3.3). The finger's own loops, codes and despreaders, the six-cycle carrier loop
+included, are those of sections 3.3 to 3.6.
+
+12.3  Size and outline
+----------------------
+
+The synthesized cell counts at ss are listed below, with the SRAM macros
+included and the scan flip-flops not yet in. The derivative's count comes
+from release 1.2's synthesis script and settings on the derivative's RTL, and
+that of run record R01 from the first integrated RTL, which had no merged-path
+retirement.
+
+==============================================  ==============
+Netlist at four fingers per bank                Cells
+==============================================  ==============
+First synthesis (run record R01)                52,276
+Derivative's RTL, with the retirement           55,265
+Estimate of the architecture plan               about 55,000
+Ceiling of the derivative's limits              110,000
+==============================================  ==============
+
+The outline follows the rule of section 6.1 with eight macros. Until the
+derivative's RTL freeze it is sized from a routed cell area estimated at
+0.760 mm2, as derived below.
+
+=======================================  ===================================
+Quantity                                 Value
+=======================================  ===================================
+Routed cell area A, taps included        0.760 mm2 (estimate)
+A / 0.48                                 1.583 mm2
+SRAM footprints, 8 x 0.2845              2.276 mm2
+Core area                                3.859 mm2
+Core at 1.4:1                            about 2,325 x 1,661 um
+SRAM share of the core                   59%
+=======================================  ===================================
+
+At RTL freeze the outline is derived again from the derivative's measured
+routed cell area, and the die-area goal joins its limits then.
+
+12.4  Floorplan
+---------------
+
+The released pattern of three rows of two does not extend to eight macros.
+Four landscape macros stacked need 1,666 um of height before any channel, and
+rows of three landscape macros (2,169 um with their gaps) leave about 150 um
+of plaza beside them. The architecture plan's rows of 3, 3 and 2, with a
+middle row that splits the band between the outer rows, were placed at eight
+fingers in run record R02. There 28% of the die overflowed, 85% of it over
+the middle row and its gap, which every net between the two channels had to
+cross. That pattern is recorded and is no candidate. The two candidates are
+listed below.
+
+=========  ==================================================================
+Candidate  Arrangement
+=========  ==================================================================
+b          Two rows of four macros turned by 90 degrees, against the north
+           and south edges, in pairs whose port-0 edges face a shared gap.
+           The logic stands in a west plaza and in the band between the rows.
+c          Rows of three landscape macros against the north and south
+           edges, their port-0 edges facing one central plaza. The last two
+           macros are turned and paired at one end of the plaza, so that no
+           row splits it.
+=========  ==================================================================
+
+Both candidates turn macros. A turned macro's met4 supply sides (x = 4.76 to
+6.5 um and 676.6 to 678.34 um in the macro's own frame) then run parallel to
+the met5 straps, and met4 over the macro is obstructed, so the macro grid of
+section 6.5 would find no crossing. Each turned macro therefore gets met5
+straps laid over its turned met4 sides, and the floorplan check's orientation
+rule covers R90 and R270. Each candidate is taken on the same netlist to
+global routing, placed timing and a clock estimate at the tree stage. The one
+with the best overflow, slack and latest clock pin is chosen, and the reasons
+and the other's figures are recorded (run record R16).
+
+The following rules hold in either candidate. Every wrapper sits on its macro's
+port-0 pins with its capture registers within 100 um of dout0. The ADC pins
+stay on the west edge, the AHB pins on the north edge and the searcher and
+symbol pins on the east edge, and the searcher inputs are registered at the
+east edge before they travel to the allocator. The fingers are placed by their
+connections to the sample broadcast, the symbol engine, the allocator and the
+register file, as in the released block, and not beside their own macros,
+because the engine makes every deskew write over one write bus (section 3.7).
+Only that write bus and the eight read buses run to the macros. The combiner
+stands where the read buses converge. A register stage added to one read bus
+must be added to all eight, because the combiner's walk takes every captured
+word from the same read. Channels and gaps are sized from the nets that cross
+their mouths (section 6.2), and the local density of every region stays at or
+below 60%.
+
+12.5  Clock trees
+-----------------
+
+The clocks, their test clock muxes, the limits of section 7 and the clock
+structure of section 7.1 are kept. Each finger's pilot dump registers form a
+dump_early group at -1.0 ns, eight groups in all.
+
+The larger core lengthens the trees. Release 1.3.1's latest clk_core pin
+reads 3.387 ns at ss (run record R15), about 2,400 um of route from its pin. In
+a core of 2,325 x 1,661 um a west pin at mid-height lies about 3,150 um from
+the east corners, where macros, capture registers and east port registers
+stand, and the extra 750 um costs about 0.4 ns at the kit's best repeater rate.
+The latency budget of section 7.1 is therefore redone for each floorplan
+candidate before the choice, and the clock pins and the test clock mux stand
+where that budget puts the roots. The tree stage's estimate read the latest
+pin 0.17 ns early on the released layout (run record R12), so the tree stage
+aims at 3.03 ns on its own estimate, 0.3 ns under the 3.5 ns limit less that
+error.
+
+The clock network's share of the power on the workload stays at or below 18%.
+Release 1.2 measured 17.1% (run record R13), and the larger core's ungated
+tree is allowed the rest.
+
+12.6  Spare cells
+-----------------
+
+The derivative carries spare cells for later metal-only changes, about 1% of
+the standard-cell area (about 7,600 um2). They stand in small clusters of an
+inverter, a NAND2, a NOR2, a 2:1 mux, a buffer and a scan flip-flop, spread
+over every logic region in proportion to its area. Every input is tied
+through a tie cell and every output is left open. The spares are kept through
+repair, count in the utilization and are listed with their places in the
+hand-off.
+
+12.7  Test
+----------
+
+Scan follows section 8. Every functional register is stitched into one of
+eight chains, scan_in[7:0] to scan_out[7:0], balanced to within one register.
+With R functional registers every chain is ceil(R / 8) or one register
+shorter, and one full load takes ceil(R / 8) scan_clk cycles. The first
+synthesis of the derivative has 10,852 registers, which gives chains of about
+1,357. The stitched figure is recorded with the first placement (run record
+R16).
+
+Spare flip-flops are named by a fixed prefix, stay outside the chains and have
+their clock tied low. They carry no function, so a chain through them would
+only lengthen every shift. A metal-only change that uses one stitches it into a
+chain or clocks it from the nearest leaf at that time. The scan check counts
+the spare flip-flops apart from the functional registers and fails on any
+functional register outside the chains.
+
+12.8  Verification
+------------------
+
+The derivative has its own testbench (tb/noia_rake8_tb.sv) and its own cases
+(tests/cases8), generated by the reference model at FINGERS_PER_BANK = 4. The
+locked testbench and cases of section 9.1 stay those of the released block.
+The derivative's workload keeps all eight fingers active on both antennas and
+prints the same FIGURE lines, held to 320 cycles per symbol and no dropped
+samples. Coverage, mutants, release 1.3's merge cases and release 1.3.1's
+allocator bench (make rake8-unit) run at eight fingers.
+
+The derivative's limits cap the cell count and the clock-power share. A
+ceiling on the block's power is added to them at RTL freeze. It is derived
+from release 1.3.1's power by unit on its workload at tt, scaled by each
+unit's count (run record R17).
