@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# gen_cases.py  Writes the testbench vectors into tests/cases
+# gen_cases.py  Writes the testbench vectors into tests/cases and cases8
 # =============================================================================
 
 import os
@@ -57,6 +57,7 @@ class Scenario:
         self.expected_events = None
         self.free_fields = {}
         self.equal_fields = []
+        self.required_symbols = None
 
     def add_path(self, tag, antenna, delay, gain, phase, drift=0.0, end_delay=None):
         self.paths[tag] = transmitter.Path(antenna, delay, gain, drift=drift, phase=phase,
@@ -164,6 +165,11 @@ def evaluate(scenario):
                             % (case.name, events, scenario.expected_events))
     reads = build_reads(case, run_a, run_b)
     decoded = decode.check(run_a, scenario.transmitter, scenario.paths)
+    if scenario.required_symbols is not None:
+        full = sum(1 for word in expected[::per_symbol] if (word >> 26) & 15 == case.finger_count)
+        if decoded[1] or full < scenario.required_symbols:
+            raise CaseError("%s: %d misaligned symbols, %d of %d combine all %d fingers"
+                            % (case.name, decoded[1], full, scenario.required_symbols, case.finger_count))
     figure = cycles_per_symbol(run_a, count // per_symbol)
     if case.flags & FLAG_WORKLOAD:
         full = sum(1 for word in expected[::per_symbol] if (word >> 26) & 15 == case.finger_count)
@@ -1140,12 +1146,218 @@ SCENARIOS = [workload, alignment, window, carrier, allocator_case, backpressure,
              merge_window, merge_write, merge_count, merge_ready]
 
 
+# -----------------------------------------------------------------------------
+# Cases at four fingers per bank (noia_rake8)
+# -----------------------------------------------------------------------------
+# The derivative runs the cases above that use six fingers or fewer as they
+# are. Those below fill all eight fingers instead.
 
-def main(names):
+def workload_eight():
+    scenario = Scenario("workload", 211, "every finger on its own path, four on each antenna")
+    case = scenario.case
+    case.flags = FLAG_WORKLOAD
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 704)]
+    case.choose_adc_release()
+
+    # Antennas alternate in the report order, so that each bank takes both
+    layout = [(0, 100, 5.0), (1, 140, 4.5), (0, 190, 4.0), (1, 230, 3.5),
+              (0, 270, 3.0), (1, 320, 3.0), (0, 350, 2.5), (1, 410, 2.5)]
+    for i, (antenna, delay, gain) in enumerate(layout):
+        scenario.add_path(i + 1, antenna, delay, gain, phase=1.1 * i)
+    count = 7000
+    scenario.make_samples(count, 3.0e-5, 2.0)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for i, (antenna, delay, _) in enumerate(layout):
+        sample = scenario.report_add(sample, antenna, delay, 1000 - 40 * i, i + 1) + 24
+    return scenario
+
+
+# A satellite path 470 us behind a repeater path, at 32.768 MHz
+SATELLITE_LAG = 15401
+
+
+def alignment_eight():
+    scenario = Scenario("alignment", 221, "path pairs 120/130 and 50/300, satellite paths 470 us late, a replace")
+    case = scenario.case
+    combine_delay = 15760
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, combine_delay)]
+    case.choose_adc_release()
+    scenario.required_symbols = 12
+
+    # Each antenna has near paths and a far one, 15,401 and 15,250 half-chips
+    # behind its path at 50, all inside the window of C
+    layout = [(0, 50 + SATELLITE_LAG, 3.0), (1, 15300, 3.0), (0, 120, 3.5), (1, 120, 3.0),
+              (0, 130, 2.5), (1, 50, 3.0), (0, 50, 2.5), (1, 300, 2.5)]
+    for i, (antenna, delay, gain) in enumerate(layout):
+        scenario.add_path(i + 1, antenna, delay, gain, phase=0.9 * i + 0.3)
+    scenario.add_path(9, 1, 700, 3.0, phase=2.0)
+    count = 18000
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for i, (antenna, delay, _) in enumerate(layout):
+        sample = scenario.report_add(sample, antenna, delay, 900 - 40 * i, i + 1) + 24
+    scenario.report_add(2600, 1, 700, 1000, 9, extra_delays=[300])
+    return scenario
+
+
+def allocator_eight():
+    scenario = Scenario("allocator", 251, "eight fingers busy, refusal, replace, duplicates, unknown tag, pending start")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024)]
+    case.choose_adc_release()
+    layout = {1: (0, 200, 3.0), 2: (1, 240, 3.0), 3: (0, 280, 2.5), 4: (1, 330, 2.5),
+              5: (0, 380, 2.5), 6: (1, 420, 2.5), 7: (0, 460, 2.2), 8: (1, 500, 2.2),
+              9: (0, 640, 2.5), 10: (1, 700, 3.0), 12: (1, 560, 2.5)}
+    for tag, (antenna, delay, gain) in layout.items():
+        scenario.add_path(tag, antenna, delay, gain, phase=0.7 * tag)
+    scenario.paths[14] = scenario.paths[9]
+    count = 6000
+    scenario.make_samples(count, 2.0e-5, 1.6)
+    finish(scenario, count)
+    scenario.map_timeline()
+
+    # Tag 10 replaces tag 8, the weakest, and tag 14 then tag 7
+    sample = 100
+    for tag in range(1, case.finger_count + 1):
+        antenna, delay, _ = layout[tag]
+        sample = scenario.report_add(sample, antenna, delay, 950 - 50 * tag, tag) + 24
+    scenario.report_add(1500, 0, 640, 300, 9)
+    scenario.report_add(1800, 1, 700, 980, 10, extra_delays=[500])
+    scenario.report_add(2100, 0, 620, 990, 3)
+    scenario.report_add(2400, 0, 201, 990, 11)
+    scenario.report_retire(2700, 15)
+    scenario.report_retire(3000, 2, delays=[240])
+    pending = scenario.place(3200, [560], low=24, high=56)
+    scenario.report_add(pending, 1, 560, 820, 12)
+    scenario.report_add(pending + 20, 1, 561, 990, 13)
+    scenario.report_add(3600, 0, 640, 1000, 14, extra_delays=[460])
+    scenario.report_add(3900, 0, 1000, 1000, 15)
+    return scenario
+
+
+def merge_tie_eight():
+    scenario = Scenario("merge_tie", 261, "ties across the banks with eight fingers busy")
+    case = scenario.case
+    case.writes = MERGE_WRITES + [(0, COMBINE_DELAY, 600), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+    scenario.expected_events = 0x00020000
+
+    # Antenna 1: fingers 0 and 6 at equal energy meet across the wrap of the
+    # delay, and finger 6 goes. Antenna 0: finger 2 is the weaker of fingers
+    # 2 and 7 and goes although its index is the lower.
+    scenario.add_path(1, 1, 1, 4.0, phase=0.6)
+    scenario.add_path(7, 1, -6, 3.5, phase=2.1, drift=MERGE_DRIFT, end_delay=-1)
+    scenario.add_path(3, 0, 206, 3.5, phase=-1.1, drift=-MERGE_DRIFT, end_delay=200)
+    scenario.add_path(8, 0, 200, 4.0, phase=0.3)
+    for tag, antenna, delay in ((2, 0, 100), (4, 1, 150), (5, 0, 260), (6, 1, 300)):
+        scenario.add_path(tag, antenna, delay, 2.5, phase=0.5 * tag)
+    count = 3000
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, energy in ((1, 700), (2, 600), (3, 400), (4, 600), (5, 600), (6, 600), (7, 700), (8, 800)):
+        path = scenario.paths[tag]
+        delay = int(path.delay) & 0x3FFF
+        sample = scenario.report_add(sample, path.antenna, delay, energy, tag) + 24
+    return scenario
+
+
+def merge_three_eight():
+    scenario = Scenario("merge_three", 271, "three fingers of both banks on one path, eight busy")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.expected_events = 0x00020000
+
+    # Fingers 3, 4 and 7 take the path at 300, the others paths of their own
+    scenario.add_path(1, 0, 300, 4.0, phase=0.4)
+    scenario.paths[2] = scenario.paths[1]
+    scenario.paths[3] = scenario.paths[1]
+    for tag, antenna, delay in ((4, 1, 420), (5, 0, 500), (6, 1, 560), (7, 0, 640), (8, 1, 700)):
+        scenario.add_path(tag, antenna, delay, 2.5, phase=0.6 * tag)
+    count = 2500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, antenna, delay, energy in ((4, 1, 420, 700), (5, 0, 500, 700), (6, 1, 560, 700),
+                                        (1, 0, 300, 900), (2, 0, 302, 500), (7, 0, 640, 700),
+                                        (8, 1, 700, 700), (3, 0, 298, 600)):
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+
+    # Fingers 4 and 7 lie within 1 of finger 3 from timeline 939 to 1195
+    case.writes.append((1000, CTRL, 0x00000005))
+    return scenario
+
+
+def merge_window_eight():
+    scenario = Scenario("merge_window", 281, "C moved past eight fingers, MERGE_RETIRE set while they wait")
+    case = scenario.case
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, 1024), (0, CODE_LOOP_THRESHOLD, 0x100)]
+    case.choose_adc_release()
+    scenario.allow_mask = True
+    scenario.expected_events = 0x00000800
+
+    # Every finger lies within 64 half-chips of the window's edge. Fingers 6
+    # and 7 track one path, and finger 6 is the weaker and the lower index.
+    layout = [(1, 0, 712, 3.0, 800), (2, 1, 720, 3.0, 800), (3, 0, 724, 3.0, 800), (4, 1, 744, 3.0, 800),
+              (5, 0, 736, 3.0, 800), (6, 0, 748, 3.0, 800), (7, 1, 758, 4.0, 300), (8, 1, 756, 4.0, 900)]
+    for tag, antenna, delay, gain, _ in layout:
+        scenario.add_path(tag, antenna, delay, gain, phase=0.7 * tag)
+    scenario.paths[7] = scenario.paths[8]
+    count = 2500
+    scenario.make_samples(count, 2.0e-5, 1.8)
+    finish(scenario, count)
+    scenario.map_timeline()
+    sample = 100
+    for tag, antenna, delay, _, energy in layout:
+        sample = scenario.report_add(sample, antenna, delay, energy, tag) + 24
+
+    # C drops by 64, which takes all eight fingers out of the window
+    sample = place_write(scenario, 1600, (1024, 960))
+    case.writes.append((sample, COMBINE_DELAY, 960))
+    case.writes.append((sample + 1, CTRL, 0x00000005))
+    return scenario
+
+
+SCENARIOS_EIGHT = [workload_eight, alignment_eight, window, carrier, allocator_eight, backpressure,
+                   reset_core, reset_adc, reset_ahb, lap, merge_pair, merge_off, merge_tie_eight,
+                   merge_antenna, merge_three_eight, merge_window_eight, merge_write, merge_count,
+                   merge_ready]
+
+# Scenarios and folder for each supported number of fingers per bank
+CASE_SETS = {
+    3: (SCENARIOS, os.path.join(ROOT, "tests", "cases")),
+    4: (SCENARIOS_EIGHT, os.path.join(ROOT, "tests", "cases8")),
+}
+
+
+def scenario_name(build):
+    return build.__name__.replace("_case", "").replace("_eight", "")
+
+
+def main(arguments):
+    global CASES
+    fingers_per_bank = simulation.FINGERS_PER_BANK
+    if arguments[:1] == ["--fingers-per-bank"]:
+        fingers_per_bank = int(arguments[1])
+        arguments = arguments[2:]
+    if fingers_per_bank not in CASE_SETS:
+        print("FAIL no cases for %d fingers per bank" % fingers_per_bank)
+        return 1
+    simulation.FINGERS_PER_BANK = fingers_per_bank
+    scenarios, CASES = CASE_SETS[fingers_per_bank]
+
     start = time.time()
     failed = 0
-    for build in SCENARIOS:
-        if names and build.__name__.replace("_case", "") not in names:
+    for build in scenarios:
+        if arguments and scenario_name(build) not in arguments:
             continue
         scenario = build()
         try:

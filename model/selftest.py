@@ -289,5 +289,21 @@ for build in gen_cases.SCENARIOS:
 receiver.Finger.edge = original_edge
 check(len(used) == 256, "the cases derotate with all 256 table entries (%d used)" % len(used))
 
+# -----------------------------------------------------------------------------
+# Eight fingers, the vectors of noia_rake8
+# -----------------------------------------------------------------------------
+
+simulation.FINGERS_PER_BANK = 4
+cases8 = gen_cases.CASE_SETS[4][1]
+for build in (gen_cases.workload_eight, gen_cases.merge_three_eight):
+    name = gen_cases.scenario_name(build)
+    reference = read_hex(os.path.join(cases8, name, "expected.hex"))
+    outcome = gen_cases.evaluate(build())
+    check(outcome["expected"] == reference, "%s vectors at eight fingers equal a fresh model run (%d words)"
+          % (name, len(reference)))
+counts = {(word >> 26) & 15 for word in read_hex(os.path.join(cases8, "workload", "expected.hex"))}
+check(max(counts) == 8, "workload at eight fingers combines all 8 fingers")
+simulation.FINGERS_PER_BANK = 3
+
 print("%d failed" % len(failures))
 sys.exit(1 if failures else 0)

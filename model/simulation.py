@@ -21,7 +21,7 @@ def gray(value):
 class Case:
     """Stimulus and timing of one testbench run."""
 
-    def __init__(self, name, finger_count=2 * FINGERS_PER_BANK):
+    def __init__(self, name, finger_count=None):
         self.name = name
         self.adc_period = 30515
         self.core_period = 12206
@@ -39,7 +39,7 @@ class Case:
         self.end_sample = 0
         self.check_sample = None
         self.reads = []
-        self.finger_count = finger_count
+        self.finger_count = finger_count if finger_count is not None else 2 * FINGERS_PER_BANK
         self.flags = 0
         self.free_order = False
 
