@@ -131,3 +131,110 @@ modes  = ["func"]
 from   = ["u_register_file.read_data"]
 to     = ["u_ahb_slave.ahb_hrdata"]
 reason = "read data is loaded before the acknowledge rises and is taken when the synchronized acknowledge is seen"
+
+# -----------------------------------------------------------------------------
+# Faults special to the derivative
+# -----------------------------------------------------------------------------
+# Release 1.3's hand mutants of the merged-path retirement, which is part of
+# the derivative's RTL: each planted in its patched copy must fail the
+# derivative's bench, or the allocator bench at eight fingers where the
+# top-level bench does not reach the case.
+[[fault]]
+name  = "merge_antenna_dropped"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_antenna_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_bit_ignored"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_bit_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_count_not_cleared"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_count_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_count_wraps"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_count_wraps.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_counted_twice"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_counted_twice.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_distance_zero"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_distance_zero.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_idle_compared"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_idle_compared.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_stronger_retired"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_stronger_retired.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_tie_reversed"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_tie_reversed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_wrap_missed"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_wrap_missed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "merge_ready_not_held"
+build = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_ready_not_held.patch"
+fails = "bench"
+
+[[fault]]
+name    = "merge_count_clear_wins"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_count_clear_wins.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL clear_merge"
+
+[[fault]]
+name    = "merge_mark_needs_bit"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_mark_needs_bit.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL merge_write"
+
+[[fault]]
+name    = "merge_tie_next_index"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_tie_next_index.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL tie3"
+
+[[fault]]
+name    = "merge_pending_ignored"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/eco/merge_pending_ignored.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL pending"
+
+# The allocator bench at eight fingers catches these three, which six
+# fingers cannot show: each touches only fingers 6 and 7 or the pairs that
+# they add.
+[[fault]]
+name    = "rake8_merge_six_pairs"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/rake8_merge_six_pairs.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL upper_pair"
+
+[[fault]]
+name    = "rake8_monitor_six"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/rake8_monitor_six.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL upper_pair not reached"
+
+[[fault]]
+name    = "rake8_energy_six"
+build   = "make rake8-rtl && patch -s -p1 -d build/noia_rake8 < tests/faults/rake8_energy_six.patch"
+command = "make rake8-unit"
+says    = "ALLOCATOR FAIL every_pair"
