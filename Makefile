@@ -91,8 +91,12 @@ include flow/checks/clock_targets.mk
 include flow/checks/views_check.mk
 
 SCAN_SCRIPTS  = $(if $(filter 1,$(SCAN)),flow/scan_replace.tcl flow/scan_stitch.tcl)
-LEVEL_SETTINGS ?=
-export LEVEL_SETTINGS
+# A derivative level names its own settings, read after the block's, and its
+# own floorplan script; a candidate floorplan of it names its SRAM pattern.
+LEVEL_SETTINGS   ?=
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+SRAM_PATTERN     ?=
+export LEVEL_SETTINGS SRAM_PATTERN
 FLOW_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
 LATE_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
                 tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
@@ -111,7 +115,7 @@ export SRAM_LEF = $(BUILD)/views/$(SRAM_MASTER).lef
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: synth floorplan pdn global_place place cts route repair final gds views ci-flow image floorplan-check floorplan-check-bad \
-        channel-tracks \
+        floorplan-check-scan-bad spare-list channel-tracks \
         clean-flow FORCE
 
 synth:        $(BUILD)/1_synth.v
@@ -133,7 +137,7 @@ ci-flow:      $(BUILD)/4_global_place.odb
 
 # Floorplan and scan rules on the stitched placement, and a layout that must
 # fail them
-CHECK_VIEWS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings flow/settings.tcl
+CHECK_VIEWS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings flow/settings.tcl $(if $(LEVEL_SETTINGS),--settings $(LEVEL_SETTINGS))
 
 floorplan-check: $(BUILD)/4_global_place.def
 	python3 flow/checks/floorplan_check.py --def $< $(CHECK_VIEWS) | tee $(REPORTS)/floorplan_check.rpt
@@ -147,6 +151,37 @@ channel-tracks: $(BUILD)/7_route.def
 floorplan-check-bad:
 	python3 flow/checks/floorplan_check.py --def tests/cases/floorplan_bad/floorplan_bad.def $(CHECK_VIEWS) \
 	  --expect-fail macros,pin_sides
+
+# The scan rule on a fixture with a spare cluster apart from the chains and
+# one functional register left out of them (tests/cases/scan_spare_bad,
+# written by its generate.py). It must fail on that register alone.
+SCAN_BAD_CASE = tests/cases/scan_spare_bad/scan_spare_bad.def
+SCAN_BAD_SAYS = '^scan_chains +FAIL +8 chains, 8 of 9 registers, 0 lockup latches, 1 spare registers outside the chains$$' \
+                '^ +1 scan registers are in no chain, such as u_loose\.data_q_reg$$' \
+                '^ +spare registers: 1 named spare_\*, 1 with the clock tied low, 0 in a chain$$'
+
+floorplan-check-scan-bad: $(SRAM_LEF)
+	@mkdir -p $(REPORTS)
+	@python3 flow/checks/floorplan_check.py --def $(SCAN_BAD_CASE) $(CHECK_VIEWS) --expect-fail scan_chains \
+	  > $(REPORTS)/floorplan_check_scan_bad.rpt; status=$$?; cat $(REPORTS)/floorplan_check_scan_bad.rpt; \
+	if [ $$status -ne 0 ]; then echo "floorplan-check-scan-bad: exit $$status, the scan rule did not fail"; exit 1; fi; \
+	problems=$$(sed -n '/^scan_chains/,/^[a-z]/p' $(REPORTS)/floorplan_check_scan_bad.rpt | grep -vc '^ *chain [0-7]:\|^[a-z]\|spare registers:'); \
+	if [ $$problems -ne 1 ]; then echo "floorplan-check-scan-bad: $$problems faults under scan_chains, where 1 was expected"; exit 1; fi; \
+	for says in $(SCAN_BAD_SAYS); do \
+	  if ! grep -Eq "$$says" $(REPORTS)/floorplan_check_scan_bad.rpt; then \
+	    echo "floorplan-check-scan-bad: no line matches '$$says'"; exit 1; fi; \
+	done; \
+	echo "floorplan-check-scan-bad: the loose register fails the scan rule, the spare register is counted apart"
+
+# Spare cells of the final layout against those that global placement
+# made, with their places, for the hand-off
+SPARE_LAYOUT ?= $(BUILD)/final.def
+
+spare-list: $(SPARE_LAYOUT)
+	@mkdir -p $(HANDOFF)
+	python3 flow/checks/spare_list.py --def $< $(CHECK_VIEWS) --placement-report $(REPORTS)/spare_cells.rpt \
+	  --output $(HANDOFF)/spare_cells.rpt | tee $(REPORTS)/spare_list.rpt
+
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -167,13 +202,13 @@ $(STAMPS)/synth.sum: FORCE
 	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC),$(FINGERS_PER_BANK) $(SLOW_LIB) $(SRAM_TYP_LIB) $(DONT_USE_CELLS))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN))
+	$(call stamp,$(FLOORPLAN_SCRIPT) $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN)$(if $(SRAM_PATTERN), $(SRAM_PATTERN)))
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb,)
 
 $(STAMPS)/global_place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,flow/global_place.tcl $(FLOW_COMMON) $(BUILD)/3_pdn.odb $(filter %stitch.tcl,$(SCAN_SCRIPTS)),$(SCAN))
+	$(call stamp,flow/global_place.tcl flow/spare_cells.tcl $(wildcard flow/regions*.tcl) $(FLOW_COMMON) $(BUILD)/3_pdn.odb $(filter %stitch.tcl,$(SCAN_SCRIPTS)),$(SCAN))
 
 $(STAMPS)/detail_place.sum: $(BUILD)/4_global_place.odb FORCE
 	$(call stamp,flow/detail_place.tcl $(FLOW_COMMON) tools/layout_hooks.tcl $(BUILD)/4_global_place.odb,)
@@ -218,7 +253,7 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	$(LAYOUT) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(LOGS)/2_floorplan.log
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -449,7 +484,8 @@ RAKE8_BUILD     = build/noia_rake8
 RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
-                  DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl
+                  DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
+                  SYNTH_SDC=constraints/noia_rake8_synth.sdc
 
 .PHONY: rake8-rtl rake8
 rake8-rtl: $(RAKE8_BUILD)/rtl/patch.sum
@@ -462,6 +498,11 @@ $(RAKE8_BUILD)/rtl/patch.sum: $(RAKE8_PATCHES) $(RTL_FILES)
 
 rake8: rake8-rtl
 	$(RAKE8_MAKE) final views
+
+# Vectors of the derivative's testbench, from the reference model
+.PHONY: cases8
+cases8:
+	python3 model/gen_cases.py --fingers-per-bank 4
 
 # Any target of the block on the derivative, such as rake8-global_place
 rake8-%: rake8-rtl

@@ -21,7 +21,7 @@ def read_def(path):
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     macros = []
     for name, master, x, y, orient in re.findall(r"- (\S+) (sky130_sram_\S+) .*?\( (-?\d+) (-?\d+) \) (\w+)", text):
-        macros.append((master, int(x) / units, int(y) / units))
+        macros.append((master, int(x) / units, int(y) / units, orient))
     return die, macros
 
 
@@ -66,8 +66,10 @@ def main():
                 offset = ((height - 1 - y) * width + x) * 3
                 pixels[offset:offset + 3] = bytes(colour)
 
-    for master, x, y in macros:
+    for master, x, y, orient in macros:
         sram_width, sram_height = read_lef_size(options.sram_lef, master)
+        if orient in ("E", "W", "FE", "FW"):
+            sram_width, sram_height = sram_height, sram_width
         fill(x, y, x + sram_width, y + sram_height, (70, 70, 110))
     total = 0
     for direction, capacity, usage, _, x0, y0, x1, y1 in items:

@@ -68,8 +68,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level that holds its root muxes keeps the tree builder from copying
+# them: the port must drive its own mux alone.
+set held_muxes {}
+if {[info exists hold_root_muxes] && $hold_root_muxes} {
+  foreach clock $root_bypass_clocks {
+    set mux [port_mux $clock]
+    $mux setDoNotTouch 1
+    lappend held_muxes $mux
+  }
+}
 clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sink_slew] \
   -apply_ndr none -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
+foreach mux $held_muxes {
+  $mux setDoNotTouch 0
+}
 estimate_parasitics -placement
 latency_note "tree built"
 

@@ -8,3 +8,65 @@
 # Routed standard-cell area, taps included, estimated for four fingers per
 # bank (specification, section 12) until the derivative's RTL freeze
 set frozen_routed_area     760000.0
+
+# SRAM pattern: pairs, candidate (b), two rows of four turned SRAMs in pairs;
+# plaza, candidate (c), rows of three facing a central plaza and a turned
+# pair at its west end. A candidate's build may name it in SRAM_PATTERN.
+set sram_pattern           pairs
+if {[info exists ::env(SRAM_PATTERN)] && $::env(SRAM_PATTERN) ne ""} {
+  set sram_pattern $::env(SRAM_PATTERN)
+}
+# Side of the clock pins in candidate (b). At the north end of the back gap
+# between the north pairs, with the tree built from the core's centre, the
+# tree stage read clk_core 0.7 ns later than from the west edge at the
+# band's height (run record R16).
+set clock_pin_side         left
+# Shared gap of a pair, holding both wrappers and the buses out of it
+set pair_gap               120.0
+# Strip along a port-0 edge in a gap open to the placer, for the wrapper;
+# the rest of the gap carries the SRAM buses to its mouth.
+set wrapper_strip          20.0
+# Gaps under soft blockages beyond the wrapper strips: none, back (the gaps
+# between pairs, which no port-0 edge faces) or all. All of them took the
+# cells out of the pair gaps, packed the plaza and the band, and cost 1.7 ns
+# of placed slack; cells in the back gaps crowded their vertical tracks
+# (run record R16).
+set gap_blockage           back
+set east_strip             0.0
+
+# Turned SRAMs: their met4 supply sides run across them, VGND 1.36 to 3.10
+# um and VPWR 4.76 to 6.50 um inside each end. The logic grid's met5 straps
+# stand in pairs at their spacing, VGND first, so that a pair lies over the
+# sides at the bottom end of each turned SRAM.
+set sram_side_centre       2.23
+set met5_pair_spacing      1.80
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set region_script          flow/regions8.tcl
+set place_timing_driven    [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+# Spare cells for metal-only changes
+set spare_area_fraction    0.01
+# Registers of the searcher's report, placed at the east edge
+set search_input_pattern   {^u_allocator\.report_(add|antenna|delay|energy|tag)\M}
+# A combiner region at the centroid of the port-0 pins spanned the band
+# between the rows and blocked its east-west routes (run record R16), so the
+# combiner is placed by its connections, padded as in the block.
+set combiner_region        0
+# Wrapper bands at least this deep: the bands of candidate (c) passed 60 %
+# after repair at the block's 12 um
+set wrapper_depth_min      20.0
+# Their region also takes the buffers of the srch_ pins.
+set search_input_fill      0.25
+# The AHB slave stands under its pins on the north edge; placed by its
+# connections it went 650 um east, and its nets crowded the strip above the
+# north row (run record R16).
+set ahb_pattern            {^u_ahb_slave\.}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The tree builder copied clk_core's test clock mux on this floorplan, so
+# the port no longer drove one mux; the mux is held while the tree is built.
+set hold_root_muxes        1

@@ -27,7 +27,14 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_pitch -offset $met4_offset
-add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
+# A floorplan with turned SRAMs takes the met5 straps in pairs, which lie
+# over the turned SRAMs' supply sides (the floorplan places them so).
+if {[info exists met5_pair_spacing]} {
+  add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -offset $met5_offset \
+    -spacing $met5_pair_spacing -extend_to_boundary
+} else {
+  add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

@@ -96,6 +96,8 @@ set sram_grid_halo         2.0
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# Unit regions drawn for the floorplan's SRAM arrangement
+set region_script          flow/regions_rows.tcl
 set place_density          0.55
 set region_fill_limit      0.60
 # The combiner holds the valid bitmap, whose flip-flops and 128-way read
@@ -123,6 +125,13 @@ set unit_engine            {^u_symbol_engine\.}
 set unit_combiner          {^u_combiner\.}
 set unit_allocator         {^u_allocator\.}
 set unit_registers         {^(u_ahb_slave|u_register_file)\.}
+
+# Spare cells for metal-only changes, as a share of the standard-cell area.
+# Each cluster holds these cells and a tie cell. A share of 0 leaves them out.
+set spare_area_fraction    0.0
+set spare_prefix           spare_
+set spare_logic_masters    {sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__buf_2}
+set spare_flop_master      sky130_fd_sc_hd__sdfxtp_1
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -13,7 +13,8 @@ CLOCK_CHECK_CORNERS  = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 CLOCK_CHECK_MODES    = func shift
 CLOCK_CHECK_SESSIONS = $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(mode).$(corner)))
 CLOCK_CHECK_FILES    = $(foreach session,$(CLOCK_CHECK_SESSIONS),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).$(session).tsv)
-CLOCK_CHECK_VIEWS    = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --settings flow/settings.tcl
+CLOCK_CHECK_VIEWS    = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_KIT_LEF) --settings flow/settings.tcl \
+                       $(if $(LEVEL_SETTINGS),--settings $(LEVEL_SETTINGS))
 CLOCK_CHECK_SDC_func  = $(FLOW_SDC)
 CLOCK_CHECK_SDC_shift = $(SHIFT_SDC)
 

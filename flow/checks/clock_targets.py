@@ -127,8 +127,8 @@ def floorplan_figures(options):
         command = [sys.executable, FLOORPLAN_CHECK, "--def", options.def_file, "--stage", "routed"]
         for lef in options.lef:
             command += ["--lef", lef]
-        if options.settings:
-            command += ["--settings", options.settings]
+        for settings in options.settings:
+            command += ["--settings", settings]
         result = subprocess.run(command, capture_output=True, text=True)
         text = result.stdout
         source = "floorplan_check.py"
@@ -502,7 +502,7 @@ def main():
                         help="measurement files, one for each mode (func, shift) and corner")
     parser.add_argument("--def", dest="def_file", help="the measured layout, for the floorplan check")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--floorplan-report", help="saved output of the floorplan check, in place of --def")
     parser.add_argument("--floorplan-output", help="where to keep the floorplan check's output")
     parser.add_argument("--schedule", help="skew schedule to write")

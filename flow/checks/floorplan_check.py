@@ -260,10 +260,14 @@ def read_def(path):
 # -----------------------------------------------------------------------------
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    if not path:
-        return settings
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     pattern = re.compile(r"^\s*set\s+(?:::)?(?:env\()?(\w+)\)?\s+(.*?)\s*$")
     with open(path) as tcl:
         for line in tcl:
@@ -273,11 +277,14 @@ def read_settings(path):
                 value = match.group(2).strip()
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1]
+                # A value that the Tcl computes (from the environment, say)
+                # does not replace one that the file states.
+                if value.startswith("$") and match.group(1) in settings:
+                    continue
                 settings[match.group(1)] = value.strip('"')
             routing = re.search(r"set_routing_layers\b.*-signal\s+(\S+)", code)
             if routing:
                 settings["set_routing_layers -signal"] = routing.group(1)
-    return settings
 
 
 # -----------------------------------------------------------------------------
@@ -641,8 +648,15 @@ def check_keepouts(report, design, macros, macro_boxes, stage):
                 f"{len(soft)} soft blockages; halos", problems[:20] + notes)
 
 
-def check_pins(report, design, core, srams):
+CLOCK_PINS = re.compile(r"clk_core|scan_clk")
+CLOCK_SIDES = {"left": "W", "top": "N", "right": "E", "bottom": "S"}
+
+
+def check_pins(report, design, core, srams, settings):
     die = [v / design.units for v in design.die]
+    # A floorplan may put the clock pins where the clock budget puts the
+    # tree's root, on the side that its settings name.
+    clock_side = CLOCK_SIDES.get(settings.get("clock_pin_side", "left"), "W")
     north_row = [box for _, box, row in srams if row == "north"]
     plaza_east = min(box[0] for box in north_row) if north_row else None
     problems = []
@@ -651,6 +665,8 @@ def check_pins(report, design, core, srams):
         if pin["special"] or pin["use"] in ("POWER", "GROUND"):
             continue
         expected = [side for side, pattern in PIN_SIDES if re.fullmatch(pattern, pin["name"])]
+        if CLOCK_PINS.fullmatch(pin["name"]):
+            expected = [clock_side]
         if not expected:
             problems.append(f"{pin['name']} is not in the interface table")
             continue
@@ -667,7 +683,7 @@ def check_pins(report, design, core, srams):
             continue
 
         # The AHB group enters over the plaza, west of the SRAM columns
-        if expected[0] == "N":
+        if expected[0] == "N" and not CLOCK_PINS.fullmatch(pin["name"]):
             rect = pin["rect"] or [0, 0, 0, 0]
             west = (pin["at"][0] + rect[0]) / design.units
             east = (pin["at"][0] + rect[2]) / design.units
@@ -698,7 +714,49 @@ def sram_rows(design, core, macro_boxes):
     return srams
 
 
+# The derivative's SRAM arrangements: for each finger, its row and its
+# orientation, which sets the side that its port-0 pins face.
+DERIVATIVE_PLANS = {
+    "pairs": {0: ("north", "R90"), 1: ("north", "R270"), 2: ("north", "R90"), 3: ("north", "R270"),
+              4: ("south", "R90"), 5: ("south", "R270"), 6: ("south", "R90"), 7: ("south", "R270")},
+    "plaza": {0: ("north", "R0"), 1: ("north", "R0"), 2: ("north", "R0"), 3: ("middle", "R90"),
+              4: ("south", "MX"), 5: ("south", "MX"), 6: ("south", "MX"), 7: ("middle", "R270")},
+}
+FACING = {"R0": "south", "MX": "north", "R180": "north", "MY": "south", "R90": "east", "R270": "west"}
+
+
+def check_derivative_macros(report, design, srams, finger_pattern, pattern):
+    problems = []
+    details = []
+    plan = DERIVATIVE_PLANS.get(pattern)
+    if plan is None:
+        report.item("macros", False, f"no plan for the SRAM pattern {pattern}")
+        return
+    if len(srams) != len(plan):
+        problems.append(f"{len(srams)} SRAMs, the {pattern} plan places {len(plan)}")
+    for name, box, row in sorted(srams):
+        orient = ORIENT_NAMES.get(design.components[name]["orient"], "?")
+        match = re.search(finger_pattern, name)
+        if not match:
+            problems.append(f"{name}: no finger index in the name")
+            continue
+        finger = int(match.group(1))
+        plan_row, plan_orient = plan.get(finger, ("?", "?"))
+        details.append(f"finger {finger} {name}: {row} row, {orient}, pins face {FACING.get(orient, '?')}, "
+                       f"x {box[0]:.2f} to {box[2]:.2f} um, y {box[1]:.2f} to {box[3]:.2f} um")
+        if row != plan_row:
+            problems.append(f"{name} is in the {row} row, the {pattern} plan puts finger {finger} in the {plan_row} row")
+        if orient != plan_orient:
+            problems.append(f"{name} is {orient}, the {pattern} plan wants {plan_orient}")
+    report.item("macros", not problems,
+                f"{len(srams)} SRAMs against the {pattern} plan's rows and orientations", problems + details)
+
+
 def check_macros(report, design, core, srams, finger_pattern, fingers_per_bank, settings):
+    if "sram_pattern" in settings:
+        pattern = os.environ.get("SRAM_PATTERN") or settings["sram_pattern"]
+        check_derivative_macros(report, design, srams, finger_pattern, pattern)
+        return
     problems = []
     details = []
     if not srams:
@@ -773,11 +831,13 @@ def check_macros(report, design, core, srams, finger_pattern, fingers_per_bank, 
                 f"{len(srams)} SRAMs against the plan's rows, columns and orientations", problems + details)
 
 
-def check_chains(report, design, macros):
+def check_chains(report, design, macros, spare_prefix=None):
     netlist = Netlist(design, macros)
     problems = []
     details = []
-    registers = [name for name, c in design.components.items() if FLOP.search(c["master"])]
+    flops = [name for name, c in design.components.items() if FLOP.search(c["master"])]
+    spares = [name for name in flops if spare_prefix and name.startswith(spare_prefix)]
+    registers = [name for name in flops if name not in set(spares)]
     plain = [name for name in registers if not SCAN_FLOP.search(design.components[name]["master"])]
     if plain:
         problems.append(f"{len(plain)} registers are not scan registers, such as {plain[0]}")
@@ -785,6 +845,20 @@ def check_chains(report, design, macros):
     untraced = [name for name, tree in trees.items() if tree is None]
     if untraced:
         problems.append(f"{len(untraced)} registers reach no single functional clock, such as {untraced[0]}")
+
+    # Spare registers stay outside the chains with every input, the clock
+    # included, on a tie cell.
+    spare_set = set(spares)
+    clock_tied = 0
+    for name in spares:
+        clock = netlist.driver.get(netlist.net_of.get((name, "CLK")))
+        if clock and clock[0] != "PIN" and TIE.search(netlist.master(clock[0])) and clock[1] == "LO":
+            clock_tied += 1
+        else:
+            problems.append(f"spare register {name}: the clock is not tied low")
+        for pin in netlist.inputs(name):
+            if pin != "CLK" and netlist.data_source(netlist.net_of.get((name, pin)))[0] != "constant":
+                problems.append(f"spare register {name}: {pin} is not tied")
 
     seen = set()
     lengths = []
@@ -823,6 +897,8 @@ def check_chains(report, design, macros):
             if pin == "end":
                 closed = True
                 break
+            if component in spare_set:
+                problems.append(f"chain {chain}: the spare register {component} is in the chain")
             if pin == "D":
                 latch_open = component
                 net = netlist.net_of.get((component, "Q"))
@@ -853,14 +929,18 @@ def check_chains(report, design, macros):
         chain_trees = " ".join(t for t in CLOCK_ORDER if any(trees.get(m) == t for m in members))
         details.append(f"chain {chain}: {len(members):5d} registers, trees {chain_trees or '-'}, "
                        f"lockups {', '.join(lockups) or 'none'}, ends on {members[-1] if members else '-'}")
-    missed = len(set(registers) - seen)
+    missed = sorted(set(registers) - seen)
     if missed:
-        problems.append(f"{missed} scan registers are in no chain")
+        problems.append(f"{len(missed)} scan registers are in no chain, such as {missed[0]}")
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one register")
-    report.item("scan_chains", not problems,
-                f"{CHAIN_COUNT} chains, {sum(lengths)} of {len(registers)} registers, "
-                f"{lockup_total} lockup latches", problems[:20] + details)
+    summary = (f"{CHAIN_COUNT} chains, {len(seen - spare_set)} of {len(registers)} registers, "
+               f"{lockup_total} lockup latches")
+    if spares:
+        summary += f", {len(spare_set - seen)} spare registers outside the chains"
+        details.append(f"spare registers: {len(spares)} named {spare_prefix}*, {clock_tied} with the clock tied low, "
+                       f"{len(spare_set & seen)} in a chain")
+    report.item("scan_chains", not problems, summary, problems[:20] + details)
 
 
 def check_settings(report, settings):
@@ -925,7 +1005,8 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules on a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], required=True)
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="settings files, each read after the ones before it")
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--finger-pattern", default=r"\[(\d+)\]",
                         help="regular expression whose first group is an SRAM's finger index")
@@ -979,9 +1060,9 @@ def main():
     check_density(report, design, macros, core, macro_boxes, options.stage)
     check_keepouts(report, design, macros, macro_boxes, options.stage)
     srams = sram_rows(design, core, macro_boxes)
-    check_pins(report, design, core, srams)
+    check_pins(report, design, core, srams, settings)
     check_macros(report, design, core, srams, options.finger_pattern, options.fingers_per_bank, settings)
-    check_chains(report, design, macros)
+    check_chains(report, design, macros, settings.get("spare_prefix"))
     check_layers(report, design, settings, tech_layers)
     check_settings(report, settings)
 
