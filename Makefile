@@ -142,6 +142,25 @@ CHECK_VIEWS = --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --settings f
 floorplan-check: $(BUILD)/4_global_place.def
 	python3 flow/checks/floorplan_check.py --def $< $(CHECK_VIEWS) | tee $(REPORTS)/floorplan_check.rpt
 
+# Worst placed paths, and those into the allocator's merged-path test and
+# assignment, at the slow corner with ideal clocks
+.PHONY: placed-paths
+placed-paths: $(BUILD)/5_detail_place.odb flow/checks/placed_paths.tcl
+	PATH_STAGE=5_detail_place PATH_REPORT=$(REPORTS)/placed_paths.rpt $(LAYOUT) flow/checks/placed_paths.tcl \
+	  > $(LOGS)/placed_paths.log 2>&1 || { tail -20 $(LOGS)/placed_paths.log; exit 1; }
+	@sed -n '1,3p' $(REPORTS)/placed_paths.rpt
+	@grep -E 'worst path into|slack \(' $(REPORTS)/placed_paths.rpt | tail -8
+
+# Power of a sign-off run by unit. POWER_SCALE multiplies the fingers' and
+# the deskew SRAMs' power, as for a build with another finger count.
+POWER_RUN   ?= build/signoff/$(notdir $(BUILD))
+POWER_SCALE ?= 1.0
+.PHONY: power-by-unit
+power-by-unit:
+	@mkdir -p $(REPORTS)
+	python3 flow/checks/power_by_unit.py $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	  --label "$(POWER_RUN)" --scale $(POWER_SCALE) | tee $(REPORTS)/power_by_unit.rpt
+
 # Channel heights from the nets that cross the channels and the tracks that
 # they offer, on the routed layout
 channel-tracks: $(BUILD)/7_route.def

@@ -21,17 +21,20 @@ if {[info exists ::env(SRAM_PATTERN)] && $::env(SRAM_PATTERN) ne ""} {
 # tree stage read clk_core 0.7 ns later than from the west edge at the
 # band's height (run record R16).
 set clock_pin_side         left
-# Shared gap of a pair, holding both wrappers and the buses out of it
-set pair_gap               120.0
+# Shared gap of a pair: both wrappers, 20 um each, and about 115 buses out
+# to the mouth on the vertical layers (2.4 tracks a micron after the
+# adjustments). At 120 um the plaza was too narrow to hold the fingers
+# without the gaps (run record R16).
+set pair_gap               80.0
 # Strip along a port-0 edge in a gap open to the placer, for the wrapper;
 # the rest of the gap carries the SRAM buses to its mouth.
 set wrapper_strip          20.0
 # Gaps under soft blockages beyond the wrapper strips: none, back (the gaps
-# between pairs, which no port-0 edge faces) or all. All of them took the
+# between pairs, which no port-0 edge faces) or all. Blocking all took the
 # cells out of the pair gaps, packed the plaza and the band, and cost 1.7 ns
-# of placed slack; cells in the back gaps crowded their vertical tracks
+# of placed slack; blocking the back gaps doubled the overflow in the band
 # (run record R16).
-set gap_blockage           back
+set gap_blockage           none
 set east_strip             0.0
 
 # Turned SRAMs: their met4 supply sides run across them, VGND 1.36 to 3.10

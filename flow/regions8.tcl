@@ -188,10 +188,48 @@ set ahb_depth [expr {max($wrapper_depth_min, $ahb_area / ($search_input_fill * (
 dict set regions ahb [list [list $ahb_x0 [expr {$core_y1 - $ahb_depth}] $ahb_x1 $core_y1]]
 puts [format "  ahb %d cells, %.1f um deep under the north pins" [llength $ahb_cells] $ahb_depth]
 
-# The other units are placed by their connections anywhere outside these
-# regions.
+# -----------------------------------------------------------------------------
+# Plaza and combiner of the pairs
+# -----------------------------------------------------------------------------
+# Placed by their connections alone, the fingers, the engine and the
+# combiner spread over the whole core, differently in every run, and a
+# finger's paths spanned 1.3 mm. With the pairs the combiner takes the
+# band's east end, where the east pairs' buses leave their gap, beside the
+# sym_ pins, and every other unit holds to one plaza region: the west plaza
+# and the band up to the combiner. The gaps stay out of it: logic there
+# reached the plaza over the SRAMs on met5 and crowded the strip above the
+# north row (run record R16).
 set region_units [dict create search_input search_input ahb ahb]
-if {$combiner_region} {
+if {$sram_pattern eq "pairs"} {
+  set columns [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 0}]]
+  set tops    [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 3}]]
+  set bottoms [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 1}]]
+  set band_y0 [expr {[lindex $tops 0] + $macro_halo}]
+  set band_y1 [expr {[lindex $bottoms end] - $macro_halo}]
+  set plaza_x1 [expr {[lindex $columns 0] - $macro_halo}]
+
+  lassign [lindex [dict get $regions search_input] 0] sx0 sy0 sx1 sy1
+  set combiner_x1 [expr {$sx0 - $macro_halo}]
+  set combiner_x0 [expr {$combiner_x1 - [area_of combiner] / $combiner_fill / ($band_y1 - $band_y0)}]
+  dict set regions combiner [list [list $combiner_x0 $band_y0 $combiner_x1 $band_y1]]
+  dict set region_units combiner combiner
+
+  # The AHB slave's region lies in the plaza's north-west corner.
+  lassign [lindex [dict get $regions ahb] 0] ax0 ay0 ax1 ay1
+  set ax1 [expr {min($ax1, $plaza_x1)}]
+  dict set regions ahb [list [list $ax0 $ay0 $ax1 $ay1]]
+  set plaza_boxes [list [list $core_x0 $core_y0 $plaza_x1 $ay0] [list $plaza_x1 $band_y0 $combiner_x0 $band_y1]]
+  if {$plaza_x1 - $ax1 > 1.0} {
+    lappend plaza_boxes [list $ax1 $ay0 $plaza_x1 $core_y1]
+  }
+  if {$ax0 - $core_x0 > 1.0} {
+    lappend plaza_boxes [list $core_x0 $ay0 $ax0 $core_y1]
+  }
+  dict set regions plaza $plaza_boxes
+  dict set region_units plaza [concat front engine registers allocator \
+    [lsort -dictionary [lsearch -all -inline [dict keys $members] finger_*]]]
+  puts [format "  plaza in %d boxes, combiner %.1f to %.1f um in the band" [llength $plaza_boxes] $combiner_x0 $combiner_x1]
+} elseif {$combiner_region} {
   dict set region_units combiner combiner
 } else {
   dict unset regions combiner

@@ -262,7 +262,9 @@ def read_def(path):
 
 def read_settings(paths):
     settings = {}
-    for path in paths:
+    if isinstance(paths, str):
+        paths = [paths]
+    for path in paths or []:
         read_settings_file(path, settings)
     return settings
 
