@@ -504,7 +504,7 @@ RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
-                  SYNTH_SDC=constraints/noia_rake8_synth.sdc
+                  SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml
 
 .PHONY: rake8-rtl rake8
 rake8-rtl: $(RAKE8_BUILD)/rtl/patch.sum
@@ -517,6 +517,11 @@ $(RAKE8_BUILD)/rtl/patch.sum: $(RAKE8_PATCHES) $(RTL_FILES)
 
 rake8: rake8-rtl
 	$(RAKE8_MAKE) final views
+
+# The derivative's whole sign-off and the project's checks on its layout
+.PHONY: rake8-signoff
+rake8-signoff: rake8
+	$(RAKE8_MAKE) -k signoff-command signoff-checks spare-list
 
 # Vectors of the derivative's testbench, from the reference model
 .PHONY: cases8
@@ -549,8 +554,10 @@ signoff:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+SIGNOFF_CONFIG ?= signoff/noia_rake.toml
+
 signoff-command: views
-	signoff run signoff/noia_rake.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: $(BUILD)/final.def
 	$(MAKE) -k clock-targets floorplan-check-routed views-check sim-checks

@@ -702,13 +702,20 @@ def check_pins(report, design, core, srams, settings):
 
 
 def sram_rows(design, core, macro_boxes):
+    # The north row holds the SRAMs whose top edges lie highest, the south
+    # row those whose bottom edges lie lowest, each within the strap pitch
+    # by which turned SRAMs are aligned, and the middle row the rest.
+    boxes = [(name, box) for name, box in macro_boxes if design.components[name]["master"] == SRAM_MASTER]
+    if not boxes:
+        return []
+    north_top = max(box[3] for _, box in boxes)
+    south_bottom = min(box[1] for _, box in boxes)
+    middle_y = (core[1] + core[3]) / 2.0
     srams = []
-    for name, box in macro_boxes:
-        if design.components[name]["master"] != SRAM_MASTER:
-            continue
-        if core[3] - box[3] < 20.0:
+    for name, box in boxes:
+        if box[3] > north_top - 1.0 and box[1] > middle_y - (box[3] - box[1]) and core[3] - box[3] < 40.0:
             row = "north"
-        elif box[1] - core[1] < 20.0:
+        elif box[1] < south_bottom + 1.0 and box[3] < middle_y + (box[3] - box[1]) and box[1] - core[1] < 40.0:
             row = "south"
         else:
             row = "middle"

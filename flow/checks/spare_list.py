@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--placement-report", required=True,
                         help="the spare cells as the placement stage created them")
-    parser.add_argument("--settings", help="layout settings that give spare_prefix")
+    parser.add_argument("--settings", action="append", default=[], help="layout settings that give spare_prefix")
     parser.add_argument("--prefix", help="name prefix of the spare cells, by default the settings'")
     parser.add_argument("--output", help="listing for the hand-off")
     options = parser.parse_args()

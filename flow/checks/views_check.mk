@@ -12,7 +12,7 @@ VIEWS_TIMING_FILES   = $(foreach corner,$(CORNERS),$(VIEWS_CHECK_DIR)/timing.$(c
 # wrote the Liberty views.
 VIEWS_TIMER = openroad -no_init -no_splash -exit -threads $(VIEWS_CHECK_THREADS)
 
-VIEWS_CHECK_COMMON = --design $(DESIGN) --settings flow/settings.tcl --sram-master $(SRAM_MASTER) \
+VIEWS_CHECK_COMMON = --design $(DESIGN) --settings flow/settings.tcl $(if $(LEVEL_SETTINGS),--settings $(LEVEL_SETTINGS)) --sram-master $(SRAM_MASTER) \
                      --constraints constraints
 
 .PHONY: views-check views-check-bad

@@ -1015,7 +1015,7 @@ def main():
 
     views = commands.add_parser("check", help="read the views back and judge them")
     views.add_argument("--design", required=True)
-    views.add_argument("--settings", required=True)
+    views.add_argument("--settings", action="append", required=True)
     views.add_argument("--lef", required=True)
     views.add_argument("--netlist", required=True)
     views.add_argument("--powered-netlist", required=True)
