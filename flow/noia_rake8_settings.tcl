@@ -5,9 +5,10 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Routed standard-cell area, taps included, estimated for four fingers per
-# bank (specification, section 12) until the derivative's RTL freeze
-set frozen_routed_area     760000.0
+# Routed standard-cell area at the derivative's RTL freeze, taps included
+# (specification, section 12.3): the first full pass routed 0.8667 mm2 on
+# the outline of the plan's estimate, 0.76 mm2 (run record R17)
+set frozen_routed_area     866700.0
 
 # SRAM pattern: pairs, candidate (b), two rows of four turned SRAMs in pairs;
 # plaza, candidate (c), rows of three facing a central plaza and a turned
