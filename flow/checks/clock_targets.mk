@@ -21,7 +21,9 @@ CLOCK_CHECK_SDC_shift = $(SHIFT_SDC)
 # Only a routed layout writes the committed schedule, and it is timed on
 # its extraction.
 CLOCK_CHECK_ROUTED   = $(if $(findstring cts,$(CLOCK_CHECK_NAME)),,yes)
-CLOCK_SCHEDULE       = $(if $(CLOCK_CHECK_ROUTED),doc/skew_schedule.rst,$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst)
+# A derivative names its own file.
+CLOCK_ROUTED_SCHEDULE ?= doc/skew_schedule.rst
+CLOCK_SCHEDULE       = $(if $(CLOCK_CHECK_ROUTED),$(CLOCK_ROUTED_SCHEDULE),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst)
 
 # Timing is measured in the open timer, one session for each mode and corner.
 CLOCK_TIMER = openroad -no_init -no_splash -exit -threads $(CLOCK_CHECK_THREADS)
