@@ -76,7 +76,8 @@ HANDOFF       = $(BUILD)/handoff
 FINAL_INPUT  ?= 7_eco.odb
 
 CORNERS       = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-MODES         = $(basename $(notdir $(wildcard constraints/*.sdc)))
+# Synthesis-only constraints (NAME_synth.sdc) are no mode.
+MODES         = $(filter-out %_synth,$(basename $(notdir $(wildcard constraints/*.sdc))))
 LIB_$(SLOW_CORNER)    = $(SLOW_LIB)
 LIB_$(TYPICAL_CORNER) = $(TYPICAL_LIB)
 LIB_$(FAST_CORNER)    = $(FAST_LIB)
@@ -504,7 +505,7 @@ RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
-                  SYNTH_SDC=constraints/synthesis/noia_rake8.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
+                  SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
                   CLOCK_ROUTED_SCHEDULE=$(RAKE8_BUILD)/reports/skew_schedule.rst
 
 .PHONY: rake8-rtl rake8

@@ -883,7 +883,9 @@ def check_gds(report, structures, design, sram_master, sram_count):
 
 def check_constraints(report, given, constraints_dir):
     problems = []
-    modes = sorted(os.path.splitext(name)[0] for name in os.listdir(constraints_dir) if name.endswith(".sdc"))
+    # Synthesis-only constraints (NAME_synth.sdc) are no mode.
+    modes = sorted(os.path.splitext(name)[0] for name in os.listdir(constraints_dir)
+                   if name.endswith(".sdc") and not name.endswith("_synth.sdc"))
     if not modes:
         raise Missing(f"{constraints_dir} holds no constraints")
     for mode in modes:

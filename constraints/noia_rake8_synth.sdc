@@ -1,5 +1,5 @@
 # =============================================================================
-# noia_rake8.sdc    Synthesis constraints of the derivative noia_rake8
+# noia_rake8_synth.sdc    Synthesis constraints of the derivative noia_rake8
 # =============================================================================
 
 source constraints/func.sdc
