@@ -65,12 +65,15 @@ xstate-synth: $(BUILD)/1_synth.v
 xstate-placed: $(SCAN_NETLIST)
 	$(call sim_pass,$(SIMULATE) --top noia_rake_xstate_tb $< $(XSTATE_BENCH),xstate_placed,XSTATE PASS)
 
-# The fault patch goes into a copy of the RTL, never into rtl/
+# The fault patch goes into a copy of the RTL, never into rtl/ or a level's
+# patched copy; it applies in the folder that holds the copy's rtl/.
+FAULT_ROOT = $(SIM_DIR)/fault/$(patsubst %rtl/,%,$(dir $(firstword $(SIM_RTL_FILES))))
+
 xstate-fault:
 	rm -rf $(SIM_DIR)/fault
 	mkdir -p $(SIM_DIR)/fault
-	cp -r rtl $(SIM_DIR)/fault/
-	patch -s -p1 -d $(SIM_DIR)/fault < $(XSTATE_FAULT)
+	cp --parents $(SIM_RTL_FILES) $(SIM_DIR)/fault/
+	patch -s -p1 -d $(FAULT_ROOT) < $(XSTATE_FAULT)
 	$(call sim_fail,$(SIMULATE) --top noia_rake_xstate_tb $(addprefix $(SIM_DIR)/fault/,$(SIM_RTL_FILES)) $(XSTATE_BENCH),xstate_fault,is unknown)
 
 # -----------------------------------------------------------------------------
