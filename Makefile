@@ -311,11 +311,19 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(SRAM_LEF) flow/stream_gds.py
 $(BUILD)/routed.png: $(BUILD)/final.def flow/routed_image.tcl
 	$(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/routed_image.log
 
-# The README's small picture of the routed layout
-.PHONY: readme-image
+# The README's small picture of the routed layout, and the picture of the
+# first global route's overflow over the placement
+README_IMAGE     ?= doc/images/layout.png
+CONGESTION_IMAGE ?= doc/images/congestion.png
+.PHONY: readme-image congestion-image
 readme-image: $(BUILD)/final.def flow/routed_image.tcl
 	@mkdir -p doc/images
-	IMAGE_RESOLUTION=4.0 IMAGE_FILE=doc/images/layout.png $(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/readme_image.log
+	IMAGE_RESOLUTION=4.0 IMAGE_FILE=$(README_IMAGE) $(VIEWER) flow/routed_image.tcl 2>&1 | tee $(LOGS)/readme_image.log
+
+congestion-image: $(BUILD)/5_detail_place.def flow/congestion_image.py
+	@mkdir -p doc/images
+	python3 flow/congestion_image.py --report $(REPORTS)/5_detail_place_congestion.rpt --def $< \
+	  --sram-lef $(SRAM_LEF) --output $(CONGESTION_IMAGE)
 
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.odb
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
@@ -506,7 +514,8 @@ RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
-                  CLOCK_ROUTED_SCHEDULE=$(RAKE8_BUILD)/reports/skew_schedule.rst
+                  CLOCK_ROUTED_SCHEDULE=$(RAKE8_BUILD)/reports/skew_schedule.rst \
+                  README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png
 
 .PHONY: rake8-rtl rake8
 rake8-rtl: $(RAKE8_BUILD)/rtl/patch.sum

@@ -1398,27 +1398,37 @@ Netlist at four fingers per bank                Cells
 ==============================================  ==============
 First synthesis (run record R01)                52,276
 Derivative's RTL, with the retirement           55,265
+Same, with the synthesis derate of 1.15         57,126
 Estimate of the architecture plan               about 55,000
 Ceiling of the derivative's limits              110,000
 ==============================================  ==============
 
+The estimate holds, so it is not corrected. The derivative is synthesized
+with a late derate of 1.15, 10 points over the layout's, because synthesis
+keeps no margin of its own and its ripple adders in the fingers' accumulators
+missed placed timing once eight fingers spread over the larger core (run
+record R16, section 5).
+
 The outline follows the rule of section 6.1 with eight macros. Until the
-derivative's RTL freeze it is sized from a routed cell area estimated at
-0.760 mm2, as derived below.
+derivative's RTL freeze it was sized from a routed cell area estimated at
+0.760 mm2. The first full pass routed 0.8667 mm2 on that outline (run record
+R17), and the frozen outline is derived from that figure. Both are listed
+below.
 
-=======================================  ===================================
-Quantity                                 Value
-=======================================  ===================================
-Routed cell area A, taps included        0.760 mm2 (estimate)
-A / 0.48                                 1.583 mm2
-SRAM footprints, 8 x 0.2845              2.276 mm2
-Core area                                3.859 mm2
-Core at 1.4:1                            about 2,325 x 1,661 um
-SRAM share of the core                   59%
-=======================================  ===================================
+=======================================  ======================  ======================
+Quantity                                 Estimate                RTL freeze
+=======================================  ======================  ======================
+Routed cell area A, taps included        0.760 mm2               0.8667 mm2
+A / 0.48                                 1.583 mm2               1.806 mm2
+SRAM footprints, 8 x 0.2845              2.276 mm2               2.276 mm2
+Core area                                3.864 mm2               4.084 mm2
+Core at 1.4:1, on the site grid          2,324.84 x 1,661.92 um  2,390.62 x 1,708.16 um
+Die, with a 10 um margin                 2,345.08 x 1,683.68 um  2,410.86 x 1,729.92 um
+SRAM share of the core                   59%                     56%
+=======================================  ======================  ======================
 
-At RTL freeze the outline is derived again from the derivative's measured
-routed cell area, and the die-area goal joins its limits then.
+The die-area goal joins the derivative's limits from the frozen outline,
+about 4.17 mm2. On it the layout routes at 47.0% (run record R17).
 
 12.4  Floorplan
 ---------------
@@ -1450,10 +1460,46 @@ Both candidates turn macros. A turned macro's met4 supply sides (x = 4.76 to
 the met5 straps, and met4 over the macro is obstructed, so the macro grid of
 section 6.5 would find no crossing. Each turned macro therefore gets met5
 straps laid over its turned met4 sides, and the floorplan check's orientation
-rule covers R90 and R270. Each candidate is taken on the same netlist to
-global routing, placed timing and a clock estimate at the tree stage. The one
-with the best overflow, slack and latest clock pin is chosen, and the reasons
-and the other's figures are recorded (run record R16).
+rule covers R90 and R270. The logic grid's met5 straps stand in pairs for
+this, VGND and then VPWR 3.4 um above it every 27.2 um, and each turned macro
+is placed so that one pair lies over the supply sides at its bottom end
+(VGND 1.36 to 3.10 um and VPWR 4.76 to 6.50 um inside the end), where the
+macro grid's met4 to met5 connection puts its vias. Each candidate is taken on
+the same netlist to global routing, placed timing and a clock estimate at the
+tree stage. The one with the best overflow, slack and latest clock pin is
+chosen, and the reasons and the other's figures are recorded (run record
+R16).
+
+Candidate (b) was chosen: its first global route overflowed by 21,050 tracks
+against 41,984 for (c), and its latest clock pin read 3.84 ns at the tree
+stage against 4.64 ns. The table below gives the places of the chosen
+floorplan on the frozen outline.
+
+=======================================  ===========================================
+Item                                     Place
+=======================================  ===========================================
+SRAM rows                                four turned SRAMs against each of the north
+                                         and south edges, R90 and R270 in pairs
+                                         (fingers 0 to 3 north, 4 to 7 south)
+Pair gap                                 80 um: two wrapper bands of 20 um and the
+                                         buses out to the mouth in the band
+Gap between pairs                        60 um, port-1 sides
+West plaza                               about 500 um wide over the full height
+Band between the rows                    about 296 um high
+Plaza region                             fingers, symbol engine, FIFO and timeline,
+                                         register file and allocator: the plaza and
+                                         the band up to the combiner, not the gaps
+Combiner                                 the band's east end, beside the sym_ pins
+Searcher input registers                 a strip at the east edge beside srch_ pins
+AHB slave                                under the AHB pins on the north edge
+Clock pins                               west edge at the band's height
+=======================================  ===========================================
+
+Left to their connections, the fingers, the engine and the combiner spread
+over the whole core and a finger's paths spanned 1.3 mm, differently in every
+run; cells in the gaps reached the plaza over the SRAMs on met5. The plaza
+region and gaps that hold only wrappers and buses took the first global
+route's overflow from 24,572 to 4,791 tracks (run record R16, section 5).
 
 The following rules hold in either candidate. Every wrapper sits on its macro's
 port-0 pins with its capture registers within 100 um of dout0. The ADC pins
@@ -1493,6 +1539,15 @@ The clock network's share of the power on the workload stays at or below 18%.
 Release 1.2 measured 17.1% (run record R13), and the larger core's ungated
 tree is allowed the rest.
 
+The budget was redone at the tree stage of both candidates (run record R16,
+section 3). With the clock pins on the west edge at the band's height, the
+first full pass read clk_core 4.857 ns and scan_clk 4.901 ns at ss routed, skew
+0.706 ns, and two of the eight groups off plan (run record R17). The tree
+stage read the same tree 0.85 ns early, so the aim of 3.03 ns rests on an error
+that the derivative does not have. Clock pins at the north end of the gap
+between the north pairs, with the tree built from the core's centre, read 0.7
+ns later at the tree stage. The clock trees are the derivative's open item.
+
 12.6  Spare cells
 -----------------
 
@@ -1504,6 +1559,14 @@ through a tie cell and every output is left open. The spares are kept through
 repair, count in the utilization and are listed with their places in the
 hand-off.
 
+A cluster holds two inv_2, a nand2_2, a nor2_2, a mux2_2, a buf_2, an
+sdfxtp_1 and the conb_1 that ties them, 66.3 um2. The layout places 101
+clusters (1.0% of the cell area when they are made, 6,698 um2) over the free
+logic area, cut at the SRAM edges into spans, after global placement. Every
+cell but the flip-flop is dont_touch, since the tree builder stops at a
+dont_touch register. ``make rake8-spare-list`` lists them from the final
+layout and fails where one is missing or untied.
+
 12.7  Test
 ----------
 
@@ -1512,8 +1575,9 @@ eight chains, scan_in[7:0] to scan_out[7:0], balanced to within one register.
 With R functional registers every chain is ceil(R / 8) or one register
 shorter, and one full load takes ceil(R / 8) scan_clk cycles. The first
 synthesis of the derivative has 10,852 registers, which gives chains of about
-1,357. The stitched figure is recorded with the first placement (run record
-R16).
+1,357. The layout stitches chains of 1,356 to 1,357 registers, with lockup
+latches where chain 7 passes from clk_core to clk_adc and to hclk (run record
+R17).
 
 Spare flip-flops are named by a fixed prefix, stay outside the chains and have
 their clock tied low. They carry no function, so a chain through them would
@@ -1536,4 +1600,4 @@ allocator bench (make rake8-unit) run at eight fingers.
 The derivative's limits cap the cell count and the clock-power share. A
 ceiling on the block's power is added to them at RTL freeze. It is derived
 from release 1.3.1's power by unit on its workload at tt, scaled by each
-unit's count (run record R17).
+unit's count: 86.05 mW (run record R17, section 5).

@@ -12,7 +12,8 @@ exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
 R09, R11, R13).
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
-The commit is that of the RTL.
+The commit is that of the RTL; runs R16 to R17F are of the derivative noia_rake8,
+whose RTL is release 1.2's with the patches of eco/ and derivative/.
 
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
 Run     Stage reached                 Commit         WNS (ns)   TNS (ns)  Hold (ns)  Overflow     DRC    Area (um2)   Record
@@ -32,4 +33,7 @@ R12     latency trials, routed        7abc0f5        +0.532     0.00      +0.102
 R13     release 1.2, whole sign-off   7abc0f5        +0.532     0.00      +0.102     512          0      630,107      R13
 R14     release 1.3, ECO sign-off     ed2ecea        +0.078     0.00      +0.103     --           0      639,214      R14
 R15     release 1.3.1, ECO sign-off   ed2ecea        +0.127     0.00      +0.103     --           0      639,277      R15
+R16     noia_rake8, placement (b)     b96903b        +0.530     0.00      --         4,791        --     --           R16
+R17     noia_rake8, first full pass   b96903b        +0.373     0.00      +0.104     4,791        2      842,299      R17
+R17F    noia_rake8, frozen outline    b96903b        +0.069     0.00      +0.101     2,578        2      821,359      R17
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
