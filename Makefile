@@ -532,7 +532,7 @@ rake8: rake8-rtl
 # The derivative's whole sign-off and the project's checks on its layout
 .PHONY: rake8-signoff
 rake8-signoff: rake8
-	$(RAKE8_MAKE) -k signoff-command signoff-checks spare-list
+	$(RAKE8_MAKE) -k signoff-command signoff-checks spare-list SCAN_NETLIST=$(RAKE8_BUILD)/final.v
 
 # Vectors of the derivative's testbench, from the reference model
 .PHONY: cases8

@@ -211,8 +211,9 @@ Utilization, routed                    48 +- 1 %       47.0 %                PAS
 
 The tree stage read this tree 4.668 ns latest, 0.11 ns early. The floorplan
 check on the routed layout passed 9 of 9, the views check 13 of 13, the scan
-shift simulation SCAN PASS through eight chains of 1,356 to 1,357 registers
-(the cut chain fails as it must), the four-state reset simulation XSTATE PASS
+shift simulation SCAN PASS through eight chains of 1,356 to 1,357 registers on
+the placed and on the final netlist (``make rake8-scan-sim
+SCAN_NETLIST=build/noia_rake8/final.v``; the cut chain fails as it must), the four-state reset simulation XSTATE PASS
 on the RTL, the synthesized and the placed netlists (its planted fault fails as
 it must), and the spare-cell listing found 808 of 808 spare cells, 6,698 um2
 (0.79 % of the routed cell area), the largest move 367 um.
