@@ -106,7 +106,7 @@ released block's estimate was 0.17 ns early (record R12), so the derivative's
 aim of 3.03 ns at the tree stage rests on an error that it does not have.
 Fingers 4 and 5 miss their group offsets (-1.164 and -0.821 ns). The floorplan
 check on the routed layout passed 8 of 9 (utilization failed). The scan shift
-simulation on the final netlist passed through all eight chains of 1,356 to
+simulation on the placed netlist passed through all eight chains of 1,356 to
 1,357 registers, with the 100 spare flip-flops outside them, and the cut chain
 failed as it must; the four-state reset simulation passed on the RTL, the
 synthesized and the placed netlists. ``make rake8-spare-list`` found all 800
