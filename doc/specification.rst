@@ -1489,8 +1489,8 @@ Band between the rows                    about 296 um high
 Plaza region                             fingers, symbol engine, FIFO and timeline,
                                          register file and allocator: the plaza and
                                          the band up to the combiner, not the gaps
-Combiner                                 the band's east end, beside the sym_ pins
-Searcher input registers                 a strip at the east edge beside srch_ pins
+Combiner                                 the band's east end, beside the ``sym_`` pins
+Searcher input registers                 a strip at the east edge beside the ``srch_`` pins
 AHB slave                                under the AHB pins on the north edge
 Clock pins                               west edge at the band's height
 =======================================  ===========================================

@@ -2,9 +2,9 @@
 .. r16_derivative_floorplan.rst : noia_rake8 synthesis, candidates, placement
 .. ============================================================================
 
-#######################################################################
+############################################################################
 R16  Derivative noia_rake8: first synthesis, floorplan candidates, placement
-#######################################################################
+############################################################################
 
 1  Runs
 =======
