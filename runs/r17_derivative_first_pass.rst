@@ -18,10 +18,10 @@ set the outline of the RTL freeze (section 5), and the layout on that outline
 (commit be807c8, ``make rake8 THREADS=4`` from an empty build folder) was
 routed and signed off the same way (section 6). The flow takes about 25
 minutes from synthesis to the views at 4 threads; sign-off took about 45
-minutes at 8 jobs, most of it in DRC. A build on the frozen outline that
-mixed stages made at 2 and at 4 threads after an interrupted remake, and one
-whose synthesis constraints had lost their clocks (commit 5688ccb, fixed in
-be807c8), were discarded.
+minutes at 8 jobs, most of it in DRC. Builds from commit 5688ccb, whose
+synthesis constraints had lost their clocks (synthesis built for area,
+44,413 cells; fixed in be807c8), were discarded; two builds from be807c8
+gave the same final DEF.
 
 2  Flow
 =======
