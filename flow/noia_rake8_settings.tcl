@@ -54,10 +54,6 @@ set place_timing_driven    [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLA
 set spare_area_fraction    0.01
 # Registers of the searcher's report, placed at the east edge
 set search_input_pattern   {^u_allocator\.report_(add|antenna|delay|energy|tag)\M}
-# A combiner region at the centroid of the port-0 pins spanned the band
-# between the rows and blocked its east-west routes (run record R16), so the
-# combiner is placed by its connections, padded as in the block.
-set combiner_region        0
 # Wrapper bands at least this deep: the bands of candidate (c) passed 60 %
 # after repair at the block's 12 um
 set wrapper_depth_min      20.0

@@ -11,7 +11,6 @@
 # area.
 set port0_side [dict create R0 S MX N R90 E R270 W]
 set regions {}
-set pin_points {}
 foreach inst $srams {
   set unit [dict get $sram_unit $inst]
   set side [dict get $port0_side [$inst getOrient]]
@@ -37,7 +36,6 @@ foreach inst $srams {
       set lo [expr {min($lo, $py0)}]
       set hi [expr {max($hi, $py1)}]
     }
-    lappend pin_points [list [expr {($px0 + $px1) / 2.0}] [expr {($py0 + $py1) / 2.0}]]
   }
   set lo [expr {$lo - $macro_halo}]
   set hi [expr {$hi + $macro_halo}]
@@ -53,60 +51,6 @@ foreach inst $srams {
                                      [expr {min($core_x1, $x1)}] [expr {min($core_y1, $y1)}]]]
   puts [format "  %-8s %s side, band %.1f um deep" $unit $side $depth]
 }
-
-# -----------------------------------------------------------------------------
-# Combiner
-# -----------------------------------------------------------------------------
-# The combiner reads all eight SRAMs, so it stands where their read buses
-# converge: at the centroid of the port-0 pins, as tall as the free space
-# between the SRAMs above and below it allows, less the mouth margin.
-proc mean_of {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-set centre_x [mean_of [lmap point $pin_points {lindex $point 0}]]
-set centre_y [mean_of [lmap point $pin_points {lindex $point 1}]]
-# The box's width and the SRAMs that bound it are found together, in a few
-# rounds from a narrow start.
-set combiner_width 100.0
-for {set round 0} {$round < 4} {incr round} {
-  set combiner_x0 [expr {$centre_x - $combiner_width / 2.0}]
-  set combiner_x1 [expr {$centre_x + $combiner_width / 2.0}]
-  set free_y0 $core_y0
-  set free_y1 $core_y1
-  foreach inst $srams {
-    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
-    if {$bx1 + $macro_halo > $combiner_x0 && $bx0 - $macro_halo < $combiner_x1} {
-      if {$by1 <= $centre_y} {
-        set free_y0 [expr {max($free_y0, $by1 + $macro_halo)}]
-      } elseif {$by0 >= $centre_y} {
-        set free_y1 [expr {min($free_y1, $by0 - $macro_halo)}]
-      }
-    }
-  }
-  set combiner_y0 [expr {$free_y0 + $mouth_margin}]
-  set combiner_y1 [expr {$free_y1 - $mouth_margin}]
-  set combiner_width [expr {[area_of combiner] / $combiner_fill / ($combiner_y1 - $combiner_y0)}]
-}
-set combiner_x0 [expr {$centre_x - $combiner_width / 2.0}]
-set combiner_x1 [expr {$centre_x + $combiner_width / 2.0}]
-
-# A box that reaches over an SRAM moves off it, to the side of its centre.
-foreach inst $srams {
-  lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
-  if {$combiner_x1 > $bx0 - $macro_halo && $combiner_x0 < $bx1 + $macro_halo &&
-      $combiner_y1 > $by0 - $macro_halo && $combiner_y0 < $by1 + $macro_halo} {
-    if {$centre_x > ($bx0 + $bx1) / 2.0} {
-      set combiner_x0 [expr {$bx1 + $macro_halo + $mouth_margin}]
-      set combiner_x1 [expr {$combiner_x0 + $combiner_width}]
-    } else {
-      set combiner_x1 [expr {$bx0 - $macro_halo - $mouth_margin}]
-      set combiner_x0 [expr {$combiner_x1 - $combiner_width}]
-    }
-    set centre_x [expr {($combiner_x0 + $combiner_x1) / 2.0}]
-  }
-}
-dict set regions combiner [list [list $combiner_x0 $combiner_y0 $combiner_x1 $combiner_y1]]
-puts [format "  combiner at %.0f %.0f, %.1f x %.1f um" $centre_x $centre_y $combiner_width [expr {$combiner_y1 - $combiner_y0}]]
 
 # -----------------------------------------------------------------------------
 # Searcher input registers
@@ -198,7 +142,8 @@ puts [format "  ahb %d cells, %.1f um deep under the north pins" [llength $ahb_c
 # sym_ pins, and every other unit holds to one plaza region: the west plaza
 # and the band up to the combiner. The gaps stay out of it: logic there
 # reached the plaza over the SRAMs on met5 and crowded the strip above the
-# north row (run record R16).
+# north row (run record R16). Other arrangements leave the combiner to its
+# connections, padded as in the block.
 set region_units [dict create search_input search_input ahb ahb]
 if {$sram_pattern eq "pairs"} {
   set columns [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 0}]]
@@ -229,10 +174,6 @@ if {$sram_pattern eq "pairs"} {
   dict set region_units plaza [concat front engine registers allocator \
     [lsort -dictionary [lsearch -all -inline [dict keys $members] finger_*]]]
   puts [format "  plaza in %d boxes, combiner %.1f to %.1f um in the band" [llength $plaza_boxes] $combiner_x0 $combiner_x1]
-} elseif {$combiner_region} {
-  dict set region_units combiner combiner
-} else {
-  dict unset regions combiner
 }
 dict for {inst unit} $sram_unit {
   dict set region_units $unit [list $unit]

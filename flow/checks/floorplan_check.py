@@ -262,9 +262,7 @@ def read_def(path):
 
 def read_settings(paths):
     settings = {}
-    if isinstance(paths, str):
-        paths = [paths]
-    for path in paths or []:
+    for path in paths:
         read_settings_file(path, settings)
     return settings
 
