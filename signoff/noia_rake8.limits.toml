@@ -110,3 +110,21 @@ max = 0
 figure = "clock_power_share"
 value = "clock_power_mw / power_mw"
 max = 0.18
+
+# Outline at 48% utilization, 1.4:1, from the routed cell area at the RTL freeze
+# of noia_rake8 (0.8667 mm2 with taps, eight SRAMs): core 2,390.62 x 1,708.16 um
+# plus the ring, die 2,410.86 x 1,729.92 um (4.171 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 4165000
+max = 4235000
+
+# Power on the workload at tt: release 1.3.1's 70.05 mW by unit, each unit scaled
+# by its count at four fingers per bank: SRAMs (4 mW each and their views) and
+# fingers by 8/6, the clock network by the registers (10,852 against 8,660), the
+# repair, port and fill cells by the synthesized cells (55,265 against 44,173);
+# the allocator, front end, engine, register file, combiner and wrappers as in
+# release 1.3.1: 32.00 + 18.25 + 13.60 + 16.07 + 6.79 + 3.95 = 90.66 mW
+[[goal]]
+figure = "power_mw"
+max = 90.6
