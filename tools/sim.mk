@@ -1,5 +1,5 @@
 # =============================================================================
-# sim.mk    Simulator runs of the reset, scan and allocator benches
+# sim.mk    Simulator runs of the reset, scan, allocator and top-level benches
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -49,7 +49,8 @@ define sim_fail
 	  [ $$status -ne 0 ] && grep -q '$(3)' $(SIM_DIR)/$(2).log && echo "$(2): failed as it must"
 endef
 
-.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit
+.PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit \
+        toggle toggle-short
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -129,3 +130,70 @@ rake8-unit:
 	done
 	python3 tests/eco_unit/allocator_model_check.py $(SIM_DIR)/rake8_unit.log --fingers 8
 	@echo "rake8-unit: all cases reached and passed"
+
+# -----------------------------------------------------------------------------
+# Toggle coverage of the top-level bench
+# -----------------------------------------------------------------------------
+# Every run that the design file lists for its bench, with the activity of
+# the design under test recorded. A run that fails its bench stops the
+# target. make rake8-toggle runs the derivative's bench on its RTL.
+BENCH_TOP       = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_INCLUDES  = $(shell python3 -c 'import json; print(" ".join("-I" + folder for folder in json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+BENCH_DEFINES   = $(shell python3 -c 'import json, shlex; defines = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}); \
+                    print(" ".join(shlex.quote(f"-D{name}={value}") for name, value in defines.items()))')
+BENCH_RUNS      = $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
+                    print(" ".join(words.split()[0].removeprefix("+test=") for words in runs))')
+bench_plusargs  = $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
+                    print(next(words for words in runs if words.split()[0] == "+test=$(1)"))')
+
+TOGGLE_RUNS    ?= $(BENCH_RUNS)
+TOGGLE_JOBS    ?= 4
+TOGGLE_MINIMUM ?= 85
+TOGGLE_SCOPE    = $(BENCH_TOP).dut
+TOGGLE_DIR      = $(SIM_DIR)/toggle
+TOGGLE_REPORT   = $(REPORTS)/toggle_coverage.rpt
+TOGGLE_SHORT_RUN ?= carrier
+
+toggle_check    = python3 tools/toggle_coverage.py --scope $(TOGGLE_SCOPE) --minimum $(TOGGLE_MINIMUM)
+
+toggle:
+	@[ -n "$(strip $(TOGGLE_RUNS))" ] || { echo "toggle: no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@[ -z "$(filter-out $(BENCH_RUNS),$(TOGGLE_RUNS))" ] || { echo "toggle: no run $(filter-out $(BENCH_RUNS),$(TOGGLE_RUNS)) in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(TOGGLE_DIR)
+	@mkdir -p $(TOGGLE_DIR) $(REPORTS)
+	$(MAKE) --no-print-directory -j $(TOGGLE_JOBS) $(patsubst %,$(TOGGLE_DIR)/%.saif,$(TOGGLE_RUNS))
+	cat $(patsubst %,$(TOGGLE_DIR)/%.run,$(TOGGLE_RUNS)) > $(TOGGLE_DIR)/runs.txt
+	$(toggle_check) $(patsubst %,$(TOGGLE_DIR)/%.saif,$(TOGGLE_RUNS)) --runs $(TOGGLE_DIR)/runs.txt --report $(TOGGLE_REPORT)
+
+# One run of the bench, one simulator thread each; its wall time goes into
+# the run table.
+$(TOGGLE_DIR)/%.saif: SIM_THREADS = 1
+$(TOGGLE_DIR)/%.saif:
+	@mkdir -p $(@D)
+	@[ -n "$(call bench_plusargs,$*)" ] || { echo "toggle: no run $* in $(DESIGN_JSON)"; exit 1; }
+	@start=$$(date +%s%N); \
+	  $(SIMULATE) $(BENCH_INCLUDES) $(BENCH_DEFINES) --top $(BENCH_TOP) $(SIM_RTL_FILES) $(BENCH_FILES) $(call bench_plusargs,$*) \
+	    --activity $@.part --activity-scope $(TOGGLE_SCOPE) > $(@D)/$*.log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(@D)/$*.log; then \
+	    grep -E '^(ERROR|BENCH)' $(@D)/$*.log | head -20; \
+	    echo "toggle: run $* failed its bench (exit $$status), see $(@D)/$*.log"; exit 1; \
+	  fi; \
+	  printf '%s %d.%d %s\n' $* $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)) "$(call bench_plusargs,$*)" > $(@D)/$*.run; \
+	  echo "toggle: run $* passed in $$((milliseconds / 1000)) s"
+	mv $@.part $@
+
+# The check on one short run must fail for its figure, and on a file cut
+# short for the file.
+toggle-short: TOGGLE_DIR = $(SIM_DIR)/toggle_short
+toggle-short:
+	rm -rf $(TOGGLE_DIR)
+	$(MAKE) --no-print-directory TOGGLE_DIR=$(TOGGLE_DIR) $(TOGGLE_DIR)/$(TOGGLE_SHORT_RUN).saif
+	$(toggle_check) $(TOGGLE_DIR)/$(TOGGLE_SHORT_RUN).saif --report $(TOGGLE_DIR)/short.rpt > $(TOGGLE_DIR)/short.log 2>&1; status=$$?; \
+	  tail -1 $(TOGGLE_DIR)/short.log; \
+	  [ $$status -ne 0 ] && grep -q '^TOGGLE FAIL .* over 1 runs' $(TOGGLE_DIR)/short.log && echo "toggle-short: one run failed as it must"
+	head -c 200000 $(TOGGLE_DIR)/$(TOGGLE_SHORT_RUN).saif > $(TOGGLE_DIR)/cut.saif
+	$(toggle_check) $(TOGGLE_DIR)/cut.saif --report $(TOGGLE_DIR)/cut.rpt > $(TOGGLE_DIR)/cut.log 2>&1; status=$$?; \
+	  tail -1 $(TOGGLE_DIR)/cut.log; \
+	  [ $$status -ne 0 ] && grep -q '^TOGGLE FAIL: .*cannot read' $(TOGGLE_DIR)/cut.log && echo "toggle-short: the cut file failed as it must"
