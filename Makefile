@@ -88,6 +88,7 @@ DESIGN_JSON  ?= design.json
 # The included rules name build files, so they follow the folders.
 include tools/tools.mk
 include tools/sim.mk
+include tools/synth_check.mk
 include flow/checks/clock_targets.mk
 include flow/checks/views_check.mk
 
@@ -221,7 +222,9 @@ endef
 $(STAMPS)/synth.sum: FORCE
 	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC),$(FINGERS_PER_BANK) $(SLOW_LIB) $(SRAM_TYP_LIB) $(DONT_USE_CELLS))
 
-$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) FORCE
+# The floorplan waits for the check of synthesis's clocks and worst slack,
+# which is no input of its sum.
+$(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_CHECK_REPORT) FORCE
 	$(call stamp,$(FLOORPLAN_SCRIPT) $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN)$(if $(SRAM_PATTERN), $(SRAM_PATTERN)))
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb FORCE

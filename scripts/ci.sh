@@ -32,12 +32,13 @@ step() {
     fi
 }
 
-# The derivative's allocator bench at eight fingers, its top-level bench
-# with mutants, and the hand mutants of the merged-path retirement, beside
-# the other steps on half the threads; its result is counted at the end.
+# The derivative's allocator bench at eight fingers, the toggle coverage of
+# its top-level bench with the check's failing inputs, that bench with
+# mutants, and the hand mutants of the merged-path retirement, beside the
+# other steps on half the threads; its result is counted at the end.
 HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 background_start=$SECONDS
-( make rake8-rtl && make rake8-unit && signoff run signoff/noia_rake8.toml \
+( make rake8-rtl && make rake8-unit && make rake8-toggle && make rake8-toggle-short && signoff run signoff/noia_rake8.toml \
     --only lock,design,bench,coverage,mutants,faults -j $HALF --out build/signoff/ci_rake8_function ) \
     > $LOGS/rake8_function.log 2>&1 &
 background=$!
@@ -52,6 +53,9 @@ step function signoff run $CONFIG --only lock,design,bench,coverage,mutants -j $
 # their mutants and the hand mutants of the change
 step eco_function bash -c "make eco-rtl && make eco-unit && signoff run signoff/noia_rake_eco.toml \
     --only lock,design,bench,coverage,mutants,faults -j $THREADS --out build/signoff/ci_eco_function"
+
+# Check of synthesis's clocks and worst slack on the log that must fail it
+step synth_check_bad make synth-check-bad THREADS=$THREADS
 
 # Flow through global placement, with its own constraint, macro and supply checks
 step flow make ci-flow THREADS=$THREADS
