@@ -39,6 +39,23 @@ proc cts_tool_options {max_skew load_ratio sink_slew} {
 }
 
 # -----------------------------------------------------------------------------
+# Router rules
+# -----------------------------------------------------------------------------
+# Minimum hole areas that the technology LEF leaves out, given to the router
+# and its checker as a LEF of further rules. The database keeps them, so the
+# later stages route and check to them too.
+proc read_min_hole_areas {areas lef} {
+  set file [open $lef w]
+  puts $file "VERSION 5.8 ;"
+  dict for {layer area} $areas {
+    puts $file "LAYER $layer\n  TYPE ROUTING ;\n  MINENCLOSEDAREA $area ;\nEND $layer"
+  }
+  puts $file "END LIBRARY"
+  close $file
+  read_rule_lef $lef
+}
+
+# -----------------------------------------------------------------------------
 # Routed checks
 # -----------------------------------------------------------------------------
 # Router markers counted afresh, and opens and shorts traced by metal
