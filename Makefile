@@ -225,7 +225,7 @@ $(STAMPS)/synth.sum: FORCE
 # The floorplan waits for the check of synthesis's clocks and worst slack,
 # which is no input of its sum.
 $(STAMPS)/floorplan.sum: $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_CHECK_REPORT) FORCE
-	$(call stamp,$(FLOORPLAN_SCRIPT) $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN)$(if $(SRAM_PATTERN), $(SRAM_PATTERN)))
+	$(call stamp,$(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v $(SRAM_LIB) $(SRAM_LEF) $(filter %replace.tcl,$(SCAN_SCRIPTS)),$(SCAN)$(if $(SRAM_PATTERN), $(SRAM_PATTERN)))
 
 $(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb,)

@@ -6,71 +6,19 @@ source flow/settings.tcl
 set stage_input netlist
 source flow/read_design.tcl
 
-# The scan inputs of the flip-flops are timed only once the chains are
-# stitched, so the synthesized netlist is checked before scan replacement.
-check_constraints 2_floorplan
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc snap_down {value step {origin 0.0}} {
-  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
-}
-proc snap_up {value step {origin 0.0}} {
-  expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}
-}
-
-# -----------------------------------------------------------------------------
-# Scan replacement
-# -----------------------------------------------------------------------------
-# Scan flops are larger than plain ones, so they go in before the outline is
-# sized from the cell area.
-if {$::env(SCAN)} {
-  source flow/scan_replace.tcl
-} else {
-  puts "WARNING: scan replacement left out (SCAN=0)"
-}
+source flow/floorplan_common.tcl
 
 # -----------------------------------------------------------------------------
 # Outline from the cell area
 # -----------------------------------------------------------------------------
-set cell_area 0.0
-set srams {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq $sram_master} {
-    lappend srams $inst
-  } elseif {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-}
-
-set sram_view   [$db findMaster $sram_master]
-set sram_width  [expr {[$sram_view getWidth] / double($dbu)}]
-set sram_height [expr {[$sram_view getHeight] / double($dbu)}]
-set sram_count  [llength $srams]
-if {$sram_count != 2 * $fingers_per_bank} {
-  error "found $sram_count SRAMs of $sram_master, expected [expr {2 * $fingers_per_bank}]"
-}
-
-foreach lib [$db getLibs] {
-  if {[set site [$lib findSite $site_name]] ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-
-# The outline is the frozen one of the specification's section 6.1: the
-# routed standard-cell area at RTL freeze, taps included, at the target
-# utilization, plus the SRAM footprints, at the core aspect ratio. The cell
-# area measured here is printed beside it, with the routed area that the
-# growth factors would give, as a cross-check only.
+# The cell area measured here is printed beside the frozen routed area,
+# with the routed area that the growth factors would give, as a
+# cross-check only.
 set placed_area [expr {$cell_area * $placement_growth}]
 set grown_area  [expr {$placed_area * $routed_growth}]
 set final_area  $frozen_routed_area
-set free_area   [expr {$final_area / $target_utilization}]
-set sram_area   [expr {$sram_count * $sram_width * $sram_height}]
-set core_area   [expr {$free_area + $sram_area}]
+
+# Core at the aspect ratio
 set core_width  [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {$core_width / $core_aspect}]
 
@@ -184,7 +132,7 @@ foreach inst $srams {
   $inst setPlacementStatus FIRM
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
-  lappend placed_srams [list $name $bank $finger $orientation]
+  lappend placed_srams [list $name $orientation]
   puts [format "  %-40s bank %d finger %d  %-2s at %8.2f %8.2f" $name $bank $finger $orientation $x $y]
 }
 
@@ -249,42 +197,15 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-# Every SRAM inside the core, on the site grid, with its top edge on the row
-# grid, in its planned orientation, and at least the macro gap away from every
-# other SRAM.
-set faults {}
-set boxes {}
+# The rows also keep every SRAM's top edge on the row grid.
+set faults [sram_faults $placed_srams]
 foreach entry $placed_srams {
-  lassign $entry name bank finger orientation
-  set inst [$block findInst $name]
-  set box  [$inst getBBox]
-  set x0 [expr {[$box xMin] / double($dbu)}]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  set x1 [expr {[$box xMax] / double($dbu)}]
-  set y1 [expr {[$box yMax] / double($dbu)}]
-  if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
-    lappend faults "$name lies outside the core"
-  }
-  set column [expr {($x0 - $core_x0) / $site_width}]
-  if {abs($column - round($column)) > 1e-6} {
-    lappend faults "$name is off the site grid"
-  }
-  set step [expr {($y1 - $macro_row_offset) / $macro_row_pitch}]
+  lassign $entry name orientation
+  set top  [expr {[[[$block findInst $name] getBBox] yMax] / double($dbu)}]
+  set step [expr {($top - $macro_row_offset) / $macro_row_pitch}]
   if {abs($step - round($step)) > 1e-6} {
     lappend faults "$name has its top edge off the row grid"
   }
-  if {[$inst getOrient] ne $orientation} {
-    lappend faults "$name is [$inst getOrient], planned $orientation"
-  }
-  foreach other $boxes {
-    lassign $other other_name ox0 oy0 ox1 oy1
-    set apart_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
-    set apart_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
-    if {max($apart_x, $apart_y) < $macro_gap - 1e-6} {
-      lappend faults "$name and $other_name are [format %.2f [expr {max($apart_x, $apart_y)}]] um apart"
-    }
-  }
-  lappend boxes [list $name $x0 $y0 $x1 $y1]
 }
 if {[llength $faults]} {
   error "illegal SRAM placement:\n[join $faults \n]"

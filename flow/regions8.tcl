@@ -53,84 +53,70 @@ foreach inst $srams {
 }
 
 # -----------------------------------------------------------------------------
-# Searcher input registers
+# Units at their pins
 # -----------------------------------------------------------------------------
+# A unit taken out of its parent by instance name stands at a core edge,
+# along the pins that it serves and a mouth margin beyond them, as deep as
+# its area needs.
+proc edge_region {unit parent pattern pins edge} {
+  global members member_area regions
+  set cells {}
+  foreach inst [dict get $members $parent] {
+    if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend cells $inst
+    }
+  }
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+  }
+  dict set members $unit $cells
+  dict set member_area $unit $area
+  dict set members $parent [lmap inst [dict get $members $parent] {
+    if {$inst in $cells} continue
+    set inst
+  }]
+  dict set member_area $parent [expr {[dict get $member_area $parent] - $area}]
+
+  set lo 1e9
+  set hi -1e9
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pins [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      lassign [box_um [$bpin getBBox]] px0 py0 px1 py1
+      if {$edge eq "east"} {
+        set lo [expr {min($lo, $py0)}]
+        set hi [expr {max($hi, $py1)}]
+      } else {
+        set lo [expr {min($lo, $px0)}]
+        set hi [expr {max($hi, $px1)}]
+      }
+    }
+  }
+  if {$edge eq "east"} {
+    set lo [expr {max($::core_y0, $lo - $::mouth_margin)}]
+    set hi [expr {min($::core_y1, $hi + $::mouth_margin)}]
+  } else {
+    set lo [expr {max($::core_x0, $lo - $::mouth_margin)}]
+    set hi [expr {min($::core_x1, $hi + $::mouth_margin)}]
+  }
+  set depth [expr {max($::wrapper_depth_min, $area / ($::search_input_fill * ($hi - $lo)))}]
+  switch $edge {
+    east  {set box [list [expr {$::core_x1 - $depth}] $lo $::core_x1 $hi]}
+    north {set box [list $lo [expr {$::core_y1 - $depth}] $hi $::core_y1]}
+  }
+  dict set regions $unit [list $box]
+  puts [format "  %s %d cells, %.1f um deep at the %s edge" $unit [llength $cells] $depth $edge]
+}
+
 # The registers that take the searcher's report from the srch_ pins stand
 # at the east edge, beside those pins, before the report travels to the
 # allocator.
-set search_cells {}
-foreach inst [dict get $members allocator] {
-  if {[regexp $search_input_pattern [string map {\\ ""} [$inst getName]]]} {
-    lappend search_cells $inst
-  }
-}
-set search_area 0.0
-foreach inst $search_cells {
-  set master [$inst getMaster]
-  set search_area [expr {$search_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-dict set members search_input $search_cells
-dict set member_area search_input $search_area
-dict set members allocator [lmap inst [dict get $members allocator] {
-  if {$inst in $search_cells} continue
-  set inst
-}]
-dict set member_area allocator [expr {[dict get $member_area allocator] - $search_area}]
+edge_region search_input allocator $search_input_pattern srch_* east
 
-set pin_y0 1e9
-set pin_y1 -1e9
-foreach bterm [$block getBTerms] {
-  if {![string match srch_* [$bterm getName]]} continue
-  foreach bpin [$bterm getBPins] {
-    lassign [box_um [$bpin getBBox]] px0 py0 px1 py1
-    set pin_y0 [expr {min($pin_y0, $py0)}]
-    set pin_y1 [expr {max($pin_y1, $py1)}]
-  }
-}
-set search_y0 [expr {$pin_y0 - $mouth_margin}]
-set search_y1 [expr {$pin_y1 + $mouth_margin}]
-set search_width [expr {max($wrapper_depth_min, $search_area / ($search_input_fill * ($search_y1 - $search_y0)))}]
-dict set regions search_input [list [list [expr {$core_x1 - $search_width}] $search_y0 $core_x1 $search_y1]]
-puts [format "  search_input %d cells, %.1f um deep at the east edge" [llength $search_cells] $search_width]
-
-# -----------------------------------------------------------------------------
-# AHB slave
-# -----------------------------------------------------------------------------
 # The AHB slave stands under the AHB pins on the north edge.
-set ahb_cells {}
-foreach inst [dict get $members registers] {
-  if {[regexp $ahb_pattern [string map {\\ ""} [$inst getName]]]} {
-    lappend ahb_cells $inst
-  }
-}
-set ahb_area 0.0
-foreach inst $ahb_cells {
-  set master [$inst getMaster]
-  set ahb_area [expr {$ahb_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-dict set members ahb $ahb_cells
-dict set member_area ahb $ahb_area
-dict set members registers [lmap inst [dict get $members registers] {
-  if {$inst in $ahb_cells} continue
-  set inst
-}]
-dict set member_area registers [expr {[dict get $member_area registers] - $ahb_area}]
-
-set pin_x0 1e9
-set pin_x1 -1e9
-foreach bterm [$block getBTerms] {
-  if {![string match ahb_* [$bterm getName]]} continue
-  foreach bpin [$bterm getBPins] {
-    lassign [box_um [$bpin getBBox]] px0 py0 px1 py1
-    set pin_x0 [expr {min($pin_x0, $px0)}]
-    set pin_x1 [expr {max($pin_x1, $px1)}]
-  }
-}
-set ahb_x0 [expr {max($core_x0, $pin_x0 - $mouth_margin)}]
-set ahb_x1 [expr {$pin_x1 + $mouth_margin}]
-set ahb_depth [expr {max($wrapper_depth_min, $ahb_area / ($search_input_fill * ($ahb_x1 - $ahb_x0)))}]
-dict set regions ahb [list [list $ahb_x0 [expr {$core_y1 - $ahb_depth}] $ahb_x1 $core_y1]]
-puts [format "  ahb %d cells, %.1f um deep under the north pins" [llength $ahb_cells] $ahb_depth]
+edge_region ahb registers $ahb_pattern ahb_* north
 
 # -----------------------------------------------------------------------------
 # Plaza and combiner of the pairs
