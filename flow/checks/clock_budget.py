@@ -276,6 +276,7 @@ def main():
     parser.add_argument("--tree", help="session of the tree stage's layout on estimated wires")
     parser.add_argument("--def", dest="def_path", required=True, help="the routed layout")
     parser.add_argument("--liberty", required=True, help="slow-corner cell library")
+    parser.add_argument("--clock", default="clk_core", help="clock named in the report")
     parser.add_argument("--buffer", default="sky130_fd_sc_hd__clkbuf_16")
     parser.add_argument("--slew-limit", type=float, default=0.23, help="edge limit at ss (ns)")
     parser.add_argument("--wire-resistance", type=float, default=0.157,
@@ -296,7 +297,7 @@ def main():
         return 2
 
     out = sys.stdout
-    print(f"Latency budget of clk_core at {routed['run'].get('corner')}", file=out)
+    print(f"Latency budget of {args.clock} at {routed['run'].get('corner')}", file=out)
     print(f"  layout {routed['run'].get('database')}", file=out)
     print(f"  {'':10} {'pins':>6} {'earliest':>9} {'median':>8} {'latest':>8}  latest pin", file=out)
     sessions = [("extracted", routed), ("estimated", estimate)] + ([("tree", tree)] if tree else [])

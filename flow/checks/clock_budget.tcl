@@ -16,7 +16,11 @@ set_thread_count $::env(THREADS)
 set corner   $::env(BUDGET_CORNER)
 set database $::env(BUDGET_DEF)
 set output   $::env(BUDGET_OUTPUT)
-set clock    clk_core
+# scan_clk in the shift mode reaches the same tree through the test clock
+# muxes' second input
+set clock    [expr {[info exists ::env(BUDGET_CLOCK)] ? $::env(BUDGET_CLOCK) : "clk_core"}]
+set tree     clk_core
+set mux_input [expr {$clock eq $tree ? "A0" : "A1"}]
 
 foreach lef $::env(BUDGET_LEFS) {
   read_lef $lef
@@ -113,7 +117,7 @@ proc slew_at {pin} {
 # The input of a clock cell that carries the clock: A of buffers, CLK of
 # gates, A0 of the test clock mux in the functional mode
 proc clock_input {inst} {
-  foreach name {CLK A0 A} {
+  foreach name [list CLK $::mux_input A] {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       return $iterm
@@ -168,9 +172,9 @@ record run database $database
 record run parasitics $parasitics
 
 # -----------------------------------------------------------------------------
-# Sinks of clk_core
+# Sinks of the tree
 # -----------------------------------------------------------------------------
-set mux_net [[output_iterm [port_mux $clock]] getNet]
+set mux_net [[output_iterm [port_mux $tree]] getNet]
 set sinks {}
 foreach pin [registers_below $mux_net 1] {
   set arrival [clock_arrival $pin]

@@ -115,15 +115,19 @@ BUDGET_ENV      = THREADS=$(CLOCK_CHECK_THREADS) BUDGET_CORNER=$(SLOW_CORNER) \
 .PHONY: clock-budget
 clock-budget: $(CLOCK_CHECK_DEF)
 	@mkdir -p $(BUDGET_DIR)
-	$(BUDGET_ENV) BUDGET_DEF=$(CLOCK_CHECK_DEF) BUDGET_PARASITICS=extracted BUDGET_OUTPUT=$(BUDGET_DIR)/routed.tsv \
-	  $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/routed.log 2>&1 || { tail -20 $(BUDGET_DIR)/routed.log; exit 1; }
-	pins="$$(awk -F'\t' '$$1 == "stage" && ($$2 == "latest" || $$2 == "median") {pin[$$2] = $$19} \
-	  END {print pin["latest"], pin["median"]}' $(BUDGET_DIR)/routed.tsv)"; \
-	$(BUDGET_ENV) BUDGET_PINS="$$pins" BUDGET_DEF=$(CLOCK_CHECK_DEF) BUDGET_PARASITICS=estimated \
-	  BUDGET_OUTPUT=$(BUDGET_DIR)/estimated.tsv $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/estimated.log 2>&1 \
-	  || { tail -20 $(BUDGET_DIR)/estimated.log; exit 1; }; \
-	$(BUDGET_ENV) BUDGET_PINS="$$pins" BUDGET_DEF=$(BUDGET_TREE_DEF) BUDGET_PARASITICS=estimated \
-	  BUDGET_OUTPUT=$(BUDGET_DIR)/tree.tsv $(LAYOUT) flow/checks/clock_budget.tcl > $(BUDGET_DIR)/tree.log 2>&1 \
-	  || { tail -20 $(BUDGET_DIR)/tree.log; exit 1; }
-	python3 flow/checks/clock_budget.py --routed $(BUDGET_DIR)/routed.tsv --estimated $(BUDGET_DIR)/estimated.tsv \
-	  --tree $(BUDGET_DIR)/tree.tsv --def $(CLOCK_CHECK_DEF) --liberty $(SLOW_LIB) | tee $(BUDGET_DIR)/clock_budget.rpt
+	for run in clk_core:$(FLOW_SDC):clock_budget scan_clk:$(SHIFT_SDC):clock_budget_shift; do \
+	  IFS=: read clock sdc name <<< "$$run"; dir=$(BUDGET_DIR)/$$name; mkdir -p $$dir; \
+	  $(BUDGET_ENV) BUDGET_CLOCK=$$clock BUDGET_SDC=$$sdc BUDGET_DEF=$(CLOCK_CHECK_DEF) BUDGET_PARASITICS=extracted \
+	    BUDGET_OUTPUT=$$dir/routed.tsv $(LAYOUT) flow/checks/clock_budget.tcl > $$dir/routed.log 2>&1 \
+	    || { tail -20 $$dir/routed.log; exit 1; }; \
+	  pins="$$(awk -F'\t' '$$1 == "stage" && ($$2 == "latest" || $$2 == "median") {pin[$$2] = $$19} \
+	    END {print pin["latest"], pin["median"]}' $$dir/routed.tsv)"; \
+	  $(BUDGET_ENV) BUDGET_CLOCK=$$clock BUDGET_SDC=$$sdc BUDGET_PINS="$$pins" BUDGET_DEF=$(CLOCK_CHECK_DEF) \
+	    BUDGET_PARASITICS=estimated BUDGET_OUTPUT=$$dir/estimated.tsv $(LAYOUT) flow/checks/clock_budget.tcl \
+	    > $$dir/estimated.log 2>&1 || { tail -20 $$dir/estimated.log; exit 1; }; \
+	  $(BUDGET_ENV) BUDGET_CLOCK=$$clock BUDGET_SDC=$$sdc BUDGET_PINS="$$pins" BUDGET_DEF=$(BUDGET_TREE_DEF) \
+	    BUDGET_PARASITICS=estimated BUDGET_OUTPUT=$$dir/tree.tsv $(LAYOUT) flow/checks/clock_budget.tcl \
+	    > $$dir/tree.log 2>&1 || { tail -20 $$dir/tree.log; exit 1; }; \
+	  python3 flow/checks/clock_budget.py --clock $$clock --routed $$dir/routed.tsv --estimated $$dir/estimated.tsv \
+	    --tree $$dir/tree.tsv --def $(CLOCK_CHECK_DEF) --liberty $(SLOW_LIB) | tee $(BUDGET_DIR)/$$name.rpt || exit 1; \
+	done
