@@ -231,10 +231,10 @@ $(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $(BUILD)/2_floorplan.odb,)
 
 $(STAMPS)/global_place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,flow/global_place.tcl flow/spare_cells.tcl $(wildcard flow/regions*.tcl) $(FLOW_COMMON) $(BUILD)/3_pdn.odb $(filter %stitch.tcl,$(SCAN_SCRIPTS)),$(SCAN))
+	$(call stamp,flow/global_place.tcl flow/spare_cells.tcl flow/free_sites.tcl $(wildcard flow/regions*.tcl) $(FLOW_COMMON) $(BUILD)/3_pdn.odb $(filter %stitch.tcl,$(SCAN_SCRIPTS)),$(SCAN))
 
 $(STAMPS)/detail_place.sum: $(BUILD)/4_global_place.odb FORCE
-	$(call stamp,flow/detail_place.tcl $(FLOW_COMMON) tools/layout_hooks.tcl $(BUILD)/4_global_place.odb,)
+	$(call stamp,flow/detail_place.tcl flow/free_sites.tcl $(FLOW_COMMON) tools/layout_hooks.tcl $(BUILD)/4_global_place.odb,)
 
 $(STAMPS)/cts.sum: $(BUILD)/5_detail_place.odb $(SRAM_LIB) FORCE
 	$(call stamp,flow/cts.tcl $(LATE_COMMON) $(BUILD)/5_detail_place.odb $(SRAM_LIB),$(FAST_LIB))

@@ -341,6 +341,57 @@ proc place_beside_pin {inst port distance} {
 }
 
 # -----------------------------------------------------------------------------
+# Gates by region
+# -----------------------------------------------------------------------------
+# Loads given as {iterm x y}, halved along the longer side of their box
+# until each part fits a square of the size (dbu) and the load count
+proc split_by_region {sinks size count} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || ($width <= $size && $height <= $size && [llength $sinks] <= $count)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_region [lrange $sorted 0 [expr {$half - 1}]] $size $count] \
+    [split_by_region [lrange $sorted $half end] $size $count]
+}
+
+# A clock gate whose registers spread beyond one region gets a copy for
+# each further region, fed from the same clock, enable and test enable and
+# placed at the centre of its loads. Returns the number of copies.
+proc copy_gate_by_region {gate size count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks [lmap iterm [input_loads [[output_iterm $gate] getNet]] {list $iterm {*}[inst_xy [$iterm getInst]]}]
+  set parts [split_by_region $sinks [expr {round($size * $dbu)}] $count]
+  set copies 0
+  foreach part [lrange $parts 1 end] {
+    set name "[$gate getName]_region_[incr copies]"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [output_iterm $copy] connect $net
+    foreach sink $part {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    set x [expr {round([mean [lmap sink $part {lindex $sink 1}]])}]
+    set y [expr {round([mean [lmap sink $part {lindex $sink 2}]])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  return $copies
+}
+
+# -----------------------------------------------------------------------------
 # Group taps
 # -----------------------------------------------------------------------------
 proc group_mean {pins corner} {
@@ -528,6 +579,46 @@ proc retap_late_points {clock margin prefix} {
   puts [format "%s: %d clock pins fed from earlier nets, %d taps taken out again, tree mean %.3f ns at %s" \
     $prefix [llength $taps] $undone $tree_mean $::slow_corner]
   return $taps
+}
+
+# A leaf of the ungated tree, or a clock gate, whose earliest register lies
+# more than the spread before the clock's latest at the slow corner gets
+# clock buffers in front of it, each counted at the pad delay, so that the
+# tree's early end comes up towards its late one. Scheduled groups and SRAM
+# capture gates are left out. Returns the number of pads.
+proc pad_early_points {clock spread master delay prefix} {
+  set latest [tcl::mathfunc::max {*}[dict get [clock_latencies $clock $::slow_corner] other]]
+  set floor [expr {$latest - $spread}]
+  set done {}
+  set pads 0
+  foreach pin [register_sinks $clock] {
+    if {[group_index $pin] ne ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [driving_gate $iterm]
+    if {$gate ne ""} {
+      set point [list $gate CLK]
+    } else {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "" || ![string match $::clock_buffer_pattern [[$driver getMaster] getName]]} continue
+      set point [list $driver A]
+    }
+    if {$point in $done} continue
+    lappend done $point
+    lassign $point cell name
+    set below [registers_below [[output_iterm $cell] getNet] 1]
+    if {[lsearch -glob [lmap p $below {get_full_name $p}] "*/$::sram_clock_pin"] >= 0} continue
+    set values [lsearch -all -inline -not [lmap p $below {pin_latency $p $::slow_corner}] {}]
+    if {![llength $values]} continue
+    set lead [expr {$floor - [tcl::mathfunc::min {*}$values]}]
+    set count [expr {int(round($lead / $delay))}]
+    set kept [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    for {set i 0} {$i < $count} {incr i} {
+      insert_clock_cell [$cell findITerm $name] $master "${prefix}_[incr pads]"
+    }
+    $cell setDoNotTouch $kept
+  }
+  return $pads
 }
 
 # Wires are estimated from placement until a stage has global routes.

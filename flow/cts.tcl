@@ -31,6 +31,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level may copy its gates by region, so that no gate's subtree spans the
+# die. The scheduled groups' gates and the SRAMs' capture gates stay whole,
+# since their taps and clocks are trimmed gate by gate.
+if {[info exists gate_region_size]} {
+  set region_gates {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set whole 0
+    foreach iterm [input_loads [[output_iterm $inst] getNet]] {
+      set load [$iterm getInst]
+      if {[regexp $group_pattern [regsub -all {\\} [$load getName] {}]] || [[$load getMaster] getName] eq $sram_master} {
+        set whole 1
+      }
+    }
+    if {!$whole} {
+      lappend region_gates $inst
+    }
+  }
+  set copies 0
+  foreach inst $region_gates {
+    incr copies [copy_gate_by_region $inst $gate_region_size $gate_region_registers]
+  }
+  puts "$copies copies of [llength $region_gates] clock gates by region"
+}
+
 # Placement leaves a gate beside its enable logic, which can be far from
 # most of its registers: a finger's gate drives registers over the full
 # plaza height. Each gate moves to the mean place of its registers, where
@@ -97,6 +122,21 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 latency_note "gates at full size"
+
+# A level may hold the upper levels, the cells that drive only clock cells
+# and gates, at a least strength.
+if {[info exists upper_least_masters]} {
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $upper_least_masters $master] || $inst in $hand_clock_cells || ![drives_clock_cells_alone $inst]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $upper_least_masters $master]]
+    incr strengthened
+  }
+  estimate_parasitics -placement
+  puts "$strengthened weak cells of the upper levels strengthened"
+  latency_note "upper levels strengthened"
+}
 
 # -----------------------------------------------------------------------------
 # Roots at the ports
@@ -337,6 +377,14 @@ retap_late_points $trunk_clock $late_margin late_tap
 estimate_parasitics -placement
 latency_note "late leaves tapped"
 
+# A level may bring the tree's early leaves up towards its latest pins.
+if {[info exists early_spread]} {
+  set early_pads [pad_early_points $trunk_clock $early_spread $early_pad_master $early_pad_delay early_pad]
+  estimate_parasitics -placement
+  puts "$early_pads pads in front of early leaves and gates"
+  latency_note "early leaves padded"
+}
+
 keep_clock_cells
 
 # -----------------------------------------------------------------------------
@@ -385,7 +433,10 @@ foreach clock [dict keys $tree_pins] {
         puts "[$mux getName]: no registers below, left as it is"
         continue
       }
+      set kept [$mux isDoNotTouch]
+      $mux setDoNotTouch 0
       pad_clock_pin $scan_pin ${clock}_shift_pad_[incr shift_pads] [list shift_error $pins $target] $shift_pad_limit
+      $mux setDoNotTouch $kept
     }
   }
   puts [format "%s under scan_clk: %+.3f ns from %s at %s" $clock \

@@ -36,7 +36,11 @@ set wrapper_strip          20.0
 # of placed slack; blocking the back gaps doubled the overflow in the band
 # (run record R16).
 set gap_blockage           none
-set east_strip             0.0
+# Rows east of the east pairs. Against the edge, port 1 of the south-east
+# SRAM faced no site, and its tie cells stood 420 um away across it on
+# met5, whose via4 over the pins broke the antenna ratio (run record R17).
+# Rows of 20 um get taps and hold the ties beside their pins.
+set east_strip             20.0
 
 # Turned SRAMs: their met4 supply sides run across them, VGND 1.36 to 3.10
 # um and VPWR 4.76 to 6.50 um inside each end. The logic grid's met5 straps
@@ -64,6 +68,10 @@ set search_input_fill      0.25
 # north row (run record R16).
 set ahb_pattern            {^u_ahb_slave\.}
 
+# Tie cells of the SRAM inputs are held on the free sites nearest their
+# pins where these lie within this distance (um).
+set sram_tie_reach         20.0
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -71,10 +79,30 @@ set ahb_pattern            {^u_ahb_slave\.}
 # the port no longer drove one mux; the mux is held while the tree is built.
 set hold_root_muxes        1
 
+# Clock gates copied by region: each copy drives the registers of one
+# region, at most this wide and this many
+set gate_region_size       250.0
+set gate_region_registers  96
+# Leaves and gates whose earliest register comes more than the spread
+# before the latest get pads, each counted at the delay, at ss
+set early_spread           0.50
+set early_pad_master       sky130_fd_sc_hd__clkbuf_2
+set early_pad_delay        0.20
+# Cells of the upper levels at least this strong
+set upper_least_masters    {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+}
+
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-# The first full pass is routed at the slack that its global routes leave
-# (-0.38 ns, run record R17), so that every check reads a routed layout;
-# the block's floor of -0.12 ns applies again at closure.
-set route_slack_floor      -1.0
+# The kit's minimum hole areas above met2 (um2), which the technology LEF
+# leaves out. Without them the router closed two met4 hairpins of one track
+# with their own via4 landing, into holes of 0.167 and 0.192 um2 that
+# sign-off's DRC failed (rule m4.7).
+set route_min_hole_areas   {met3 0.2 met4 0.2 met5 0.14}

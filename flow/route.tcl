@@ -117,6 +117,11 @@ if {$worst < $route_slack_floor} {
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
+# Hole rules beyond the technology LEF, where a level's settings give them
+if {[info exists route_min_hole_areas]} {
+  read_min_hole_areas $route_min_hole_areas $build_dir/7_route_holes.lef
+}
+
 set drc_report $report_dir/7_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1

@@ -42,6 +42,25 @@ if {![info exists spare_regions]} {
   set spare_regions $regions
 }
 
+# Boxes that no row crosses, such as the edge strips under the SRAMs, take
+# no clusters.
+source flow/free_sites.tcl
+free_sites_init
+dict for {name boxes} $spare_regions {
+  set kept {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach row $::free_rows {
+      lassign $row row_y row_x0 row_x1 site orient row_y1
+      if {$row_y >= $y0 * $dbu && $row_y1 <= $y1 * $dbu && min($row_x1, $x1 * $dbu) - max($row_x0, $x0 * $dbu) >= $cluster_width} {
+        lappend kept $box
+        break
+      }
+    }
+  }
+  dict set spare_regions $name $kept
+}
+
 # Every region gets its share of the clusters by area, and at least one.
 set region_area [dict create]
 set total_area 0.0
@@ -92,42 +111,33 @@ proc grid_points {boxes count} {
 # -----------------------------------------------------------------------------
 # Clusters
 # -----------------------------------------------------------------------------
-# Each cluster stands in one row, centred on its grid point and kept inside
-# its box where the box is wide enough. Every input takes the LO output of
-# the cluster's own tie cell, and outputs stay open. The flip-flop's clock is
+# Each cluster stands in one row, on the free sites nearest its grid point,
+# and is held there (FIRM): the legalizer and the repairs of later stages
+# place the other cells around it. The tie cell stands second, with a free
+# site on each side for the implant rule npc.2, so that only the cluster's
+# own cells border those sites. Every input takes the LO output of the
+# cluster's own tie cell, and outputs stay open. The flip-flop's clock is
 # tied too, so it stays out of the clock tree and of the scan chains.
 # The flip-flop is the one cell left free to change, because the tree builder
 # stops at a register that is marked dont_touch.
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
-set row_bottoms [lsort -integer [dict keys $row_orient]]
-set row_y0     [lindex $row_bottoms 0]
-set row_height [expr {[lindex $row_bottoms 1] - $row_y0}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core_x0_dbu [[$block getCoreArea] xMin]
+set cluster_sites [expr {$cluster_width / $site_width + 2}]
 
 set report_lines {}
 set spare_area 0.0
 set cluster 0
+set largest_shift 0.0
 dict for {name boxes} $spare_regions {
   foreach point [grid_points $boxes [dict get $region_clusters $name]] {
-    lassign $point x y box
-    lassign $box bx0 by0 bx1 by1
-    set x [expr {round(($x * $dbu - $cluster_width / 2.0))}]
-    if {$bx1 * $dbu - $bx0 * $dbu >= $cluster_width} {
-      set x [expr {min(max($x, round($bx0 * $dbu)), round($bx1 * $dbu) - $cluster_width)}]
-    }
-    set x [expr {$core_x0_dbu + (max($x, $core_x0_dbu) - $core_x0_dbu) / $site_width * $site_width}]
-    set y [lindex $row_bottoms [expr {min([llength $row_bottoms] - 1, max(0, int(($y * $dbu - $row_y0) / $row_height)))}]]
-    set orient [dict get $row_orient $y]
+    lassign $point grid_x grid_y
+    lassign [free_sites_find $cluster_sites $grid_x $grid_y [list manhattan $grid_x $grid_y]] x y orient shift
+    set largest_shift [expr {max($largest_shift, $shift)}]
 
     set prefix ${spare_prefix}${cluster}
     set tie [odb::dbInst_create $block $spare_tie ${prefix}_tie]
     set low [odb::dbNet_create $block ${prefix}_low]
     [$tie findITerm LO] connect $low
-    set cluster_insts [list $tie]
+    set cluster_insts {}
     set kinds [dict create]
     foreach master $spare_cells {
       set kind [regsub {_\d+$} [regsub {^.*__} [$master getName] {}] {}]
@@ -147,11 +157,15 @@ dict for {name boxes} $spare_regions {
       }
       lappend cluster_insts $inst
     }
+    set cluster_insts [linsert $cluster_insts 1 $tie]
 
     foreach inst $cluster_insts {
+      if {$inst eq $tie} {
+        incr x $site_width
+      }
       $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       if {[[$inst getMaster] getName] ne $spare_flop_master} {
         $inst setDoNotTouch 1
       }
@@ -160,6 +174,9 @@ dict for {name boxes} $spare_regions {
       lappend report_lines [format "%-24s %-28s %9.2f %9.2f  %s" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
       set x [expr {$x + [[$inst getMaster] getWidth]}]
+      if {$inst eq $tie} {
+        incr x $site_width
+      }
     }
     $low setDoNotTouch 1
     incr cluster
@@ -172,13 +189,14 @@ dict for {name boxes} $spare_regions {
 set figure [format "spare cells: %d clusters, %d cells, %.0f um2, %.2f %% of the cell area" \
   $cluster [llength $report_lines] $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]]
 set channel [open $report_dir/spare_cells.rpt w]
-puts $channel "Spare cells as placed after global placement, before legalization"
+puts $channel "Spare cells as placed and held after global placement"
 puts $channel [format "%-24s %-28s %9s %9s  %s" name master x y region]
 puts $channel [join $report_lines \n]
 puts $channel $figure
 close $channel
 
 puts $figure
+puts [format "spare cells: clusters on free sites at most %.2f um from their grid points" $largest_shift]
 dict for {name count} $region_clusters {
   puts [format "  %-12s %3d clusters" $name $count]
 }
