@@ -12,7 +12,7 @@ exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
 R09, R11, R13).
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
-The commit is that of the RTL; runs R16 to R17F are of the derivative noia_rake8,
+The commit is that of the RTL; runs R16 to R18 are of the derivative noia_rake8,
 whose RTL is release 1.2's with the patches of eco/ and derivative/.
 
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
@@ -36,4 +36,5 @@ R15     release 1.3.1, ECO sign-off   ed2ecea        +0.127     0.00      +0.103
 R16     noia_rake8, placement (b)     b96903b        +0.530     0.00      --         4,791        --     --           R16
 R17     noia_rake8, first full pass   b96903b        +0.373     0.00      +0.104     4,791        2      842,299      R17
 R17F    noia_rake8, frozen outline    b96903b        +0.069     0.00      +0.101     2,578        2      821,359      R17
+R18     noia_rake8, closure layout    b96903b        +0.185     0.00      +0.092     --           0      --           R18
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
