@@ -38,7 +38,8 @@ testbench pass on its patched RTL with the merge cases, and the floorplan
 check, the four-state reset bench (tests/xstate), the scan shift bench
 (tests/scan) and the clock target check (flow/checks/clock_targets.py) are in
 place. Rows D1 to D5 are covered by the derivative's own layout runs and
-benches, which the last column names with their run records.
+benches, which the last column names with their run records. Rows D6 to D10
+are the faults that the derivative's closure found in its own plan and flow.
 
 In rows V11 onward an action (an assignment, a retirement or any other
 decision of a report) is taken in cycle a, and a judgement is named by the
@@ -622,6 +623,57 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - Release 1.3.1's power by unit on its workload at tt, recorded (run
        record R17), and sign-off's power figures on the derivative's
        workload
+   * - D6
+     - On floorplan (b) the combiner and the searcher's input registers stand
+       at the band's east end, 2,390 um from the clock pins on the west edge.
+       The kit's best repeated wire takes 1.84 ns over that distance, and the
+       mux, a gate, a leaf and the levels of fan-out that 10,565 pins need
+       from one root add about 2.1 ns, so a balanced tree lands near 3.9 ns
+       against the 3.5 ns limit. A pin on the north or south edge lies
+       farther from the plaza's corners.
+     - High
+     - Open. The tree stage takes 0.47 ns off the frozen layout's latest pin
+       (gates copied by region, no weak cells in the upper levels, early
+       leaves padded); the limit needs a floorplan with the logic between the
+       pairs, where the sinks' centre and the root can meet, inside the same
+       outline.
+     - Latency budget and tree trials (run record R18, sections 2 and 3),
+       clock target check on the routed layout (run record R18)
+   * - D7
+     - The south-east SRAM stands against the core's east edge, so the pins
+       of its port 1 face no site. Their tie cells stood 420 um away across
+       the SRAM, and the net's via4 over the pins, joined to no diffusion
+       below met5, breaks the via4 antenna ratio (10.67 against 6.00).
+     - High
+     - A strip of 20 um of rows east of the east pairs, and tie cells held on
+       the free sites nearest the SRAM pins they hold.
+     - Sign-off's antenna check and the stage's tie report (run record R18)
+   * - D8
+     - Spare-cell clusters whose grid points fell in the strips under the
+       south SRAMs, where no rows stand, were legalized 211 to 367 um away,
+       so the hand-off's spare places were not those the clusters were made
+       for.
+     - Medium
+     - Clusters are made only where rows stand, on the free sites nearest
+       their grid points, and held there.
+     - make rake8-spare-list, largest move (run record R18)
+   * - D9
+     - The technology LEF gives minimum hole areas for met1 and met2 only, so
+       the router closed two met4 hairpins with their own via4 landing into
+       holes of 0.17 and 0.19 um2 that sign-off's DRC fails (m4.7).
+     - Medium
+     - The kit's hole areas for met3 to met5 are given to the router and its
+       checker in the route stage.
+     - Sign-off's DRC (run record R18)
+   * - D10
+     - Synthesis constraints moved away from the mode constraints lost their
+       clocks without an error, synthesis built for area (44,413 cells) and
+       the layout was 17 ns short at placement, and no stage failed.
+     - High
+     - A check after synthesis reads the clocks that its constraints create
+       and its worst slack at ss, and stops the floorplan when a mode clock
+       is missing or no path is timed.
+     - make synth-check-bad on commit 5688ccb's synthesis log, in CI
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

@@ -660,3 +660,219 @@ over its target, and the base's open items (the first global route's
 overflow, the tree stage's estimate of the clock wires), none of which
 changes the views. Release 1.2 and 1.3.1 hold no spare cells, so a later
 change is a functional ECO with new cells, not a metal-only one.
+
+=============================
+11  Derivative noia_rake8
+=============================
+
+The derivative noia_rake8 is the block at the planned four fingers per bank.
+Its top module ``noia_rake`` has eight fingers, 0 to 3 in bank 0 and 4 to 7
+in bank 1, and eight deskew SRAMs of the same macro, and its RTL includes
+release 1.3's merged-path retirement (NOIA-RAKE design specification, section
+12). ``make rake8`` builds it and its views beside the released block. It is
+not signed off. Its layout figures here are those of run record R17's layout
+on the frozen outline, which is being closed, so they will change with
+closure.
+
+11.1  Differences from the released block
+-----------------------------------------
+
+The names of modules, ports and registers, the clocks and modes, the resets
+and sequences of sections 2 and 4, the port budgets of section 3, the scan
+ports and the supply domain are kept. The fingers, the SRAMs and the outline
+grow, and the SRAMs are turned and stand in two rows of four against the
+north and south edges, with the logic in a west plaza and in the band
+between the rows (NOIA-RAKE design specification, section 12.4). The
+parameters that differ are listed below.
+
+==============================  ===========================  ===========================
+Parameter                       Release 1.3.1 (R15)          noia_rake8 (R17)
+==============================  ===========================  ===========================
+Fingers                         6, three per bank            8, four per bank
+Deskew SRAMs                    6, three rows of two         8, two rows of four turned
+                                                             (R90 and R270)
+Die                             2,083.80 x 1,498.72 um       2,410.86 x 1,729.92 um
+                                (3.123 mm2)                  (4.171 mm2)
+Core                            2,063.56 x 1,474.24 um       2,390.62 x 1,708.16 um
+Cells after synthesis           44,173                       57,118
+Scan chains                     8 of 1,082 to 1,083          8 of 1,356 to 1,357
+                                registers                    registers
+Spare cells                     none                         808 in 101 clusters
+Power on the workload at tt     70.05 mW, ceiling 74.0 mW    95.32 mW, ceiling 90.6 mW
+==============================  ===========================  ===========================
+
+11.2  Ports and clock pins
+--------------------------
+
+The ports are those of the NOIA-RAKE port and register interface, section 1,
+with the same 204 signal pins and widths, because no port holds a finger
+index. Its section 9 (Derivative noia_rake8) gives what changes at them. The
+count field of a symbol word (sym_data bits 29:26) runs from 0 to 8, and the
+searcher port takes a report at most once every 24 clk_core cycles, not 20.
+
+The clock and reset pins stand on the derivative's die as listed below (the
+final DEF of run record R17). A position is the centre of the pin shape in
+um from the die's lower-left corner. The met3 shapes are 0.80 x 0.30 um and
+the met2 shapes 0.14 x 0.485 um.
+
+==========  ===========  =====  =====  ==================
+Pin         Active       Edge   Layer  Position (um)
+==========  ===========  =====  =====  ==================
+clk_core    rising edge  west   met3   y = 853.74
+scan_clk    rising edge  west   met3   y = 856.46
+clk_adc     rising edge  west   met3   y = 1,110.10
+hclk        rising edge  north  met2   x = 72.91
+rst_core_n  low          south  met2   x = 92.23
+rst_adc_n   low          west   met3   y = 926.50
+hresetn     low          north  met2   x = 351.67
+==========  ===========  =====  =====  ==================
+
+clk_core and scan_clk are fixed by the floorplan at the height of the band
+between the SRAM rows, where the clock budget puts the root of clk_core. The
+other pins are placed within their edge group. Every group keeps the edge
+and layer of section 5.2, over the spans listed below. The positions follow
+the derivative's outline, so the chip takes them from its LEF view.
+
+=====  ===================================  ====  =====  ===================================
+Edge   Ports                                Pins  Layer  Span on the edge (um)
+=====  ===================================  ====  =====  ===================================
+West   clk_core, scan_clk, clk_adc,         28    met3   y = 853.74 to 1,323.62, with
+       rst_adc_n, adc_sample[23:0]                       adc_sample from y = 1,152.26
+North  hclk, hresetn, ahb_*                 88    met2   x = 20.47 to 503.47, over the plaza
+East   srch_*, sym_*                        69    met3   y = 839.46 to 964.58, facing the band
+South  rst_core_n, test_mode, scan_en,      19    met2   x = 92.23 to 503.47, under the plaza
+       scan_in[7:0], scan_out[7:0]
+=====  ===================================  ====  =====  ===================================
+
+11.3  Registers at eight fingers
+--------------------------------
+
+The map and fields are those of the NOIA-RAKE port and register interface,
+section 6, with the differences of its section 9 (Derivative noia_rake8). No
+field holds a finger index and no register holds a mask of fingers, so every
+field keeps its width and only the finger-indexed range moves. The
+finger-indexed registers and the event counters are listed below.
+
+=============================  ==============  ====================  ====================
+Register or field              Offset, bits    Six fingers           Eight fingers
+=============================  ==============  ====================  ====================
+FINGER_STATUS f                0x080 + 4f      f = 0 to 5,           f = 0 to 7,
+                                               0x080 to 0x094        0x080 to 0x09C
+First offset answering ERROR   after them      0x098                 0x0A0
+ALLOC_COUNTS, ALLOC_EVENTS     0x03C, 0x040    8-bit fields,         unchanged
+                                               saturating at 255
+Symbol word count              sym_data 29:26  0 to 6                0 to 8
+=============================  ==============  ====================  ====================
+
+ID reads 0x52414B01 in both builds. Software tells them apart by reading
+FINGER_STATUS 6 at 0x098, which answers OKAY only with eight fingers.
+
+11.4  Power
+-----------
+
+The supplies and the SRAM supplies are those of section 6.1, with the met5
+straps as supply pins fed at their west and east ends. In the derivative the
+met5 straps stand in pairs, VGND and then VPWR 3.4 um above it, every
+27.2 um, so that one pair lies over the supply sides of each turned SRAM
+(NOIA-RAKE design specification, section 12.4). The IR-drop share of section
+6.2 applies, with each of the eight SRAMs taken at 4 mW.
+
+The derivative's ceiling is 90.6 mW on the workload at tt_025C_1v80. It is
+release 1.3.1's 70.05 mW by unit (run record R15) with each unit scaled by
+its count at eight fingers: the SRAMs and fingers by 8/6, the clock network
+by the registers (10,852 against 8,660) and the repair, port and fill cells
+by the synthesized cells (55,265 against 44,173). Run record R17 measured
+the figures below on its layout.
+
+==============================  ================  ==================
+Figure, workload at tt          Limit             Run record R17
+==============================  ================  ==================
+Power                           at most 90.6 mW   95.32 mW (missed)
+Clock network                                     19.52 mW
+Clock-power share               at most 0.18      0.196 (missed)
+SRAMs, 4 mW each                                  32.00 mW
+SRAMs, their views                                18.25 mW
+Static IR drop per rail         3%                pass
+==============================  ================  ==================
+
+The SRAM figures rest on the macro's typical view and the 4 mW allowance, so
+they are estimates (section 8). The miss lies mainly in the clock network,
+which takes 19.52 mW where the registers scale release 1.3.1's to about
+16.1 mW.
+
+11.5  Spare cells
+-----------------
+
+The derivative carries spare cells for metal-only changes, which the released
+block does not (section 10). Each of the 101 clusters holds the cells listed
+below (sky130_fd_sc_hd), 808 cells and 6,698 um2 in all, 0.79% of the
+standard-cell area of run record R17's layout.
+
+================  =================  ======
+Cell              In each cluster    Total
+================  =================  ======
+inv_2             2                  202
+nand2_2           1                  101
+nor2_2            1                  101
+mux2_2            1                  101
+buf_2             1                  101
+sdfxtp_1          1                  101
+conb_1, the tie   1                  101
+================  =================  ======
+
+Every input of a cluster, the flip-flop's D, SCD, SCE and CLK included, is
+tied to the LO output of its conb_1, and every output is left open. The
+spare flip-flops stay outside the scan chains, so a change that uses one
+stitches it into a chain or clocks it from the nearest leaf (NOIA-RAKE
+design specification, section 12.7). ``make rake8-spare-list`` writes the
+hand-off file ``spare_cells.rpt`` from the final layout, with the name, cell,
+place (lower-left corner in um), orientation and move of every spare, and
+fails where a spare is missing or an input is not tied. On R17's layout it
+listed 808 of 808. The clusters lie as listed below, by the place of their
+conb_1, within bounds taken from the floorplan.
+
+==========================  ===============================================  ========
+Area                        Bounds (um)                                      Clusters
+==========================  ===============================================  ========
+West plaza                  x = 10.12 to 513.82, full core height            33
+Band between the rows       y = 705.35 to 1,001.45, east of the plaza        25
+Pair gaps, 80 um            x = 930.36 to 1,010.62 and 1,903.72 to 1,983.98  23
+Back gap, 60 um             x = 1,427.16 to 1,487.18                         11
+Strip above the north row   y = 1,684.55 to 1,719.04                         9
+==========================  ===============================================  ========
+
+Clusters 32, 52 and 72 were made under the south row and stand split in
+R17's layout. Their buf_2 and sdfxtp_1 lie on the far side of an SRAM, more
+than 400 um from the other six cells.
+
+11.6  Scheduled skew
+--------------------
+
+Each finger's dump_early group of clk_core is scheduled 1.0 ns +- 0.15 ns
+ahead of the tree at ss_100C_1v60, and the measured latency of each of the
+eight groups at both corners is given in the derivative's skew schedule,
+section 3 (Measured latency), which ``make rake8-clock-targets`` writes from
+the routed, extracted layout.
+
+11.7  Open items
+----------------
+
+The derivative's rows of the project's list of pending items are listed
+below with the figures of run record R17. Every one is open, and closure of
+the derivative is the next job.
+
+=============================  ============================================  ===============
+Item                           Run record R17                                Limit
+=============================  ============================================  ===============
+Insertion delay at ss          clk_core 4.779 ns, scan_clk 4.904 ns          3.5 ns
+Skew outside groups, clk_core  0.810 ns                                      0.6 ns
+dump_early offsets             fingers 3, 4 and 5, 0.18 to 0.32 ns late      0.15 ns of plan
+Clock-power share              0.196 of 95.32 mW                             0.18
+Power on the workload at tt    95.32 mW                                      90.6 mW
+Slew at ss                     21 pins over, worst 0.635 ns at two           0.5 ns
+                               route-stage clock taps
+Capacitance at ss              g_deskew[6] dout0[29], 28.37 fF               27.56 fF
+Antenna                        3 nets at port 1 of g_deskew[7] (addr1[0],    ratio 6.00
+                               addr1[1], clk1), via4 ratio 10.67
+DRC                            2 markers of m4.7 (m4 hole area) in the band  clean
+=============================  ============================================  ===============

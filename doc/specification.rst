@@ -1597,7 +1597,12 @@ prints the same FIGURE lines, held to 320 cycles per symbol and no dropped
 samples. Coverage, mutants, release 1.3's merge cases and release 1.3.1's
 allocator bench (make rake8-unit) run at eight fingers.
 
-The derivative's limits cap the cell count and the clock-power share. A
-ceiling on the block's power is added to them at RTL freeze. It is derived
-from release 1.3.1's power by unit on its workload at tt, scaled by each
-unit's count: 86.05 mW (run record R17, section 5).
+The derivative's limits cap the cell count, the clock-power share, the die
+area (4.165 to 4.235 mm2, around the outline of the RTL freeze) and the
+block's power on its workload at tt, at most 90.6 mW. The ceiling is release
+1.3.1's power by unit scaled by each unit's count: the SRAMs and fingers by
+8/6, the clock network by the registers (10,852 against 8,660) and the
+repair, port and fill cells by the synthesized cells (55,265 against
+44,173), the other units as in release 1.3.1. Scaled by unit counts alone,
+with the clock network and repair cells at release 1.3.1's figures, it would
+be 86.05 mW (run record R17, section 5).
