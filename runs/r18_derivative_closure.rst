@@ -15,9 +15,9 @@ rake8-clock-budget``, which now traces scan_clk in the shift mode as well as
 clk_core. The tree trials of section 3 ran the clock-tree stage on that
 layout's placement in build folders of their own, at 4 threads, and are
 judged at the tree stage (the stage's clock report and the latency notes in
-its log). The closed layout of section 4 is built by ``make rake8
-THREADS=4`` from an empty build folder; its sign-off runs are those of
-sections 5 and 6.
+its log). The closure layout of section 4 is built by ``make rake8
+THREADS=4`` from an empty build folder and signed off there; section 5
+traces its trees, and section 6 rebuilds the released block.
 
 2  Latency budget of the frozen layout
 ======================================
@@ -151,12 +151,22 @@ the pending list. The other items, from that run's report:
 - goals: power 108.19 mW (ceiling 90.6), clock network 31.50 mW, share
   0.291 (at most 0.18).
 
-The project's checks (same run): clock targets fail (clk_core latest 5.421
-ns, skew 1.658 ns at ss; tree stage 4.418 / 0.586); the eight dump_early
-groups at -0.890 to -1.059 ns at ss, all on plan; SRAM capture at most 0.159
-ns at ss; hold buffers 2.26 % of the standard-cell area; routed utilization
-47.7 % at the route stage, 48.7 % with fill counted by the floorplan check;
-XSTATE PASS; spare listing PASS, largest move 0.00 um.
+The stages' own reports of this layout (8_final_clocks.rpt, 8_final.rpt):
+clk_core latest register 5.421 ns and skew 1.658 ns at ss (tree stage 4.418
+/ 0.586); six of the eight dump_early groups on plan at ss, fingers 5
+(-0.610 ns) and 6 (-1.163 ns) off it; SRAM capture at most 0.129 ns after
+clk0 at ss (g_deskew[4]); hold buffers 2.26 % of the standard-cell area;
+utilization 49.6 %, over the 48 +- 1 % of the specification.
+
+The project's checks of the same make run: the spare listing PASS (largest
+move 0.00 um) and the four-state runs XSTATE PASS, with their fault failing
+as it must. The clock target check, the routed floorplan check, the view
+read-back and the scan shift on the final netlist did not run: while
+sign-off ran, the working tree held the bounded retap of section 5, and the
+checks' make saw the changed settings, rebuilt the stages up to the route
+stage in the same build folder and stopped there (global-route setup -0.787
+ns), so their targets were not remade. The final DEF, netlist and GDS that
+sign-off read were not overwritten (final DEF of 12:18 UTC).
 
 5  What the route stage did to the trees
 ========================================
@@ -200,5 +210,9 @@ is between the two commits, not with R15's files.
   (section 3) and the routed figures above; the floorplan limit of review row
   D6 stands.
 - Clock power and the power ceiling missed (31.50 mW, 108.19 mW).
+- Utilization 49.6 % (48 +- 1 %); dump_early groups of fingers 5 and 6 off
+  plan on the routed layout.
+- The clock target, floorplan, view and final-netlist scan checks to be run
+  on this layout.
 - Port skew and the 64 slew pins, both from the route stage's taps.
 - No --release run; release 2.0 is not made.
