@@ -10,6 +10,14 @@ source flow/read_corners.tcl
 source flow/clock_procs.tcl
 source flow/clock_report.tcl
 
+# Late leaves fed from earlier nets on the global routes (below); a level's
+# settings of this stage may change that
+set route_late_taps 1
+set route_late_margin $late_margin
+if {[info exists ::env(ROUTE_SETTINGS)] && $::env(ROUTE_SETTINGS) ne ""} {
+  source $::env(ROUTE_SETTINGS)
+}
+
 set_placement_padding -masters $tie_master -left 1 -right 1
 repair_without_noise_cures
 
@@ -65,7 +73,9 @@ global_route -start_incremental
 # earlier nets again, ahead of the repairs, which mend the hold paths that
 # this shortens.
 set estimate_source global_routing
-retap_late_points $trunk_clock $late_margin routed_late_tap
+if {$route_late_taps} {
+  retap_late_points $trunk_clock $route_late_margin routed_late_tap
+}
 keep_clock_cells
 estimate_parasitics -global_routing
 
