@@ -99,9 +99,11 @@ LEVEL_SETTINGS   ?=
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 SRAM_PATTERN     ?=
 # A level's settings of the route stage alone, read after its own, so that
-# a change there does not rebuild the stages before it
+# a change there does not rebuild the stages before it; the same for the
+# repair stage on the routed layout
 ROUTE_SETTINGS   ?=
-export LEVEL_SETTINGS SRAM_PATTERN ROUTE_SETTINGS
+REPAIR_SETTINGS  ?=
+export LEVEL_SETTINGS SRAM_PATTERN ROUTE_SETTINGS REPAIR_SETTINGS
 FLOW_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
 LATE_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
                 tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
@@ -246,7 +248,7 @@ $(STAMPS)/route.sum: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(LATE_COMMON) $(ROUTE_SETTINGS) $(BUILD)/6_cts.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(STAMPS)/eco.sum: $(BUILD)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(LATE_COMMON) $(BUILD)/7_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco.tcl $(LATE_COMMON) $(REPAIR_SETTINGS) $(BUILD)/7_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(STAMPS)/final.sum: $(BUILD)/$(FINAL_INPUT) FORCE
 	$(call stamp,flow/finish.tcl $(LATE_COMMON) $(BUILD)/$(FINAL_INPUT),$(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST))
@@ -519,7 +521,7 @@ RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
-                  ROUTE_SETTINGS=flow/noia_rake8_route.tcl \
+                  ROUTE_SETTINGS=flow/noia_rake8_route.tcl REPAIR_SETTINGS=flow/noia_rake8_repair.tcl \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
                   CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst \
                   README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png

@@ -10,6 +10,14 @@ source flow/read_corners.tcl
 source flow/clock_procs.tcl
 source flow/clock_report.tcl
 
+# A level's settings of this stage
+set repair_sink_slew   {}
+set repair_slew_passes 0
+set repair_move_limit  10.0
+if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
+  source $::env(REPAIR_SETTINGS)
+}
+
 set_placement_padding -masters $tie_master -left 1 -right 1
 repair_without_noise_cures
 
@@ -64,6 +72,82 @@ if {[llength $swapped]} {
 }
 
 # -----------------------------------------------------------------------------
+# Slow register clock pins
+# -----------------------------------------------------------------------------
+# A leaf net whose register clock pins exceed the sink slew at ss on the
+# extracted wires hands its far loads, those more than half the farthest
+# load's distance from the driver, to a clock buffer halfway to them.
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 5 $pin]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew of [get_full_name $pin] at $corner"
+  }
+  expr {max($rise, $fall)}
+}
+
+if {$repair_sink_slew ne ""} {
+  foreach {corner rules} [list $slow_corner $::env(RC_RULES_SLOW) $fast_corner $::env(RC_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $build_dir/7_eco_leaves.$corner.spef
+  }
+  read_corner_parasitics $build_dir/7_eco_leaves
+  set slow_nets {}
+  foreach clock [all_clocks] {
+    foreach pin [register_sinks $clock] {
+      if {[pin_slew $pin $slow_corner] <= $repair_sink_slew} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ni $slow_nets} {
+        lappend slow_nets $net
+      }
+    }
+  }
+  global_route -start_incremental
+  set split_nets {}
+  foreach net $slow_nets {
+    lassign [inst_xy [driver_of $net]] dx dy
+    set loads {}
+    set farthest 0
+    foreach iterm [input_loads $net] {
+      lassign [inst_xy [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $iterm $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    set far [lmap load $loads {expr {[lindex $load 3] > $farthest / 2.0 ? $load : [continue]}}]
+    set name "slow_leaf_[expr {[llength $split_nets] / 2 + 1}]"
+    set cell [insert_clock_cell [lindex $far 0 0] $trunk_master $name]
+    set branch [[output_iterm $cell] getNet]
+    set sx 0.0
+    set sy 0.0
+    foreach load $far {
+      lassign $load iterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      if {[$iterm getNet] ne $branch} {
+        move_clock_pin $iterm $branch
+      }
+    }
+    set count [llength $far]
+    $cell setLocation [expr {round(($dx + $sx / $count) / 2.0)}] [expr {round(($dy + $sy / $count) / 2.0)}]
+    puts [format "%s: %d of %d loads of %s behind %s" $name $count [llength $loads] [$net getName] [$cell getName]]
+    lappend split_nets $net $branch
+  }
+  if {[llength $split_nets]} {
+    keep_clock_cells
+    detailed_placement
+    foreach net $split_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $split_nets]} {
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 0
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repairs
 # -----------------------------------------------------------------------------
 # Routed wires load some drivers more than the estimates did, so a few data
@@ -77,6 +161,157 @@ foreach mode $modes {
 set_mode func
 repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
 read_constraints
+
+# -----------------------------------------------------------------------------
+# Slow nets left by the repair
+# -----------------------------------------------------------------------------
+# The repair passes over nets of the case-analysis ports and reads some
+# routed nets lighter than their written extraction does. Nets whose pins
+# exceed the aim on that extraction at ss are mended: a detour (wire over
+# twice its box and 100 um more) is routed again, otherwise the driver takes
+# the next size of its kind. Only the sized cells move.
+proc net_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_xy [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {[string first $stem $name] != 0} continue
+      set other_size [string range $name [string length $stem] end]
+      if {![string is digit -strict $other_size] || $other_size <= $size} continue
+      if {$best ne "" && $other_size >= $best_size} continue
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        set best $name
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+proc slow_nets {aim} {
+  foreach {corner rules} [list $::slow_corner $::env(RC_RULES_SLOW) $::fast_corner $::env(RC_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::build_dir/7_eco_slew.$corner.spef
+  }
+  read_corner_parasitics $::build_dir/7_eco_slew
+  # Sign-off reads the slews on the nets of the case-analysis ports too,
+  # which the report leaves out while they are constant.
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $aim [current_design]
+    unset_case_analysis [get_ports $::case_inputs]
+  }
+  set_mode func
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  read_constraints
+  read_corner_parasitics $::build_dir/7_eco_slew
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set found [get_pins -quiet $name]
+    if {![llength $found]} continue
+    set pin [sta::sta_to_db_pin $found]
+    if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} continue
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+if {$repair_slew_passes > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set pass 1} {$pass <= $repair_slew_passes} {incr pass} {
+    set nets [slow_nets $eco_slew_aim]
+    puts "slow nets: pass $pass, [llength $nets] nets over $eco_slew_aim ns at $slow_corner"
+    if {![llength $nets]} break
+    if {$pass == $repair_slew_passes} {
+      puts "slow nets: [join [lmap net $nets {$net getName}] {, }] left after the last pass"
+      break
+    }
+    global_route -start_incremental
+    set changed {}
+    set moved {}
+    set sized {}
+    foreach net $nets {
+      set wire [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double($dbu)}]
+      set box [net_box $net]
+      set driver [driver_of $net]
+      if {$wire > 2.0 * $box && $wire - $box > 100.0} {
+        puts [format "slow nets: %s, wire %.0f um round a box of %.0f um, routed again" [$net getName] $wire $box]
+        lappend changed $net
+      } elseif {$driver ne "" && ![$driver isDoNotTouch] && [set larger [next_size [[$driver getMaster] getName]]] ne ""} {
+        puts "slow nets: [$net getName], [$driver getName] from [[$driver getMaster] getName] to $larger"
+        dict set sized $driver [list [$driver getMaster] [$driver getLocation] [$driver getOrient]]
+        $driver swapMaster [[ord::get_db] findMaster $larger]
+        lappend moved $driver
+        foreach iterm [$driver getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend changed [$iterm getNet]
+          }
+        }
+      } else {
+        puts "slow nets: [$net getName], left as it is"
+      }
+    }
+    foreach net [lsort -unique $changed] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    # A sized cell that found no room near its place goes back to its size
+    # and place, since its nets would grow by more than the size gains.
+    dict for {driver old} $sized {
+      lassign $old master location orient
+      lassign $location x0 y0
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+      if {$distance > $repair_move_limit} {
+        puts [format "slow nets: %s would move %.1f um, left at %s" [$driver getName] $distance [$master getName]]
+        $driver swapMaster $master
+        $driver setOrient $orient
+        $driver setLocation $x0 $y0
+      }
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    if {![llength $changed]} break
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 0
+  }
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
