@@ -139,6 +139,39 @@ switch $sram_pattern {
     set clock_pin_y [expr {($south_top + $north_y) / 2.0}]
     set clock_side left
   }
+  cross {
+    # Candidate (d): one pair of turned SRAMs in each corner, their port-0
+    # edges facing a shared gap as in (b). The logic takes a cross between
+    # the pairs, a column down the middle of the core and the band between
+    # the rows, into which every gap opens, so that the clock sinks centre
+    # on the crossing.
+    set turned_width  $sram_height
+    set turned_height $sram_width
+    set x0 [snap_up [expr {$core_x0 + $west_strip}] $site_width $core_x0]
+    set x1 [snap_up [expr {$x0 + $turned_width + $pair_gap}] $site_width $core_x0]
+    set x3 [snap_down [expr {$core_x1 - $east_strip - $turned_width}] $site_width $core_x0]
+    set x2 [snap_down [expr {$x3 - $pair_gap - $turned_width}] $site_width $core_x0]
+    set columns [list $x0 R90 $x1 R270 $x2 R90 $x3 R270]
+    set south_y [turned_y [expr {$core_y0 + $edge_strip}] 1]
+    set north_y [turned_y [expr {$core_y1 - $edge_strip - $turned_height}] -1]
+    foreach {x orientation} $columns column {0 1 2 3} {
+      lappend places [list $column $x $north_y $orientation]
+      lappend places [list [expr {$fingers_per_bank + $column}] $x $south_y $orientation]
+    }
+    set column_x0 [expr {$x1 + $turned_width + $macro_halo}]
+    set column_x1 [expr {$x2 - $macro_halo}]
+    set band [list [expr {$south_y + $turned_height}] $north_y]
+    puts [format "  column %.1f um wide, band %.1f um high, pair gaps %.1f um" \
+      [expr {$column_x1 - $column_x0}] [expr {$north_y - $south_y - $turned_height}] $pair_gap]
+    set west_span  [list [expr {[lindex $band 0] + $macro_halo}] [expr {[lindex $band 1] - $macro_halo}]]
+    set east_span  $west_span
+    set north_span [list [expr {$column_x0 + $macro_halo}] [expr {$column_x1 - $macro_halo}]]
+    set south_span $north_span
+    # The north edge over the column is the edge point nearest the
+    # crossing, 0.33 mm nearer than the west edge at the band's height.
+    set clock_side top
+    set clock_pin_x [expr {($column_x0 + $column_x1) / 2.0}]
+  }
   default {
     error "unknown SRAM pattern $sram_pattern"
   }

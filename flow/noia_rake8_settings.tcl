@@ -12,7 +12,9 @@ set frozen_routed_area     866700.0
 
 # SRAM pattern: pairs, candidate (b), two rows of four turned SRAMs in pairs;
 # plaza, candidate (c), rows of three facing a central plaza and a turned
-# pair at its west end. A candidate's build may name it in SRAM_PATTERN.
+# pair at its west end; cross, candidate (d), a turned pair in each corner
+# and the logic in a cross between them. A candidate's build may name it in
+# SRAM_PATTERN.
 set sram_pattern           pairs
 if {[info exists ::env(SRAM_PATTERN)] && $::env(SRAM_PATTERN) ne ""} {
   set sram_pattern $::env(SRAM_PATTERN)
@@ -41,6 +43,9 @@ set gap_blockage           none
 # met5, whose via4 over the pins broke the antenna ratio (run record R17).
 # Rows of 20 um get taps and hold the ties beside their pins.
 set east_strip             20.0
+# Rows west of the west pairs in candidate (d), whose west SRAMs turn port 1
+# to the west edge
+set west_strip             20.0
 
 # Turned SRAMs: their met4 supply sides run across them, VGND 1.36 to 3.10
 # um and VPWR 4.76 to 6.50 um inside each end. The logic grid's met5 straps

@@ -119,7 +119,7 @@ edge_region search_input allocator $search_input_pattern srch_* east
 edge_region ahb registers $ahb_pattern ahb_* north
 
 # -----------------------------------------------------------------------------
-# Plaza and combiner of the pairs
+# Plaza and combiner
 # -----------------------------------------------------------------------------
 # Placed by their connections alone, the fingers, the engine and the
 # combiner spread over the whole core, differently in every run, and a
@@ -128,8 +128,9 @@ edge_region ahb registers $ahb_pattern ahb_* north
 # sym_ pins, and every other unit holds to one plaza region: the west plaza
 # and the band up to the combiner. The gaps stay out of it: logic there
 # reached the plaza over the SRAMs on met5 and crowded the strip above the
-# north row (run record R16). Other arrangements leave the combiner to its
-# connections, padded as in the block.
+# north row (run record R16). The cross of candidate (d) is held in the
+# same way, with the combiner at the crossing. Other arrangements leave the
+# combiner to its connections, padded as in the block.
 set region_units [dict create search_input search_input ahb ahb]
 if {$sram_pattern eq "pairs"} {
   set columns [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 0}]]
@@ -160,6 +161,107 @@ if {$sram_pattern eq "pairs"} {
   dict set region_units plaza [concat front engine registers allocator \
     [lsort -dictionary [lsearch -all -inline [dict keys $members] finger_*]]]
   puts [format "  plaza in %d boxes, combiner %.1f to %.1f um in the band" [llength $plaza_boxes] $combiner_x0 $combiner_x1]
+} elseif {$sram_pattern eq "cross"} {
+  set lefts   [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 0}]]
+  set rights  [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 2}]]
+  set tops    [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 3}]]
+  set bottoms [lsort -real -unique [lmap inst $srams {lindex [box_um [$inst getBBox]] 1}]]
+  set column_x0 [expr {[lindex $rights 1] + $macro_halo}]
+  set column_x1 [expr {[lindex $lefts 2] - $macro_halo}]
+  set band_y0 [expr {[lindex $tops 0] + $macro_halo}]
+  set band_y1 [expr {[lindex $bottoms end] - $macro_halo}]
+  set centre_x [expr {($column_x0 + $column_x1) / 2.0}]
+  set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+
+  # The searcher's input registers join the combiner at the centre, so that
+  # no clock sink stands at the far east end of the band.
+  dict unset regions search_input
+  set combiner_units {combiner search_input}
+
+  # clk_core's test clock mux stands at the centre, so that the tree builder
+  # roots the tree there and the trunk from the north pins runs straight
+  # down the column. Placed by its connections it stood above the north-west
+  # pair, and the trunk ran 730 um west before the tree came back east.
+  set root_cells [lmap iterm [[[$block findBTerm $root_clock_pin] getNet] getITerms] {$iterm getInst}]
+  set root_area 0.0
+  foreach inst $root_cells {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set root_area [expr {$root_area + $area}]
+    dict for {unit cells} $members {
+      set at [lsearch -exact $cells $inst]
+      if {$at < 0} continue
+      dict set members $unit [lreplace $cells $at $at]
+      dict set member_area $unit [expr {[dict get $member_area $unit] - $area}]
+    }
+  }
+  dict set members clock_root $root_cells
+  dict set member_area clock_root $root_area
+
+  # AHB slave at the column's north end
+  lassign [lindex [dict get $regions ahb] 0] ax0 ay0 ax1 ay1
+  set ax0 [expr {max($ax0, $column_x0)}]
+  set ax1 [expr {min($ax1, $column_x1)}]
+  dict set regions ahb [list [list $ax0 $ay0 $ax1 $ay1]]
+
+  # The four fingers of each side hold to that side's arm of the band and
+  # a strip of the column beside it over the full height, which meet at
+  # the crossing. Held to the whole cross, a finger spread over up to 1.7
+  # mm, so that its clock gates were copied into 475 regions; held to
+  # quarters whose two parts lay apart, their nets crossed the centre and
+  # the global route overflowed there. The middle of the column takes the
+  # engine at the north, the combiner at the band and the other shared
+  # units at the south, all at the fingers' fill.
+  set finger_units [lsort -dictionary [lsearch -all -inline [dict keys $members] finger_*]]
+  set shared_units {front registers allocator}
+  set column_height [expr {$ay0 - $core_y0}]
+  set combiner_room [expr {[area_of $combiner_units] / $combiner_fill}]
+  set open_room [expr {($column_x0 - $core_x0 + $core_x1 - $column_x1) * ($band_y1 - $band_y0) \
+    + ($column_x1 - $column_x0) * $column_height - $combiner_room}]
+  set fill [expr {[area_of [concat engine $shared_units $finger_units]] / $open_room}]
+
+  set side_units [dict create west {} east {}]
+  dict for {inst ram} $sram_unit {
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    dict lappend side_units [expr {($bx0 + $bx1) / 2.0 < $centre_x ? "west" : "east"}] finger_[string range $ram 4 end]
+  }
+  set west_room [expr {[area_of [dict get $side_units west]] / $fill - ($column_x0 - $core_x0) * ($band_y1 - $band_y0)}]
+  set east_room [expr {[area_of [dict get $side_units east]] / $fill - ($core_x1 - $column_x1) * ($band_y1 - $band_y0)}]
+  set middle_x0 [expr {$column_x0 + max(0.0, $west_room) / $column_height}]
+  set middle_x1 [expr {$column_x1 - max(0.0, $east_room) / $column_height}]
+  set middle_width [expr {$middle_x1 - $middle_x0}]
+  dict set regions fingers_west [list [list $core_x0 $band_y0 $column_x0 $band_y1] [list $column_x0 $core_y0 $middle_x0 $ay0]]
+  dict set region_units fingers_west [lsort -dictionary [dict get $side_units west]]
+  dict set regions fingers_east [list [list $column_x1 $band_y0 $core_x1 $band_y1] [list $middle_x1 $core_y0 $column_x1 $ay0]]
+  dict set region_units fingers_east [lsort -dictionary [dict get $side_units east]]
+
+  set engine_y0 [expr {$ay0 - [area_of engine] / $fill / $middle_width}]
+  set shared_y1 [expr {$core_y0 + [area_of $shared_units] / $fill / $middle_width}]
+  dict set regions engine [list [list $middle_x0 $engine_y0 $middle_x1 $ay0]]
+  dict set region_units engine engine
+  set plaza_boxes [list [list $middle_x0 $core_y0 $middle_x1 $shared_y1]]
+  if {$ax0 - $column_x0 > 1.0} {
+    lappend plaza_boxes [list $column_x0 $ay0 $ax0 $core_y1]
+  }
+  if {$column_x1 - $ax1 > 1.0} {
+    lappend plaza_boxes [list $ax1 $ay0 $column_x1 $core_y1]
+  }
+  dict set regions plaza $plaza_boxes
+  dict set region_units plaza $shared_units
+
+  # The mux's own box at the centre, cut out of the combiner
+  set root_size 30.0
+  set root_x0 [expr {$centre_x - $root_size / 2.0}]
+  set root_x1 [expr {$centre_x + $root_size / 2.0}]
+  set root_y0 [expr {$centre_y - $root_size / 2.0}]
+  set root_y1 [expr {$centre_y + $root_size / 2.0}]
+  dict set regions clock_root [list [list $root_x0 $root_y0 $root_x1 $root_y1]]
+  dict set region_units clock_root clock_root
+  dict set regions combiner [list [list $middle_x0 $shared_y1 $root_x0 $engine_y0] [list $root_x1 $shared_y1 $middle_x1 $engine_y0] \
+                                  [list $root_x0 $shared_y1 $root_x1 $root_y0] [list $root_x0 $root_y1 $root_x1 $engine_y0]]
+  dict set region_units combiner $combiner_units
+  puts [format "  fingers west of %.1f um and east of %.1f um at %.1f %%, combiner %.1f to %.1f um between the engine and the other shared units" \
+    $middle_x0 $middle_x1 [expr {100.0 * $fill}] $shared_y1 $engine_y0]
 }
 dict for {inst unit} $sram_unit {
   dict set region_units $unit [list $unit]
