@@ -38,7 +38,7 @@ testbench pass on its patched RTL with the merge cases, and the floorplan
 check, the four-state reset bench (tests/xstate), the scan shift bench
 (tests/scan) and the clock target check (flow/checks/clock_targets.py) are in
 place. Rows D1 to D5 are covered by the derivative's own layout runs and
-benches, which the last column names with their run records. Rows D6 to D10
+benches, which the last column names with their run records. Rows D6 to D13
 are the faults that the derivative's closure found in its own plan and flow.
 
 In rows V11 onward an action (an assignment, a retirement or any other
@@ -634,11 +634,14 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - High
      - Open. The tree stage takes 0.47 ns off the frozen layout's latest pin
        (gates copied by region, no weak cells in the upper levels, early
-       leaves padded); the limit needs a floorplan with the logic between the
-       pairs, where the sinks' centre and the root can meet, inside the same
-       outline.
+       leaves padded). A floorplan with the logic between the pairs
+       (candidate (d), the pairs in the corners) read the latest pin only
+       0.185 ns earlier at the tree stage and overflowed its first global
+       route eight times as much, because the tree builder's depth for
+       10,565 pins stays; floorplan (b) is kept.
      - Latency budget and tree trials (run record R18, sections 2 and 3),
-       clock target check on the routed layout (run record R18)
+       candidate (d) at the tree stage (run record R19, section 5), clock
+       target check on the routed layout (run record R19)
    * - D7
      - The south-east SRAM stands against the core's east edge, so the pins
        of its port 1 face no site. Their tie cells stood 420 um away across
@@ -674,6 +677,39 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        and its worst slack at ss, and stops the floorplan when a mode clock
        is missing or no path is timed.
      - make synth-check-bad on commit 5688ccb's synthesis log, in CI
+   * - D11
+     - The route stage's late-leaf step fed 228 leaves of the derivative's
+       tree from upper nets on global routes. Each tap is kept when its own
+       pins come earlier, but its load delays every other pin under the
+       feeding net, so the routed tree came out 1.0 ns later than the tree
+       stage's and clk_core's port skew failed.
+     - High
+     - The route stage reads a level's settings of its own, and the
+       derivative leaves the step out.
+     - Routed clock report and sign-off's port skew (run records R18 and
+       R19)
+   * - D12
+     - Both modes hold scan_en constant, and the repair on the routed layout
+       passes over the nets of ports under case analysis, while sign-off
+       times their slews. The scan enable's nets to the 316 region copies of
+       the clock gates, some routed 2.5 to 3.6 times their box, reached 0.80
+       ns against 0.5 ns.
+     - Medium
+     - Partly closed. The repair stage lists the nets over the aim on the
+       written extraction with the case inputs free, routes detours again
+       and sizes drivers where they fit; three nets stay over (0.50 to 0.73
+       ns) whose drivers found no room.
+     - Sign-off's electrical check (run record R19, sections 3 and 4)
+   * - D13
+     - The parasitics that an extraction leaves in the router's session are
+       not those that its timer reports at each scene, so a check that reads
+       slews there after extracting saw 0.06 ns at ss at a register clock pin
+       that the written extraction gives 0.27 ns (sign-off: 0.159 ns at tt).
+     - Medium
+     - The repair stage writes the extraction and reads it back per corner
+       before it judges slews.
+     - Repair-stage slow-leaf step and sign-off's clock slew check (run
+       record R19, section 4)
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

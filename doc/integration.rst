@@ -670,9 +670,9 @@ Its top module ``noia_rake`` has eight fingers, 0 to 3 in bank 0 and 4 to 7
 in bank 1, and eight deskew SRAMs of the same macro, and its RTL includes
 release 1.3's merged-path retirement (NOIA-RAKE design specification, section
 12). ``make rake8`` builds it and its views beside the released block. It is
-not signed off. Its layout figures here are those of run record R17's layout
-on the frozen outline, which is being closed, so they will change with
-closure.
+not signed off. Its layout figures here are those of release 2.0 (commit
+1a4cf52, run record R19) unless a figure names another run; the items that
+stay open are listed in section 11.7.
 
 11.1  Differences from the released block
 -----------------------------------------
@@ -686,7 +686,7 @@ between the rows (NOIA-RAKE design specification, section 12.4). The
 parameters that differ are listed below.
 
 ==============================  ===========================  ===========================
-Parameter                       Release 1.3.1 (R15)          noia_rake8 (R17)
+Parameter                       Release 1.3.1 (R15)          noia_rake8, release 2.0 (R19)
 ==============================  ===========================  ===========================
 Fingers                         6, three per bank            8, four per bank
 Deskew SRAMs                    6, three rows of two         8, two rows of four turned
@@ -698,7 +698,7 @@ Cells after synthesis           44,173                       57,118
 Scan chains                     8 of 1,082 to 1,083          8 of 1,356 to 1,357
                                 registers                    registers
 Spare cells                     none                         808 in 101 clusters
-Power on the workload at tt     70.05 mW, ceiling 74.0 mW    95.32 mW, ceiling 90.6 mW
+Power on the workload at tt     70.05 mW, ceiling 74.0 mW    99.85 mW, ceiling 90.6 mW
 ==============================  ===========================  ===========================
 
 11.2  Ports and clock pins
@@ -711,7 +711,7 @@ count field of a symbol word (sym_data bits 29:26) runs from 0 to 8, and the
 searcher port takes a report at most once every 24 clk_core cycles, not 20.
 
 The clock and reset pins stand on the derivative's die as listed below (the
-final DEF of run record R17). A position is the centre of the pin shape in
+final DEF of release 2.0, run record R19). A position is the centre of the pin shape in
 um from the die's lower-left corner. The met3 shapes are 0.80 x 0.30 um and
 the met2 shapes 0.14 x 0.485 um.
 
@@ -720,11 +720,11 @@ Pin         Active       Edge   Layer  Position (um)
 ==========  ===========  =====  =====  ==================
 clk_core    rising edge  west   met3   y = 853.74
 scan_clk    rising edge  west   met3   y = 856.46
-clk_adc     rising edge  west   met3   y = 1,110.10
-hclk        rising edge  north  met2   x = 72.91
-rst_core_n  low          south  met2   x = 92.23
-rst_adc_n   low          west   met3   y = 926.50
-hresetn     low          north  met2   x = 351.67
+clk_adc     rising edge  west   met3   y = 1,130.50
+hclk        rising edge  north  met2   x = 65.55
+rst_core_n  low          south  met2   x = 81.19
+rst_adc_n   low          west   met3   y = 919.70
+hresetn     low          north  met2   x = 303.83
 ==========  ===========  =====  =====  ==================
 
 clk_core and scan_clk are fixed by the floorplan at the height of the band
@@ -736,11 +736,11 @@ the derivative's outline, so the chip takes them from its LEF view.
 =====  ===================================  ====  =====  ===================================
 Edge   Ports                                Pins  Layer  Span on the edge (um)
 =====  ===================================  ====  =====  ===================================
-West   clk_core, scan_clk, clk_adc,         28    met3   y = 853.74 to 1,323.62, with
-       rst_adc_n, adc_sample[23:0]                       adc_sample from y = 1,152.26
-North  hclk, hresetn, ahb_*                 88    met2   x = 20.47 to 503.47, over the plaza
-East   srch_*, sym_*                        69    met3   y = 839.46 to 964.58, facing the band
-South  rst_core_n, test_mode, scan_en,      19    met2   x = 92.23 to 503.47, under the plaza
+West   clk_core, scan_clk, clk_adc,         28    met3   y = 853.74 to 1,358.98, with
+       rst_adc_n, adc_sample[23:0]                       adc_sample from y = 1,179.46
+North  hclk, hresetn, ahb_*                 88    met2   x = 20.47 to 483.23, over the plaza
+East   srch_*, sym_*                        69    met3   y = 843.54 to 964.58, facing the band
+South  rst_core_n, test_mode, scan_en,      19    met2   x = 81.19 to 483.23, under the plaza
        scan_in[7:0], scan_out[7:0]
 =====  ===================================  ====  =====  ===================================
 
@@ -782,31 +782,34 @@ release 1.3.1's 70.05 mW by unit (run record R15) with each unit scaled by
 its count at eight fingers: the SRAMs and fingers by 8/6, the clock network
 by the registers (10,852 against 8,660) and the repair, port and fill cells
 by the synthesized cells (55,265 against 44,173). Run record R17 measured
-the figures below on its layout.
+the figures below on the frozen layout, and run record R19 on release
+2.0's layout.
 
-==============================  ================  ==================
-Figure, workload at tt          Limit             Run record R17
-==============================  ================  ==================
-Power                           at most 90.6 mW   95.32 mW (missed)
-Clock network                                     19.52 mW
-Clock-power share               at most 0.18      0.196 (missed)
-SRAMs, 4 mW each                                  32.00 mW
-SRAMs, their views                                18.25 mW
-Static IR drop per rail         3%                pass
-==============================  ================  ==================
+==============================  ================  ==================  ==================
+Figure, workload at tt          Limit             Run record R17      Release 2.0 (R19)
+==============================  ================  ==================  ==================
+Power                           at most 90.6 mW   95.32 mW (missed)   99.85 mW (missed)
+Clock network                                     19.52 mW            23.27 mW
+Clock-power share               at most 0.18      0.196 (missed)      0.233 (missed)
+SRAMs, 4 mW each                                  32.00 mW            32.00 mW
+SRAMs, their views                                18.25 mW            18.25 mW
+Static IR drop per rail         3%                pass                pass
+==============================  ================  ==================  ==================
 
 The SRAM figures rest on the macro's typical view and the 4 mW allowance, so
 they are estimates (section 8). The miss lies mainly in the clock network,
-which takes 19.52 mW where the registers scale release 1.3.1's to about
-16.1 mW.
+which takes 23.27 mW in release 2.0 where the registers scale release
+1.3.1's to about 16.1 mW. The tree there copies the clock gates by region
+(316 copies) and holds its upper levels to strength 8, which took clk_core's
+latest register 0.47 ns earlier at the tree stage (run record R18).
 
 11.5  Spare cells
 -----------------
 
 The derivative carries spare cells for metal-only changes, which the released
 block does not (section 10). Each of the 101 clusters holds the cells listed
-below (sky130_fd_sc_hd), 808 cells and 6,698 um2 in all, 0.79% of the
-standard-cell area of run record R17's layout.
+below (sky130_fd_sc_hd), 808 cells and 6,698 um2 in all, 0.76% of the
+standard-cell area of release 2.0's layout.
 
 ================  =================  ======
 Cell              In each cluster    Total
@@ -827,23 +830,20 @@ stitches it into a chain or clocks it from the nearest leaf (NOIA-RAKE
 design specification, section 12.7). ``make rake8-spare-list`` writes the
 hand-off file ``spare_cells.rpt`` from the final layout, with the name, cell,
 place (lower-left corner in um), orientation and move of every spare, and
-fails where a spare is missing or an input is not tied. On R17's layout it
-listed 808 of 808. The clusters lie as listed below, by the place of their
-conb_1, within bounds taken from the floorplan.
+fails where a spare is missing or an input is not tied. On release 2.0's
+layout it listed 808 of 808, each cluster whole and none moved by
+legalization or repair. The clusters lie as listed below, by the place of
+their conb_1, within bounds taken from the floorplan.
 
 ==========================  ===============================================  ========
 Area                        Bounds (um)                                      Clusters
 ==========================  ===============================================  ========
-West plaza                  x = 10.12 to 513.82, full core height            33
-Band between the rows       y = 705.35 to 1,001.45, east of the plaza        25
-Pair gaps, 80 um            x = 930.36 to 1,010.62 and 1,903.72 to 1,983.98  23
-Back gap, 60 um             x = 1,427.16 to 1,487.18                         11
-Strip above the north row   y = 1,684.55 to 1,719.04                         9
+West plaza                  x = 10.12 to 494.04, full core height            35
+Band between the rows       y = 705.35 to 1,001.45, east of the plaza        29
+Pair gaps, 80 um            x = 910.58 to 990.84 and 1,883.94 to 1,964.20    16
+Back gap, 60 um             x = 1,407.38 to 1,467.40                         9
+Strip above the north row   y = 1,684.55 to 1,719.04                         12
 ==========================  ===============================================  ========
-
-Clusters 32, 52 and 72 were made under the south row and stand split in
-R17's layout. Their buf_2 and sdfxtp_1 lie on the far side of an SRAM, more
-than 400 um from the other six cells.
 
 11.6  Scheduled skew
 --------------------
@@ -857,22 +857,17 @@ the routed, extracted layout.
 11.7  Open items
 ----------------
 
-The derivative's rows of the project's list of pending items are listed
-below with the figures of run record R17. Every one is open, and closure of
-the derivative is the next job.
+Release 2.0 is not signed off. The derivative's rows of the project's list
+of pending items are listed below with release 2.0's figures (run record
+R19). Each has had three attempts, which the record lists.
 
 =============================  ============================================  ===============
-Item                           Run record R17                                Limit
+Item                           Release 2.0 (run record R19)                  Limit
 =============================  ============================================  ===============
-Insertion delay at ss          clk_core 4.779 ns, scan_clk 4.904 ns          3.5 ns
-Skew outside groups, clk_core  0.810 ns                                      0.6 ns
-dump_early offsets             fingers 3, 4 and 5, 0.18 to 0.32 ns late      0.15 ns of plan
-Clock-power share              0.196 of 95.32 mW                             0.18
-Power on the workload at tt    95.32 mW                                      90.6 mW
-Slew at ss                     21 pins over, worst 0.635 ns at two           0.5 ns
-                               route-stage clock taps
-Capacitance at ss              g_deskew[6] dout0[29], 28.37 fF               27.56 fF
-Antenna                        3 nets at port 1 of g_deskew[7] (addr1[0],    ratio 6.00
-                               addr1[1], clk1), via4 ratio 10.67
-DRC                            2 markers of m4.7 (m4 hole area) in the band  clean
+Insertion delay at ss          clk_core 4.687 ns, scan_clk 5.219 ns          3.5 ns
+Skew outside groups, clk_core  0.767 ns                                      0.6 ns
+Clock-power share              0.233 of 99.85 mW                             0.18
+Power on the workload at tt    99.85 mW                                      90.6 mW
+Slew at ss                     9 pins over on three repeater nets, worst     0.5 ns
+                               0.726 ns at load_slew98874/A
 =============================  ============================================  ===============

@@ -10,9 +10,9 @@ Each row is one run that decided something. Slack is setup at ss_100C_1v60,
 and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
 exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
-R09, R11, R13).
+R09, R11, R13, R19).
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
-The commit is that of the RTL; runs R16 to R18 are of the derivative noia_rake8,
+The commit is that of the RTL; runs R16 to R19 are of the derivative noia_rake8,
 whose RTL is release 1.2's with the patches of eco/ and derivative/.
 
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
@@ -37,4 +37,7 @@ R16     noia_rake8, placement (b)     b96903b        +0.530     0.00      --    
 R17     noia_rake8, first full pass   b96903b        +0.373     0.00      +0.104     4,791        2      842,299      R17
 R17F    noia_rake8, frozen outline    b96903b        +0.069     0.00      +0.101     2,578        2      821,359      R17
 R18     noia_rake8, closure layout    b96903b        +0.185     0.00      +0.092     --           0      --           R18
+R19A    noia_rake8, no route taps     b96903b        +0.109     0.00      +0.123     3,098        0      850,617      R19
+R19D    noia_rake8, (d) tree stage    b96903b        +0.106     0.00      --         23,784       --     --           R19
+R19     noia_rake8, release 2.0       b96903b        +0.015     0.00      +0.122     3,098        0      850,422      R19
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
