@@ -523,7 +523,7 @@ RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(R
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
                   ROUTE_SETTINGS=flow/noia_rake8_route.tcl REPAIR_SETTINGS=flow/noia_rake8_repair.tcl \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
-                  CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst \
+                  CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst CLOCK_CHECK_DESIGN=noia_rake8 \
                   README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png
 
 .PHONY: rake8-rtl rake8

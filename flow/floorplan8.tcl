@@ -59,6 +59,19 @@ proc turned_y {y0 directions} {
   expr {$ground_y + $k * $::met5_pitch}
 }
 
+# North and south rows of two turned pairs each (R90 faces east, R270
+# west) at columns x0 to x3, giving both rows' y and the places
+proc turned_rows {x0 x1 x2 x3} {
+  set south_y [turned_y [expr {$::core_y0 + $::edge_strip}] 1]
+  set north_y [turned_y [expr {$::core_y1 - $::edge_strip - $::turned_height}] -1]
+  set places {}
+  foreach x [list $x0 $x1 $x2 $x3] orientation {R90 R270 R90 R270} column {0 1 2 3} {
+    lappend places [list $column $x $north_y $orientation]
+    lappend places [list [expr {$::fingers_per_bank + $column}] $x $south_y $orientation]
+  }
+  list $south_y $north_y $places
+}
+
 # Each entry: finger index, x, y, orientation
 set places {}
 switch $sram_pattern {
@@ -76,13 +89,7 @@ switch $sram_pattern {
     set x2 [snap_down [expr {$x3 - $pair_gap - $turned_width}] $site_width $core_x0]
     set x1 [snap_down [expr {$x2 - $macro_gap - $turned_width}] $site_width $core_x0]
     set x0 [snap_down [expr {$x1 - $pair_gap - $turned_width}] $site_width $core_x0]
-    set columns [list $x0 R90 $x1 R270 $x2 R90 $x3 R270]
-    set south_y [turned_y [expr {$core_y0 + $edge_strip}] 1]
-    set north_y [turned_y [expr {$core_y1 - $edge_strip - $turned_height}] -1]
-    foreach {x orientation} $columns column {0 1 2 3} {
-      lappend places [list $column $x $north_y $orientation]
-      lappend places [list [expr {$fingers_per_bank + $column}] $x $south_y $orientation]
-    }
+    lassign [turned_rows $x0 $x1 $x2 $x3] south_y north_y places
     set plaza_x1 [expr {$x0 - $macro_halo}]
     set band [list [expr {$south_y + $turned_height}] $north_y]
     puts [format "  plaza %.1f um wide, band %.1f um high, pair gaps %.1f um" \
@@ -151,13 +158,7 @@ switch $sram_pattern {
     set x1 [snap_up [expr {$x0 + $turned_width + $pair_gap}] $site_width $core_x0]
     set x3 [snap_down [expr {$core_x1 - $east_strip - $turned_width}] $site_width $core_x0]
     set x2 [snap_down [expr {$x3 - $pair_gap - $turned_width}] $site_width $core_x0]
-    set columns [list $x0 R90 $x1 R270 $x2 R90 $x3 R270]
-    set south_y [turned_y [expr {$core_y0 + $edge_strip}] 1]
-    set north_y [turned_y [expr {$core_y1 - $edge_strip - $turned_height}] -1]
-    foreach {x orientation} $columns column {0 1 2 3} {
-      lappend places [list $column $x $north_y $orientation]
-      lappend places [list [expr {$fingers_per_bank + $column}] $x $south_y $orientation]
-    }
+    lassign [turned_rows $x0 $x1 $x2 $x3] south_y north_y places
     set column_x0 [expr {$x1 + $turned_width + $macro_halo}]
     set column_x1 [expr {$x2 - $macro_halo}]
     set band [list [expr {$south_y + $turned_height}] $north_y]

@@ -21,8 +21,9 @@ CLOCK_CHECK_SDC_shift = $(SHIFT_SDC)
 # Only a routed layout writes the committed schedule, and it is timed on
 # its extraction.
 CLOCK_CHECK_ROUTED   = $(if $(findstring cts,$(CLOCK_CHECK_NAME)),,yes)
-# A derivative names its own file.
+# A derivative names its own file and its own level.
 CLOCK_ROUTED_SCHEDULE ?= doc/skew_schedule.rst
+CLOCK_CHECK_DESIGN   ?= $(DESIGN)
 CLOCK_SCHEDULE       = $(if $(CLOCK_CHECK_ROUTED),$(CLOCK_ROUTED_SCHEDULE),$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).skew_schedule.rst)
 
 # Timing is measured in the open timer, one session for each mode and corner.
@@ -46,7 +47,8 @@ $(CLOCK_CHECK_FILES): $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).%.tsv: $(CLOCK_CHEC
 clock-targets: $(CLOCK_CHECK_FILES)
 	python3 flow/checks/clock_targets.py $(CLOCK_CHECK_FILES) \
 	  --def $(CLOCK_CHECK_DEF) $(CLOCK_CHECK_VIEWS) \
-	  --floorplan-output $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).floorplan.rpt --schedule $(CLOCK_SCHEDULE) \
+	  --floorplan-output $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).floorplan.rpt \
+	  --schedule $(CLOCK_SCHEDULE) --design $(CLOCK_CHECK_DESIGN) \
 	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).rpt
 
 # -----------------------------------------------------------------------------
