@@ -87,18 +87,52 @@ clock-targets-bad:
 # Clock network power by part
 # -----------------------------------------------------------------------------
 # The power check of a sign-off run on this layout gives each instance's
-# power and the workload's activity; the layout gives the tree.
-CLOCK_POWER_RUN ?= build/signoff/$(DESIGN)
+# power and the workload's activity, and its extraction at the typical
+# corner the wire capacitance; the layout gives the tree.
+CLOCK_POWER_RUN   ?= build/signoff/$(notdir $(BUILD))
+CLOCK_POWER_TREE   = $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv
+CLOCK_POWER_INPUTS = CHECK_CLOCK_PORTS="clk_core clk_adc hclk scan_clk" CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" \
+                     CHECK_LIBERTY="$(TYPICAL_LIB) $(SRAM_TYP_LIB)" CHECK_SPEF=$(CLOCK_POWER_RUN)/parasitics/$(TYPICAL_CORNER).spef
 
-.PHONY: clock-power
+.PHONY: clock-power clock-power-bad
 clock-power: $(CLOCK_CHECK_DEF)
 	@mkdir -p $(CLOCK_CHECK_DIR)
-	CHECK_DEF=$< CHECK_OUTPUT=$(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv \
-	  CHECK_CLOCK_PORTS="clk_core clk_adc hclk scan_clk" CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_KIT_LEF)" \
+	CHECK_DEF=$< CHECK_OUTPUT=$(CLOCK_POWER_TREE) $(CLOCK_POWER_INPUTS) \
 	  $(CLOCK_TIMER) flow/checks/clock_power_tree.tcl > $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.log 2>&1 \
 	  || { tail -20 $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.log; exit 1; }
-	python3 flow/checks/clock_power.py $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_tree.tsv --run $(CLOCK_POWER_RUN) \
+	python3 flow/checks/clock_power.py $(CLOCK_POWER_TREE) --run $(CLOCK_POWER_RUN) \
 	  | tee $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_NAME).clock_power.rpt
+
+# One leaf buffer of the measured tree under a name that no rule knows, in
+# the tree and in the run's files, must fail the report with exit 1; the
+# run without its activity must fail it with exit 2.
+CLOCK_POWER_BAD     = $(CLOCK_CHECK_DIR)/clock_power_bad
+CLOCK_POWER_UNKNOWN = ^FAIL stray_clock_cell: no component
+CLOCK_POWER_MISSING = missing input: .*activity.tcl
+
+clock-power-bad: $(CLOCK_POWER_TREE)
+	@rm -rf $(CLOCK_POWER_BAD) && mkdir -p $(CLOCK_POWER_BAD)/power $(CLOCK_POWER_BAD)/activity
+	@leaf=$$(awk -F'\t' '$$1 ~ /^clkbuf_leaf_/ {print $$1; exit}' $<); \
+	for file in $< $(CLOCK_POWER_RUN)/power/instances.tsv $(CLOCK_POWER_RUN)/power/clocks.log; do \
+	  awk -v leaf="$$leaf" 'BEGIN {OFS = FS = "\t"} {for (i = 1; i <= NF; i++) if ($$i == leaf) $$i = "stray_clock_cell"} \
+	    /^GROUP clock / && $$0 == "GROUP clock " leaf {$$0 = "GROUP clock stray_clock_cell"} {print}' $$file \
+	    > $(CLOCK_POWER_BAD)/$$(basename $$file); \
+	done
+	@mv $(CLOCK_POWER_BAD)/instances.tsv $(CLOCK_POWER_BAD)/clocks.log $(CLOCK_POWER_BAD)/power/
+	@cp $(CLOCK_POWER_RUN)/activity/activity.tcl $(CLOCK_POWER_BAD)/activity/ && cp $(CLOCK_POWER_RUN)/report.json $(CLOCK_POWER_BAD)/
+	@python3 flow/checks/clock_power.py $(CLOCK_POWER_BAD)/$(notdir $<) --run $(CLOCK_POWER_BAD) \
+	  > $(CLOCK_POWER_BAD)/unknown.rpt; status=$$?; tail -4 $(CLOCK_POWER_BAD)/unknown.rpt; \
+	if [ $$status -ne 1 ]; then echo "clock-power-bad: exit $$status, where 1 was expected"; exit 1; fi; \
+	if ! grep -Eq '$(CLOCK_POWER_UNKNOWN)' $(CLOCK_POWER_BAD)/unknown.rpt; then \
+	  echo "clock-power-bad: no line matches '$(CLOCK_POWER_UNKNOWN)'"; exit 1; fi; \
+	echo "clock-power-bad: exit 1 on the cell that no component takes, as expected"
+	@rm $(CLOCK_POWER_BAD)/activity/activity.tcl
+	@python3 flow/checks/clock_power.py $< --run $(CLOCK_POWER_BAD) > $(CLOCK_POWER_BAD)/missing.rpt; status=$$?; \
+	cat $(CLOCK_POWER_BAD)/missing.rpt; \
+	if [ $$status -ne 2 ]; then echo "clock-power-bad: exit $$status without the activity, where 2 was expected"; exit 1; fi; \
+	if ! grep -Eq '$(CLOCK_POWER_MISSING)' $(CLOCK_POWER_BAD)/missing.rpt; then \
+	  echo "clock-power-bad: no line matches '$(CLOCK_POWER_MISSING)'"; exit 1; fi; \
+	echo "clock-power-bad: exit 2 without the run's activity, as expected"
 
 # -----------------------------------------------------------------------------
 # Latency budget of clk_core
