@@ -248,7 +248,7 @@ $(STAMPS)/route.sum: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(LATE_COMMON) $(ROUTE_SETTINGS) $(BUILD)/6_cts.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(STAMPS)/eco.sum: $(BUILD)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(LATE_COMMON) $(REPAIR_SETTINGS) $(BUILD)/7_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
+	$(call stamp,flow/eco.tcl flow/eco_procs.tcl flow/free_sites.tcl $(LATE_COMMON) $(REPAIR_SETTINGS) $(BUILD)/7_route.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
 
 $(STAMPS)/final.sum: $(BUILD)/$(FINAL_INPUT) FORCE
 	$(call stamp,flow/finish.tcl $(LATE_COMMON) $(BUILD)/$(FINAL_INPUT),$(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST))

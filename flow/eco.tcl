@@ -9,11 +9,15 @@ set clock_tree_built 1
 source flow/read_corners.tcl
 source flow/clock_procs.tcl
 source flow/clock_report.tcl
+source flow/free_sites.tcl
+source flow/eco_procs.tcl
 
 # A level's settings of this stage
-set repair_sink_slew   {}
-set repair_slew_passes 0
-set repair_move_limit  10.0
+set repair_sink_slew            {}
+set repair_slew_passes          0
+set repair_move_limit           10.0
+set repair_repeater_move_limit  40.0
+set repair_slow_net_buffer      sky130_fd_sc_hd__buf_4
 if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} {
   source $::env(REPAIR_SETTINGS)
 }
@@ -86,11 +90,7 @@ proc pin_slew {pin corner} {
 }
 
 if {$repair_sink_slew ne ""} {
-  foreach {corner rules} [list $slow_corner $::env(RC_RULES_SLOW) $fast_corner $::env(RC_RULES_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build_dir/7_eco_leaves.$corner.spef
-  }
-  read_corner_parasitics $build_dir/7_eco_leaves
+  write_extraction $build_dir/7_eco_leaves
   set slow_nets {}
   foreach clock [all_clocks] {
     foreach pin [register_sinks $clock] {
@@ -169,19 +169,8 @@ read_constraints
 # routed nets lighter than their written extraction does. Nets whose pins
 # exceed the aim on that extraction at ss are mended: a detour (wire over
 # twice its box and 100 um more) is routed again, otherwise the driver takes
-# the next size of its kind. Only the sized cells move.
-proc net_box {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [inst_xy [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
-}
-
+# the next size of its kind, or a buffer takes the far loads where the
+# driver has no room to grow. Only the sized cells and the buffers move.
 proc next_size {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
     return ""
@@ -211,11 +200,7 @@ proc next_size {master} {
 }
 
 proc slow_nets {aim} {
-  foreach {corner rules} [list $::slow_corner $::env(RC_RULES_SLOW) $::fast_corner $::env(RC_RULES_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::build_dir/7_eco_slew.$corner.spef
-  }
-  read_corner_parasitics $::build_dir/7_eco_slew
+  write_extraction $::build_dir/7_eco_slew
   # Sign-off reads the slews on the nets of the case-analysis ports too,
   # which the report leaves out while they are constant.
   foreach mode $::modes {
@@ -242,8 +227,92 @@ proc slow_nets {aim} {
   return $nets
 }
 
+# A buffer for the far loads of a net, those more than half the farthest
+# load's distance from the driver. It goes to the free sites that split the
+# way from the driver to their centre most evenly, so that the driver and
+# the buffer each see about half the wire. The legalizer would push it into
+# the nearest gap, which in a full region can lie beyond the loads.
+proc split_cost {dx dy cx cy x y} {
+  set to_driver [expr {abs($x - $dx) + abs($y - $dy)}]
+  set to_loads  [expr {abs($x - $cx) + abs($y - $cy)}]
+  expr {max($to_driver, $to_loads) + 0.1 * min($to_driver, $to_loads)}
+}
+
+proc split_far_loads {net} {
+  lassign [inst_xy [driver_of $net]] dx dy
+  set loads {}
+  set farthest 0
+  foreach iterm [input_loads $net] {
+    lassign [inst_xy [$iterm getInst]] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set far [lmap load $loads {expr {[lindex $load 3] > $farthest / 2.0 ? $load : [continue]}}]
+  set dx [expr {$dx / double($::dbu)}]
+  set dy [expr {$dy / double($::dbu)}]
+  set cx [expr {[mean [lmap load $far {lindex $load 1}]] / double($::dbu)}]
+  set cy [expr {[mean [lmap load $far {lindex $load 2}]] / double($::dbu)}]
+  set x [expr {($dx + $cx) / 2.0}]
+  set y [expr {($dy + $cy) / 2.0}]
+  set pins [lmap load $far {iterm_pin [lindex $load 0]}]
+  set buffer [insert_buffer -buffer_cell $::repair_slow_net_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name slow_net_buffer -net_name slow_net_split]
+  set buffer [$::block findInst [get_full_name $buffer]]
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set sites [expr {[[$buffer getMaster] getWidth] / $site_width + 2}]
+  lassign [free_sites_find $sites $x $y [list split_cost $dx $dy $cx $cy]] site_x site_y orient cost
+  $buffer setOrient $orient
+  $buffer setLocation [expr {$site_x + $site_width}] $site_y
+  $buffer setPlacementStatus PLACED
+  set bx [expr {($site_x + $site_width) / double($::dbu)}]
+  set by [expr {$site_y / double($::dbu)}]
+  puts [format "slow nets: %s, %d of %d loads behind %s at (%.1f, %.1f), %.0f um from the driver, %.0f um from\
+    the loads" [$net getName] [llength $far] [llength $loads] [$buffer getName] $bx $by [manhattan $dx $dy $bx $by] \
+    [manhattan $cx $cy $bx $by]]
+  return $buffer
+}
+
+# A buffer or inverter
+proc is_repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+
+# The boxes of a cell's signal nets, added up (um)
+proc cell_net_boxes {inst} {
+  set total 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set total [expr {$total + [net_span $net]}]
+    }
+  }
+  return $total
+}
+
+# Sites that no placed cell holds
+proc routed_free_sites {} {
+  free_sites_init
+  foreach inst [$::block getInsts] {
+    if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    free_sites_take [$inst getBBox]
+  }
+}
+
 if {$repair_slew_passes > 0} {
   set dbu [$block getDbUnitsPerMicron]
+  set crowded {}
+  set slow_net_buffers {}
+  set sites_pass 0
   for {set pass 1} {$pass <= $repair_slew_passes} {incr pass} {
     set nets [slow_nets $eco_slew_aim]
     puts "slow nets: pass $pass, [llength $nets] nets over $eco_slew_aim ns at $slow_corner"
@@ -257,24 +326,75 @@ if {$repair_slew_passes > 0} {
     set moved {}
     set sized {}
     foreach net $nets {
-      set wire [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double($dbu)}]
-      set box [net_box $net]
       set driver [driver_of $net]
-      if {$wire > 2.0 * $box && $wire - $box > 100.0} {
-        puts [format "slow nets: %s, wire %.0f um round a box of %.0f um, routed again" [$net getName] $wire $box]
+      if {[is_detour $net 2.0 100.0]} {
+        puts [format "slow nets: %s, wire %.0f um round a box of %.0f um, routed again" [$net getName] \
+          [wire_length $net] [net_span $net]]
         lappend changed $net
-      } elseif {$driver ne "" && ![$driver isDoNotTouch] && [set larger [next_size [[$driver getMaster] getName]]] ne ""} {
+      } elseif {$driver eq "" || [$driver isDoNotTouch]} {
+        puts "slow nets: [$net getName], left as it is"
+      } elseif {$driver ni $crowded && [set larger [next_size [[$driver getMaster] getName]]] ne ""} {
         puts "slow nets: [$net getName], [$driver getName] from [[$driver getMaster] getName] to $larger"
-        dict set sized $driver [list [$driver getMaster] [$driver getLocation] [$driver getOrient]]
+        dict set sized $driver [list [$driver getMaster] [$driver getLocation] [$driver getOrient] \
+          [cell_net_boxes $driver]]
         $driver swapMaster [[ord::get_db] findMaster $larger]
         lappend moved $driver
-        foreach iterm [$driver getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-            lappend changed [$iterm getNet]
-          }
-        }
       } else {
-        puts "slow nets: [$net getName], left as it is"
+        if {$sites_pass != $pass} {
+          routed_free_sites
+          set sites_pass $pass
+        }
+        set buffer [split_far_loads $net]
+        lappend slow_net_buffers $buffer
+        lappend moved $buffer
+        lappend changed $net [[output_iterm $buffer] getNet]
+      }
+    }
+    legalize_moved $moved
+
+    # A sized cell that found no room near its place goes back to its size
+    # and place, with its wires, since its nets would grow by more than the
+    # size gains, and its net takes a buffer in the next pass. A repeater
+    # may move farther where its nets grow by no more than the move limit,
+    # because it then moves along its wires.
+    set kept $moved
+    dict for {driver old} $sized {
+      lassign $old master location orient boxes
+      lassign $location x0 y0
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+      set growth [expr {[cell_net_boxes $driver] - $boxes}]
+      set along [expr {[is_repeater $driver] && $distance <= $repair_repeater_move_limit && $growth <= $repair_move_limit}]
+      if {$distance > $repair_move_limit && !$along} {
+        puts [format "slow nets: %s would move %.1f um, its nets' boxes %+.1f um, left at %s" [$driver getName] \
+          $distance $growth [$master getName]]
+        $driver swapMaster $master
+        $driver setOrient $orient
+        $driver setLocation $x0 $y0
+        lappend crowded $driver
+        set kept [lsearch -all -inline -not -exact $kept $driver]
+        continue
+      }
+      if {$distance > $repair_move_limit} {
+        puts [format "slow nets: %s moves %.1f um along its nets, their boxes %+.1f um" [$driver getName] $distance \
+          $growth]
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend changed [$iterm getNet]
+        }
+      }
+    }
+    # A cell that stays sized, or a buffer, may have taken a place that a
+    # cell put back had left, so these are legalized once more round it.
+    if {[llength $kept] < [llength $moved]} {
+      legalize_moved $kept
+    }
+    foreach buffer $moved {
+      if {$buffer in $slow_net_buffers} {
+        lassign [inst_xy $buffer] x y
+        puts [format "slow nets: %s placed at (%.1f, %.1f)" [$buffer getName] [expr {$x / double($dbu)}] \
+          [expr {$y / double($dbu)}]]
       }
     }
     foreach net [lsort -unique $changed] {
@@ -282,34 +402,27 @@ if {$repair_slew_passes > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    # A sized cell that found no room near its place goes back to its size
-    # and place, since its nets would grow by more than the size gains.
-    dict for {driver old} $sized {
-      lassign $old master location orient
-      lassign $location x0 y0
-      lassign [$driver getLocation] x y
-      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-      if {$distance > $repair_move_limit} {
-        puts [format "slow nets: %s would move %.1f um, left at %s" [$driver getName] $distance [$master getName]]
-        $driver swapMaster $master
-        $driver setOrient $orient
-        $driver setLocation $x0 $y0
-      }
-    }
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
     global_route -end_incremental
-    if {![llength $changed]} break
-    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 0
+    if {![llength $changed]} continue
+    route_until_clean 6 "slow nets: pass $pass"
+  }
+  puts "slow nets: [llength $slow_net_buffers] buffers added"
+
+  # The passes route nets again beside paths that the repair left with
+  # little slack, so the repair runs once more where setup fails now.
+  set worst [sta::worst_slack -max -scene $slow_corner]
+  puts [format "slow nets: setup WNS %.3f ns at %s after the passes" $worst $slow_corner]
+  if {$worst < 0.0} {
+    foreach mode $modes {
+      set_mode $mode
+      set_max_transition $eco_slew_aim [current_design]
+    }
+    set_mode func
+    repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
+    read_constraints
+    set nets [slow_nets $eco_slew_aim]
+    puts [format "slow nets: setup WNS %.3f ns at %s after the repair, %d nets over %.2f ns" \
+      [sta::worst_slack -max -scene $slow_corner] $slow_corner [llength $nets] $eco_slew_aim]
   }
 }
 filler_placement $fill_masters

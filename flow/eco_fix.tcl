@@ -73,36 +73,6 @@ proc broken_nets {} {
 # -----------------------------------------------------------------------------
 # Causes
 # -----------------------------------------------------------------------------
-# Half the perimeter of the box round a net's cells, in um
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [inst_xy [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}
-}
-
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0.0
-  }
-  expr {[$wire getLength] / double($::dbu)}
-}
-
-# A detour: the routed wire runs far longer than the box round its cells.
-# Its wires go, and the router takes the net again on the present routes.
-proc is_detour {net} {
-  set span [net_span $net]
-  set wire [wire_length $net]
-  expr {$wire > $::eco_fix_detour_ratio * $span && $wire - $span > $::eco_fix_detour_excess}
-}
-
 # Far loads: the loads farther than the reach from the net's driver go to
 # buffers, one for each group of far loads that lie within the reach of one
 # another, at the group's mean place in the first pass, so that the driver
@@ -247,7 +217,7 @@ for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
       continue
     }
     set from [[$driver getMaster] getName]
-    if {[is_detour $net] && $name ni $detours} {
+    if {[is_detour $net $eco_fix_detour_ratio $eco_fix_detour_excess] && $name ni $detours} {
       puts [format "eco_fix: pass %d, %s, wire %.0f um round a box of %.0f um, routed again" $pass $name \
         [wire_length $net] [net_span $net]]
       lappend detours $name
@@ -289,32 +259,9 @@ for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
     }
   }
 
-  # Only the new buffers and the sized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  tee -variable route_text [list global_route -end_incremental]
-
-  # The router stops a call where its count stops falling; a further call
-  # goes on from its wires.
-  for {set call 1} {$call <= 6} {incr call} {
-    tee -variable route_text [list detailed_route -output_drc $drc_report -bottom_routing_layer $route_bottom_layer \
-      -top_routing_layer $route_top_layer -verbose 1]
-    set violations 0
-    foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
-      set violations $count
-    }
-    puts "eco_fix: pass $pass, detailed route call $call leaves $violations violations"
-    if {$violations == 0} break
-  }
+  legalize_moved $moved
+  global_route -end_incremental
+  route_until_clean 6 "eco_fix: pass $pass" -output_drc $drc_report
 }
 set left [broken_nets]
 puts "eco_fix: [llength $buffers] buffers, [llength $sized] cells sized, [llength [lsort -unique $detours]]\

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_procs.tcl    Procedures that the ECO's repair stages share
+# eco_procs.tcl    Procedures that the routed repair stages share
 # =============================================================================
 
 # Pins over their limits, as report_check_types -violators prints them
@@ -37,4 +37,71 @@ proc read_change_cells {path} {
   }
   close $channel
   return $cells
+}
+
+# -----------------------------------------------------------------------------
+# Routed nets
+# -----------------------------------------------------------------------------
+# Half the perimeter of the box round a net's cells, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_xy [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($::dbu)}
+}
+
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  expr {[$wire getLength] / double($::dbu)}
+}
+
+# A detour: the routed wire runs longer than ratio times the box round its
+# cells, and longer than the box by the excess (um).
+proc is_detour {net ratio excess} {
+  set span [net_span $net]
+  set wire [wire_length $net]
+  expr {$wire > $ratio * $span && $wire - $span > $excess}
+}
+
+# -----------------------------------------------------------------------------
+# Placement and routing of a pass
+# -----------------------------------------------------------------------------
+# Only the given cells move; every other placed cell is locked while the
+# legalizer runs.
+proc legalize_moved {moved} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The router stops a call where its count stops falling; a further call
+# goes on from its wires.
+proc route_until_clean {calls label args} {
+  for {set call 1} {$call <= $calls} {incr call} {
+    tee -variable route_text [list detailed_route {*}$args -bottom_routing_layer $::route_bottom_layer \
+      -top_routing_layer $::route_top_layer -verbose 1]
+    set violations 0
+    foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
+      set violations $count
+    }
+    puts "$label, detailed route call $call leaves $violations violations"
+    if {$violations == 0} break
+  }
 }

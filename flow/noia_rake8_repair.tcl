@@ -10,5 +10,6 @@ set repair_sink_slew       $cts_sink_slew
 # Nets over the slew aim on the written extraction after the repair: the
 # scan enable's nets to the 316 region copies of the clock gates, which the
 # repair passes over, routed round to 0.80 ns at ss (three of them 2.5 to
-# 3.6 times their box).
-set repair_slew_passes     4
+# 3.6 times their box). A driver that finds no room to grow takes a buffer
+# in a later pass, so the passes allow for two rounds of that.
+set repair_slew_passes     6

@@ -87,17 +87,23 @@ proc antenna_violations {report} {
   return $count
 }
 
-# A routed layout, written and then extracted at the slow and fast corners.
-# The router's patches are lost by extraction, so the layout is written
-# first.
-proc write_routed_layout {stem} {
-  write_db  $stem.odb
-  write_def $stem.def
+# Extraction at the slow and fast corners, written and read back. The
+# parasitics that the extraction leaves in the session are not those that
+# the timer reports at each scene.
+proc write_extraction {stem} {
   foreach {corner rules} [list $::slow_corner $::env(RC_RULES_SLOW) $::fast_corner $::env(RC_RULES_FAST)] {
     extract_parasitics -ext_model_file $rules
     write_spef $stem.$corner.spef
   }
   read_corner_parasitics $stem
+}
+
+# A routed layout, written and then extracted. The router's patches are
+# lost by extraction, so the layout is written first.
+proc write_routed_layout {stem} {
+  write_db  $stem.odb
+  write_def $stem.def
+  write_extraction $stem
 }
 
 # -----------------------------------------------------------------------------
