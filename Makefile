@@ -103,9 +103,10 @@ SRAM_PATTERN     ?=
 # repair stage on the routed layout
 ROUTE_SETTINGS   ?=
 REPAIR_SETTINGS  ?=
-export LEVEL_SETTINGS SRAM_PATTERN ROUTE_SETTINGS REPAIR_SETTINGS
+CLOCK_SETTINGS   ?=
+export LEVEL_SETTINGS SRAM_PATTERN ROUTE_SETTINGS REPAIR_SETTINGS CLOCK_SETTINGS
 FLOW_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/read_design.tcl tools/tools.mk $(FLOW_SDC)
-LATE_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/clock_settings.tcl flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
+LATE_COMMON   = flow/settings.tcl $(LEVEL_SETTINGS) flow/clock_settings.tcl $(CLOCK_SETTINGS) flow/read_corners.tcl flow/clock_procs.tcl flow/clock_report.tcl \
                 tools/tools.mk tools/layout_hooks.tcl $(FLOW_SDC) $(SHIFT_SDC)
 
 export DESIGN FINGERS_PER_BANK THREADS SCAN
@@ -242,7 +243,7 @@ $(STAMPS)/detail_place.sum: $(BUILD)/4_global_place.odb FORCE
 	$(call stamp,flow/detail_place.tcl flow/free_sites.tcl $(FLOW_COMMON) tools/layout_hooks.tcl $(BUILD)/4_global_place.odb,)
 
 $(STAMPS)/cts.sum: $(BUILD)/5_detail_place.odb $(SRAM_LIB) FORCE
-	$(call stamp,flow/cts.tcl $(LATE_COMMON) $(BUILD)/5_detail_place.odb $(SRAM_LIB),$(FAST_LIB))
+	$(call stamp,flow/cts.tcl flow/clock_top.tcl $(LATE_COMMON) $(BUILD)/5_detail_place.odb $(SRAM_LIB),$(FAST_LIB))
 
 $(STAMPS)/route.sum: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(LATE_COMMON) $(ROUTE_SETTINGS) $(BUILD)/6_cts.odb $(SRAM_LIB),$(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_FAST))
@@ -522,6 +523,7 @@ RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
                   ROUTE_SETTINGS=flow/noia_rake8_route.tcl REPAIR_SETTINGS=flow/noia_rake8_repair.tcl \
+                  CLOCK_SETTINGS=flow/noia_rake8_clock.tcl \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
                   CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst CLOCK_CHECK_DESIGN=noia_rake8 \
                   README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png

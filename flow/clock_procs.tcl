@@ -134,6 +134,10 @@ proc muxed_nets {clock} {
   if {![llength $nets]} {
     error "clock $clock: no net behind a test clock mux"
   }
+  # A designed top level closes its spine nets to taps
+  if {[info exists ::clock_top_closed_nets]} {
+    set nets [lmap net $nets {expr {$net in $::clock_top_closed_nets ? [continue] : $net}}]
+  }
   return $nets
 }
 
@@ -365,7 +369,16 @@ proc split_by_region {sinks size count} {
 proc copy_gate_by_region {gate size count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set sinks [lmap iterm [input_loads [[output_iterm $gate] getNet]] {list $iterm {*}[inst_xy [$iterm getInst]]}]
+  # Cells kept by hand, such as scan lockup latches, stay on the gate.
+  set sinks {}
+  foreach iterm [input_loads [[output_iterm $gate] getNet]] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      lappend sinks [list $iterm {*}[inst_xy [$iterm getInst]]]
+    }
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
   set parts [split_by_region $sinks [expr {round($size * $dbu)}] $count]
   set copies 0
   foreach part [lrange $parts 1 end] {
@@ -588,6 +601,12 @@ proc retap_late_points {clock margin prefix} {
 # capture gates are left out. Returns the number of pads.
 proc pad_early_points {clock spread master delay prefix} {
   set latest [tcl::mathfunc::max {*}[dict get [clock_latencies $clock $::slow_corner] other]]
+  # A level may count the spread from the register at a share of the
+  # clock's registers, so that a few late ones do not lift the rest
+  if {[info exists ::early_reference_share]} {
+    set sorted [lsort -real [dict get [clock_latencies $clock $::slow_corner] other]]
+    set latest [lindex $sorted [expr {min([llength $sorted] - 1, int($::early_reference_share * [llength $sorted]))}]]
+  }
   set floor [expr {$latest - $spread}]
   set done {}
   set pads 0
@@ -611,6 +630,8 @@ proc pad_early_points {clock spread master delay prefix} {
     if {![llength $values]} continue
     set lead [expr {$floor - [tcl::mathfunc::min {*}$values]}]
     set count [expr {int(round($lead / $delay))}]
+    # A point whose registers spread keeps its latest one within the clock's
+    set count [expr {min($count, int(floor(($latest - [tcl::mathfunc::max {*}$values]) / $delay)))}]
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
     for {set i 0} {$i < $count} {incr i} {

@@ -118,3 +118,8 @@ set hold_area_limit        0.08
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source $::env(LEVEL_SETTINGS)
 }
+# and its clock tree settings, which leave the stages before the tree as
+# they were built
+if {[info exists ::env(CLOCK_SETTINGS)] && $::env(CLOCK_SETTINGS) ne ""} {
+  source $::env(CLOCK_SETTINGS)
+}

@@ -103,8 +103,22 @@ if {[info exists hold_root_muxes] && $hold_root_muxes} {
     lappend held_muxes $mux
   }
 }
-clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sink_slew] \
-  -apply_ndr none -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
+# A level may design the top of a clock's tree itself: the tree builder
+# then builds only the other clocks and the gates that those drive.
+if {[info exists clock_top_clocks]} {
+  source flow/clock_top.tcl
+  set clock_top_taps {}
+  foreach clock $clock_top_clocks {
+    build_clock_top $clock
+  }
+  detailed_placement
+  clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sink_slew] \
+    -apply_ndr none -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+    -clk_nets [tree_nets $clock_top_clocks]
+} else {
+  clock_tree_synthesis {*}[cts_tool_options $cts_max_skew $cts_load_ratio $cts_sink_slew] \
+    -apply_ndr none -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
+}
 foreach mux $held_muxes {
   $mux setDoNotTouch 0
 }
@@ -147,6 +161,11 @@ if {[info exists upper_least_masters]} {
 # scan_clk's port drives clk_core's mux in the same way; the other muxes
 # take scan_clk through the buffers that placement put on its net.
 create_ndr -name $trunk_rule -spacing *2 -width *2
+if {[info exists clock_top_closed_nets]} {
+  foreach net $clock_top_closed_nets {
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+  }
+}
 foreach clock $root_bypass_clocks {
   set port_net [[$block findBTerm $clock] getNet]
   set loads [input_loads $port_net]
@@ -300,6 +319,14 @@ foreach sram $srams {
 
 latency_note "SRAM clocks hung"
 
+# A designed top level brings the taps' registers together, each tap
+# padded towards the latest taps.
+if {[info exists clock_top_clocks]} {
+  set padded [balance_taps $clock_top_taps $slow_corner]
+  puts "$padded pads in front of the designed tree's taps"
+  latency_note "taps balanced"
+}
+
 # -----------------------------------------------------------------------------
 # Scheduled group dump_early
 # -----------------------------------------------------------------------------
@@ -339,7 +366,12 @@ foreach index [lsort -integer [dict keys $group_pins]] {
   set gate [lindex $gates 0]
   dict set gate_of $index $gate
   set shift [group_error $pins]
-  dict set taps $index [retap_gate $gate [expr {-$shift}] $tree_nets $slow_corner "${group_name}_tap_$index"]
+  if {[info exists clock_top_clocks]} {
+    dict set taps $index [feed_gate_early $gate [[output_iterm [port_mux $group_clock]] getNet] \
+      "${group_name}_tap_$index"]
+  } else {
+    dict set taps $index [retap_gate $gate [expr {-$shift}] $tree_nets $slow_corner "${group_name}_tap_$index"]
+  }
 }
 
 # Each tap adds a little load to an upper net, which delays the rest of the
@@ -349,7 +381,7 @@ set tree_mean [mean [dict get [clock_latencies $group_clock $slow_corner] other]
 dict for {index tap} $taps {
   set pins [dict get $group_pins $index]
   size_clock_cell $tap [list group_error $pins] $tap_slew_limit $tap_sizes
-  if {[group_error $pins] > $group_aim_tolerance} {
+  if {[group_error $pins] > $group_aim_tolerance && ![info exists clock_top_clocks]} {
     remove_clock_cell $tap
     set tap [retap_gate [dict get $gate_of $index] [expr {-[group_error $pins]}] $tree_nets $slow_corner \
       "${group_name}_retap_$index"]
@@ -373,9 +405,11 @@ latency_note "groups tapped"
 # The tree builder leaves some far leaves later than the rest, the SRAM
 # wrappers' registers at the east end of the channels first. They are fed
 # from earlier nets here on placement estimates, and again on global routes.
-retap_late_points $trunk_clock $late_margin late_tap
-estimate_parasitics -placement
-latency_note "late leaves tapped"
+if {![info exists tree_late_taps] || $tree_late_taps} {
+  retap_late_points $trunk_clock $late_margin late_tap
+  estimate_parasitics -placement
+  latency_note "late leaves tapped"
+}
 
 # A level may bring the tree's early leaves up towards its latest pins.
 if {[info exists early_spread]} {

@@ -78,32 +78,6 @@ set ahb_pattern            {^u_ahb_slave\.}
 set sram_tie_reach         20.0
 
 # -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-# The tree builder copied clk_core's test clock mux on this floorplan, so
-# the port no longer drove one mux; the mux is held while the tree is built.
-set hold_root_muxes        1
-
-# Clock gates copied by region: each copy drives the registers of one
-# region, at most this wide and this many
-set gate_region_size       250.0
-set gate_region_registers  96
-# Leaves and gates whose earliest register comes more than the spread
-# before the latest get pads, each counted at the delay, at ss
-set early_spread           0.50
-set early_pad_master       sky130_fd_sc_hd__clkbuf_2
-set early_pad_delay        0.20
-# Cells of the upper levels at least this strong
-set upper_least_masters    {
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_8
-  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8
-  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
-}
-
-# -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 # The kit's minimum hole areas above met2 (um2), which the technology LEF
