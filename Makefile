@@ -334,6 +334,15 @@ congestion-image: $(BUILD)/5_detail_place.def flow/congestion_image.py
 	python3 flow/congestion_image.py --report $(REPORTS)/5_detail_place_congestion.rpt --def $< \
 	  --sram-lef $(SRAM_LEF) --output $(CONGESTION_IMAGE)
 
+# A designed clock top level: spine, ribs, node buffers and taps over the
+# die and the SRAMs, with the cells' connections
+CLOCK_TOP_IMAGE ?= $(BUILD)/clock_top.png
+.PHONY: clock-top-image
+clock-top-image: $(BUILD)/final.def flow/clock_top_image.py
+	@mkdir -p $(dir $(CLOCK_TOP_IMAGE))
+	$(PYTHON_EXE) flow/clock_top_image.py --def $< --sram-lef $(SRAM_LEF) --sram-master $(SRAM_MASTER) \
+	  --output $(CLOCK_TOP_IMAGE)
+
 $(BUILD)/4_global_place.def $(BUILD)/4_global_place.v: $(BUILD)/4_global_place.odb
 $(BUILD)/5_detail_place.def: $(BUILD)/5_detail_place.odb
 $(BUILD)/6_cts.def: $(BUILD)/6_cts.odb
@@ -526,7 +535,8 @@ RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(R
                   CLOCK_SETTINGS=flow/noia_rake8_clock.tcl \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
                   CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst CLOCK_CHECK_DESIGN=noia_rake8 \
-                  README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png
+                  README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png \
+                  CLOCK_TOP_IMAGE=doc/images/rake8_clock_top.png
 
 .PHONY: rake8-rtl rake8
 rake8-rtl: $(RAKE8_BUILD)/rtl/patch.sum
