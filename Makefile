@@ -527,12 +527,13 @@ $(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
 # derivative's own patch applied, in a copy in its build folder. Its layout
 # takes the level's settings on top of the block's.
 RAKE8_BUILD     = build/noia_rake8
+RAKE8_CLOCK_SETTINGS = flow/noia_rake8_clock.tcl
 RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
                   ROUTE_SETTINGS=flow/noia_rake8_route.tcl REPAIR_SETTINGS=flow/noia_rake8_repair.tcl \
-                  CLOCK_SETTINGS=flow/noia_rake8_clock.tcl \
+                  CLOCK_SETTINGS="$(RAKE8_CLOCK_SETTINGS)" \
                   SYNTH_SDC=constraints/noia_rake8_synth.sdc SIGNOFF_CONFIG=signoff/noia_rake8.toml \
                   CLOCK_ROUTED_SCHEDULE=doc/rake8_skew_schedule.rst CLOCK_CHECK_DESIGN=noia_rake8 \
                   README_IMAGE=doc/images/rake8_layout.png CONGESTION_IMAGE=doc/images/rake8_congestion.png \

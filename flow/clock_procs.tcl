@@ -369,16 +369,7 @@ proc split_by_region {sinks size count} {
 proc copy_gate_by_region {gate size count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # Cells kept by hand, such as scan lockup latches, stay on the gate.
-  set sinks {}
-  foreach iterm [input_loads [[output_iterm $gate] getNet]] {
-    if {![[$iterm getInst] isDoNotTouch]} {
-      lappend sinks [list $iterm {*}[inst_xy [$iterm getInst]]]
-    }
-  }
-  if {![llength $sinks]} {
-    return 0
-  }
+  set sinks [lmap iterm [input_loads [[output_iterm $gate] getNet]] {list $iterm {*}[inst_xy [$iterm getInst]]}]
   set parts [split_by_region $sinks [expr {round($size * $dbu)}] $count]
   set copies 0
   foreach part [lrange $parts 1 end] {
@@ -392,7 +383,9 @@ proc copy_gate_by_region {gate size count} {
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [output_iterm $copy] connect $net
+    # Cells kept by hand, such as scan lockup latches, stay on the gate.
     foreach sink $part {
+      if {[[[lindex $sink 0] getInst] isDoNotTouch]} continue
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $net
     }
@@ -630,8 +623,11 @@ proc pad_early_points {clock spread master delay prefix} {
     if {![llength $values]} continue
     set lead [expr {$floor - [tcl::mathfunc::min {*}$values]}]
     set count [expr {int(round($lead / $delay))}]
-    # A point whose registers spread keeps its latest one within the clock's
-    set count [expr {min($count, int(floor(($latest - [tcl::mathfunc::max {*}$values]) / $delay)))}]
+    # Counted from a share of the registers, a point whose registers spread
+    # keeps its latest one within that register
+    if {[info exists ::early_reference_share]} {
+      set count [expr {min($count, int(floor(($latest - [tcl::mathfunc::max {*}$values]) / $delay)))}]
+    }
     set kept [$cell isDoNotTouch]
     $cell setDoNotTouch 0
     for {set i 0} {$i < $count} {incr i} {

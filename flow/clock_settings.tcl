@@ -118,8 +118,10 @@ set hold_area_limit        0.08
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source $::env(LEVEL_SETTINGS)
 }
-# and its clock tree settings, which leave the stages before the tree as
-# they were built
-if {[info exists ::env(CLOCK_SETTINGS)] && $::env(CLOCK_SETTINGS) ne ""} {
-  source $::env(CLOCK_SETTINGS)
+# and its clock tree settings, one file or several, which leave the stages
+# before the tree as they were built
+if {[info exists ::env(CLOCK_SETTINGS)]} {
+  foreach file $::env(CLOCK_SETTINGS) {
+    source $file
+  }
 }
