@@ -39,7 +39,8 @@ check, the four-state reset bench (tests/xstate), the scan shift bench
 (tests/scan) and the clock target check (flow/checks/clock_targets.py) are in
 place. Rows D1 to D5 are covered by the derivative's own layout runs and
 benches, which the last column names with their run records. Rows D6 to D13
-are the faults that the derivative's closure found in its own plan and flow.
+are the faults that the derivative's closure found in its own plan and flow,
+and rows D14 to D19 those of the review of its release 2.0.
 
 In rows V11 onward an action (an assignment, a retirement or any other
 decision of a report) is taken in cycle a, and a judgement is named by the
@@ -710,6 +711,66 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        before it judges slews.
      - Repair-stage slow-leaf step and sign-off's clock slew check (run
        record R19, section 4)
+   * - D14
+     - The latency budget of release 2.0 (run record R18, section 2) priced
+       the band's 2,390 um at the kit's best repeated wire of clkbuf_16,
+       1.84 ns, where a clkinv_16 stage of about 1,000 um takes 0.26 to 0.30
+       ns a millimetre by the ss Liberty, so the bound of 3.9 ns rested on
+       the wrong cell and no attempt had changed that cell.
+     - High
+     - Taken as the fourth attempt at the insertion limit: a top level of
+       clkinv_16 stages along the band with ribs into the plaza and the pair
+       gaps, taps at the regions' centres and leaves below them. Its spine
+       came within 0.1 ns a stage of the budget, and its latest register
+       routed at 4.245 ns against 4.687, but the stages below the spine and
+       the spread between regions left a skew of 1.82 ns and four groups off
+       plan, so it is not released. Open.
+     - Budget and trials S1 to S4, S4 routed (run record R20, sections 2 to
+       4)
+   * - D15
+     - Release 2.0 traded clock power for latency without measuring which
+       part of the clock network cost what.
+     - Medium
+     - The clock power report splits sign-off's clock network figure into
+       components; on release 2.0, 7.57 of the 8.14 mW over release 1.3.1's
+       scaled estimate lie in the ungated upper levels, the region copies of
+       the gates, the doubled upper cells and the late-leaf taps. The power
+       stays over the ceiling in release 2.1. Open.
+     - make rake8-clock-power and its failing fixture (run record R20,
+       section 5)
+   * - D16
+     - Nine pins stayed over the 0.5 ns slew limit because their drivers,
+       repeaters, found no free site within 10 um to grow, and neither a
+       buffer on the net nor a longer legal move was tried.
+     - Medium
+     - The repair stage gives such a net a buffer for its far loads on free
+       sites halfway to them, lets a repeater move up to 40 um along its
+       nets, and routes each pass until clean.
+     - Sign-off's electrical check on release 2.1 (run record R20, sections
+       6 and 7)
+   * - D17
+     - The slow-net step routed nets again beside paths with little slack
+       and left the repair stage's own setup figure at -0.044 ns.
+     - Medium
+     - Where setup fails after the passes the stage's setup repair runs
+       again; the stage reads +0.051 ns.
+     - Repair-stage report and sign-off's slack check on release 2.1 (run
+       record R20, sections 6 and 7)
+   * - D18
+     - The derivative's skew schedule was titled and worded for noia_rake
+       and gave the groups' latency at ss and ff but not at tt.
+     - Low
+     - The schedule names the level that it was measured on and gives each
+       group's latency and offset at ss, tt and ff.
+     - The derivative's skew schedule, generated on release 2.1's layout
+   * - D19
+     - Release 2.0's record run ran in a second checkout with no locked
+       limits beside it, so its lock item read not applicable.
+     - Low
+     - Release 2.1's record and release runs ran in the main checkout, where
+       the lock item compares the limits.
+     - Sign-off's lock item in release 2.1's record run (run record R20,
+       section 7)
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

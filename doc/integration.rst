@@ -670,9 +670,11 @@ Its top module ``noia_rake`` has eight fingers, 0 to 3 in bank 0 and 4 to 7
 in bank 1, and eight deskew SRAMs of the same macro, and its RTL includes
 release 1.3's merged-path retirement (NOIA-RAKE design specification, section
 12). ``make rake8`` builds it and its views beside the released block. It is
-not signed off. Its layout figures here are those of release 2.0 (commit
-1a4cf52, run record R19) unless a figure names another run; the items that
-stay open are listed in section 11.7.
+not signed off. Its layout figures here are those of release 2.1 (commit
+55c5b58, run record R20) unless a figure names another run; the items that
+stay open are listed in section 11.7. Release 2.1 keeps release 2.0's
+floorplan, pins and clock tree (commit 1a4cf52, run record R19) and differs
+from it only in the repair stage's cells.
 
 11.1  Differences from the released block
 -----------------------------------------
@@ -686,7 +688,7 @@ between the rows (NOIA-RAKE design specification, section 12.4). The
 parameters that differ are listed below.
 
 ==============================  ===========================  ===========================
-Parameter                       Release 1.3.1 (R15)          noia_rake8, release 2.0 (R19)
+Parameter                       Release 1.3.1 (R15)          noia_rake8, release 2.1 (R20)
 ==============================  ===========================  ===========================
 Fingers                         6, three per bank            8, four per bank
 Deskew SRAMs                    6, three rows of two         8, two rows of four turned
@@ -711,8 +713,9 @@ count field of a symbol word (sym_data bits 29:26) runs from 0 to 8, and the
 searcher port takes a report at most once every 24 clk_core cycles, not 20.
 
 The clock and reset pins stand on the derivative's die as listed below (the
-final DEF of release 2.0, run record R19). A position is the centre of the pin shape in
-um from the die's lower-left corner. The met3 shapes are 0.80 x 0.30 um and
+final DEF of release 2.1, run record R20, whose pins are release 2.0's). A
+position is the centre of the pin shape in um from the die's lower-left
+corner. The met3 shapes are 0.80 x 0.30 um and
 the met2 shapes 0.14 x 0.485 um.
 
 ==========  ===========  =====  =====  ==================
@@ -782,26 +785,29 @@ release 1.3.1's 70.05 mW by unit (run record R15) with each unit scaled by
 its count at eight fingers: the SRAMs and fingers by 8/6, the clock network
 by the registers (10,852 against 8,660) and the repair, port and fill cells
 by the synthesized cells (55,265 against 44,173). Run record R17 measured
-the figures below on the frozen layout, and run record R19 on release
-2.0's layout.
+the figures below on the frozen layout, run record R19 on release 2.0's
+layout and run record R20 on release 2.1's.
 
-==============================  ================  ==================  ==================
-Figure, workload at tt          Limit             Run record R17      Release 2.0 (R19)
-==============================  ================  ==================  ==================
-Power                           at most 90.6 mW   95.32 mW (missed)   99.85 mW (missed)
-Clock network                                     19.52 mW            23.27 mW
-Clock-power share               at most 0.18      0.196 (missed)      0.233 (missed)
-SRAMs, 4 mW each                                  32.00 mW            32.00 mW
-SRAMs, their views                                18.25 mW            18.25 mW
-Static IR drop per rail         3%                pass                pass
-==============================  ================  ==================  ==================
+==============================  ================  ==================  ==================  ==================
+Figure, workload at tt          Limit             Run record R17      Release 2.0 (R19)   Release 2.1 (R20)
+==============================  ================  ==================  ==================  ==================
+Power                           at most 90.6 mW   95.32 mW (missed)   99.85 mW (missed)   99.85 mW (missed)
+Clock network                                     19.52 mW            23.27 mW            23.27 mW
+Clock-power share               at most 0.18      0.196 (missed)      0.233 (missed)      0.233 (missed)
+SRAMs, 4 mW each                                  32.00 mW            32.00 mW            32.00 mW
+SRAMs, their views                                18.25 mW            18.25 mW            18.25 mW
+Static IR drop per rail         3%                pass                pass                pass
+==============================  ================  ==================  ==================  ==================
 
 The SRAM figures rest on the macro's typical view and the 4 mW allowance, so
 they are estimates (section 8). The miss lies mainly in the clock network,
-which takes 23.27 mW in release 2.0 where the registers scale release
-1.3.1's to about 16.1 mW. The tree there copies the clock gates by region
-(316 copies) and holds its upper levels to strength 8, which took clk_core's
-latest register 0.47 ns earlier at the tree stage (run record R18).
+which takes 23.27 mW in releases 2.0 and 2.1 where the registers scale
+release 1.3.1's to about 16.1 mW. By component (run record R20, section 5),
+the tree builder's ungated upper levels take 5.81 mW, the 88 doubled upper
+cells 2.73 mW, the 316 region copies of the clock gates 1.78 mW and the
+late-leaf taps 1.33 mW, which together hold 7.57 of the 8.14 mW over
+release 1.3.1's clock network scaled by the registers; the register clock
+pins and the leaf wire scale as the allowance assumes.
 
 11.5  Spare cells
 -----------------
@@ -809,7 +815,7 @@ latest register 0.47 ns earlier at the tree stage (run record R18).
 The derivative carries spare cells for metal-only changes, which the released
 block does not (section 10). Each of the 101 clusters holds the cells listed
 below (sky130_fd_sc_hd), 808 cells and 6,698 um2 in all, 0.76% of the
-standard-cell area of release 2.0's layout.
+standard-cell area of release 2.1's layout.
 
 ================  =================  ======
 Cell              In each cluster    Total
@@ -830,7 +836,7 @@ stitches it into a chain or clocks it from the nearest leaf (NOIA-RAKE
 design specification, section 12.7). ``make rake8-spare-list`` writes the
 hand-off file ``spare_cells.rpt`` from the final layout, with the name, cell,
 place (lower-left corner in um), orientation and move of every spare, and
-fails where a spare is missing or an input is not tied. On release 2.0's
+fails where a spare is missing or an input is not tied. On release 2.1's
 layout it listed 808 of 808, each cluster whole and none moved by
 legalization or repair. The clusters lie as listed below, by the place of
 their conb_1, within bounds taken from the floorplan.
@@ -857,17 +863,17 @@ the routed, extracted layout.
 11.7  Open items
 ----------------
 
-Release 2.0 is not signed off. The derivative's rows of the project's list
-of pending items are listed below with release 2.0's figures (run record
-R19). Each has had three attempts, which the record lists.
+Release 2.1 is not signed off. The derivative's rows of the project's list
+of pending items are listed below with release 2.1's figures (run record
+R20). The insertion limit has had four attempts and the power ceiling
+three, which the records R18 to R20 list. The slew limit, open in release
+2.0 with 9 pins over it, is met in release 2.1 (worst 0.377 ns at ss).
 
 =============================  ============================================  ===============
-Item                           Release 2.0 (run record R19)                  Limit
+Item                           Release 2.1 (run record R20)                  Limit
 =============================  ============================================  ===============
-Insertion delay at ss          clk_core 4.687 ns, scan_clk 5.219 ns          3.5 ns
-Skew outside groups, clk_core  0.767 ns                                      0.6 ns
+Insertion delay at ss          clk_core 4.675 ns, scan_clk 5.207 ns          3.5 ns
+Skew outside groups, clk_core  0.754 ns                                      0.6 ns
 Clock-power share              0.233 of 99.85 mW                             0.18
 Power on the workload at tt    99.85 mW                                      90.6 mW
-Slew at ss                     9 pins over on three repeater nets, worst     0.5 ns
-                               0.726 ns at load_slew98874/A
 =============================  ============================================  ===============
