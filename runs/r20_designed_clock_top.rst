@@ -228,8 +228,11 @@ THREADS=4`` from an empty build folder: floorplan, detailed placement, tree
 stage and routed DEFs equal release 2.0's byte for byte (9733f18a,
 fc3fc0c9, edb3c4c2, 27b76d12), and the repair stage and final layout give
 the final DEF that was signed off (570c931abeade975). The main checkout,
-with the locked limits beside it, held that layout and ran ``make
-rake8-signoff SIGNOFF_ARGS=--record THREADS=6``; its last line::
+with the locked limits beside it, held that layout: its build folder took
+the stage outputs of the repair stage's own trial build (the same inputs,
+the same final DEF), with the stage stamps brought to HEAD's inputs, and
+wrote the timing views and GDS there. It ran ``make rake8-signoff
+SIGNOFF_ARGS=--record THREADS=6``; its last line::
 
     SIGNOFF OPEN noia_rake8 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, record
 
