@@ -395,22 +395,23 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/
 # -----------------------------------------------------------------------------
 # Release 1.3: functional ECO on the release 1.2 layout
 # -----------------------------------------------------------------------------
-# rtl/ stays the RTL of release 1.2. The change is a patch to it, applied to a
-# copy in the ECO's build folder.
+# rtl/ stays the RTL of release 1.2. The change is release 1.3's patch to it
+# and the corrections of release 1.3.2 after it, applied in turn to a copy in
+# the ECO's build folder.
 ECO_BUILD     = build/$(DESIGN)_eco
 BASE_BUILD    = build/$(DESIGN)
-ECO_PATCH     = eco/merge_retire.patch
-ECO_CHANGE    = eco/merge_retire.change
+ECO_PATCHES   = eco/merge_retire.patch eco/corrections.patch
+ECO_CHANGE    = eco/corrected.change
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_BUILD)/rtl/patch.sum
 
-$(ECO_BUILD)/rtl/patch.sum: $(ECO_PATCH) $(RTL_FILES)
+$(ECO_BUILD)/rtl/patch.sum: $(ECO_PATCHES) $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(RTL_FILES) $(@D)/
-	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_BUILD) < $(ECO_PATCH)
-	sha256sum $(ECO_PATCH) $(RTL_FILES) > $@
+	for file in $(ECO_PATCHES); do patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_BUILD) < $$file || exit 1; done
+	sha256sum $(ECO_PATCHES) $(RTL_FILES) > $@
 
 # The ECO runs in a make of its own on the ECO's build folder, with the
 # patched RTL. Its base is the routed, repaired layout of the base flow, which
@@ -528,7 +529,7 @@ $(BUILD)/9_eco_fix.odb: $(STAMPS)/eco_fix.sum
 # takes the level's settings on top of the block's.
 RAKE8_BUILD     = build/noia_rake8
 RAKE8_CLOCK_SETTINGS = flow/noia_rake8_clock.tcl
-RAKE8_PATCHES   = $(ECO_PATCH) derivative/noia_rake8.patch
+RAKE8_PATCHES   = $(ECO_PATCHES) derivative/noia_rake8.patch
 RAKE8_RTL_FILES = $(patsubst rtl/%,$(RAKE8_BUILD)/rtl/%,$(RTL_FILES))
 RAKE8_MAKE      = $(MAKE) BUILD=$(RAKE8_BUILD) FINGERS_PER_BANK=4 RTL_FILES="$(RAKE8_RTL_FILES)" \
                   DESIGN_JSON=design8.json LEVEL_SETTINGS=flow/noia_rake8_settings.tcl FLOORPLAN_SCRIPT=flow/floorplan8.tcl \
