@@ -363,7 +363,8 @@ The fields are listed below. A field not listed is unused.
    * - TIMELINE
      - 13:0
      - 0
-     - Timeline value of the last sample broadcast.
+     - Timeline value that the next sample will carry, one more than that of
+       the last sample broadcast.
    * - FIFO_OVERFLOW_COUNT
      - 7:0
      - 0
@@ -401,6 +402,9 @@ The fields are listed below. A field not listed is unused.
      - 21:8
      - 0
      - Tracked delay in half-chips.
+
+While a finger is IDLE only its state is meaningful, and the other fields keep
+the values of its last path (0 after a core reset).
 
 A read returns the value of the whole register in one clk_core cycle. A write
 takes effect in the cycle the core applies it, except that CODE_SELECT,
@@ -442,6 +446,8 @@ each is listed below.
        and keeps its value.
        Registers, counters, the combiner's counter and the output FIFO keep
        their contents, so the symbols already due are still emitted.
+       The next symbol falls due with the first sample after the break, or at
+       a write of C.
    * - hresetn
      - The AHB slave and the hclk half of the register bridge reset. A write
        whose request the core has already seen completes with its own address
@@ -476,7 +482,8 @@ then behave as follows.
        with ERROR (section 7.3). After rst_core_n rises, the core's internal
        reset is released on the second clk_core edge, and the hclk side sees
        the release two hclk edges later, about 65 ns after rst_core_n rises.
-       Accesses whose address phase is sampled after that are served.
+       Accesses whose address phase is sampled after that are served. An
+       access sampled at that edge may get either response.
    * - AHB while hresetn is low
      - ahb_hreadyout is high and ahb_hresp is OKAY, and transfers are ignored.
        A transfer in the first hclk cycle after hresetn rises is taken, because
@@ -595,7 +602,9 @@ below, or that the order is free.
    * - COMBINE_DELAY written in traffic
      - The combiner follows its own symbol counter, so the new C only moves
        the wait for the next symbol. Every symbol is emitted exactly once and
-       in order. Raising C delays the next symbol. Lowering C makes about
+       in order. Raising C delays the next symbol. C is taken modulo 16,384,
+       so a raise that would put the next symbol more than 8,192 half-chips
+       ahead acts as a lowering by 16,384 less the raise. Lowering C makes about
        (old C - new C) / 128 symbols due at once. They are emitted back to
        back, with a count of 0 unless a finger has already written them, or
        dropped whole where the output FIFO lacks room, as it does when

@@ -443,8 +443,8 @@ at or after timeline 0::
 
    m <= ((((-C) mod 16384) + 127) >> 7) mod 128
 
-Symbol m is due when the following holds, with timeline the value that the
-next sample to be popped will carry::
+Symbol m is due when the following holds, with timeline the value of the
+last sample broadcast::
 
    diff = (timeline - C - 128*m) mod 16384
    due  = (diff < 8192)
