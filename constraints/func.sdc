@@ -124,7 +124,11 @@ set_false_path -hold -from $asynchronous_inputs
 # Every crossing below is bounded by the smaller period of its pair as a
 # datapath-only delay, and its hold check is removed. Gray pointers then
 # change at most one bit within one capture period, and the FIFO words are
-# settled before the pointer that announces them is synchronized.
+# settled before the pointer that announces them is synchronized. The write
+# side's reset is the exception: it clears the write pointer in one step. From
+# release 1.3.2 the read side stops popping through its own synchronizer of
+# that reset before the cleared pointer can reach it; release 1.2 has no such
+# guard.
 
 # Write pointer Gray code into clk_core
 set write_gray  [get_cells u_sample_fifo.write_gray*]
@@ -144,6 +148,16 @@ set fifo_words   [get_cells u_sample_fifo.memory*]
 set fifo_capture [get_cells u_sample_fifo.sample\[*]
 set_max_delay 12.207 -ignore_clock_latency -from $fifo_words -to $fifo_capture
 set_false_path -hold -from $fifo_words -to $fifo_capture
+
+# Write side's reset into the read side's reset synchronizer (release 1.3.2
+# on). Its assertion stops the pops at once, and its release is synchronized,
+# so only the bound on the datapath matters here.
+set write_reset      [get_cells u_clock_reset.u_adc_reset_sync.stage2*]
+set write_reset_sync [get_cells -quiet u_sample_fifo.u_write_reset_sync.stage*]
+if {[llength $write_reset_sync] > 0} {
+  set_max_delay 12.207 -ignore_clock_latency -from $write_reset -to $write_reset_sync
+  set_false_path -hold -from $write_reset -to $write_reset_sync
+}
 
 # Overflow toggle into clk_core
 set overflow_toggle [get_cells u_sample_fifo.overflow_toggle*]

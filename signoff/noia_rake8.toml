@@ -98,7 +98,14 @@ reason = "the AHB side answers ERROR from a two-flop hclk copy of the core's res
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step"
+reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset clears the write pointer in one step, but the read side's synchronizer of that reset stops the pops asynchronously, before the cleared pointer reaches them, and holds them until it has crossed"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.u_adc_reset_sync.stage2"]
+to     = ["u_sample_fifo.u_write_reset_sync.stage*"]
+reason = "the FIFO write side's reset stops the read side's pops asynchronously and is released into clk_core by a synchronizer of its own"
 
 [[crossing]]
 scheme = "synchroniser"

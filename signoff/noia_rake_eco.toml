@@ -1,6 +1,6 @@
 # =============================================================================
-# noia_rake_eco.toml : sign-off configuration of release 1.3, the functional
-#                      ECO (merged-path retirement) on the release 1.2 layout
+# noia_rake_eco.toml : sign-off configuration of the functional ECO on the
+#                      release 1.2 layout (merged-path retirement, corrections)
 # =============================================================================
 # Every limit and goal of the specification holds, as for the base block.
 # The ECO's own items follow the base's: what stays frozen from the release
@@ -102,7 +102,14 @@ reason = "the AHB side answers ERROR from a two-flop hclk copy of the core's res
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step"
+reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset clears the write pointer in one step, but the read side's synchronizer of that reset stops the pops asynchronously, before the cleared pointer reaches them, and holds them until it has crossed"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_clock_reset.u_adc_reset_sync.stage2"]
+to     = ["u_sample_fifo.u_write_reset_sync.stage*"]
+reason = "the FIFO write side's reset stops the read side's pops asynchronously and is released into clk_core by a synchronizer of its own"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -150,12 +157,13 @@ reason = "read data is loaded before the acknowledge rises and is taken when the
 [frozen]
 start  = "build/noia_rake/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_allocator.merged*", "u_allocator.monitor_*", "u_allocator.retired_merged*", "u_register_file.merge_retire*", "u_register_file.retired_merged_count*"]
+except = ["u_allocator.merged*", "u_allocator.monitor_*", "u_allocator.retired_merged*", "u_register_file.merge_retire*", "u_register_file.retired_merged_count*",
+          "u_combiner.room_wait*", "u_sample_fifo.u_write_reset_sync*"]
 reason = "the new registers of the change hang on existing leaf nets of the clk_core tree beside registers of their own unit; no clock cell is added, moved, sized or removed"
 
 # The committed change is the one that the reference netlist gives.
 [[rebuilt]]
-committed = "eco/merge_retire.change"
+committed = "eco/corrected.change"
 built     = "build/noia_rake_eco/eco_change.txt"
 
 # -----------------------------------------------------------------------------
