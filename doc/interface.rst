@@ -173,7 +173,8 @@ core reset is the first whose combine instant is at or after timeline 0.
 
 The output FIFO holds 8 words, which is two symbols of four codes. With E codes
 enabled it holds floor(8 / E) symbols. When a symbol is due and fewer than E
-entries are free, the whole symbol is dropped. STATUS.SYM_DROP is then set,
+entries are free, it waits up to 63 cycles for room, and the whole symbol is
+dropped if it has none then. STATUS.SYM_DROP is then set,
 SYMBOL_DROP_COUNT counts, and the gap in the sequence numbers shows the loss
 to the decoder. A symbol is never emitted in part.
 
@@ -183,8 +184,9 @@ sym_ready is high again, no symbol is lost by a stall of at most::
 
    floor(8 / E) x 320 - 8 cycles      (632 cycles with four codes)
 
-whatever its phase against the symbols. The 8 cycles allow the oldest symbol's
-words to drain before the next symbol is checked. A stall of at most 312
+whatever its phase against the symbols. The wait lets the oldest symbol's
+words, which may still be in production when the stall ends, drain before the
+next symbol is dropped. A stall of at most 312
 cycles is tolerated with four codes even when one symbol is waiting at its
 start. Each step of C towards smaller values brings the next symbol forward by
 2.5 cycles per half-chip and shortens these limits by as much.
@@ -579,8 +581,9 @@ below, or that the order is free.
        changes nothing and ALLOC_DUPLICATE counts. Reports are handled one at
        a time in the order accepted.
    * - Dumps of several fingers in one cycle
-     - The engine serves them lowest finger index first, each within 100
-       cycles of its dump. The order is free for the outputs, because every
+     - The engine serves them lowest finger index first, each within 9 x
+       NUM_FINGERS + 14 cycles of its dump (68 with six fingers, 86 with eight,
+       104 with ten). The order is free for the outputs, because every
        slot is written long before its symbol is due.
    * - Engine write and combiner read of one SRAM
      - The slot plan separates them. Writes use cycles with slot_phase 0 and

@@ -214,7 +214,17 @@ The core synchronizes the overflow toggle through two flops and counts its
 changes in FIFO_OVERFLOW_COUNT, which saturates at 255. While the synchronized
 rst_adc_n is low the read side holds its pointer and Gray code at 0 and does not
 pop. The timeline then stops with its value and continues when samples resume.
-Only rst_core_n returns the timeline to 0. srch_epoch is a registered copy of
+Only rst_core_n returns the timeline to 0.
+
+The write side's reset clears the write pointer in one step, so its Gray code
+can change in several bits at once, and nothing orders that change against
+the synchronized rst_adc_n. The read side therefore keeps a reset synchronizer
+of the write side's reset of its own (write_running), which the reset clears
+asynchronously, before any clk_core edge can capture the cleared pointer. While
+write_running is low the read side does not pop and holds its pointer and Gray
+code at 0. It is released two clk_core edges after the write side's reset,
+once the cleared pointer has passed the pointer synchronizer, so a pop never
+acts on a pointer that the reset changed. Release 1.2 has no such guard. srch_epoch is a registered copy of
 sample_valid with a timeline value of 0.
 
 3.3  Finger
@@ -380,8 +390,9 @@ scr[0] = SCRAMBLE_SEED[0].
 
 The engine serves pending dumps lowest finger index first. Any order would
 give the same outputs, because each finger's state is its own. It serves every
-finger within 100 cycles of a simultaneous dump, and an assertion in the engine
-checks that bound for every dump. For
+finger within 9 x NUM_FINGERS + 14 cycles of a simultaneous dump (68 cycles
+with six fingers, 86 with eight and 104 with ten), and an assertion in the
+engine checks that bound for every dump. For
 each finger f it keeps a filtered pilot Pf (16-bit signed I and Q, at the scale
 of P << 2) and a noise estimate N (17-bit unsigned). ALPHA and COMP_SHIFT are
 fields of ENGINE_CONTROL. For each dump of finger f::
@@ -449,9 +460,14 @@ last sample broadcast::
    diff = (timeline - C - 128*m) mod 16384
    due  = (diff < 8192)
 
-When symbol m is due, and fewer output FIFO entries are free than codes are
-enabled, the whole symbol is dropped. SYMBOL_DROP_COUNT then counts and
-STATUS.SYM_DROP is set. Otherwise every enabled code j is combined in
+When symbol m is due and fewer output FIFO entries are free than codes are
+enabled, the combiner waits for room for up to 63 cycles, and drops the whole
+symbol if it has none then. An entry counts as taken from the start of its
+symbol until the decoder takes its word. SYMBOL_DROP_COUNT then counts and
+STATUS.SYM_DROP is set. The wait covers the up to 45 cycles in which the words
+of the oldest symbol in the FIFO may still be in production when a stall ends,
+and the cycles in which they drain. Releases 1.2 to 1.3.1 drop at the due
+instant. Otherwise every enabled code j is combined in
 ascending order. The combiner reads all SRAMs at {j-1, m} and sums over every
 finger f whose bit valid[f][m] is set. OUTPUT_SHIFT is the register of that
 name::
@@ -969,6 +985,9 @@ file and the SRAM capture registers. Every gate is the wrapper
 driven by scan_en, so every gate is open during shift. SRAMs, clock gates,
 clock muxes and synchronizers stand behind wrappers.
 
+The RTL's assertions guard functional behaviour, which shift and capture do
+not have, so each of them is off while test_mode is 1.
+
 ==============================
 9  Verification and sign-off
 ==============================
@@ -1358,8 +1377,9 @@ Symbol engine. The front end takes nine cycles a finger (difference, filter,
 noise, scale, four divide steps and the hand-off), and the back end writes
 the finger's four words in the following eight cycles, starting on a write
 slot. After a dump of every finger in one cycle the last finger's slot valid
-bit is set about 9 x NUM_FINGERS + 14 cycles after its dump edge, 86 cycles
-at eight fingers. The engine's assertion holds every dump to 100 cycles. The
+bit is set at most 9 x NUM_FINGERS + 13 cycles after its dump edge, 85 cycles
+at eight fingers, and the engine's assertion holds every dump to 9 x
+NUM_FINGERS + 14 cycles. The
 window rule of section 3.10 leaves 320 cycles between a symbol's last sample
 and its due time, against at most about 90 cycles for the dump, the engine
 and the write.
