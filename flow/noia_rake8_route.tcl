@@ -10,3 +10,9 @@
 # skew 0.631 ns and the 64 slew pins at the taps' inputs (run record R18,
 # section 5).
 set route_late_taps        0
+
+# Detailed routing starts down to -0.2 ns at ss. With the corrected RTL the
+# worst global-route path is the register bridge's read path, request address
+# to read_data through the register mux across the die (-0.158 ns after the
+# stage's repairs), which the routed repair stage takes up on extracted wires.
+set route_slack_floor -0.2
