@@ -256,8 +256,22 @@ proc split_far_loads {net} {
   set x [expr {($dx + $cx) / 2.0}]
   set y [expr {($dy + $cy) / 2.0}]
   set pins [lmap load $far {iterm_pin [lindex $load 0]}]
+
+  # Clock gates kept by hand may be among the far loads (a gate enable that
+  # reaches a gate's region copies). The buffer goes before their pins, and
+  # the gates stay where and as they are.
+  set kept [lsort -unique [lmap load $far {
+    set inst [[lindex $load 0] getInst]
+    expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}
+  }]]
+  foreach name $kept {
+    unset_dont_touch $name
+  }
   set buffer [insert_buffer -buffer_cell $::repair_slow_net_buffer -load_pins $pins -location [list $x $y] \
     -buffer_name slow_net_buffer -net_name slow_net_split]
+  foreach name $kept {
+    set_dont_touch $name
+  }
   set buffer [$::block findInst [get_full_name $buffer]]
   set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
   set sites [expr {[[$buffer getMaster] getWidth] / $site_width + 2}]
