@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# gen_cases.py  Writes the testbench vectors into tests/cases and cases8
+# gen_cases.py  Writes the testbench vectors into tests/cases, cases8 and cases10
 # =============================================================================
 
 import os
@@ -1331,10 +1331,42 @@ SCENARIOS_EIGHT = [workload_eight, alignment_eight, window, carrier, allocator_e
                    merge_antenna, merge_three_eight, merge_window_eight, merge_write, merge_count,
                    merge_ready]
 
+# -----------------------------------------------------------------------------
+# Service bound of the symbol engine, at every finger count
+# -----------------------------------------------------------------------------
+# Paths 128 half-chips apart share their symbol boundaries, so every finger
+# dumps in the same cycle once all are assigned, and the engine then serves
+# all of them from one dump edge. C leaves 320 half-chips behind the latest
+# path.
+BOUND_FIRST_DELAY = 40
+BOUND_SAMPLES = 4000
+
+
+def bound():
+    scenario = Scenario("bound", 301, "a path for every finger, 128 half-chips apart")
+    case = scenario.case
+    delays = [BOUND_FIRST_DELAY + 128 * i for i in range(case.finger_count)]
+    case.writes = BASE_WRITES + [(0, COMBINE_DELAY, delays[-1] + 320), (0, CODE_LOOP_THRESHOLD, 0xFFFF)]
+    case.choose_adc_release()
+    scenario.required_symbols = 12
+
+    # Antennas alternate, so that each bank takes both
+    for i, delay in enumerate(delays):
+        scenario.add_path(i + 1, i % 2, delay, 2.5 - 0.1 * i, phase=0.8 * i + 0.2)
+    scenario.make_samples(BOUND_SAMPLES, 2.0e-5, 1.8)
+    finish(scenario, BOUND_SAMPLES)
+    scenario.map_timeline()
+    sample = 100
+    for i, delay in enumerate(delays):
+        sample = scenario.report_add(sample, i % 2, delay, 1000 - 40 * i, i + 1) + 24
+    return scenario
+
+
 # Scenarios and folder for each supported number of fingers per bank
 CASE_SETS = {
-    3: (SCENARIOS, os.path.join(ROOT, "tests", "cases")),
-    4: (SCENARIOS_EIGHT, os.path.join(ROOT, "tests", "cases8")),
+    3: (SCENARIOS + [bound], os.path.join(ROOT, "tests", "cases")),
+    4: (SCENARIOS_EIGHT + [bound], os.path.join(ROOT, "tests", "cases8")),
+    5: ([bound], os.path.join(ROOT, "tests", "cases10")),
 }
 
 

@@ -1902,6 +1902,126 @@ module noia_rake_eco_tb;
     endtask
 
     // =========================================================================
+    // Run: shift_pending
+    // =========================================================================
+    // The bound case up to the first symbol end at which every finger dumps
+    // in one cycle. Shift starts two cycles after that dump edge, while every
+    // dump waits for the engine, and test ends with the three resets asserted.
+    // The case then runs again from power-on.
+    //
+    // The dump edge comes DUMP_LAG cycles after the first rising clk_core
+    // edge after the drive of the symbol's last sample: the FIFO write at the
+    // next clk_adc edge, two synchronizer stages, the pop, the broadcast and
+    // edges k to k+3 of the finger. The figure holds for the case's clocks.
+    localparam int DUMP_LAG     = 8;
+    localparam int SHIFT_LOADS  = 3;
+    localparam int SHIFT_CYCLES = 120;
+
+    task automatic test_shift_pending();
+        string directory;
+        logic [31:0] status;
+        int first_delay;
+        int boundary;
+        bit done;
+
+        if (!$value$plusargs("cases=%s", directory))
+            directory = "tests/cases";
+        directory = {directory, "/bound/"};
+        for (int i = 0; i < 32; i++)
+            header[i] = 32'h0;
+        $readmemh({directory, "header.hex"}, header);
+        write_count = int'(header[2]);
+        if (header[0] == 0 || header[1] == 0 || write_count == 0 || write_count > MAX_WRITES) begin
+            clocks_configured = 1;
+            fail($sformatf("no usable vectors in %s", directory));
+            return;
+        end
+
+        // Clocks, samples, reports and start-up writes of the case
+        adc_period_ps  = longint'(header[4]);
+        core_period_ps = longint'(header[5]);
+        hclk_period_ps = longint'(header[6]);
+        adc_first_ps   = longint'(header[7]);
+        core_first_ps  = longint'(header[8]);
+        hclk_first_ps  = longint'(header[17]);
+        u_adc.load({directory, "samples.hex"}, int'(header[0]));
+        u_search.load({directory, "reports.hex"}, int'(header[1]));
+        $readmemh({directory, "writes.hex"}, write_list, 0, 3 * write_count - 1);
+        watchdog_ns = origin_ns() + real'(header[10]) + ps_to_ns(adc_period_ps) * real'(header[0]);
+        clocks_configured = 1;
+
+        // Bring-up as the case's own run does it
+        wait_until_ns(origin_ns() + real'(header[9]));
+        rst_core_n = 1'b1;
+        release_hresetn();
+        wait_core_ready(20);
+        for (int i = 0; i < write_count; i++)
+            if (write_list[3*i] == 0)
+                reg_write(write_list[3*i+1][11:0], write_list[3*i+2]);
+        wait_until_ns(origin_ns() + real'(header[10]));
+        rst_adc_n = 1'b1;
+        u_adc.start();
+        u_search.enabled = 1;
+        discover_fingers();
+        if (u_search.report_count != finger_count)
+            fail($sformatf("the bound case in %s has %0d reports for %0d fingers", directory, u_search.report_count,
+                           finger_count));
+
+        // Every report taken. The last finger starts at the next symbol
+        // boundary and ends that symbol with all the others.
+        u_search.wait_idle(20000, done);
+        if (!done) begin
+            fail("the bound case's reports were not all accepted");
+            return;
+        end
+        first_delay = int'(u_search.report_word[0][29:16]);
+        boundary = u_adc.driven_index + 1;
+        while ((boundary - first_delay) % 128 != 0)
+            boundary++;
+        wait_sample_core(boundary + 8);
+        for (int f = 0; f < finger_count; f++) begin
+            reg_read(ADDR_FINGER_STATUS + 12'(4 * f), status);
+            if (status[1:0] !== 2'd2)
+                fail($sformatf("FINGER_STATUS%0d reads %08h, not ACTIVE, before the common dump", f, status));
+        end
+        wait_sample_core(boundary + 127);
+        core_cycles(DUMP_LAG + 2);
+        note($sformatf("shift entered at core cycle %0d, the dumps of sample %0d pending", core_cycle,
+                       boundary + 127));
+
+        // Shift and capture on scan_clk. test_mode rises while the clk_core
+        // pin is high, so that its mux gives no extra rising edge.
+        #1;
+        u_ahb.checking = 0;
+        u_symbols.ready_level = 0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        for (int load = 0; load < SHIFT_LOADS; load++) begin
+            for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+                @(negedge scan_clk);
+                scan_in = 8'($urandom);
+            end
+            @(negedge scan_clk);
+            scan_en = 1'b0;
+            @(negedge scan_clk);
+            if (load < SHIFT_LOADS - 1)
+                scan_en = 1'b1;
+        end
+
+        // Test left with every reset asserted
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        assert_hresetn();
+        test_mode = 1'b0;
+        scan_in = '0;
+        u_ahb.checking = 1;
+        u_symbols.ready_level = 1;
+        note($sformatf("test left after %0d loads of %0d shift cycles and a capture", SHIFT_LOADS, SHIFT_CYCLES));
+        power_on_again();
+        test_vectors("bound");
+    endtask
+
+    // =========================================================================
     // Run selection
     // =========================================================================
     initial begin
@@ -1919,10 +2039,11 @@ module noia_rake_eco_tb;
             "registers":       test_registers();
             "handshake_sweep": test_handshake_sweep();
             "workload", "alignment", "window", "carrier", "allocator", "backpressure",
-            "reset_core", "reset_adc", "reset_ahb", "lap": begin
+            "reset_core", "reset_adc", "reset_ahb", "lap", "bound": begin
                 test_vectors(test_name);
                 test_further_vectors();
             end
+            "shift_pending":   test_shift_pending();
             default: begin
                 clocks_configured = 1;
                 fail($sformatf("unknown run %s", test_name));
