@@ -50,7 +50,7 @@ define sim_fail
 endef
 
 .PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit \
-        toggle toggle-short
+        bound-sim bound-sim-bad toggle toggle-short
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -130,6 +130,72 @@ rake8-unit:
 	done
 	python3 tests/eco_unit/allocator_model_check.py $(SIM_DIR)/rake8_unit.log --fingers 8
 	@echo "rake8-unit: all cases reached and passed"
+
+# -----------------------------------------------------------------------------
+# Symbol engine service bound and shift with dumps pending
+# -----------------------------------------------------------------------------
+# The release 1.3 bench runs the bound case at six, eight and ten fingers, as
+# it is (bound) and with shift entered while every dump waits for the engine
+# (shift_pending). The bench leaves the top level's parameter alone, so each
+# finger count gets an RTL copy of its own with the default FINGERS_PER_BANK
+# changed. bound-sim takes the ECO's patched copy as it stands, as eco-unit
+# does. bound-sim-bad takes release 1.2's RTL with release 1.3's patch alone,
+# before the corrections, and passes only where each run fails on the
+# engine's assertion.
+BOUND_DIR         = $(ECO_BUILD)/bound
+BOUND_FINGERS     = 6 8 10
+BOUND_BEFORE      = eco/merge_retire.patch
+BOUND_PER_BANK_6  = 3
+BOUND_PER_BANK_8  = 4
+BOUND_PER_BANK_10 = 5
+BOUND_CASES_6     = tests/cases
+BOUND_CASES_8     = tests/cases8
+BOUND_CASES_10    = tests/cases10
+
+ECO_BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["bench"]["files"]))')
+ECO_BENCH_DEFINES = $(shell python3 -c 'import json, shlex; defines = json.load(open("design_eco.json"))["bench"].get("defines", {}); \
+                      print(" ".join(shlex.quote(f"-D{name}={value}") for name, value in defines.items()))')
+
+# Top level's default of $(2) fingers per bank in the copy $(1)
+define bound_default
+	sed -i 's/^  parameter int FINGERS_PER_BANK = 3$$/  parameter int FINGERS_PER_BANK = $(2)/' $(1)
+	@grep -q '^  parameter int FINGERS_PER_BANK = $(2)$$' $(1) || { echo "no FINGERS_PER_BANK = $(2) in $(1)"; exit 1; }
+endef
+
+# The bench's run $(2) on the RTL copy in folder $(1) with the cases in $(3)
+bound_run = $(SIMULATE) $(ECO_BENCH_DEFINES) --top noia_rake_eco_tb $(addprefix $(1)/,$(notdir $(RTL_FILES))) \
+            $(ECO_BENCH_FILES) +test=$(2) +cases=$(3)
+
+bound-sim: $(addprefix bound-sim-,$(BOUND_FINGERS))
+	@echo "bound-sim: the bound and shift_pending runs passed at $(BOUND_FINGERS) fingers"
+
+bound-sim-%: SIM_DIR = $(ECO_BUILD)/sim
+bound-sim-%:
+	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "bound-sim: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
+	@[ -n "$(BOUND_PER_BANK_$*)" ] || { echo "bound-sim: no finger count $*"; exit 1; }
+	rm -rf $(BOUND_DIR)/corrected$* && mkdir -p $(BOUND_DIR)/corrected$*/rtl
+	cp $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES))) $(BOUND_DIR)/corrected$*/rtl/
+	$(call bound_default,$(BOUND_DIR)/corrected$*/rtl/noia_rake.sv,$(BOUND_PER_BANK_$*))
+	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,bound,$(BOUND_CASES_$*)),bound_$*,BENCH PASS)
+	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,shift_pending,$(BOUND_CASES_$*)),shift_pending_$*,BENCH PASS)
+
+# RTL before the corrections; the patch applies in the folder that holds the
+# copy's rtl/.
+bound-before-%:
+	@[ -n "$(BOUND_PER_BANK_$*)" ] || { echo "bound-sim-bad: no finger count $*"; exit 1; }
+	rm -rf $(BOUND_DIR)/before$* && mkdir -p $(BOUND_DIR)/before$*/rtl
+	cp $(RTL_FILES) $(BOUND_DIR)/before$*/rtl/
+	patch -s -p1 -d $(BOUND_DIR)/before$* < $(BOUND_BEFORE)
+	$(call bound_default,$(BOUND_DIR)/before$*/rtl/noia_rake.sv,$(BOUND_PER_BANK_$*))
+
+# Ten fingers exceed the fixed bound of 100 cycles at the common dump, and
+# every count leaves finger 0 unserved in shift.
+bound-sim-bad: SIM_DIR = $(ECO_BUILD)/sim
+bound-sim-bad: $(addprefix bound-before-,$(BOUND_FINGERS))
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before10/rtl,bound,$(BOUND_CASES_10)),bound_before_10,finger 9 not served within 100 cycles)
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before6/rtl,shift_pending,$(BOUND_CASES_6)),shift_pending_before_6,finger 0 not served within 100 cycles)
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before8/rtl,shift_pending,$(BOUND_CASES_8)),shift_pending_before_8,finger 0 not served within 100 cycles)
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before10/rtl,shift_pending,$(BOUND_CASES_10)),shift_pending_before_10,finger 0 not served within 100 cycles)
 
 # -----------------------------------------------------------------------------
 # Toggle coverage of the top-level bench
