@@ -17,7 +17,7 @@ SIMULATE      = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/
                 -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
 
 # Summary lines of a run log, since the SRAM model prints every access
-SIM_SUMMARY   = ^(ERROR|XSTATE|SCAN|ALLOCATOR|REACHED |chain |read |quiet |traffic |resets |cut_scan)
+SIM_SUMMARY   = ^(ERROR|FIFO|XSTATE|SCAN|ALLOCATOR|REACHED |chain |read |quiet |traffic |resets |cut_scan)
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -50,7 +50,7 @@ define sim_fail
 endef
 
 .PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit \
-        bound-sim bound-sim-bad toggle toggle-short
+        bound-sim bound-sim-bad toggle toggle-short fifo-sim fifo-sim-bad
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -196,6 +196,23 @@ bound-sim-bad: $(addprefix bound-before-,$(BOUND_FINGERS))
 	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before6/rtl,shift_pending,$(BOUND_CASES_6)),shift_pending_before_6,finger 0 not served within 100 cycles)
 	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before8/rtl,shift_pending,$(BOUND_CASES_8)),shift_pending_before_8,finger 0 not served within 100 cycles)
 	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before10/rtl,shift_pending,$(BOUND_CASES_10)),shift_pending_before_10,finger 0 not served within 100 cycles)
+
+# -----------------------------------------------------------------------------
+# Sample FIFO bench across ADC breaks
+# -----------------------------------------------------------------------------
+# fifo-sim reads the ECO's patched copy as it stands, as eco-unit does, and
+# connects the corrected FIFO's test_mode port. fifo-sim-bad runs the FIFO of
+# rtl/, before the correction, and must see it broadcast older words.
+FIFO_BENCH = tests/sample_fifo/rake_sample_fifo_tb.sv
+FIFO_RTL   = rake_sync.sv rake_reset_sync.sv rake_clock_mux.sv rake_clock_reset.sv rake_sample_fifo.sv rake_timeline.sv
+
+fifo-sim: SIM_DIR = $(ECO_BUILD)/sim
+fifo-sim:
+	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "fifo-sim: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
+	$(call sim_pass,$(SIMULATE) -DFIFO_TEST_MODE --top rake_sample_fifo_tb $(addprefix $(ECO_BUILD)/rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo,FIFO PASS)
+
+fifo-sim-bad:
+	$(call sim_fail,$(SIMULATE) --top rake_sample_fifo_tb $(addprefix rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo_bad,^FIFO FAIL: .* [1-9][0-9]* older words broadcast)
 
 # -----------------------------------------------------------------------------
 # Toggle coverage of the top-level bench
