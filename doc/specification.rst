@@ -90,7 +90,8 @@ scan_clk. Each mode has its own constraint file.
 -----------
 
 Each domain has its own active-low reset port. An asynchronous assertion is
-used only where every register that receives it is reset with it. Logic that
+used only where every register that receives it is reset with it, except the
+sample FIFO's guard against the write side's reset (section 3.2). Logic that
 keeps running in another domain acts on a two-flop synchronized copy of the
 reset, at an edge of its own clock. The reset paths are listed below.
 
@@ -224,7 +225,12 @@ asynchronously, before any clk_core edge can capture the cleared pointer. While
 write_running is low the read side does not pop and holds its pointer and Gray
 code at 0. It is released two clk_core edges after the write side's reset,
 once the cleared pointer has passed the pointer synchronizer, so a pop never
-acts on a pointer that the reset changed. Release 1.2 has no such guard. srch_epoch is a registered copy of
+acts on a pointer that the reset changed. Release 1.2 has no such guard.
+write_running falls asynchronously into the pop, so a write-side reset that
+lands within the capture window of the read side's registers can split the
+pop of that edge, which reads a valid word, between the broadcast and the
+timeline. The last sample before the break then carries the timeline value of
+the one before it, or one timeline value is skipped. srch_epoch is a registered copy of
 sample_valid with a timeline value of 0.
 
 3.3  Finger

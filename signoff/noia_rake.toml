@@ -117,7 +117,7 @@ scheme = "qualified"
 modes  = ["func"]
 from   = ["u_sample_fifo.memory"]
 to     = ["u_sample_fifo.sample"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, except at the write side's reset, when release 1.2's read side can pop once on a cleared pointer (corrected from release 1.3.2)"
 
 [[crossing]]
 scheme = "qualified"

@@ -124,7 +124,7 @@ scheme = "qualified"
 modes  = ["func"]
 from   = ["u_sample_fifo.memory"]
 to     = ["u_sample_fifo.sample"]
-reason = "a FIFO word is read only after the synchronized write pointer shows it written"
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and never while the read side's synchronizer of the write side's reset holds the read side"
 
 [[crossing]]
 scheme = "qualified"
