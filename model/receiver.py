@@ -13,6 +13,7 @@ TIMELINE_MASK = 0x3FFF
 PHASE_MASK = 0xFFFFFF
 FIFO_DEPTH = 8
 OUTPUT_DEPTH = 8
+ROOM_WAIT = 63
 
 # -----------------------------------------------------------------------------
 # Registers
@@ -385,6 +386,7 @@ class Core:
         self.combining = None
         self.output = collections.deque()
         self.pushes = []
+        self.room_wait = 0
         self.drop_count = 0
         self.overflow_count = 0
         self.status = 0
@@ -418,6 +420,9 @@ class Core:
 
     # combiner
     def combiner_edge(self, number, ready):
+        # Room is judged on the words held before this edge's pop, as the
+        # design's count of reserved words is
+        held = len(self.output) + len(self.pushes)
         if self.output and ready:
             self.accepted.append(self.output.popleft())
         if self.pushes:
@@ -438,13 +443,27 @@ class Core:
         registers = self.registers
         difference = (self.timeline - registers.combine_delay - 128 * self.symbol_counter) & TIMELINE_MASK
         if difference >= 8192:
+            self.room_wait = 0
             return
         symbol = self.symbol_counter
+        enabled = [j for j in range(4) if (registers.code_enable >> j) & 1]
+        free = OUTPUT_DEPTH - held
+
+        # A due symbol without room waits up to ROOM_WAIT cycles for it, and
+        # is dropped in the next cycle that still finds none. The design
+        # judges the due rule on the sample in hand, one sample after this
+        # model does, so the wait is counted from then.
+        if free < len(enabled):
+            late = (self.timeline_reg - registers.combine_delay - 128 * symbol) & TIMELINE_MASK
+            if late >= 8192:
+                return
+            if self.room_wait < ROOM_WAIT:
+                self.room_wait += 1
+                return
+        self.room_wait = 0
         for event in self.engine_events:
             if event[2] == symbol:
                 self.hazards.append("slot %d combined before its engine write" % symbol)
-        enabled = [j for j in range(4) if (registers.code_enable >> j) & 1]
-        free = OUTPUT_DEPTH - len(self.output) - len(self.pushes)
         self.symbol_counter = (symbol + 1) & 127
         self.combine_log.append((number, symbol))
         if free < len(enabled):
@@ -566,6 +585,8 @@ class Core:
     def adc_break(self):
         if self.combining is not None or self.pushes:
             self.hazards.append("symbol combine in progress at an ADC break")
+        if self.room_wait:
+            self.hazards.append("symbol waiting for output room at an ADC break")
         if self.engine_events:
             self.hazards.append("engine write pending at an ADC break")
         for finger in self.fingers:

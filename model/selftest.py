@@ -143,6 +143,31 @@ count = perturbed_run(lambda: None, lambda: None)
 check(count == 0, "the unperturbed run still matches")
 
 # -----------------------------------------------------------------------------
+# Output FIFO stall
+# -----------------------------------------------------------------------------
+
+# Two symbols fill the FIFO during a stall that starts half a symbol after a
+# due time, and the third finds no room. It waits, so that with either
+# latency a stall that ends up to 60 edges after that due time loses nothing,
+# and one that ends 61 edges after or later drops it alone. The design turns
+# at the same edge, because it finds the symbol due two edges later.
+stall = gen_cases.backpressure()
+stall_case = stall.case
+stall_dues = [entry[0] for entry in stall.mapping.combine_log]
+stall_symbol = stall.mapping.combine_log[17][1]
+stall_start = gen_cases.clear_ns(stall_case, gen_cases.edge_ns(stall_case, stall_dues[14] + 160))
+stall_drops = {}
+for late in (40, 60, 61, 100):
+    stall_stop = gen_cases.clear_ns(stall_case, gen_cases.edge_ns(stall_case, stall_dues[17] + late))
+    stall_case.ready = [(stall_start, stall_stop)]
+    stall_drops[late] = [simulation.simulate(stall_case, run_b).dropped for run_b in (False, True)]
+kept = [late for late in stall_drops if stall_drops[late] == [[], []]]
+dropped = [late for late in stall_drops if stall_drops[late] == [[stall_symbol], [stall_symbol]]]
+check(kept == [40, 60] and dropped == [61, 100],
+      "a due symbol waits %d cycles for room: stalls ending at %s kept it, at %s dropped it"
+      % (receiver.ROOM_WAIT, kept, dropped))
+
+# -----------------------------------------------------------------------------
 # Merged-path retirement
 # -----------------------------------------------------------------------------
 
