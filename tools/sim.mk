@@ -17,7 +17,7 @@ SIMULATE      = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/
                 -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
 
 # Summary lines of a run log, since the SRAM model prints every access
-SIM_SUMMARY   = ^(ERROR|FIFO|XSTATE|SCAN|ALLOCATOR|REACHED |chain |read |quiet |traffic |resets |cut_scan)
+SIM_SUMMARY   = ^(ERROR|FIFO|XSTATE|SCAN|ALLOCATOR|REACHED |chain |read |quiet |traffic |resets |cut_scan|STALL)
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -50,7 +50,7 @@ define sim_fail
 endef
 
 .PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit \
-        bound-sim bound-sim-bad toggle toggle-short fifo-sim fifo-sim-bad
+        bound-sim bound-sim-bad toggle toggle-short fifo-sim fifo-sim-bad stall-sim stall-sim-bad stall-limits
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -213,6 +213,38 @@ fifo-sim:
 
 fifo-sim-bad:
 	$(call sim_fail,$(SIMULATE) --top rake_sample_fifo_tb $(addprefix rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo_bad,^FIFO FAIL: .* [1-9][0-9]* older words broadcast)
+
+# -----------------------------------------------------------------------------
+# Output FIFO stalls at every symbol phase
+# -----------------------------------------------------------------------------
+# The bench sets the design's FINGERS_PER_BANK, so that ten fingers run on the
+# ECO's copy. stall-limits searches the longest stall without loss instead.
+# The copy before the corrections takes release 1.3's patch alone, and there
+# the bench must lose the symbol that falls due as a 632-cycle stall ends.
+STALL_BENCH   = tb/rake_tb_adc_driver.sv tb/rake_tb_ahb_master.sv tb/rake_tb_symbol_monitor.sv \
+                tests/stall/noia_rake_stall_tb.sv
+STALL_BEFORE  = $(SIM_DIR)/stall_before
+STALL_LOSS    = ^STALL LOSS E 4 phase 8 stall 632: 1 symbols missing, SYMBOL_DROP_COUNT 1, STATUS.SYM_DROP 1,
+
+stall_run     = $(SIMULATE) --top noia_rake_stall_tb -GFINGERS_PER_BANK=$(2) $(1) $(STALL_BENCH) $(3)
+
+stall-sim: eco-rtl rake8-rtl
+	$(call sim_pass,$(call stall_run,$(ECO_RTL_FILES),3),stall_6,STALL PASS)
+	$(call sim_pass,$(call stall_run,$(RAKE8_RTL_FILES),4),stall_8,STALL PASS)
+	$(call sim_pass,$(call stall_run,$(ECO_RTL_FILES),5),stall_10,STALL PASS)
+	@echo "stall-sim: no symbol lost at 6, 8 and 10 fingers"
+
+stall-limits: eco-rtl rake8-rtl
+	$(call sim_pass,$(call stall_run,$(ECO_RTL_FILES),3,+search),stall_limits_6,STALL PASS)
+	$(call sim_pass,$(call stall_run,$(RAKE8_RTL_FILES),4,+search),stall_limits_8,STALL PASS)
+	$(call sim_pass,$(call stall_run,$(ECO_RTL_FILES),5,+search),stall_limits_10,STALL PASS)
+
+stall-sim-bad:
+	rm -rf $(STALL_BEFORE)
+	mkdir -p $(STALL_BEFORE)/rtl
+	cp $(RTL_FILES) $(STALL_BEFORE)/rtl/
+	patch -s -p1 -d $(STALL_BEFORE) < eco/merge_retire.patch
+	$(call sim_fail,$(call stall_run,$(patsubst rtl/%,$(STALL_BEFORE)/rtl/%,$(RTL_FILES)),3),stall_before,$(STALL_LOSS))
 
 # -----------------------------------------------------------------------------
 # Toggle coverage of the top-level bench
