@@ -246,6 +246,7 @@ if {[dict size $unplaced]} {
 }
 
 set clock_report {}
+set leaf_taken [dict create]
 foreach inst $new_registers {
   set sibling [$block findInst [dict get $clock_like [$inst getName]]]
   set key [lrange [leaf_source [[$sibling findITerm CLK] getNet]] 0 1]
@@ -253,6 +254,8 @@ foreach inst $new_registers {
   set best ""
   set best_distance 1e18
   foreach leaf [dict get $clock_leaves $key] {
+    if {[dict exists $leaf_taken [$leaf getName]] &&
+        [dict get $leaf_taken [$leaf getName]] >= $eco_leaf_new_registers} continue
     lassign [leaf_centre $leaf] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best_distance} {
@@ -261,6 +264,10 @@ foreach inst $new_registers {
       set best_place [list $lx $ly]
     }
   }
+  if {$best eq ""} {
+    error "eco_place: no clock leaf with room for [$inst getName]"
+  }
+  dict incr leaf_taken [$best getName]
   [$inst findITerm CLK] connect $best
   lappend touched_nets [$best getName]
   $inst setLocation [expr {int([lindex $best_place 0])}] [expr {int([lindex $best_place 1])}]

@@ -6,6 +6,10 @@
 
 # Fill to which the placer spreads the change's cells among the base cells
 set eco_place_density      0.65
+# New registers that one clock leaf takes. The leaves' drivers cannot be
+# sized, since the tree is frozen, and six new registers on one leaf of 14
+# took its register clock slew at tt to 0.168 ns (limit 0.150).
+set eco_leaf_new_registers 2
 # Percent of the slew limit kept in hand by the change's repair on global
 # routes; the repair on extracted wires after it mends what is left
 set eco_route_slew_margin  10

@@ -185,11 +185,13 @@ built     = "build/noia_rake_eco/eco_change.txt"
 figure = "cells_added"
 max = 1700
 
-# Only the 91 cells that drive nothing after the change go; repair holds
-# every other base cell.
+# Only the cells that drive nothing after the change go (91 in release
+# 1.3's change, 200 with the corrections, whose new cones take over the
+# sample FIFO's pop and the combiner's drop logic); repair holds every other
+# base cell.
 [[goal]]
 figure = "cells_removed"
-max = 91
+max = 200
 
 # Base cells are locked while the flow legalizes new cells. The router's
 # repair on extracted wires legalizes its own repeaters and shifts base cells
