@@ -32,6 +32,12 @@ step() {
     fi
 }
 
+# Stall, sample FIFO and engine bound runs of the corrections, on the
+# patched RTL copies before any fault run patches them, and each on the RTL
+# before the corrections, where it must fail
+step corrections bash -c "make eco-rtl rake8-rtl && make stall-sim stall-sim-bad fifo-sim fifo-sim-bad \
+    bound-sim bound-sim-bad"
+
 # The derivative's allocator bench at eight fingers, the toggle coverage of
 # its top-level bench with the check's failing inputs, that bench with
 # mutants, and the hand mutants of the merged-path retirement, beside the
