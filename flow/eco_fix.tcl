@@ -42,10 +42,13 @@ set eco_fix_passes        6
 # Both modes: scan_en and the scan links toggle only in shift. The stage's
 # extraction reads slews up to 4.4 % under sign-off's on the change's nets,
 # so it judges at the aim of the settings, not at the constraints' limit.
+# Sign-off reads the slews on the nets of the case-analysis ports too, which
+# the report leaves out while they are constant, so they are freed here.
 proc judge_at_aim {} {
   foreach mode $::modes {
     set_mode $mode
     set_max_transition $::eco_fix_slew_aim [current_design]
+    unset_case_analysis [get_ports $::case_inputs]
   }
   set_mode func
 }
