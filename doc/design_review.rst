@@ -40,7 +40,9 @@ check, the four-state reset bench (tests/xstate), the scan shift bench
 place. Rows D1 to D5 are covered by the derivative's own layout runs and
 benches, which the last column names with their run records. Rows D6 to D13
 are the faults that the derivative's closure found in its own plan and flow,
-and rows D14 to D19 those of the review of its release 2.0.
+rows D14 to D19 those of the review of its release 2.0, and rows C1 to C5
+the defects found at the ports of release 1.3.1 and noia_rake8 that release
+1.3.2 and noia_rake8's release 2.2 correct (eco/corrections.patch).
 
 In rows V11 onward an action (an assignment, a retirement or any other
 decision of a report) is taken in cycle a, and a judgement is named by the
@@ -771,6 +773,54 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        the lock item compares the limits.
      - Sign-off's lock item in release 2.1's record run (run record R20,
        section 7)
+   * - C1
+     - With the FIFO empty, C at 0x1000 and four codes, a stall of 632
+       cycles that starts 8 cycles after a symbol falls due loses the third
+       symbol whole, because the combiner dropped a symbol at its due instant
+       while the words of the oldest one were still in production.
+     - High
+     - A due symbol without room waits up to 63 cycles for it before it is
+       dropped (specification, section 3.9).
+     - Stall bench at six, eight and ten fingers (make stall-sim, and
+       stall-sim-bad on the RTL before the correction)
+   * - C2
+     - rst_adc_n alone in traffic, with the running synchronizer's input 3
+       to 12 ns later than the write side's reset: the read side pops once
+       on the cleared write pointer and broadcasts the word written eight
+       samples earlier; at 0 ns a word written during the reset can be
+       broadcast.
+     - High
+     - The read side's own synchronizer of the write side's reset holds its
+       pops and pointer (specification, section 3.2). The guard's
+       asynchronous assertion into the pop is left as a weakness (section
+       2.3).
+     - Sample FIFO bench at 0 to 12 ns (make fifo-sim, and fifo-sim-bad on
+       the FIFO before the correction); sign-off's crossing check
+   * - C3
+     - Ten fingers dumping in one cycle: the engine serves the last after
+       103 cycles and its 100-cycle assertion stops the simulation.
+     - Medium
+     - The assertion's bound is 9 x NUM_FINGERS + 14 cycles, the engine's
+       measured worst plus one (specification, sections 3.7 and 12.2).
+     - Bound case at six, eight and ten fingers (make bound-sim, and
+       bound-sim-bad on the RTL before the correction)
+   * - C4
+     - Shift entered two cycles after a common dump: scan_en opens every
+       clock gate, the engine's operand bank reloads in every cycle, finger
+       0's slot valid bit is never set and its bound assertion fires.
+     - Medium
+     - Every assertion that guards functional behaviour is off while
+       test_mode is 1 (specification, section 8).
+     - shift_pending run at six, eight and ten fingers (make bound-sim, and
+       bound-sim-bad). The gate of the assertions other than the engine's
+       was not seen to fail.
+   * - C5
+     - The release 1.3 bench's registers run fails its retirement offset
+       check at ten fingers, before and after the corrections.
+     - Low
+     - None yet; the cause was not analysed, and no level builds ten
+       fingers.
+     - Seen in a run of the release 1.3 bench at ten fingers
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened
