@@ -176,14 +176,15 @@ built     = "build/noia_rake_eco/eco_change.txt"
 # its registers were proved pin by pin, and its repairs taking more than
 # allowed; the bounds below follow from that change and those trials.
 
-# The change's 801 cells, and the buffers and sizes that its nets need:
-# synthesis leaves the buffering of wide nets to the layout, and the
-# comparators hang on the fingers' delay nets, up to 1.4 mm long, routed
-# round the crowded north plaza. The trials' repairs added 330 to 950 cells;
-# at most about twice the change.
+# The change's cells (801 in release 1.3's change, 949 with the
+# corrections), and the buffers and sizes that its nets need: synthesis
+# leaves the buffering of wide nets to the layout, and the comparators hang
+# on the fingers' delay nets, up to 1.4 mm long, routed round the crowded
+# north plaza. The trials' repairs added 330 to 950 cells; at most about
+# twice the change.
 [[goal]]
 figure = "cells_added"
-max = 1700
+max = 1900
 
 # Only the cells that drive nothing after the change go (91 in release
 # 1.3's change, 200 with the corrections, whose new cones take over the
