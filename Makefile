@@ -479,13 +479,18 @@ ECO_GENERATED = $(BUILD)/eco_change.txt
 # 0 lets a trial take another change file without the comparison
 ECO_CHECK_CHANGE ?= 1
 
+# Proofs hold scan_en at 0, where a scan register takes D. test_mode stays
+# free, since capture takes D with test_mode at 1: a base net that equals
+# the new logic only in the functional mode is not taken over.
+ECO_HOLDS = --hold scan_en=0
+
 $(STAMPS)/eco_change.sum: $(BUILD)/1_synth.v $(BASE_BUILD)/final.v FORCE
-	$(call stamp,flow/eco_change.py $(BUILD)/1_synth.v $(BASE_BUILD)/final.v $(BASE_BUILD)/final.def,$(SLOW_LIB) $(SRAM_TYP_LIB))
+	$(call stamp,flow/eco_change.py $(BUILD)/1_synth.v $(BASE_BUILD)/final.v $(BASE_BUILD)/final.def,$(SLOW_LIB) $(SRAM_TYP_LIB) $(ECO_HOLDS))
 
 $(ECO_GENERATED): $(STAMPS)/eco_change.sum
 	python3 flow/eco_change.py --base $(BASE_BUILD)/final.v --base-def $(BASE_BUILD)/final.def \
 	  --reference $(BUILD)/1_synth.v --lib $(SLOW_LIB) --lib $(SRAM_TYP_LIB) \
-	  --hold scan_en=0 --hold test_mode=0 --out $@ 2>&1 | tee $(LOGS)/9_eco_change.log
+	  $(ECO_HOLDS) --out $@ 2>&1 | tee $(LOGS)/9_eco_change.log
 
 eco-change: $(ECO_GENERATED)
 	@cmp -s $(ECO_CHANGE) $< || { diff $(ECO_CHANGE) $< | head -20; \
