@@ -225,8 +225,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+# The derivative's synthesis constraints source the flow's, so both count.
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SYNTH_SDC),$(FINGERS_PER_BANK) $(SLOW_LIB) $(SRAM_TYP_LIB) $(DONT_USE_CELLS))
+	$(call stamp,tools/synth.tcl tools/tools.mk $(RTL_FILES) $(sort $(SYNTH_SDC) $(FLOW_SDC)),$(FINGERS_PER_BANK) $(SLOW_LIB) $(SRAM_TYP_LIB) $(DONT_USE_CELLS))
 
 # The floorplan waits for the check of synthesis's clocks and worst slack,
 # which is no input of its sum.

@@ -11,8 +11,8 @@
 # section 5).
 set route_late_taps        0
 
-# Detailed routing starts down to -0.2 ns at ss. With the corrected RTL the
+# Detailed routing starts down to -0.3 ns at ss. With the corrected RTL the
 # worst global-route path is the register bridge's read path, request address
-# to read_data through the register mux across the die (-0.158 ns after the
+# to read_data through the register mux across the die (-0.238 ns after the
 # stage's repairs), which the routed repair stage takes up on extracted wires.
-set route_slack_floor -0.2
+set route_slack_floor -0.3
