@@ -16,20 +16,20 @@ noia_rake,timed_endpoints,40549
 noia_rake,wire_length_um,2.55832e+06
 noia_rake8,bench_cycles_per_symbol,320
 noia_rake8,bench_dropped_samples,0
-noia_rake8,cell_area_um2,840118
-noia_rake8,clock_power_share,0.226987
+noia_rake8,cell_area_um2,850681
+noia_rake8,clock_power_share,0.233041
 noia_rake8,core_area_um2,4.08356e+06
 noia_rake8,die_area_um2,4.17059e+06
-noia_rake8,excepted_endpoints,548
-noia_rake8,exceptions,30
-noia_rake8,hold_slack_ns,0.115745
+noia_rake8,excepted_endpoints,540
+noia_rake8,exceptions,28
+noia_rake8,hold_slack_ns,0.122781
 noia_rake8,max_delays_ns,12.207
 noia_rake8,period_ns,12.207
-noia_rake8,power_mw,99.5912
-noia_rake8,setup_slack_ns,0.151396
-noia_rake8,synth_cells,56465
-noia_rake8,timed_endpoints,51441
-noia_rake8,wire_length_um,3.76732e+06
+noia_rake8,power_mw,99.8518
+noia_rake8,setup_slack_ns,0.104637
+noia_rake8,synth_cells,57118
+noia_rake8,timed_endpoints,51362
+noia_rake8,wire_length_um,3.69496e+06
 noia_rake_eco,bench_cycles_per_symbol,320
 noia_rake_eco,bench_dropped_samples,0
 noia_rake_eco,cell_area_um2,641360
