@@ -645,6 +645,15 @@ insertion delay of the skew schedule.
 10  Open items
 ==================
 
+Release 1.3.2 (run record R21) is the same ECO made again with the
+corrections of four RTL defects (NOIA-RAKE design specification, sections
+3.2, 3.7 and 3.9): its pins, outline and clock tree cells are release 1.2's,
+its new registers hang on existing clock leaves, and clk_core's latest pin
+is 3.424 ns at ss. Its timing views and skew schedule replace release
+1.3.1's. Its open items are those below, the ECO's own goal on rerouted nets,
+and the sample FIFO's write-reset guard (README, section 2). The rest of
+this section describes release 1.3.1.
+
 Release 1.3.1 (run record R15) is release 1.2's layout with the functional
 ECO of the NOIA-RAKE design specification, section 11, as release 1.3 made
 it (run record R14), and with the ECO's last repair stage made again, so
@@ -672,7 +681,10 @@ release 1.3's merged-path retirement (NOIA-RAKE design specification, section
 12). ``make rake8`` builds it and its views beside the released block. It is
 not signed off. Its layout figures here are those of release 2.1 (commit
 55c5b58, run record R20) unless a figure names another run; the items that
-stay open are listed in section 11.7. Release 2.1 keeps release 2.0's
+stay open are listed in section 11.7. Release 2.1 keeps the four defects
+that release 1.3.2 corrects (NOIA-RAKE design specification, sections 3.2,
+3.7 and 3.9); no layout of the corrected RTL is released yet (run record
+R21). Release 2.1 keeps release 2.0's
 floorplan, pins and clock tree (commit 1a4cf52, run record R19) and differs
 from it only in the repair stage's cells.
 

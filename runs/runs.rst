@@ -10,10 +10,11 @@ Each row is one run that decided something. Slack is setup at ss_100C_1v60,
 and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
 exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
-R09, R11, R13, R19, R20). R20S4's figures are its route stage's, before the
-repair stage, which it did not pass.
+R09, R11, R13, R19, R20, R21, R21T). R20S4's figures are its route stage's, before the
+repair stage, which it did not pass, and so are R21F's, whose repair stage
+stopped with 567 router violations.
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
-The commit is that of the RTL; runs R16 to R20 are of the derivative noia_rake8,
+The commit is that of the RTL; runs R16 to R20, R21T and R21F are of the derivative noia_rake8,
 whose RTL is release 1.2's with the patches of eco/ and derivative/.
 
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
@@ -43,4 +44,7 @@ R19D    noia_rake8, (d) tree stage    b96903b        +0.106     0.00      --    
 R19     noia_rake8, release 2.0       b96903b        +0.015     0.00      +0.122     3,098        0      850,422      R19
 R20S4   noia_rake8, designed top      b96903b        +0.336     0.00      +0.135     3,098        0      --           R20
 R20     noia_rake8, release 2.1       b96903b        +0.105     0.00      +0.123     3,098        0      850,681      R20
+R21     release 1.3.2, ECO sign-off   5f75e49        +0.228     0.00      +0.103     --           0      641,360      R21
+R21T    noia_rake8, corrected trial   5f75e49        +0.151     0.00      +0.116     --           0      840,118      R21
+R21F    noia_rake8, fresh build       5f75e49        -0.184     -0.31     --         0            --     --           R21
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
