@@ -467,13 +467,13 @@ last sample broadcast::
    due  = (diff < 8192)
 
 When symbol m is due and fewer output FIFO entries are free than codes are
-enabled, the combiner waits for room for up to 63 cycles, and drops the whole
-symbol if it has none then. An entry counts as taken from the start of its
-symbol until the decoder takes its word. SYMBOL_DROP_COUNT then counts and
-STATUS.SYM_DROP is set. The wait covers the up to 45 cycles in which the words
-of the oldest symbol in the FIFO may still be in production when a stall ends,
-and the cycles in which they drain. Releases 1.2 to 1.3.1 drop at the due
-instant. Otherwise every enabled code j is combined in
+enabled, the combiner waits for room for up to 63 cycles. An entry counts as
+taken from the start of its symbol until the decoder takes its word. The wait
+covers the up to 45 cycles in which the words of the oldest symbol in the
+FIFO may still be in production when a stall ends, and the cycles in which
+they drain (releases 1.2 to 1.3.1 do not wait). A symbol that has no room
+after the wait is dropped whole, SYMBOL_DROP_COUNT counts and STATUS.SYM_DROP
+is set. Otherwise every enabled code j is combined in
 ascending order. The combiner reads all SRAMs at {j-1, m} and sums over every
 finger f whose bit valid[f][m] is set. OUTPUT_SHIFT is the register of that
 name::
