@@ -214,5 +214,6 @@ was regenerated (final DEF 87a1800f1fcce9f8); a fresh-clone rebuild of it
 was not run. The trial before it (commit d3d3b80) rebuilt in a fresh clone
 from its base at 4 threads to the same final DEF, netlist and ss SPEF
 (4f519518674df1bb). CI (.ci/run, empty HOME) passed 17 of 17 on fresh
-clones of commits ecea5b3 and 28d8cd6; the later commits change documents,
-records, pictures, the pending list and ``runs/signoff.csv`` only.
+clones of commits ecea5b3, 28d8cd6 and 9e1d946; the commits after 28d8cd6
+change documents, records, pictures, the pending list and
+``runs/signoff.csv`` only.
