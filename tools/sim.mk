@@ -179,8 +179,8 @@ bound-sim-%:
 	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,bound,$(BOUND_CASES_$*)),bound_$*,BENCH PASS)
 	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,shift_pending,$(BOUND_CASES_$*)),shift_pending_$*,BENCH PASS)
 
-# RTL before the corrections; the patch applies in the folder that holds the
-# copy's rtl/.
+# RTL before the corrections at $* fingers, for bound-sim-bad and
+# stall-sim-bad; the patch applies in the folder that holds the copy's rtl/.
 bound-before-%:
 	@[ -n "$(BOUND_PER_BANK_$*)" ] || { echo "bound-sim-bad: no finger count $*"; exit 1; }
 	rm -rf $(BOUND_DIR)/before$* && mkdir -p $(BOUND_DIR)/before$*/rtl
@@ -223,7 +223,6 @@ fifo-sim-bad:
 # the bench must lose the symbol that falls due as a 632-cycle stall ends.
 STALL_BENCH   = tb/rake_tb_adc_driver.sv tb/rake_tb_ahb_master.sv tb/rake_tb_symbol_monitor.sv \
                 tests/stall/noia_rake_stall_tb.sv
-STALL_BEFORE  = $(SIM_DIR)/stall_before
 STALL_LOSS    = ^STALL LOSS E 4 phase 8 stall 632: 1 symbols missing, SYMBOL_DROP_COUNT 1, STATUS.SYM_DROP 1,
 
 stall_run     = $(SIMULATE) --top noia_rake_stall_tb -GFINGERS_PER_BANK=$(2) $(1) $(STALL_BENCH) $(3)
@@ -239,12 +238,8 @@ stall-limits: eco-rtl rake8-rtl
 	$(call sim_pass,$(call stall_run,$(RAKE8_RTL_FILES),4,+search),stall_limits_8,STALL PASS)
 	$(call sim_pass,$(call stall_run,$(ECO_RTL_FILES),5,+search),stall_limits_10,STALL PASS)
 
-stall-sim-bad:
-	rm -rf $(STALL_BEFORE)
-	mkdir -p $(STALL_BEFORE)/rtl
-	cp $(RTL_FILES) $(STALL_BEFORE)/rtl/
-	patch -s -p1 -d $(STALL_BEFORE) < eco/merge_retire.patch
-	$(call sim_fail,$(call stall_run,$(patsubst rtl/%,$(STALL_BEFORE)/rtl/%,$(RTL_FILES)),3),stall_before,$(STALL_LOSS))
+stall-sim-bad: bound-before-6
+	$(call sim_fail,$(call stall_run,$(addprefix $(BOUND_DIR)/before6/rtl/,$(notdir $(RTL_FILES))),3),stall_before,$(STALL_LOSS))
 
 # -----------------------------------------------------------------------------
 # Toggle coverage of the top-level bench
