@@ -242,6 +242,24 @@ foreach a $boxes {
 }
 puts "  $mouths gap mouths and $partial gaps under soft blockages"
 
+# Blockages at the band's west mouth (candidate (b)): where the plaza meets
+# the band, at the south-west corner of the west north SRAM and the
+# north-west corner of the west south SRAM. The plaza's nets to the band,
+# those of the north and west pins among them, turn round these corners, and
+# the repairs buffer them there; with logic placed into the corners too, the
+# cells stood at 80 to 90 % of the area (run record R22), global routes went
+# round them and detailed routing left its violations there. A square of
+# band_mouth_reach on each side of the corner is soft, closed to the global
+# placer's logic only: a blockage with a density limit is hard to the
+# legalizer's check, which then fails on the taps under it.
+if {$sram_pattern eq "pairs" && [info exists band_mouth_reach] && $band_mouth_reach > 0} {
+  foreach corner_y $band {
+    create_blockage -soft -region [list [expr {max($core_x0, $x0 - $band_mouth_reach)}] [expr {$corner_y - $band_mouth_reach}] \
+                                        [expr {$x0 + $band_mouth_reach}] [expr {$corner_y + $band_mouth_reach}]]
+  }
+  puts [format "  band mouth: soft blockages %.1f um round the corners at x %.1f, y %s" $band_mouth_reach $x0 $band]
+}
+
 # -----------------------------------------------------------------------------
 # Rows and taps
 # -----------------------------------------------------------------------------

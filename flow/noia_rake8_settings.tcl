@@ -38,6 +38,9 @@ set wrapper_strip          20.0
 # of placed slack; blocking the back gaps doubled the overflow in the band
 # (run record R16).
 set gap_blockage           none
+# Soft blockages at the band's west mouth, at the two SRAM corners where the
+# plaza meets the band: half their side (um)
+set band_mouth_reach       60.0
 # Rows east of the east pairs. Against the edge, port 1 of the south-east
 # SRAM faced no site, and its tie cells stood 420 um away across it on
 # met5, whose via4 over the pins broke the antenna ratio (run record R17).
