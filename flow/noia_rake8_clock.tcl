@@ -20,6 +20,12 @@ set early_spread            0.50
 set early_pad_master        sky130_fd_sc_hd__clkbuf_2
 set early_pad_delay         0.20
 
+# Clock buffers in front of a pin that trims a delay. On the corrected
+# netlist five dump_early groups' taps landed 0.74 to 1.02 ns early, and the
+# block's three buffers left them 0.21 to 0.28 ns early (run record R22);
+# the SRAM clocks' trims take two.
+set clock_pad_limit         6
+
 # Cells of the upper levels at least this strong
 set upper_least_masters    {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_8
