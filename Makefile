@@ -177,7 +177,7 @@ channel-tracks: $(BUILD)/7_route.def
 
 floorplan-check-bad:
 	python3 flow/checks/floorplan_check.py --def tests/cases/floorplan_bad/floorplan_bad.def $(CHECK_VIEWS) \
-	  --expect-fail macros,pin_sides
+	  --expect-fail macros,pin_sides,keepouts
 
 # The scan rule on a fixture with a spare cluster apart from the chains and
 # one functional register left out of them (tests/cases/scan_spare_bad,

@@ -21,6 +21,10 @@ ASPECT_RATIO          = 1.4
 ASPECT_TOLERANCE      = 0.02
 REGION_DENSITY_MAX    = 60.0
 MACRO_GAP_MIN_UM      = 60.0
+# A soft blockage at the band's west mouth: a square centred on the corner of
+# a macro with no macro west of it, on its edge that faces the macros of the
+# other row across the band, at most this wide
+BAND_MOUTH_SIDE_MAX_UM = 120.0
 PLAZA_WIDTH_MIN_UM    = 300.0
 FINGERS_PER_BANK      = range(3, 6)
 CHAIN_COUNT           = 8
@@ -573,6 +577,29 @@ def check_density(report, design, macros, core, macro_boxes, stage):
                 details)
 
 
+def at_band_mouth(rect, boxes):
+    """A square soft blockage centred on a west corner of a macro that has no
+    macro west of it, on the edge that faces a macro across the band. The
+    square may be cut by the core's west edge, so its centre is taken from
+    its east edge and its height."""
+    side = rect[3] - rect[1]
+    if side > BAND_MOUTH_SIDE_MAX_UM or rect[2] - rect[0] > side + 0.01:
+        return False
+    centre_x = rect[2] - side / 2
+    centre_y = (rect[1] + rect[3]) / 2
+    for box in boxes:
+        if abs(centre_x - box[0]) > 1.0:
+            continue
+        if any(other[2] <= box[0] and min(other[3], box[3]) > max(other[1], box[1]) for other in boxes):
+            continue
+        x_overlap = [other for other in boxes if min(other[2], box[2]) > max(other[0], box[0])]
+        if abs(centre_y - box[1]) <= 1.0 and any(other[3] <= box[1] for other in x_overlap):
+            return True
+        if abs(centre_y - box[3]) <= 1.0 and any(other[1] >= box[3] for other in x_overlap):
+            return True
+    return False
+
+
 def check_keepouts(report, design, macros, macro_boxes, stage):
     problems = []
     notes = []
@@ -640,8 +667,8 @@ def check_keepouts(report, design, macros, macro_boxes, stage):
                 touches_bottom = rect[1] <= gap[1] <= rect[3] and rect[3] <= gap[1] + depth / 2
                 if touches_top or touches_bottom:
                     at_mouth = True
-            if not at_mouth:
-                problems.append("soft blockage away from a gap mouth at "
+            if not at_mouth and not at_band_mouth(rect, [box for _, box in macro_boxes]):
+                problems.append("soft blockage away from a gap mouth and the band's west mouth at "
                                 + " ".join(f"{v:.1f}" for v in rect))
     report.item("keepouts", not problems,
                 f"{len(gaps)} gaps between macros, at least {MACRO_GAP_MIN_UM:.0f} um; "

@@ -1,4 +1,5 @@
-# Hand-made from the six-SRAM floorplan of a placed run, with bank 1 finger 1 (g_deskew[4]) left in R0 and adc_sample[0] on the east edge.
+# Hand-made from the six-SRAM floorplan of a placed run, with bank 1 finger 1 (g_deskew[4]) left in R0 and adc_sample[0] on the east edge,
+# and two soft blockages at no gap mouth: one in the open core, one centred on g_deskew[0]'s south-west corner but 200 um wide.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -51,6 +52,11 @@ PINS 8 ;
         + LAYER met3 ( -400 -150 ) ( 400 150 )
         + PLACED ( 2073280 453220 ) N ;
 END PINS
+
+BLOCKAGES 2 ;
+    - PLACEMENT + SOFT RECT ( 100000 100000 ) ( 220000 220000 ) ;
+    - PLACEMENT + SOFT RECT ( 537100 953960 ) ( 737100 1153960 ) ;
+END BLOCKAGES
 
 NETS 0 ;
 END NETS
