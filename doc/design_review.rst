@@ -40,7 +40,9 @@ check, the four-state reset bench (tests/xstate), the scan shift bench
 place. Rows D1 to D5 are covered by the derivative's own layout runs and
 benches, which the last column names with their run records. Rows D6 to D13
 are the faults that the derivative's closure found in its own plan and flow,
-rows D14 to D19 those of the review of its release 2.0, and rows C1 to C5
+rows D14 to D19 those of the review of its release 2.0, rows D20 and D21
+those that the layout of the corrected RTL found (release 2.2), and rows C1
+to C5
 the defects found at the ports of release 1.3.1 and noia_rake8 that release
 1.3.2 and noia_rake8's release 2.2 correct (eco/corrections.patch).
 
@@ -773,6 +775,29 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        the lock item compares the limits.
      - Sign-off's lock item in release 2.1's record run (run record R20,
        section 7)
+   * - D20
+     - The floorplan left the two SRAM corners at the band's west mouth open
+       to the placer, where the plaza's nets turn into the band and the
+       repairs buffer them. On the corrected netlist the placement packed
+       them to 80 to 92 %, global routes went round them (-0.704 ns on the
+       register bridge's read path) and the repair stage's router could not
+       close there, so a fresh build stopped.
+     - High
+     - Soft blockages of 120 um centred on those corners keep the placer's
+       logic out, as at the gap mouths; the floorplan check accepts them
+       there and nowhere else. The repair stage ends clean.
+     - Placement congestion picture, route and repair stage reports, the
+       floorplan check and its failing fixture (run record R22, section 2)
+   * - D21
+     - The tree stage trims a dump_early group with at most three clock
+       buffers, the block's limit; on the corrected netlist five groups'
+       taps landed 0.74 to 1.02 ns early and three buffers left them 0.21
+       to 0.28 ns off plan.
+     - Medium
+     - The derivative's clock settings allow six; every group lands on
+       plan, and the SRAM clock trims, which take two, are unchanged.
+     - Clock target check on release 2.2's layout (run record R22,
+       section 3)
    * - C1
      - With the FIFO empty, C at 0x1000 and four codes, a stall of 632
        cycles that starts 8 cycles after a symbol falls due loses the third
