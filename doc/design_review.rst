@@ -841,11 +841,19 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        was not seen to fail.
    * - C5
      - The release 1.3 bench's registers run fails its retirement offset
-       check at ten fingers, before and after the corrections.
+       check at ten fingers, before and after the corrections: its retire
+       offsets 8 to 17 read BBCCCCCCCC, so they do not span the symbol end.
      - Low
-     - None yet; the cause was not analysed, and no level builds ten
-       fingers.
-     - Seen in a run of the release 1.3 bench at ten fingers
+     - Cause: the run's window. At six and eight fingers the two offsets
+       that step the delay and discard the symbol are 10 and 11
+       (AABBCCCCCC); at ten fingers they are 8 and 9, and a copy of the
+       bench whose window starts at offset 4 passes there (AAAABBCCCC):
+       exactly two such offsets, in order, as the run requires. Why the
+       band lies two cycles earlier at ten fingers was not analysed. The
+       bench is unchanged; no level builds ten fingers.
+     - Registers run of the release 1.3 bench on the corrected RTL at six
+       (CI), eight and ten fingers, and at ten with the window from 4 (run
+       record R22, section 5)
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

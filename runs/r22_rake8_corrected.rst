@@ -185,3 +185,12 @@ mW and the leaf wire 2.23 mW.
   is, since it is an input of the route stage.
 * One draw: the blockages were judged on this netlist and placement alone,
   not over several placements.
+* The release 1.3 bench's registers run at ten fingers (design review row
+  C5), run on the corrected RTL with FINGERS_PER_BANK changed in a copy,
+  as ``make bound-sim`` does: its retire offsets 8 to 17 read BBCCCCCCCC
+  and the run fails, since they do not span the symbol end. At eight
+  fingers the same window reads AABBCCCCCC and passes, as at six in CI. A
+  copy of the bench whose window starts at offset 4 reads AAAABBCCCC at ten
+  fingers and passes. The band of two offsets that step the delay and
+  discard the symbol lies two cycles earlier at ten fingers; why was not
+  analysed, and the bench was not changed.
