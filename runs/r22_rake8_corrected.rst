@@ -166,6 +166,12 @@ main checkout after it::
 The record item passed (18 of 18 against the record run's rows); the goals
 fail because a release run counts open items as failed.
 
+The block and its ECO beside it: a fresh clone of commit ba43c53 ran
+``make final THREADS=4`` and ``make eco THREADS=4`` from an empty build
+folder. Release 1.2's final DEF (b1edec29ef4a6d67) and release 1.3.2's ECO
+final DEF (87a1800f1fcce9f8) came out equal to those that were signed off,
+so the changes of this record left the block's and the ECO's stages alone.
+
 Clock power by component (``make rake8-clock-power`` on the release run's
 power check): the clock network takes 21.40 mW of the 97.665 mW (release
 2.1: 23.27 mW), summed from its components to sign-off's figure. The tree
