@@ -43,6 +43,9 @@ ENTROPY_FLOOR = 0.02
 
 PROLOGUE = "sky130_fd_sc_hd__"
 
+# Inactive levels of asynchronous register controls
+INACTIVE_LEVELS = {"RESET_B": 1, "SET_B": 1}
+
 
 # -----------------------------------------------------------------------------
 # Liberty
@@ -894,11 +897,15 @@ def main():
                                      % (instance.name, pin, twin.name, twin.master))
                 if not same_function(net, twin.pins[pin]):
                     reconnects.append((twin.name, pin, need_net(net), twin.pins[pin]))
-            for pin in twin.pins:
-                if pin_direction(cell_base, pin) == "input" and pin not in instance.pins \
-                        and pin not in ("SCD", "SCE", "CLK"):
+            for pin in sorted(twin.pins):
+                if pin_direction(cell_base, pin) != "input" or pin in instance.pins or pin in ("SCD", "SCE", "CLK"):
+                    continue
+                # A register that loses its asynchronous reset or set keeps its
+                # cell, with that pin tied inactive
+                if pin not in INACTIVE_LEVELS:
                     raise SystemExit("eco_change: base %s has pin %s that the reference's %s lacks"
                                      % (twin.name, pin, instance.master))
+                reconnects.append((twin.name, pin, tie(INACTIVE_LEVELS[pin]), twin.pins[pin]))
         elif endpoint[0] == "pin":
             _, instance, twin, pin = endpoint
             reconnects.append((twin.name, pin, need_net(instance.pins[pin]), twin.pins[pin]))
