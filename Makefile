@@ -397,12 +397,13 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(BUILD)/final.%.spef $(HANDOFF)/
 # Release 1.3: functional ECO on the release 1.2 layout
 # -----------------------------------------------------------------------------
 # rtl/ stays the RTL of release 1.2. The change is release 1.3's patch to it
-# and the corrections of release 1.3.2 after it, applied in turn to a copy in
-# the ECO's build folder.
+# and the corrections of releases 1.3.2 and 1.3.3 after it, applied in turn to
+# a copy in the ECO's build folder. Release 1.3.2's change file,
+# eco/corrected.change, stays for its commit and is not used here.
 ECO_BUILD     = build/$(DESIGN)_eco
 BASE_BUILD    = build/$(DESIGN)
-ECO_PATCHES   = eco/merge_retire.patch eco/corrections.patch
-ECO_CHANGE    = eco/corrected.change
+ECO_PATCHES   = eco/merge_retire.patch eco/corrections.patch eco/second_corrections.patch
+ECO_CHANGE    = eco/second_corrected.change
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco-rtl

@@ -124,11 +124,11 @@ set_false_path -hold -from $asynchronous_inputs
 # Every crossing below is bounded by the smaller period of its pair as a
 # datapath-only delay, and its hold check is removed. Gray pointers then
 # change at most one bit within one capture period, and the FIFO words are
-# settled before the pointer that announces them is synchronized. The write
-# side's reset is the exception: it clears the write pointer in one step. From
-# release 1.3.2 the read side stops popping through its own synchronizer of
-# that reset before the cleared pointer can reach it; release 1.2 has no such
-# guard.
+# settled before the pointer that announces them is synchronized. In release
+# 1.2 the write side's reset clears the write pointer in one step and the read
+# side has no guard against it. From release 1.3.3 that reset returns the
+# pointer to zero only at its third clk_adc edge, after the read side's
+# synchronizer of the reset has stopped the pops.
 
 # Write pointer Gray code into clk_core
 set write_gray  [get_cells u_sample_fifo.write_gray*]
@@ -149,11 +149,10 @@ set fifo_capture [get_cells u_sample_fifo.sample\[*]
 set_max_delay 12.207 -ignore_clock_latency -from $fifo_words -to $fifo_capture
 set_false_path -hold -from $fifo_words -to $fifo_capture
 
-# Write side's reset into the read side's reset synchronizer (release 1.3.2
-# on). Its assertion stops the pops at once, and its release is synchronized,
-# so only the bound on the datapath matters here.
+# Write side's reset level into the read side's synchronizer (release 1.3.2
+# on). The bound keeps the stop of the pops ahead of the cleared pointer.
 set write_reset      [get_cells u_clock_reset.u_adc_reset_sync.stage2*]
-set write_reset_sync [get_cells -quiet u_sample_fifo.u_write_reset_sync.stage*]
+set write_reset_sync [get_cells -quiet u_sample_fifo.u_write_reset_sync.stage1*]
 if {[llength $write_reset_sync] > 0} {
   set_max_delay 12.207 -ignore_clock_latency -from $write_reset -to $write_reset_sync
   set_false_path -hold -from $write_reset -to $write_reset_sync

@@ -815,10 +815,9 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        samples earlier; at 0 ns a word written during the reset can be
        broadcast.
      - High
-     - The read side's own synchronizer of the write side's reset holds its
-       pops and pointer (specification, section 3.2). The guard's
-       asynchronous assertion into the pop is left as a weakness (section
-       2.3).
+     - The read side's synchronizer of the write side's reset holds its
+       pops and pointer, and the reset clears the write pointer only after
+       that synchronizer has stopped the pops (specification, section 3.2).
      - Sample FIFO bench at 0 to 12 ns (make fifo-sim, and fifo-sim-bad on
        the FIFO before the correction); sign-off's crossing check
    * - C3
@@ -834,8 +833,9 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        clock gate, the engine's operand bank reloads in every cycle, finger
        0's slot valid bit is never set and its bound assertion fires.
      - Medium
-     - Every assertion that guards functional behaviour is off while
-       test_mode is 1 (specification, section 8).
+     - Every assertion that guards functional behaviour is off from the
+       rise of test_mode until the core reset after test has acted
+       (specification, section 8).
      - shift_pending run at six, eight and ten fingers (make bound-sim, and
        bound-sim-bad). The gate of the assertions other than the engine's
        was not seen to fail.
@@ -854,6 +854,30 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
      - Registers run of the release 1.3 bench on the corrected RTL at six
        (CI), eight and ten fingers, and at ten with the window from 4 (run
        record R22, section 5)
+   * - C6
+     - rst_adc_n falls 10 to 490 ps before a clk_core edge with a pop due,
+       while clk_core reaches the timeline's registers 100 to 400 ps before
+       the read side's: the guard of C2, cleared asynchronously by the write
+       side's reset, drops the pop at the read side after the timeline has
+       taken it, and the first sample after the break carries timeline 64
+       after 62 (5, 10 and 20 of 25 trials).
+     - High
+     - The write side's reset reaches the read side only through a two-flop
+       synchronizer and a release register, and the write pointer is cleared
+       only at the reset's third clk_adc edge, after that synchronizer has
+       stopped the pops (specification, section 3.2).
+     - Sample FIFO skew bench at 0, 100, 200 and 400 ps (make fifo-skew-sim,
+       and fifo-skew-sim-bad on the FIFO of release 1.3.2)
+   * - C7
+     - Test left with the fingers' dumps pending and the resets asserted
+       4.5 us later: the engine's bound assertion fires 0.40 to 0.84 us
+       after test_mode falls, at six, eight and ten fingers, because the
+       gate of C4 ended with test_mode.
+     - Medium
+     - The gate holds until the core reset after test has acted
+       (specification, section 8).
+     - late_reset run at six, eight and ten fingers (make bound-sim, and
+       late-reset-sim-bad on the RTL of release 1.3.2)
 
 The review also recomputed the static IR drop with 32 mW of SRAM, the east, AHB
 and ADC port budgets, the hold-buffer area, the AHB pins through one widened

@@ -90,8 +90,7 @@ scan_clk. Each mode has its own constraint file.
 -----------
 
 Each domain has its own active-low reset port. An asynchronous assertion is
-used only where every register that receives it is reset with it, except the
-sample FIFO's guard against the write side's reset (section 3.2). Logic that
+used only where every register that receives it is reset with it. Logic that
 keeps running in another domain acts on a two-flop synchronized copy of the
 reset, at an edge of its own clock. The reset paths are listed below.
 
@@ -106,8 +105,13 @@ reset, at an edge of its own clock. The reset paths are listed below.
        synchronizer (``rake_reset_sync``).
    * - rst_core_n and rst_adc_n into clk_adc
      - The two ports are combined by an AND gate ahead of the clk_adc reset
-       synchronizer of the FIFO write side (``wr_rst_n``). Either reset holds
-       the write side empty, and the write side is the only clk_adc logic.
+       synchronizer of the FIFO write side (``wr_rst_n``). Either reset stops
+       the writes and empties the write side (section 3.2), and the write
+       side is the only clk_adc logic.
+   * - ``wr_rst_n`` into clk_core
+     - A two-flop data synchronizer of the level (``write_running``, section
+       3.2), which the core reset sets to 0. The read side stops and resumes
+       its pops on it synchronously.
    * - rst_adc_n into clk_core
      - A two-flop data synchronizer (``rake_sync``) of the port level, which
        the core reset sets to 1, the level of a running ADC. While
@@ -217,20 +221,25 @@ rst_adc_n is low the read side holds its pointer and Gray code at 0 and does not
 pop. The timeline then stops with its value and continues when samples resume.
 Only rst_core_n returns the timeline to 0.
 
-The write side's reset clears the write pointer in one step, so its Gray code
-can change in several bits at once, and nothing orders that change against
-the synchronized rst_adc_n. The read side therefore keeps a reset synchronizer
-of the write side's reset of its own (write_running), which the reset clears
-asynchronously, before any clk_core edge can capture the cleared pointer. While
-write_running is low the read side does not pop and holds its pointer and Gray
-code at 0. It is released two clk_core edges after the write side's reset,
-once the cleared pointer has passed the pointer synchronizer, so a pop never
-acts on a pointer that the reset changed. Release 1.2 has no such guard.
-write_running falls asynchronously into the pop, so a write-side reset that
-lands within the capture window of the read side's registers can split the
-pop of that edge, which reads a valid word, between the broadcast and the
-timeline. The last sample before the break then carries the timeline value of
-the one before it, or one timeline value is skipped. srch_epoch is a registered copy of
+The write side's reset stops the writes at once. It returns the write pointer
+and its Gray code to 0 in one step, but only at the third rising clk_adc edge
+at which the reset is low (61 to 92 ns after its assertion), and it clears the
+overflow toggle. The read side takes the write side's reset as a level through
+a two-flop clk_core synchronizer and one more register for its release
+(write_running). write_running falls two edges after the reset reaches the
+synchronizer, or three if the first stage resolves late: with the crossing
+bound of section 5 that is at most 49 ns after the assertion, before the
+cleared pointer can leave the pointer synchronizer, which is at least 73 ns
+after it. write_running rises three edges after the write side's release. For
+a reset of at least the minimum width of the NOIA-RAKE port and register
+interface (section 7.5), the cleared pointer has crossed about 15 ns before
+that at the latest. While write_running is low the read side does not pop and
+holds its pointer and Gray code at 0. A pop therefore never acts on a pointer
+that the reset changed. The pop depends only on registers of the read side's
+own clock, so a pop and the timeline step that goes with it are taken at the
+same edge or not at all, and every broadcast sample carries the timeline value
+one more than the sample broadcast before it, across an ADC break too, until a
+core reset. Release 1.2 has no such guard. srch_epoch is a registered copy of
 sample_valid with a timeline value of 0.
 
 3.3  Finger
@@ -991,8 +1000,13 @@ file and the SRAM capture registers. Every gate is the wrapper
 driven by scan_en, so every gate is open during shift. SRAMs, clock gates,
 clock muxes and synchronizers stand behind wrappers.
 
-The RTL's assertions guard functional behaviour, which shift and capture do
-not have, so each of them is off while test_mode is 1.
+The RTL's assertions guard functional behaviour, which the state that shift
+and capture leave does not have. Each of them (symbol engine, fingers,
+combiner, sample FIFO, deskew SRAM wrapper, allocator, register file and AHB
+slave) is therefore off from the rise of test_mode until the core reset that
+follows test has acted. A register of the top level (checks_off), set by
+test_mode and cleared by the core reset, holds them off. Only assertions read
+it, so synthesis removes it.
 
 ==============================
 9  Verification and sign-off

@@ -98,7 +98,7 @@ reason = "the AHB side answers ERROR from a two-flop hclk copy of the core's res
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, except at the write side's reset, which clears the write pointer in one step and which release 1.2's read side does not guard against (corrected from release 1.3.2)"
+reason = "Gray-coded FIFO pointers, one bit changing per step, except at the write side's reset, which clears the write pointer in one step and which release 1.2's read side does not guard against (corrected in release 1.3.3)"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -98,14 +98,14 @@ reason = "the AHB side answers ERROR from a two-flop hclk copy of the core's res
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset clears the write pointer in one step, but the read side's synchronizer of that reset stops the pops asynchronously, before the cleared pointer reaches them, and holds them until it has crossed"
+reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset returns the write pointer to zero in one step, but only at its third clk_adc edge, after the read side's two-flop synchronizer of that reset has stopped the pops, which stay stopped until the cleared pointer has crossed"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_clock_reset.u_adc_reset_sync.stage2"]
-to     = ["u_sample_fifo.u_write_reset_sync.stage*"]
-reason = "the FIFO write side's reset stops the read side's pops asynchronously and is released into clk_core by a synchronizer of its own"
+to     = ["u_sample_fifo.u_write_reset_sync.stage1"]
+reason = "the read side takes the FIFO write side's reset as a level through a two-flop synchronizer, and stops and resumes its pops synchronously"
 
 [[crossing]]
 scheme = "synchroniser"

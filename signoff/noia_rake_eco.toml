@@ -102,14 +102,14 @@ reason = "the AHB side answers ERROR from a two-flop hclk copy of the core's res
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset clears the write pointer in one step, but the read side's synchronizer of that reset stops the pops asynchronously, before the cleared pointer reaches them, and holds them until it has crossed"
+reason = "Gray-coded FIFO pointers, one bit changing per step. The write side's reset returns the write pointer to zero in one step, but only at its third clk_adc edge, after the read side's two-flop synchronizer of that reset has stopped the pops, which stay stopped until the cleared pointer has crossed"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
 from   = ["u_clock_reset.u_adc_reset_sync.stage2"]
-to     = ["u_sample_fifo.u_write_reset_sync.stage*"]
-reason = "the FIFO write side's reset stops the read side's pops asynchronously and is released into clk_core by a synchronizer of its own"
+to     = ["u_sample_fifo.u_write_reset_sync.stage1"]
+reason = "the read side takes the FIFO write side's reset as a level through a two-flop synchronizer, and stops and resumes its pops synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -158,12 +158,12 @@ reason = "read data is loaded before the acknowledge rises and is taken when the
 start  = "build/noia_rake/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_allocator.merged*", "u_allocator.monitor_*", "u_allocator.retired_merged*", "u_register_file.merge_retire*", "u_register_file.retired_merged_count*",
-          "u_combiner.room_wait*", "u_sample_fifo.u_write_reset_sync*"]
-reason = "the new registers of the change hang on existing leaf nets of the clk_core tree beside registers of their own unit; no clock cell is added, moved, sized or removed"
+          "u_combiner.room_wait*", "u_sample_fifo.u_write_reset_sync*", "u_sample_fifo.write_release*", "u_sample_fifo.reset_history*"]
+reason = "the new registers of the change hang on existing leaf nets of the clk_core and clk_adc trees beside registers of their own unit; no clock cell is added, moved, sized or removed"
 
 # The committed change is the one that the reference netlist gives.
 [[rebuilt]]
-committed = "eco/corrected.change"
+committed = "eco/second_corrected.change"
 built     = "build/noia_rake_eco/eco_change.txt"
 
 # -----------------------------------------------------------------------------
@@ -176,8 +176,8 @@ built     = "build/noia_rake_eco/eco_change.txt"
 # its registers were proved pin by pin, and its repairs taking more than
 # allowed; the bounds below follow from that change and those trials.
 
-# The change's cells (801 in release 1.3's change, 949 with the
-# corrections), and the buffers and sizes that its nets need: synthesis
+# The change's cells (801 in release 1.3's change, 950 with the corrections
+# of release 1.3.2 and 965 with those of release 1.3.3), and the buffers and sizes that its nets need: synthesis
 # leaves the buffering of wide nets to the layout, and the comparators hang
 # on the fingers' delay nets, up to 1.4 mm long, routed round the crowded
 # north plaza. The trials' repairs added 330 to 950 cells; at most about
@@ -187,12 +187,13 @@ figure = "cells_added"
 max = 1900
 
 # Only the cells that drive nothing after the change go (91 in release
-# 1.3's change, 200 with the corrections, whose new cones take over the
-# sample FIFO's pop and the combiner's drop logic); repair holds every other
-# base cell.
+# 1.3's change, 200 with the corrections of release 1.3.2, whose new cones
+# take over the sample FIFO's pop and the combiner's drop logic, and 242 with
+# those of release 1.3.3, whose write address comes from the Gray pointer);
+# repair holds every other base cell.
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 242
 
 # Base cells are locked while the flow legalizes new cells. The router's
 # repair on extracted wires legalizes its own repeaters and shifts base cells
