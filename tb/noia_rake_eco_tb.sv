@@ -138,11 +138,14 @@ module noia_rake_eco_tb;
         end
     end
 
+    // scan_clk alone can also be stopped, low after its falling edge
+    bit scan_clk_held = 0;
+
     initial begin
         forever begin
-            wait (clocks_configured && !clocks_held);
+            wait (clocks_configured && !clocks_held && !scan_clk_held);
             #(until_first_edge(scan_period_ps / 2));
-            while (!clocks_held) begin
+            while (!clocks_held && !scan_clk_held) begin
                 scan_clk = 1'b1;
                 #(ps_to_ns(scan_period_ps / 2));
                 scan_clk = 1'b0;
@@ -1902,28 +1905,36 @@ module noia_rake_eco_tb;
     endtask
 
     // =========================================================================
-    // Run: shift_pending
+    // Runs: shift_pending and late_reset
     // =========================================================================
-    // The bound case up to the first symbol end at which every finger dumps
-    // in one cycle. Shift starts two cycles after that dump edge, while every
-    // dump waits for the engine, and test ends with the three resets asserted.
-    // The case then runs again from power-on.
+    // Both take the bound case up to the first symbol end at which every
+    // finger dumps in one cycle, and enter shift two cycles after that dump
+    // edge, while every dump waits for the engine. Three loads follow, each
+    // with one capture cycle. shift_pending asserts the three resets before
+    // test ends. late_reset stops scan_clk and leaves test with the resets
+    // released and clk_core running, and asserts them 4.5 us later. Both then
+    // run the case again from power-on.
     //
     // The dump edge comes DUMP_LAG cycles after the first rising clk_core
     // edge after the drive of the symbol's last sample: the FIFO write at the
     // next clk_adc edge, two synchronizer stages, the pop, the broadcast and
     // edges k to k+3 of the finger. The figure holds for the case's clocks.
-    localparam int DUMP_LAG     = 8;
-    localparam int SHIFT_LOADS  = 3;
-    localparam int SHIFT_CYCLES = 120;
+    localparam int      DUMP_LAG           = 8;
+    localparam int      SHIFT_LOADS        = 3;
+    localparam int      SHIFT_CYCLES       = 120;
+    localparam int      LATE_SHIFT_CYCLES  = 96;
+    localparam realtime LATE_EXIT_NS       = 200.0;
+    localparam realtime LATE_RESET_NS      = 4500.0;
 
-    task automatic test_shift_pending();
+    // Bound case from power-on up to two cycles after its common dump edge
+    task automatic bound_to_common_dump(output bit reached);
         string directory;
         logic [31:0] status;
         int first_delay;
         int boundary;
         bit done;
 
+        reached = 0;
         if (!$value$plusargs("cases=%s", directory))
             directory = "tests/cases";
         directory = {directory, "/bound/"};
@@ -1988,36 +1999,88 @@ module noia_rake_eco_tb;
         core_cycles(DUMP_LAG + 2);
         note($sformatf("shift entered at core cycle %0d, the dumps of sample %0d pending", core_cycle,
                        boundary + 127));
+        reached = 1;
+    endtask
 
-        // Shift and capture on scan_clk. test_mode rises while the clk_core
-        // pin is high, so that its mux gives no extra rising edge.
+    // Shift and capture on scan_clk, counted in rising edges, ending on the
+    // falling edge after the last capture with scan_en low. test_mode rises
+    // while the clk_core pin is high, so that its mux gives no extra rising
+    // edge.
+    task automatic scan_loads(input int shift_cycles);
         #1;
         u_ahb.checking = 0;
         u_symbols.ready_level = 0;
         test_mode = 1'b1;
         scan_en = 1'b1;
         for (int load = 0; load < SHIFT_LOADS; load++) begin
-            for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+            for (int cycle = 0; cycle < shift_cycles; cycle++) begin
+                @(posedge scan_clk);
                 @(negedge scan_clk);
                 scan_in = 8'($urandom);
             end
-            @(negedge scan_clk);
             scan_en = 1'b0;
+            @(posedge scan_clk);
             @(negedge scan_clk);
             if (load < SHIFT_LOADS - 1)
                 scan_en = 1'b1;
         end
+    endtask
 
-        // Test left with every reset asserted
+    task automatic assert_every_reset();
         rst_core_n = 1'b0;
         rst_adc_n = 1'b0;
         assert_hresetn();
+    endtask
+
+    task automatic test_shift_pending();
+        bit reached;
+
+        bound_to_common_dump(reached);
+        if (!reached)
+            return;
+        scan_loads(SHIFT_CYCLES);
+
+        // Test left with every reset asserted
+        assert_every_reset();
         test_mode = 1'b0;
         scan_in = '0;
         u_ahb.checking = 1;
         u_symbols.ready_level = 1;
         note($sformatf("test left after %0d loads of %0d shift cycles and a capture", SHIFT_LOADS, SHIFT_CYCLES));
         power_on_again();
+        test_vectors("bound");
+    endtask
+
+    task automatic test_late_reset();
+        bit reached;
+        realtime left_ns;
+
+        bound_to_common_dump(reached);
+        if (!reached)
+            return;
+        scan_loads(LATE_SHIFT_CYCLES);
+
+        // Test left with the resets released. test_mode falls whatever the
+        // phase of clk_core, so its mux may give one early rising edge; the
+        // state is of no further use until the resets (integration notes,
+        // section 7.3).
+        scan_clk_held = 1;
+        #(LATE_EXIT_NS);
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        left_ns = $realtime;
+        note($sformatf("test left at %0.3f ns with the resets released, %0d loads of %0d shift cycles, clk_core %s",
+                       left_ns, SHIFT_LOADS, LATE_SHIFT_CYCLES, clk_core ? "high" : "low"));
+
+        // Resets late
+        #(LATE_RESET_NS);
+        assert_every_reset();
+        u_ahb.checking = 1;
+        u_symbols.ready_level = 1;
+        note($sformatf("every reset asserted %0.3f us after test", ($realtime - left_ns) / 1000.0));
+        power_on_again();
+        scan_clk_held = 0;
         test_vectors("bound");
     endtask
 
@@ -2044,6 +2107,7 @@ module noia_rake_eco_tb;
                 test_further_vectors();
             end
             "shift_pending":   test_shift_pending();
+            "late_reset":      test_late_reset();
             default: begin
                 clocks_configured = 1;
                 fail($sformatf("unknown run %s", test_name));

@@ -135,7 +135,8 @@ module rake_sample_fifo_tb;
 
   assign adc_break = !adc_running;
 
-  // The corrected FIFO has a test_mode port, which FIFO_TEST_MODE connects
+  // Release 1.3.2's FIFO has a test_mode port (FIFO_TEST_MODE), and release
+  // 1.3.3's a checks_off port for its assertions (FIFO_CHECKS_OFF)
   rake_sample_fifo u_sample_fifo (
     .clk_adc        (adc_clk),
     .wr_rst_n       (adc_wr_rst_n),
@@ -144,6 +145,9 @@ module rake_sample_fifo_tb;
     .rst_n          (core_rst_n),
 `ifdef FIFO_TEST_MODE
     .test_mode      (test_mode),
+`endif
+`ifdef FIFO_CHECKS_OFF
+    .checks_off     (1'b0),
 `endif
     .flush          (adc_break),
     .pop            (pop),
