@@ -50,7 +50,7 @@ define sim_fail
 endef
 
 .PHONY: sim-checks xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut eco-unit rake8-unit \
-        bound-sim bound-sim-bad toggle toggle-short fifo-sim fifo-sim-bad stall-sim stall-sim-bad stall-limits
+        bound-sim bound-sim-bad late-reset-sim-bad toggle toggle-short fifo-sim fifo-sim-bad stall-sim stall-sim-bad stall-limits
 
 sim-checks: xstate xstate-synth xstate-placed xstate-fault scan-sim scan-sim-cut
 
@@ -135,16 +135,19 @@ rake8-unit:
 # Symbol engine service bound and shift with dumps pending
 # -----------------------------------------------------------------------------
 # The release 1.3 bench runs the bound case at six, eight and ten fingers, as
-# it is (bound) and with shift entered while every dump waits for the engine
-# (shift_pending). The bench leaves the top level's parameter alone, so each
+# it is (bound), with shift entered while every dump waits for the engine
+# (shift_pending), and with test then left 4.5 us before the resets
+# (late_reset). The bench leaves the top level's parameter alone, so each
 # finger count gets an RTL copy of its own with the default FINGERS_PER_BANK
 # changed. bound-sim takes the ECO's patched copy as it stands, as eco-unit
 # does. bound-sim-bad takes release 1.2's RTL with release 1.3's patch alone,
-# before the corrections, and passes only where each run fails on the
-# engine's assertion.
+# before the corrections. late-reset-sim-bad adds release 1.3.2's
+# corrections, which leave the assertions unguarded after test. Each passes
+# only where every run fails on the engine's assertion.
 BOUND_DIR         = $(ECO_BUILD)/bound
 BOUND_FINGERS     = 6 8 10
 BOUND_BEFORE      = eco/merge_retire.patch
+BOUND_UNGATED     = eco/merge_retire.patch eco/corrections.patch
 BOUND_PER_BANK_6  = 3
 BOUND_PER_BANK_8  = 4
 BOUND_PER_BANK_10 = 5
@@ -167,7 +170,7 @@ bound_run = $(SIMULATE) $(ECO_BENCH_DEFINES) --top noia_rake_eco_tb $(addprefix 
             $(ECO_BENCH_FILES) +test=$(2) +cases=$(3)
 
 bound-sim: $(addprefix bound-sim-,$(BOUND_FINGERS))
-	@echo "bound-sim: the bound and shift_pending runs passed at $(BOUND_FINGERS) fingers"
+	@echo "bound-sim: the bound, shift_pending and late_reset runs passed at $(BOUND_FINGERS) fingers"
 
 bound-sim-%: SIM_DIR = $(ECO_BUILD)/sim
 bound-sim-%:
@@ -178,15 +181,26 @@ bound-sim-%:
 	$(call bound_default,$(BOUND_DIR)/corrected$*/rtl/noia_rake.sv,$(BOUND_PER_BANK_$*))
 	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,bound,$(BOUND_CASES_$*)),bound_$*,BENCH PASS)
 	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,shift_pending,$(BOUND_CASES_$*)),shift_pending_$*,BENCH PASS)
+	$(call sim_pass,$(call bound_run,$(BOUND_DIR)/corrected$*/rtl,late_reset,$(BOUND_CASES_$*)),late_reset_$*,BENCH PASS)
+
+# Copy of rtl/ in folder $(1) with the patches $(2) at $(3) fingers; the
+# patches apply in the folder that holds the copy's rtl/.
+define bound_copy
+	@[ -n "$(BOUND_PER_BANK_$(3))" ] || { echo "no finger count $(3)"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	cp $(RTL_FILES) $(1)/rtl/
+	for file in $(2); do patch -s -p1 -d $(1) < $$file || exit 1; done
+	$(call bound_default,$(1)/rtl/noia_rake.sv,$(BOUND_PER_BANK_$(3)))
+endef
 
 # RTL before the corrections at $* fingers, for bound-sim-bad and
-# stall-sim-bad; the patch applies in the folder that holds the copy's rtl/.
+# stall-sim-bad
 bound-before-%:
-	@[ -n "$(BOUND_PER_BANK_$*)" ] || { echo "bound-sim-bad: no finger count $*"; exit 1; }
-	rm -rf $(BOUND_DIR)/before$* && mkdir -p $(BOUND_DIR)/before$*/rtl
-	cp $(RTL_FILES) $(BOUND_DIR)/before$*/rtl/
-	patch -s -p1 -d $(BOUND_DIR)/before$* < $(BOUND_BEFORE)
-	$(call bound_default,$(BOUND_DIR)/before$*/rtl/noia_rake.sv,$(BOUND_PER_BANK_$*))
+	$(call bound_copy,$(BOUND_DIR)/before$*,$(BOUND_BEFORE),$*)
+
+# RTL with the corrections but no assertion gate at $* fingers
+bound-ungated-%:
+	$(call bound_copy,$(BOUND_DIR)/ungated$*,$(BOUND_UNGATED),$*)
 
 # Ten fingers exceed the fixed bound of 100 cycles at the common dump, and
 # every count leaves finger 0 unserved in shift.
@@ -197,11 +211,19 @@ bound-sim-bad: $(addprefix bound-before-,$(BOUND_FINGERS))
 	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before8/rtl,shift_pending,$(BOUND_CASES_8)),shift_pending_before_8,finger 0 not served within 100 cycles)
 	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/before10/rtl,shift_pending,$(BOUND_CASES_10)),shift_pending_before_10,finger 0 not served within 100 cycles)
 
+# Without the gate the engine's assertion acts as test ends and finds finger
+# 0's wait counter at its pattern value, before the resets are asserted.
+late-reset-sim-bad: SIM_DIR = $(ECO_BUILD)/sim
+late-reset-sim-bad: $(addprefix bound-ungated-,$(BOUND_FINGERS))
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/ungated6/rtl,late_reset,$(BOUND_CASES_6)),late_reset_ungated_6,^ERROR: .*: finger 0 not served within 68 cycles$$)
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/ungated8/rtl,late_reset,$(BOUND_CASES_8)),late_reset_ungated_8,^ERROR: .*: finger 0 not served within 86 cycles$$)
+	$(call sim_fail,$(call bound_run,$(BOUND_DIR)/ungated10/rtl,late_reset,$(BOUND_CASES_10)),late_reset_ungated_10,^ERROR: .*: finger 0 not served within 104 cycles$$)
+
 # -----------------------------------------------------------------------------
 # Sample FIFO bench across ADC breaks
 # -----------------------------------------------------------------------------
 # fifo-sim reads the ECO's patched copy as it stands, as eco-unit does, and
-# connects the corrected FIFO's test_mode port. fifo-sim-bad runs the FIFO of
+# connects the corrected FIFO's checks_off port. fifo-sim-bad runs the FIFO of
 # rtl/, before the correction, and must see it broadcast older words.
 FIFO_BENCH = tests/sample_fifo/rake_sample_fifo_tb.sv
 FIFO_RTL   = rake_sync.sv rake_reset_sync.sv rake_clock_mux.sv rake_clock_reset.sv rake_sample_fifo.sv rake_timeline.sv
@@ -209,10 +231,41 @@ FIFO_RTL   = rake_sync.sv rake_reset_sync.sv rake_clock_mux.sv rake_clock_reset.
 fifo-sim: SIM_DIR = $(ECO_BUILD)/sim
 fifo-sim:
 	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "fifo-sim: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
-	$(call sim_pass,$(SIMULATE) -DFIFO_TEST_MODE --top rake_sample_fifo_tb $(addprefix $(ECO_BUILD)/rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo,FIFO PASS)
+	$(call sim_pass,$(SIMULATE) -DFIFO_CHECKS_OFF --top rake_sample_fifo_tb $(addprefix $(ECO_BUILD)/rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo,FIFO PASS)
 
 fifo-sim-bad:
 	$(call sim_fail,$(SIMULATE) --top rake_sample_fifo_tb $(addprefix rtl/,$(FIFO_RTL)) $(FIFO_BENCH),fifo_bad,^FIFO FAIL: .* [1-9][0-9]* older words broadcast)
+
+# -----------------------------------------------------------------------------
+# Sample FIFO bench under read-side clock skew
+# -----------------------------------------------------------------------------
+# The read side's clock comes 0, 100, 200 and 400 ps after the timeline's, and
+# rst_adc_n falls 10 to 490 ps ahead of a read-side edge with a pop due.
+# fifo-skew-sim reads the ECO's patched copy as it stands, as fifo-sim does.
+# fifo-skew-sim-bad builds a copy with release 1.3's patch and release 1.3.2's
+# corrections only. There the write side's reset drops the pop between the
+# timeline's edge and the read side's whenever the fall is shorter than the
+# skew, so the timeline skips a value, and the run must fail in exactly those
+# trials.
+FIFO_SKEW_BENCH  = tests/sample_fifo/rake_sample_fifo_skew_tb.sv
+FIFO_SKEW_DIR    = $(ECO_BUILD)/fifo_skew
+FIFO_SKEW_BEFORE = eco/merge_retire.patch eco/corrections.patch
+FIFO_SKEW_SKIPS  = ^FIFO SKEW FAIL: 0 of 25 trials failed at 0 ps skew, 5 of 25 at 100 ps, 10 of 25 at 200 ps, 20 of 25 at 400 ps, 35 timeline values skipped, 0 repeated, 0 older words, 0 refused words$$
+
+.PHONY: fifo-skew-sim fifo-skew-sim-bad
+
+fifo-skew-sim: SIM_DIR = $(ECO_BUILD)/sim
+fifo-skew-sim:
+	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "fifo-skew-sim: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
+	$(call sim_pass,$(SIMULATE) -DFIFO_CHECKS_OFF --top rake_sample_fifo_skew_tb $(addprefix $(ECO_BUILD)/rtl/,$(FIFO_RTL)) $(FIFO_SKEW_BENCH),fifo_skew,FIFO SKEW PASS)
+
+# The patches apply in the folder that holds the copy's rtl/
+fifo-skew-sim-bad: SIM_DIR = $(ECO_BUILD)/sim
+fifo-skew-sim-bad:
+	rm -rf $(FIFO_SKEW_DIR)/before && mkdir -p $(FIFO_SKEW_DIR)/before/rtl
+	cp $(RTL_FILES) $(FIFO_SKEW_DIR)/before/rtl/
+	for file in $(FIFO_SKEW_BEFORE); do patch -s -p1 -d $(FIFO_SKEW_DIR)/before < $$file || exit 1; done
+	$(call sim_fail,$(SIMULATE) -DFIFO_TEST_MODE --top rake_sample_fifo_skew_tb $(addprefix $(FIFO_SKEW_DIR)/before/rtl/,$(FIFO_RTL)) $(FIFO_SKEW_BENCH),fifo_skew_before,$(FIFO_SKEW_SKIPS))
 
 # -----------------------------------------------------------------------------
 # Output FIFO stalls at every symbol phase
