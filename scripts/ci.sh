@@ -35,8 +35,8 @@ step() {
 # Stall, sample FIFO and engine bound runs of the corrections, on the
 # patched RTL copies before any fault run patches them, and each on the RTL
 # before the corrections, where it must fail
-step corrections bash -c "make eco-rtl rake8-rtl && make stall-sim stall-sim-bad fifo-sim fifo-sim-bad \
-    bound-sim bound-sim-bad"
+step corrections bash -c "make eco-rtl rake8-rtl && make stall-sim stall-sim-bad fifo-sim fifo-sim-bad fifo-skew-sim fifo-skew-sim-bad \
+    bound-sim bound-sim-bad late-reset-sim-bad"
 
 # The derivative's allocator bench at eight fingers, the toggle coverage of
 # its top-level bench with the check's failing inputs, that bench with
