@@ -267,9 +267,54 @@ for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
   route_until_clean 6 "eco_fix: pass $pass" -output_drc $drc_report
 }
 set left [broken_nets]
+read_constraints
+
+# The passes' buffers and sizes lengthen paths that the route stage left with
+# little slack, so setup is repaired once more where it fails now, on the
+# change's and the repairs' cells and nets alone.
+set worst [sta::worst_slack -max -scene $slow_corner]
+puts [format "eco_fix: setup WNS %.3f ns at %s after the passes" $worst $slow_corner]
+if {$worst < 0.0} {
+  set before [dict create]
+  set held {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+    if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  judge_at_aim
+  set left [broken_nets]
+  read_constraints
+  puts [format "eco_fix: setup WNS %.3f ns at %s after the repair" [sta::worst_slack -max -scene $slow_corner] \
+    $slow_corner]
+}
 puts "eco_fix: [llength $buffers] buffers, [llength $sized] cells sized, [llength [lsort -unique $detours]]\
   detours routed again, [llength $left] nets over the aim: [lrange $left 0 9]"
-read_constraints
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
