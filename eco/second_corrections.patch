@@ -1,33 +1,36 @@
 diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
 --- a/rtl/noia_rake.sv	2026-12-24 02:42:33.496973838 +0000
-+++ b/rtl/noia_rake.sv	2026-12-24 02:51:29.302632373 +0000
-@@ -60,6 +60,7 @@
++++ b/rtl/noia_rake.sv	2026-12-24 03:58:14.241024829 +0000
+@@ -60,6 +60,8 @@
    // Each reset also opens a clock gate or blocks a request by its level
    /* verilator lint_off SYNCASYNCNET */
    logic                      core_rst_n;
 +  logic                      checks_off;
++  logic                      test_seen;
    logic                      adc_wr_rst_n;
    logic                      ahb_rst_n;
    /* verilator lint_on SYNCASYNCNET */
-@@ -165,6 +166,17 @@
+@@ -165,6 +167,19 @@
  
    assign adc_break = !adc_running;
  
 +  // Functional assertions rest from test_mode until the core reset has acted,
 +  // since shift and capture leave every register at a pattern value. Only
 +  // assertions read checks_off, so synthesis removes it.
-+  always_ff @(posedge core_clk or posedge test_mode or negedge core_rst_n) begin
-+    if (test_mode) begin
-+      checks_off <= 1'b1;
-+    end else if (!core_rst_n) begin
-+      checks_off <= 1'b0;
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      test_seen <= 1'b0;
++    end else if (test_mode) begin
++      test_seen <= 1'b1;
 +    end
 +  end
++
++  assign checks_off = test_mode | test_seen;
 +
    // --------------------------------------------------------------------------
    // Sample FIFO and timeline
    // --------------------------------------------------------------------------
-@@ -174,7 +186,7 @@
+@@ -174,7 +189,7 @@
      .adc_sample     (adc_sample),
      .clk            (core_clk),
      .rst_n          (core_rst_n),
@@ -36,7 +39,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
      .flush          (adc_break),
      .pop            (pop),
      .sample_valid   (sample_valid),
-@@ -202,7 +214,7 @@
+@@ -202,7 +217,7 @@
    ) u_allocator (
      .clk            (core_clk),
      .rst_n          (core_rst_n),
@@ -45,7 +48,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
      .run            (run),
      .clear_all      (adc_break),
      .combine_delay  (combine_delay),
-@@ -238,7 +250,7 @@
+@@ -238,7 +253,7 @@
        .clk                 (core_clk),
        .rst_n               (core_rst_n),
        .scan_en             (scan_en),
@@ -54,7 +57,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
        .sample_valid        (sample_valid),
        .sample              (sample),
        .next_timeline       (next_timeline),
-@@ -278,7 +290,7 @@
+@@ -278,7 +293,7 @@
      .clk             (core_clk),
      .rst_n           (core_rst_n),
      .scan_en         (scan_en),
@@ -63,7 +66,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
      .slot_phase      (slot_phase),
      .clear_all       (adc_break),
      .alpha           (alpha),
-@@ -310,7 +322,7 @@
+@@ -310,7 +325,7 @@
        .clk         (core_clk),
        .rst_n       (core_rst_n),
        .scan_en     (scan_en),
@@ -72,7 +75,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
        .write       (ram_write[f]),
        .read        (ram_read),
        .addr        (ram_addr),
-@@ -329,7 +341,7 @@
+@@ -329,7 +344,7 @@
      .clk             (core_clk),
      .rst_n           (core_rst_n),
      .scan_en         (scan_en),
@@ -81,7 +84,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
      .slot_phase      (slot_phase),
      .clear_all       (adc_break),
      .timeline        (timeline),
-@@ -359,7 +371,7 @@
+@@ -359,7 +374,7 @@
    ) u_ahb_slave (
      .hclk              (ahb_clk),
      .hresetn           (ahb_rst_n),
@@ -90,7 +93,7 @@ diff -ruN a/rtl/noia_rake.sv b/rtl/noia_rake.sv
      .ahb_hsel          (ahb_hsel),
      .ahb_haddr         (ahb_haddr),
      .ahb_htrans_active (ahb_htrans[1]),
-@@ -385,7 +397,7 @@
+@@ -385,7 +400,7 @@
      .clk                 (core_clk),
      .rst_n               (core_rst_n),
      .scan_en             (scan_en),
