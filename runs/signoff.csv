@@ -16,20 +16,20 @@ noia_rake,timed_endpoints,40549
 noia_rake,wire_length_um,2.55832e+06
 noia_rake8,bench_cycles_per_symbol,320
 noia_rake8,bench_dropped_samples,0
-noia_rake8,cell_area_um2,825553
-noia_rake8,clock_power_share,0.219148
+noia_rake8,cell_area_um2,844231
+noia_rake8,clock_power_share,0.247519
 noia_rake8,core_area_um2,4.08356e+06
 noia_rake8,die_area_um2,4.17059e+06
-noia_rake8,excepted_endpoints,554
+noia_rake8,excepted_endpoints,530
 noia_rake8,exceptions,30
-noia_rake8,hold_slack_ns,0.116203
+noia_rake8,hold_slack_ns,0.118436
 noia_rake8,max_delays_ns,12.207
 noia_rake8,period_ns,12.207
-noia_rake8,power_mw,97.6647
-noia_rake8,setup_slack_ns,0.553274
-noia_rake8,synth_cells,56541
-noia_rake8,timed_endpoints,51370
-noia_rake8,wire_length_um,3.53418e+06
+noia_rake8,power_mw,101.923
+noia_rake8,setup_slack_ns,0.28993
+noia_rake8,synth_cells,56884
+noia_rake8,timed_endpoints,51454
+noia_rake8,wire_length_um,3.56987e+06
 noia_rake_eco,bench_cycles_per_symbol,320
 noia_rake_eco,bench_dropped_samples,0
 noia_rake_eco,cell_area_um2,641360
