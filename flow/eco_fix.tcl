@@ -315,6 +315,24 @@ if {$worst < 0.0} {
 }
 puts "eco_fix: [llength $buffers] buffers, [llength $sized] cells sized, [llength [lsort -unique $detours]]\
   detours routed again, [llength $left] nets over the aim: [lrange $left 0 9]"
+
+# A sized register that legalization moved can leave its scan link long
+# enough to break an antenna rule that the route stage had met
+set antenna_count [antenna_violations $report_dir/9_eco_fix_antennas_passes.rpt]
+puts "eco_fix: $antenna_count antenna nets after the passes"
+if {$antenna_count > 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  route_until_clean 6 "eco_fix: antennas" -output_drc $drc_report
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

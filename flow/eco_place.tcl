@@ -386,8 +386,22 @@ dict for {index members} $chains {
 # The specification keeps the chains within one register of each other, so
 # each new register joins the shortest chain, ahead of that chain's nearest
 # register of its own tree (the tree of the register whose clock it takes).
+# Registers whose tree fewer chains hold go first, so that the chains free
+# to take the others even out what those had to add.
+set ordered {}
+foreach inst $new_registers {
+  set tree [dict get $tree_of [dict get $clock_like [$inst getName]]]
+  set holders 0
+  dict for {index trees} $chain_trees {
+    if {$tree in $trees} {
+      incr holders
+    }
+  }
+  lappend ordered [list $holders [$inst getName] $inst]
+}
 set stitched {}
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_registers] {
+foreach item [lsort -integer -index 0 [lsort -index 1 $ordered]] {
+  set inst [lindex $item 2]
   set tree [dict get $tree_of [dict get $clock_like [$inst getName]]]
   lassign [inst_xy $inst] x y
   set lengths {}
