@@ -679,15 +679,15 @@ Its top module ``noia_rake`` has eight fingers, 0 to 3 in bank 0 and 4 to 7
 in bank 1, and eight deskew SRAMs of the same macro, and its RTL includes
 release 1.3's merged-path retirement (NOIA-RAKE design specification, section
 12). ``make rake8`` builds it and its views beside the released block. It is
-not signed off. Its layout figures here are those of release 2.2 (commit
-7c66b13, run record R22) unless a figure names another run; the items that
-stay open are listed in section 11.7. Release 2.2 carries release 1.3.2's
-corrections (NOIA-RAKE design specification, sections 3.2, 3.7 and 3.9),
-which releases 2.0 and 2.1 lack. It keeps their floorplan and the structure
-of their clock tree, with soft blockages at the band's west mouth and up
-to six clock buffers in a dump_early group's trim (run record R22); its
-netlist, placement and pins are its own, so the chip takes the pins from
-release 2.2's LEF view.
+not signed off. Its layout figures here are those of release 2.3 (commit
+9f3b8ae, run record R23) unless a figure names another run; the items that
+stay open are listed in section 11.7. Release 2.3 carries the corrections of
+releases 1.3.2 and 1.3.3 (NOIA-RAKE design specification, sections 2.3, 3.2,
+3.7, 3.9 and 8), which releases 2.0 and 2.1 lack and of which release 2.2
+has the first. It keeps their floorplan and flow, with soft blockages at the
+band's west mouth and up to six clock buffers in a dump_early group's trim;
+its netlist, placement, clock tree and pins are its own, so the chip takes
+the pins from release 2.3's LEF view.
 
 11.1  Differences from the released block
 -----------------------------------------
@@ -701,7 +701,7 @@ between the rows (NOIA-RAKE design specification, section 12.4). The
 parameters that differ are listed below.
 
 ==============================  ===========================  ===========================
-Parameter                       Release 1.3.1 (R15)          noia_rake8, release 2.2 (R22)
+Parameter                       Release 1.3.1 (R15)          noia_rake8, release 2.3 (R23)
 ==============================  ===========================  ===========================
 Fingers                         6, three per bank            8, four per bank
 Deskew SRAMs                    6, three rows of two         8, two rows of four turned
@@ -709,11 +709,11 @@ Deskew SRAMs                    6, three rows of two         8, two rows of four
 Die                             2,083.80 x 1,498.72 um       2,410.86 x 1,729.92 um
                                 (3.123 mm2)                  (4.171 mm2)
 Core                            2,063.56 x 1,474.24 um       2,390.62 x 1,708.16 um
-Cells after synthesis           44,173                       56,541
+Cells after synthesis           44,173                       56,884
 Scan chains                     8 of 1,082 to 1,083          8 of 1,357 to 1,358
                                 registers                    registers
-Spare cells                     none                         800 in 100 clusters
-Power on the workload at tt     70.05 mW, ceiling 74.0 mW    97.66 mW, ceiling 90.6 mW
+Spare cells                     none                         808 in 101 clusters
+Power on the workload at tt     70.05 mW, ceiling 74.0 mW    101.92 mW, ceiling 90.6 mW
 ==============================  ===========================  ===========================
 
 11.2  Ports and clock pins
@@ -726,7 +726,7 @@ count field of a symbol word (sym_data bits 29:26) runs from 0 to 8, and the
 searcher port takes a report at most once every 24 clk_core cycles, not 20.
 
 The clock and reset pins stand on the derivative's die as listed below (the
-final DEF of release 2.2, run record R22; releases 2.0 and 2.1 had other
+final DEF of release 2.3, run record R23; releases 2.0 to 2.2 had other
 places for all but clk_core and scan_clk). A
 position is the centre of the pin shape in um from the die's lower-left
 corner. The met3 shapes are 0.80 x 0.30 um and
@@ -737,11 +737,11 @@ Pin         Active       Edge   Layer  Position (um)
 ==========  ===========  =====  =====  ==================
 clk_core    rising edge  west   met3   y = 853.74
 scan_clk    rising edge  west   met3   y = 856.46
-clk_adc     rising edge  west   met3   y = 797.30
-hclk        rising edge  north  met2   x = 47.15
-rst_core_n  low          south  met2   x = 149.27
-rst_adc_n   low          west   met3   y = 450.50
-hresetn     low          north  met2   x = 209.07
+clk_adc     rising edge  west   met3   y = 884.34
+hclk        rising edge  north  met2   x = 60.03
+rst_core_n  low          south  met2   x = 117.07
+rst_adc_n   low          west   met3   y = 829.94
+hresetn     low          north  met2   x = 368.23
 ==========  ===========  =====  =====  ==================
 
 clk_core and scan_clk are fixed by the floorplan at the height of the band
@@ -753,11 +753,11 @@ the derivative's outline, so the chip takes them from its LEF view.
 =====  ===================================  ====  =====  ===================================
 Edge   Ports                                Pins  Layer  Span on the edge (um)
 =====  ===================================  ====  =====  ===================================
-West   clk_core, scan_clk, clk_adc,         28    met3   y = 450.50 to 856.46, with
-       rst_adc_n, adc_sample[23:0]                       adc_sample from y = 458.66
+West   clk_core, scan_clk, clk_adc,         28    met3   y = 829.94 to 1,057.06, with
+       rst_adc_n, adc_sample[23:0]                       adc_sample from y = 892.50
 North  hclk, hresetn, ahb_*                 88    met2   x = 20.47 to 483.23, over the plaza
-East   srch_*, sym_*                        69    met3   y = 851.70 to 984.98, facing the band
-South  rst_core_n, test_mode, scan_en,      19    met2   x = 109.71 to 483.23, under the plaza
+East   srch_*, sym_*                        69    met3   y = 774.18 to 995.86, facing the band
+South  rst_core_n, test_mode, scan_en,      19    met2   x = 117.07 to 483.23, under the plaza
        scan_in[7:0], scan_out[7:0]
 =====  ===================================  ====  =====  ===================================
 
@@ -800,25 +800,29 @@ its count at eight fingers: the SRAMs and fingers by 8/6, the clock network
 by the registers (10,852 against 8,660) and the repair, port and fill cells
 by the synthesized cells (55,265 against 44,173). Run record R17 measured
 the figures below on the frozen layout, run record R19 on release 2.0's
-layout, run record R20 on release 2.1's and run record R22 on release
-2.2's.
+layout, run record R20 on release 2.1's, run record R22 on release 2.2's
+and run record R23 on release 2.3's.
 
-==============================  ================  ==================  ==================  ==================  ==================
-Figure, workload at tt          Limit             Run record R17      Release 2.0 (R19)   Release 2.1 (R20)   Release 2.2 (R22)
-==============================  ================  ==================  ==================  ==================  ==================
-Power                           at most 90.6 mW   95.32 mW (missed)   99.85 mW (missed)   99.85 mW (missed)   97.66 mW (missed)
-Clock network                                     19.52 mW            23.27 mW            23.27 mW            21.40 mW
-Clock-power share               at most 0.18      0.196 (missed)      0.233 (missed)      0.233 (missed)      0.219 (missed)
-SRAMs, 4 mW each                                  32.00 mW            32.00 mW            32.00 mW            32.00 mW
-SRAMs, their views                                18.25 mW            18.25 mW            18.25 mW            18.25 mW
-Static IR drop per rail         3%                pass                pass                pass                pass
-==============================  ================  ==================  ==================  ==================  ==================
+==============================  ================  ==================  ==================  ==================  ==================  ==================
+Figure, workload at tt          Limit             Run record R17      Release 2.0 (R19)   Release 2.1 (R20)   Release 2.2 (R22)   Release 2.3 (R23)
+==============================  ================  ==================  ==================  ==================  ==================  ==================
+Power                           at most 90.6 mW   95.32 mW (missed)   99.85 mW (missed)   99.85 mW (missed)   97.66 mW (missed)   101.92 mW (missed)
+Clock network                                     19.52 mW            23.27 mW            23.27 mW            21.40 mW            25.23 mW
+Clock-power share               at most 0.18      0.196 (missed)      0.233 (missed)      0.233 (missed)      0.219 (missed)      0.248 (missed)
+SRAMs, 4 mW each                                  32.00 mW            32.00 mW            32.00 mW            32.00 mW            32.00 mW
+SRAMs, their views                                18.25 mW            18.25 mW            18.25 mW            18.25 mW            18.25 mW
+Static IR drop per rail         3%                pass                pass                pass                pass                pass
+==============================  ================  ==================  ==================  ==================  ==================  ==================
 
 The SRAM figures rest on the macro's typical view and the 4 mW allowance, so
 they are estimates (section 8). The miss lies mainly in the clock network,
-which takes 23.27 mW in releases 2.0 and 2.1 and 21.40 mW in release 2.2
-where the registers scale release 1.3.1's to about 16.1 mW. By component on
-release 2.1 (run record R20, section 5),
+which takes 23.27 mW in releases 2.0 and 2.1, 21.40 mW in release 2.2 and
+25.23 mW in release 2.3, where the registers scale release 1.3.1's to about
+16.1 mW. Release 2.3's tree builder made larger ungated upper levels (7.80
+mW against release 2.2's 6.14), more doubled upper cells (2.48 against
+2.12 mW) and late-leaf taps (1.15 against 0.74 mW), for a latest register
+0.2 ns earlier (run record R23). By component on release 2.1 (run record
+R20, section 5),
 the tree builder's ungated upper levels take 5.81 mW, the 88 doubled upper
 cells 2.73 mW, the 316 region copies of the clock gates 1.78 mW and the
 late-leaf taps 1.33 mW, which together hold 7.57 of the 8.14 mW over
@@ -830,8 +834,8 @@ pins and the leaf wire scale as the allowance assumes.
 
 The derivative carries spare cells for metal-only changes, which the released
 block does not (section 10). Each of the 101 clusters holds the cells listed
-below (sky130_fd_sc_hd), 800 cells and 6,631 um2 in all, 0.78% of the
-standard-cell area of release 2.2's layout.
+below (sky130_fd_sc_hd), 808 cells and 6,698 um2 in all, 0.77% of the
+standard-cell area of release 2.3's layout.
 
 ================  =================  ======
 Cell              In each cluster    Total
@@ -852,19 +856,19 @@ stitches it into a chain or clocks it from the nearest leaf (NOIA-RAKE
 design specification, section 12.7). ``make rake8-spare-list`` writes the
 hand-off file ``spare_cells.rpt`` from the final layout, with the name, cell,
 place (lower-left corner in um), orientation and move of every spare, and
-fails where a spare is missing or an input is not tied. On release 2.2's
-layout it listed 800 of 800, each cluster whole and none moved by
+fails where a spare is missing or an input is not tied. On release 2.3's
+layout it listed 808 of 808, each cluster whole and none moved by
 legalization or repair. The clusters lie as listed below, by the place of
 their conb_1, within bounds taken from the floorplan.
 
 ==========================  ===============================================  ========
 Area                        Bounds (um)                                      Clusters
 ==========================  ===============================================  ========
-West plaza                  x = 10.12 to 494.04, full core height            34
-Band between the rows       y = 705.35 to 1,001.45, east of the plaza        28
-Pair gaps, 80 um            x = 910.58 to 990.84 and 1,883.94 to 1,964.20    17
-Back gap, 60 um             x = 1,407.38 to 1,467.40                         10
-Strip above the north row   y = 1,684.55 to 1,719.04                         11
+West plaza                  x = 10.12 to 494.04, full core height            35
+Band between the rows       y = 705.35 to 1,001.45, east of the plaza        29
+Pair gaps, 80 um            x = 910.58 to 990.84 and 1,883.94 to 1,964.20    16
+Back gap, 60 um             x = 1,407.38 to 1,467.40                         9
+Strip above the north row   y = 1,684.55 to 1,719.04                         12
 ==========================  ===============================================  ========
 
 11.6  Scheduled skew
@@ -879,18 +883,18 @@ the routed, extracted layout.
 11.7  Open items
 ----------------
 
-Release 2.2 is not signed off. The derivative's rows of the project's list
-of pending items are listed below with release 2.2's figures (run record
-R22) and release 2.1's. The insertion limit has had four attempts and the
-power ceiling three, which the records R18 to R20 list; release 2.2 kept
-the tree's structure. The slew limit, open in release 2.0 with 9 pins over
-it, is met in releases 2.1 and 2.2.
+Release 2.3 is not signed off. The derivative's rows of the project's list
+of pending items are listed below with release 2.3's figures (run record
+R23) and release 2.2's. The insertion limit has had four attempts and the
+power ceiling three, which the records R18 to R20 list; releases 2.2 and 2.3
+kept the flow. The slew limit, open in release 2.0 with 9 pins over it, is
+met in releases 2.1 to 2.3.
 
 =============================  =====================================  =====================================  ===============
-Item                           Release 2.2 (run record R22)           Release 2.1 (run record R20)           Limit
+Item                           Release 2.3 (run record R23)           Release 2.2 (run record R22)           Limit
 =============================  =====================================  =====================================  ===============
-Insertion delay at ss          clk_core 4.776 ns, scan_clk 4.961 ns   clk_core 4.675 ns, scan_clk 5.207 ns   3.5 ns
-Skew outside groups, clk_core  0.714 ns                               0.754 ns                               0.6 ns
-Clock-power share              0.219 of 97.66 mW                      0.233 of 99.85 mW                      0.18
-Power on the workload at tt    97.66 mW                               99.85 mW                               90.6 mW
+Insertion delay at ss          clk_core 4.576 ns, scan_clk 4.729 ns   clk_core 4.776 ns, scan_clk 4.961 ns   3.5 ns
+Skew outside groups, clk_core  0.6003 ns                              0.714 ns                               0.6 ns
+Clock-power share              0.248 of 101.92 mW                     0.219 of 97.66 mW                      0.18
+Power on the workload at tt    101.92 mW                              97.66 mW                               90.6 mW
 =============================  =====================================  =====================================  ===============

@@ -195,11 +195,12 @@ for their operands, unless a width is given.
 The FIFO holds 8 words of 24 bits. Its write side runs on clk_adc under
 ``wr_rst_n``. At every rising clk_adc edge out of reset, the write side stores
 adc_sample at the write pointer and advances the pointer, unless the FIFO is
-full. The pointer is a 4-bit binary count with a wrap bit, and its Gray code is
-registered on the same edge. The FIFO is full when the write pointer minus the
-read pointer equals 8, with the read pointer's Gray code synchronized by two
-clk_adc flops. A sample that finds the FIFO full is dropped, and an overflow
-toggle flips.
+full. The pointer is a 4-bit count with a wrap bit, held in a register as its
+Gray code, from which the binary count is decoded (release 1.2 registers the
+binary count and its Gray code side by side). The FIFO is full when the write
+pointer minus the read pointer equals 8, with the read pointer's Gray code
+synchronized by two clk_adc flops. A sample that finds the FIFO full is
+dropped, and an overflow toggle flips.
 
 The write side leaves reset on the third rising clk_adc edge after both
 rst_adc_n and rst_core_n are high. Edges 1 and 2 clock the reset synchronizer,
@@ -1004,9 +1005,9 @@ The RTL's assertions guard functional behaviour, which the state that shift
 and capture leave does not have. Each of them (symbol engine, fingers,
 combiner, sample FIFO, deskew SRAM wrapper, allocator, register file and AHB
 slave) is therefore off from the rise of test_mode until the core reset that
-follows test has acted. A register of the top level (checks_off), set by
-test_mode and cleared by the core reset, holds them off. Only assertions read
-it, so synthesis removes it.
+follows test has acted. The top level's checks_off holds them off: it is
+test_mode or a register that test_mode sets at a clk_core edge and the core
+reset clears. Only assertions read it, so synthesis removes it.
 
 ==============================
 9  Verification and sign-off

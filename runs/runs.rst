@@ -10,11 +10,11 @@ Each row is one run that decided something. Slack is setup at ss_100C_1v60,
 and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
 exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12) and without them in sign-off's (R05, R06,
-R09, R11, R13, R19, R20, R21, R21T, R22T, R22). R20S4's figures are its route stage's, before the
+R09, R11, R13, R19, R20, R21, R21T, R22T, R22, R23T, R23, R23D). R20S4's figures are its route stage's, before the
 repair stage, which it did not pass, and so are R21F's, whose repair stage
 stopped with 567 router violations.
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
-The commit is that of the RTL; runs R16 to R20, R21T, R21F, R22T and R22 are of the derivative noia_rake8,
+The commit is that of the RTL; runs R16 to R20, R21T, R21F, R22T, R22 and R23D are of the derivative noia_rake8,
 whose RTL is release 1.2's with the patches of eco/ and derivative/.
 
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
@@ -49,4 +49,7 @@ R21T    noia_rake8, corrected trial   5f75e49        +0.151     0.00      +0.116
 R21F    noia_rake8, fresh build       5f75e49        -0.184     -0.31     --         0            --     --           R21
 R22T    noia_rake8, band mouth trial  5f75e49        +0.605     0.00      +0.112     0            0      826,890      R22
 R22     noia_rake8, release 2.2       5f75e49        +0.553     0.00      +0.116     0            0      825,553      R22
+R23T    release 1.3.3, ECO trial      9f3b8ae        +0.314     0.00      +0.101     --           0      641,380      R23
+R23     release 1.3.3, ECO sign-off   9f3b8ae        +0.277     0.00      +0.103     --           0      640,850      R23
+R23D    noia_rake8, release 2.3       9f3b8ae        +0.290     0.00      +0.118     0            0      844,231      R23
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
