@@ -226,9 +226,8 @@ releases: ``make rake8 THREADS=4`` gave noia_rake8's final DEF (sha256
 db12cbdf84fd7e01) and netlists equal to release 2.3's, and ``make eco
 THREADS=4`` gave release 1.2's final DEF (b1edec29ef4a6d67) and the ECO's
 final DEF (d388300ff6c0e648) and netlist equal to release 1.3.3's. CI
-(``.ci/run`` with an empty HOME) passed 17 of 17 steps on a fresh clone of
-commit 73cc356; the commits after it change the ECO's stages and the
-documents, which no CI step runs.
+(``.ci/run`` with an empty HOME) passed 17 of 17 steps on fresh clones of
+commits 73cc356 and 82e9ee8.
 
 Open, and what was not run:
 
