@@ -242,14 +242,13 @@ fifo-sim-bad:
 # The read side's clock comes 0, 100, 200 and 400 ps after the timeline's, and
 # rst_adc_n falls 10 to 490 ps ahead of a read-side edge with a pop due.
 # fifo-skew-sim reads the ECO's patched copy as it stands, as fifo-sim does.
-# fifo-skew-sim-bad builds a copy with release 1.3's patch and release 1.3.2's
-# corrections only. There the write side's reset drops the pop between the
+# fifo-skew-sim-bad takes the copy with release 1.3's patch and release
+# 1.3.2's corrections only that late-reset-sim-bad builds (bound-ungated-6).
+# There the write side's reset drops the pop between the
 # timeline's edge and the read side's whenever the fall is shorter than the
 # skew, so the timeline skips a value, and the run must fail in exactly those
 # trials.
 FIFO_SKEW_BENCH  = tests/sample_fifo/rake_sample_fifo_skew_tb.sv
-FIFO_SKEW_DIR    = $(ECO_BUILD)/fifo_skew
-FIFO_SKEW_BEFORE = eco/merge_retire.patch eco/corrections.patch
 FIFO_SKEW_SKIPS  = ^FIFO SKEW FAIL: 0 of 25 trials failed at 0 ps skew, 5 of 25 at 100 ps, 10 of 25 at 200 ps, 20 of 25 at 400 ps, 35 timeline values skipped, 0 repeated, 0 older words, 0 refused words$$
 
 .PHONY: fifo-skew-sim fifo-skew-sim-bad
@@ -259,13 +258,9 @@ fifo-skew-sim:
 	@[ -f $(ECO_BUILD)/rtl/patch.sum ] || { echo "fifo-skew-sim: no patched RTL in $(ECO_BUILD)/rtl, run make eco-rtl"; exit 1; }
 	$(call sim_pass,$(SIMULATE) -DFIFO_CHECKS_OFF --top rake_sample_fifo_skew_tb $(addprefix $(ECO_BUILD)/rtl/,$(FIFO_RTL)) $(FIFO_SKEW_BENCH),fifo_skew,FIFO SKEW PASS)
 
-# The patches apply in the folder that holds the copy's rtl/
 fifo-skew-sim-bad: SIM_DIR = $(ECO_BUILD)/sim
-fifo-skew-sim-bad:
-	rm -rf $(FIFO_SKEW_DIR)/before && mkdir -p $(FIFO_SKEW_DIR)/before/rtl
-	cp $(RTL_FILES) $(FIFO_SKEW_DIR)/before/rtl/
-	for file in $(FIFO_SKEW_BEFORE); do patch -s -p1 -d $(FIFO_SKEW_DIR)/before < $$file || exit 1; done
-	$(call sim_fail,$(SIMULATE) -DFIFO_TEST_MODE --top rake_sample_fifo_skew_tb $(addprefix $(FIFO_SKEW_DIR)/before/rtl/,$(FIFO_RTL)) $(FIFO_SKEW_BENCH),fifo_skew_before,$(FIFO_SKEW_SKIPS))
+fifo-skew-sim-bad: bound-ungated-6
+	$(call sim_fail,$(SIMULATE) -DFIFO_TEST_MODE --top rake_sample_fifo_skew_tb $(addprefix $(BOUND_DIR)/ungated6/rtl/,$(FIFO_RTL)) $(FIFO_SKEW_BENCH),fifo_skew_before,$(FIFO_SKEW_SKIPS))
 
 # -----------------------------------------------------------------------------
 # Output FIFO stalls at every symbol phase
