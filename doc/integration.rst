@@ -99,16 +99,16 @@ Each clock domain has its own active-low reset, and each may be asserted alone
 at any time. The requirements on the three pins are listed below. The minimum
 widths are those of the NOIA-RAKE port and register interface, section 7.5.
 
-==========  =====  ========  ========================================  ================
+==========  =====  ========  ========================================  =====================
 Reset       Edge   Domain    Assertion and release                     Minimum width
-==========  =====  ========  ========================================  ================
-rst_core_n  south  clk_core  asynchronous, released inside the block   100 ns
-                             through a clk_core synchronizer
-rst_adc_n   west   clk_adc   asynchronous, released inside the block   100 ns
-                             through a clk_adc synchronizer
+==========  =====  ========  ========================================  =====================
+rst_core_n  south  clk_core  asynchronous, released inside the block   100 ns, and more than
+                             through a clk_core synchronizer           three clk_adc periods
+rst_adc_n   west   clk_adc   asynchronous, released inside the block   100 ns, and more than
+                             through a clk_adc synchronizer            three clk_adc periods
 hresetn     north  hclk      released by the fabric on an hclk edge,   2 hclk cycles
                              timed as an hclk input (section 3.2)
-==========  =====  ========  ========================================  ================
+==========  =====  ========  ========================================  =====================
 
 rst_core_n and rst_adc_n need no timing relation to any clock at the chip's
 side. hresetn is not synchronized inside the block, because a synchronizer

@@ -541,15 +541,20 @@ not count as the first, as in any synchronizer.
 The minimum pulse widths are listed below. Every clock must run during the
 pulse.
 
-==========  ==============  ============================================
-Reset       Minimum width   Reason
-==========  ==============  ============================================
-rst_core_n  100 ns          more than three periods of every clock that
-                            samples it, so every synchronizer sees it
-rst_adc_n   100 ns          as for rst_core_n
-hresetn     2 hclk cycles   asynchronous reset of the hclk logic, released
-                            on an hclk edge
-==========  ==============  ============================================
+==========  ====================  ============================================
+Reset       Minimum width         Reason
+==========  ====================  ============================================
+rst_core_n  100 ns, and more      more than three periods of every clock that
+            than three clk_adc    samples it, so every synchronizer sees it
+            periods               and the sample FIFO's write side clears its
+                                  pointer before its release (NOIA-RAKE
+                                  design specification, section 3.2)
+rst_adc_n   100 ns, and more      as for rst_core_n
+            than three clk_adc
+            periods
+hresetn     2 hclk cycles         asynchronous reset of the hclk logic, released
+                                  on an hclk edge
+==========  ====================  ============================================
 
 ===============================
 8  Ordering and conflicts

@@ -109,9 +109,9 @@ reset, at an edge of its own clock. The reset paths are listed below.
        the writes and empties the write side (section 3.2), and the write
        side is the only clk_adc logic.
    * - ``wr_rst_n`` into clk_core
-     - A two-flop data synchronizer of the level (``write_running``, section
-       3.2), which the core reset sets to 0. The read side stops and resumes
-       its pops on it synchronously.
+     - A two-flop data synchronizer of the level and one register for its
+       release (``write_running``, section 3.2), which the core reset sets
+       to 0. The read side stops and resumes its pops on it synchronously.
    * - rst_adc_n into clk_core
      - A two-flop data synchronizer (``rake_sync``) of the port level, which
        the core reset sets to 1, the level of a running ADC. While
@@ -224,24 +224,30 @@ Only rst_core_n returns the timeline to 0.
 
 The write side's reset stops the writes at once. It returns the write pointer
 and its Gray code to 0 in one step, but only at the third rising clk_adc edge
-at which the reset is low (61 to 92 ns after its assertion), and it clears the
-overflow toggle. The read side takes the write side's reset as a level through
-a two-flop clk_core synchronizer and one more register for its release
-(write_running). write_running falls two edges after the reset reaches the
-synchronizer, or three if the first stage resolves late: with the crossing
-bound of section 5 that is at most 49 ns after the assertion, before the
-cleared pointer can leave the pointer synchronizer, which is at least 73 ns
-after it. write_running rises three edges after the write side's release. For
-a reset of at least the minimum width of the NOIA-RAKE port and register
-interface (section 7.5), the cleared pointer has crossed about 15 ns before
-that at the latest. While write_running is low the read side does not pop and
-holds its pointer and Gray code at 0. A pop therefore never acts on a pointer
-that the reset changed. The pop depends only on registers of the read side's
-own clock, so a pop and the timeline step that goes with it are taken at the
-same edge or not at all, and every broadcast sample carries the timeline value
-one more than the sample broadcast before it, across an ADC break too, until a
-core reset. Release 1.2 has no such guard. srch_epoch is a registered copy of
-sample_valid with a timeline value of 0.
+at which the reset is low (two to three clk_adc periods after its assertion, 61
+to 92 ns at 32.768 MHz), and it clears the overflow toggle. The read side takes
+the write side's reset as a level through a two-flop clk_core synchronizer and
+one more register for its release (write_running). write_running falls two
+edges after the reset reaches the synchronizer, or three if the first stage
+resolves late: with the crossing bound of section 5 that is at most 49 ns after
+the assertion, before the cleared pointer can leave the pointer synchronizer,
+which is at least two clk_adc periods and one clk_core period after it (73 ns
+at 32.768 MHz, 61 ns at 40.96 MHz). write_running rises three edges after the
+write side's release. The minimum width of rst_adc_n and of rst_core_n, 100 ns
+and more than three clk_adc periods (NOIA-RAKE port and register interface,
+section 7.5), puts at least three rising clk_adc edges inside the pulse, so the
+pointer is cleared before the pin's release and at least two clk_adc periods
+before the write side's release, and the cleared pointer has crossed before
+write_running rises. A shorter pulse may leave the pointer as it was, or clear
+it at the write side's release, while the read side restarts from 0. While
+write_running is low the read side does not pop and holds its pointer and Gray
+code at 0. A pop therefore never acts on a pointer that the reset changed. The
+pop depends only on registers of the read side's own clock, so a pop and the
+timeline step that goes with it are taken at the same edge or not at all, and
+every broadcast sample carries the timeline value one more than the sample
+broadcast before it, across an ADC break too, until a core reset. Release 1.2
+has no such guard. srch_epoch is a registered copy of sample_valid with a
+timeline value of 0.
 
 3.3  Finger
 -----------
