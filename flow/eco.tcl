@@ -201,14 +201,7 @@ proc next_size {master} {
 
 proc slow_nets {aim} {
   write_extraction $::build_dir/7_eco_slew
-  # Sign-off reads the slews on the nets of the case-analysis ports too,
-  # which the report leaves out while they are constant.
-  foreach mode $::modes {
-    set_mode $mode
-    set_max_transition $aim [current_design]
-    unset_case_analysis [get_ports $::case_inputs]
-  }
-  set_mode func
+  judge_slews_at $aim
   with_output_to_variable text {report_check_types -max_slew -violators}
   read_constraints
   read_corner_parasitics $::build_dir/7_eco_slew

@@ -42,16 +42,6 @@ set eco_fix_passes        6
 # Both modes: scan_en and the scan links toggle only in shift. The stage's
 # extraction reads slews up to 4.4 % under sign-off's on the change's nets,
 # so it judges at the aim of the settings, not at the constraints' limit.
-# Sign-off reads the slews on the nets of the case-analysis ports too, which
-# the report leaves out while they are constant, so they are freed here.
-proc judge_at_aim {} {
-  foreach mode $::modes {
-    set_mode $mode
-    set_max_transition $::eco_fix_slew_aim [current_design]
-    unset_case_analysis [get_ports $::case_inputs]
-  }
-  set_mode func
-}
 
 proc broken_nets {} {
   extract_parasitics -for_timing -ext_model_file $::env(RC_RULES_SLOW)
@@ -202,7 +192,7 @@ set sized {}
 set tried {}
 set detours {}
 set drc_report $report_dir/9_eco_fix_drc.rpt
-judge_at_aim
+judge_slews_at $eco_fix_slew_aim
 remove_fillers
 for {set pass 1} {$pass <= $eco_fix_passes} {incr pass} {
   set broken [broken_nets]
@@ -275,39 +265,22 @@ read_constraints
 set worst [sta::worst_slack -max -scene $slow_corner]
 puts [format "eco_fix: setup WNS %.3f ns at %s after the passes" $worst $slow_corner]
 if {$worst < 0.0} {
-  set before [dict create]
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-    if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set free 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $new_cells [[$iterm getInst] getName]]} {
-        set free 1
-        break
+  set before [cell_names]
+  set free_nets [dict create]
+  foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
       }
     }
-    if {!$free} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
   }
+  set held [hold_base $new_cells $free_nets]
   repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend buffers [$inst getName]
-    }
-  }
-  judge_at_aim
+  release_base $held eco_fix
+  lappend buffers {*}[cells_added $before]
+  judge_slews_at $eco_fix_slew_aim
   set left [broken_nets]
   read_constraints
   puts [format "eco_fix: setup WNS %.3f ns at %s after the repair" [sta::worst_slack -max -scene $slow_corner] \
@@ -321,16 +294,9 @@ puts "eco_fix: [llength $buffers] buffers, [llength $sized] cells sized, [llengt
 set antenna_count [antenna_violations $report_dir/9_eco_fix_antennas_passes.rpt]
 puts "eco_fix: $antenna_count antenna nets after the passes"
 if {$antenna_count > 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [cell_names]
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend buffers [$inst getName]
-    }
-  }
+  lappend buffers {*}[cells_added $before]
   route_until_clean 6 "eco_fix: antennas" -output_drc $drc_report
 }
 filler_placement $fill_masters

@@ -39,6 +39,82 @@ proc read_change_cells {path} {
   return $cells
 }
 
+# Slews judged against an aim in every mode, on the nets of the
+# case-analysis ports too, which the report leaves out while they are
+# constant and sign-off reads
+proc judge_slews_at {aim} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $aim [current_design]
+    unset_case_analysis [get_ports $::case_inputs]
+  }
+  set_mode func
+}
+
+# -----------------------------------------------------------------------------
+# Holding the base
+# -----------------------------------------------------------------------------
+# While a repair runs, every cell and signal net outside the free ones is
+# held as it is. Held by name, since a repair step that is taken back makes
+# its cells anew. Returns the held cells' and nets' names.
+proc hold_base {free_cells free_nets} {
+  set cells {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend cells [$inst getName]
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend nets [$net getName]
+    }
+  }
+  return [list $cells $nets]
+}
+
+proc release_base {held label} {
+  lassign $held cells nets
+  set lost {}
+  foreach name $cells {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend lost $name
+    } else {
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach name $nets {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+  if {[llength $lost]} {
+    error "$label: the repair removed held cells: [lrange $lost 0 9]"
+  }
+}
+
+proc cell_names {} {
+  set names [dict create]
+  foreach inst [$::block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc cells_added {before} {
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  return $added
+}
+
 # -----------------------------------------------------------------------------
 # Routed nets
 # -----------------------------------------------------------------------------

@@ -29,60 +29,24 @@ set change_cells [read_change_cells $::env(ECO_CHANGE)]
 # Holding the base
 # -----------------------------------------------------------------------------
 # Repair may size and buffer the change's own cells, the cells that repair
-# adds for it and the nets whose pins the change moved; every other cell and
-# net is held as it is while a repair runs. Held by name, since a repair
-# step that is taken back makes its cells anew.
-proc hold_base {} {
-  set ::held_cells {}
-  set ::held_nets {}
+# adds for it and the nets whose pins the change moved.
+proc hold_unchanged {} {
   set free_nets [dict create]
   foreach name $::net_names {
     dict set free_nets $name 1
   }
-  foreach inst [$::block getInsts] {
-    if {![dict exists $::change_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend ::held_cells [$inst getName]
-    }
-  }
-  foreach net [$::block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend ::held_nets [$net getName]
-    }
-  }
+  set held [hold_base $::change_cells $free_nets]
   puts "eco_route: [dict size $::change_cells] cells and [dict size $free_nets] nets free for repair,\
-    [llength $::held_cells] cells and [llength $::held_nets] nets held"
-}
-
-proc release_base {} {
-  set lost {}
-  foreach name $::held_cells {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      lappend lost $name
-    } else {
-      $inst setDoNotTouch 0
-    }
-  }
-  foreach name $::held_nets {
-    set net [$::block findNet $name]
-    if {$net ne "NULL"} {
-      $net setDoNotTouch 0
-    }
-  }
-  if {[llength $lost]} {
-    error "eco_route: the repair removed held cells: [lrange $lost 0 9]"
-  }
+    [llength [lindex $held 0]] cells and [llength [lindex $held 1]] nets held"
+  return $held
 }
 
 # Cells that a repair added join the change, their nets its routes
 proc adopt_new_cells {before} {
-  set added {}
-  foreach inst [$::block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    lappend added [$inst getName]
-    dict set ::change_cells [$inst getName] 1
+  set added [cells_added $before]
+  foreach name $added {
+    set inst [$::block findInst $name]
+    dict set ::change_cells $name 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -118,21 +82,13 @@ proc unlock_base {} {
   }
 }
 
-proc cell_names {} {
-  set names [dict create]
-  foreach inst [$::block getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-
 # -----------------------------------------------------------------------------
 # Repair on placed wires
 # -----------------------------------------------------------------------------
 # Synthesis leaves the buffering of wide nets to the layout, and the
 # change's comparators sit on long nets from the fingers.
 remove_fillers
-hold_base
+set held [hold_unchanged]
 set before [cell_names]
 estimate_parasitics -placement
 repair_design
@@ -143,7 +99,7 @@ repair_timing -hold -hold_margin $hold_margin
 lock_base
 detailed_placement
 unlock_base
-release_base
+release_base $held eco_route
 set placed_repair [adopt_new_cells $before]
 puts "eco_route: repair on placed wires added [llength $placed_repair] cells"
 filler_placement $fill_masters
@@ -189,7 +145,7 @@ puts "eco_route: $rerouted nets routed again"
 # routes, with a slew margin for the difference from extracted wires; the
 # incremental session routes what the repair changes.
 remove_fillers
-hold_base
+set held [hold_unchanged]
 set before [cell_names]
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -200,7 +156,7 @@ lock_base
 detailed_placement
 unlock_base
 tee -variable route_text [list global_route -end_incremental]
-release_base
+release_base $held eco_route
 set global_repair [adopt_new_cells $before]
 puts "eco_route: repair on global routes added [llength $global_repair] cells"
 filler_placement $fill_masters
@@ -268,13 +224,13 @@ foreach name [lsort -unique $broken_names] {
   }
 }
 puts "eco_route: $broken pins over their limits on extracted wires, $drivers base drivers freed"
-hold_base
+set held [hold_unchanged]
 set before [cell_names]
 lock_base
 repair_on_extraction $::env(RC_RULES_SLOW) $eco_rounds
 unlock_base
 read_constraints
-release_base
+release_base $held eco_route
 set routed_repair [adopt_new_cells $before]
 puts "eco_route: repair on extracted wires added [llength $routed_repair] cells"
 filler_placement $fill_masters
