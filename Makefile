@@ -454,6 +454,11 @@ eco-paths: $(BASE_BUILD)/final.odb $(ECO_BUILD)/final.odb flow/checks/eco_paths.
 	  $(LAYOUT) flow/checks/eco_paths.tcl > $(ECO_BUILD)/logs/eco_paths_eco.log 2>&1
 	cat $(ECO_BUILD)/reports/eco_paths.rpt
 
+# The ECO layout's changed nets against the base layout, by cause
+.PHONY: eco-rerouted
+eco-rerouted: $(BASE_BUILD)/final.def $(ECO_BUILD)/final.def flow/checks/eco_rerouted.py
+	python3 flow/checks/eco_rerouted.py --base $(BASE_BUILD)/final.def --eco $(ECO_BUILD)/final.def
+
 # The flow's extraction against sign-off's on the change's nets, from the
 # files of a sign-off run on the ECO layout
 ECO_SIGNOFF_RUN ?= build/signoff/$(DESIGN)_eco

@@ -838,7 +838,8 @@ and V19 are open, and the RTL and the cases are as release 1.3 has them.
        (specification, section 8).
      - shift_pending run at six, eight and ten fingers (make bound-sim, and
        bound-sim-bad). The gate of the assertions other than the engine's
-       was not seen to fail.
+       was not seen to fail: the late_reset run at six fingers passes with
+       checks_off taken out of every unit but the engine.
    * - C5
      - The release 1.3 bench's registers run fails its retirement offset
        check at ten fingers, before and after the corrections: its retire
