@@ -15,15 +15,18 @@ constant on the random values are never taken over, since such a match
 proves little). Random values can miss a difference that only a rare input
 shows, so every register whose reference cone reads a new register, and
 every base net taken over, is also proved equal or different by a SAT
-solver on the same cut points. Base cells that then drive nothing are
-removed. The whole change is proved once more by equivalence checking of
-the final netlist.
+solver on the same cut points. Base registers that the reference lacks,
+and whose outputs then feed only their own logic and the scan path, are
+removed, and the scan path is joined across them. Base cells that then
+drive nothing are removed. The whole change is proved once more by
+equivalence checking of the final netlist.
 
 The change file lists, one line each:
   register NAME MASTER PIN=NET ... clock_like=REGISTER   new scan register
   add      NAME MASTER PIN=NET ...                       new cell
   connect  INSTANCE PIN NET was=NET                      existing pin, new net
-  remove   NAME MASTER                                   cell that drives nothing
+  remove   NAME MASTER                                   cell that drives nothing, or
+                                                         register that the reference lacks
 """
 
 import argparse
@@ -937,6 +940,48 @@ def main():
         register_lines.append("register %s %s %s clock_like=%s" % (
             instance.name, twin_master, " ".join("%s=%s" % kv for kv in sorted(connections.items())), sibling))
 
+    # Base registers that the reference no longer has, and whose outputs
+    # feed only logic that goes with them and the scan path: they go, and
+    # the scan path is joined across them
+    reference_keys = {register_key(i.name) for i in reference.instances.values()
+                      if cells.get(i.master) is not None and cells[i.master].state is not None}
+    moved_pins = {(inst_name, pin) for inst_name, pin, _, _ in reconnects}
+
+    def scan_path(instance_name, pin, depth=0):
+        """A load that carries only scan data: a scan input, a lockup
+        latch, or a buffer of the scan links that feeds only such loads."""
+        instance = base.instances[instance_name]
+        cell = cells.get(instance.master)
+        if pin == "SCD" or (instance_name.startswith("scan_lockup_") and pin == "D"):
+            return True
+        if cell is None or depth > 8 or list(cell.function.values()) != [pin]:
+            return False
+        output = [n for p, n in instance.pins.items() if pin_direction(cell, p) == "output"][0]
+        return all(scan_path(i, p, depth + 1) for i, p in base.loads.get(output, []))
+
+    dead = {}
+    for name, instance in base.instances.items():
+        cell = cells.get(instance.master)
+        if cell is None or cell.state is None or "SCD" not in instance.pins \
+                or register_key(name) in reference_keys or name in (e[2].name for e in endpoints if e[0] == "register"):
+            continue
+        if base.driver.get(instance.pins.get("D"), ("const",))[0] in ("const", "port"):
+            continue
+        dead[name] = instance
+
+    def scan_source(instance):
+        """The net that brings the scan data of a register that goes."""
+        net = instance.pins["SCD"]
+        while base.driver.get(net, ("",))[0] in dead:
+            net = dead[base.driver[net][0]].pins["SCD"]
+        return net
+
+    for name, instance in sorted(dead.items()):
+        q_net = instance.pins["Q"]
+        for load, pin in base.loads.get(q_net, []):
+            if load not in dead and (load, pin) not in moved_pins and scan_path(load, pin):
+                reconnects.append((load, pin, scan_source(instance), q_net))
+
     # Base cells left without loads
     removed_pins = defaultdict(int)
     for inst_name, pin, new_net, old_net in reconnects:
@@ -949,8 +994,14 @@ def main():
         used_by_change.update(part.split("=", 1)[1] for part in line.split()[3:] if "=" in part)
     used_by_change.update(r[2] for r in reconnects)
     removed = []
-    pending = list(removed_pins)
     seen = set()
+    for name, instance in sorted(dead.items()):
+        removed.append(instance)
+        seen.add(name)
+        for pin, pin_net in instance.pins.items():
+            if pin_direction(cells[instance.master], pin) == "input":
+                removed_pins[pin_net] += 1
+    pending = list(removed_pins)
     while pending:
         net = pending.pop()
         load_count[net] = load_count.get(net, 0) - removed_pins.pop(net, 0)
@@ -972,6 +1023,15 @@ def main():
             if pin_direction(cell, pin) == "input":
                 removed_pins[pin_net] += 1
                 pending.append(pin_net)
+
+    # Every other load of a removed register goes with it
+    removed_names = {i.name for i in removed}
+    for name, instance in sorted(dead.items()):
+        for load, pin in base.loads.get(instance.pins["Q"], []):
+            if load not in removed_names and (load, pin) not in moved_pins \
+                    and not any(r[0] == load and r[1] == pin for r in reconnects):
+                raise SystemExit("eco_change: %s, which the reference lacks, still drives %s/%s"
+                                 % (name, load, pin))
 
     area_added = sum(cells[m].area for _, m, _ in new_cells) + \
         sum(cells[line.split()[2]].area for line in register_lines)

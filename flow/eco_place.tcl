@@ -93,8 +93,13 @@ foreach line $lines {
         error "eco_place: $inst_name/$pin is not on $was_name"
       }
       lappend touched_nets [$old getName]
+      # A held cell, such as a lockup latch that the scan path is joined
+      # to across a removed register, stays held
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       connect_pin $inst $pin $net_name
+      $inst setDoNotTouch $held
       incr reconnected
     }
     remove {
@@ -351,8 +356,12 @@ foreach line [split [read $channel] \n] {
   } elseif {[regexp {^chain (\d+)$} $line -> index]} {
     set current $index
   } elseif {$current ne "" && [regexp {^  (\S+)$} $line -> member]} {
-    # the report prints names without the database's escapes
-    dict lappend chains $current [string map {[ \\[ ] \\]} $member]
+    # the report prints names without the database's escapes; registers
+    # that the change removed leave their chains
+    set member [string map {[ \\[ ] \\]} $member]
+    if {[$block findInst $member] ne "NULL"} {
+      dict lappend chains $current $member
+    }
   }
 }
 close $channel

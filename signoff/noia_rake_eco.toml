@@ -158,8 +158,9 @@ reason = "read data is loaded before the acknowledge rises and is taken when the
 start  = "build/noia_rake/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_allocator.merged*", "u_allocator.monitor_*", "u_allocator.retired_merged*", "u_register_file.merge_retire*", "u_register_file.retired_merged_count*",
-          "u_combiner.room_wait*", "u_sample_fifo.u_write_reset_sync*", "u_sample_fifo.write_release*", "u_sample_fifo.reset_history*"]
-reason = "the new registers of the change hang on existing leaf nets of the clk_core and clk_adc trees beside registers of their own unit; no clock cell is added, moved, sized or removed"
+          "u_combiner.room_wait*", "u_sample_fifo.u_write_reset_sync*", "u_sample_fifo.write_release*", "u_sample_fifo.reset_history*",
+          "u_sample_fifo.write_pointer*"]
+reason = "the new registers of the change hang on existing leaf nets of the clk_core and clk_adc trees beside registers of their own unit, and the four write pointer registers that the corrected RTL decodes from the Gray pointer leave their clk_adc leaves; no clock cell is added, moved, sized or removed"
 
 # The committed change is the one that the reference netlist gives.
 [[rebuilt]]
@@ -186,14 +187,16 @@ built     = "build/noia_rake_eco/eco_change.txt"
 figure = "cells_added"
 max = 1900
 
-# Only the cells that drive nothing after the change go (91 in release
-# 1.3's change, 200 with the corrections of release 1.3.2, whose new cones
-# take over the sample FIFO's pop and the combiner's drop logic, and 242 with
-# those of release 1.3.3, whose write address comes from the Gray pointer);
-# repair holds every other base cell.
+# Only the cells that drive nothing after the change go, with the registers
+# that the reference lacks and their logic (91 in release 1.3's change, 200
+# with the corrections of release 1.3.2, whose new cones take over the sample
+# FIFO's pop and the combiner's drop logic, and 258 with those of release
+# 1.3.3, whose write address comes from the Gray pointer, so that the four
+# binary write pointer registers and their 12 cells of logic go too); repair
+# holds every other base cell.
 [[goal]]
 figure = "cells_removed"
-max = 242
+max = 258
 
 # Base cells are locked while the flow legalizes new cells. The router's
 # repair on extracted wires legalizes its own repeaters and shifts base cells
