@@ -32,16 +32,16 @@ noia_rake8,timed_endpoints,51454
 noia_rake8,wire_length_um,3.56987e+06
 noia_rake_eco,bench_cycles_per_symbol,320
 noia_rake_eco,bench_dropped_samples,0
-noia_rake_eco,cell_area_um2,640850
+noia_rake_eco,cell_area_um2,640305
 noia_rake_eco,core_area_um2,3.04218e+06
 noia_rake_eco,die_area_um2,3.12303e+06
 noia_rake_eco,excepted_endpoints,522
 noia_rake_eco,exceptions,30
-noia_rake_eco,hold_slack_ns,0.102832
+noia_rake_eco,hold_slack_ns,0.100429
 noia_rake_eco,max_delays_ns,12.207
 noia_rake_eco,period_ns,12.207
-noia_rake_eco,power_mw,70.1242
-noia_rake_eco,setup_slack_ns,0.276664
+noia_rake_eco,power_mw,70.1003
+noia_rake_eco,setup_slack_ns,0.390718
 noia_rake_eco,synth_cells,43157
-noia_rake_eco,timed_endpoints,40716
-noia_rake_eco,wire_length_um,2.65686e+06
+noia_rake_eco,timed_endpoints,40696
+noia_rake_eco,wire_length_um,2.65784e+06
