@@ -10,7 +10,7 @@ Each row is one run that decided something. Slack is setup at ss_100C_1v60,
 and hold is the worst over the modes at ff_n40C_1v95 where a clock tree
 exists. Area is the standard-cell area, with taps in the flow's figures
 (R02 to R04, R07, R08, R10, R12, R24) and without them in sign-off's (R05, R06,
-R09, R11, R13, R19, R20, R21, R21T, R22T, R22, R23T, R23, R23D). R20S4's figures are its route stage's, before the
+R09, R11, R13, R19, R20, R21, R21T, R22T, R22, R23T, R23, R23D, R25). R20S4's figures are its route stage's, before the
 repair stage, which it did not pass, and so are R21F's, whose repair stage
 stopped with 567 router violations.
 Overflow is the first global route's, in tracks. A dash marks a figure that the stage does not give.
@@ -53,4 +53,5 @@ R23T    release 1.3.3, ECO trial      9f3b8ae        +0.314     0.00      +0.101
 R23     release 1.3.3, ECO sign-off   9f3b8ae        +0.277     0.00      +0.103     --           0      640,850      R23
 R23D    noia_rake8, release 2.3       9f3b8ae        +0.290     0.00      +0.118     0            0      844,231      R23
 R24     release 1.3.3, ECO route      9f3b8ae        +0.186     0.00      +0.122     --           0      661,569      R24
+R25     release 1.3.4, ECO sign-off   9f3b8ae        +0.391     0.00      +0.100     --           0      640,305      R25
 ======  ============================  =============  =========  ========  =========  ===========  =====  ===========  ===========
